@@ -1,0 +1,41 @@
+{
+  "top": "seabed_hz",
+  "files": [
+    "rtl/hz_sync2.v",
+    "rtl/hz_sram_sum.v",
+    "rtl/hz_sram_data.v",
+    "rtl/hz_in.v",
+    "rtl/hz_sum.v",
+    "rtl/hz_mq.v",
+    "rtl/hz_xbuf.v",
+    "rtl/hz_refit.v",
+    "rtl/hz_merge.v",
+    "rtl/hz_rebuild.v",
+    "rtl/hz_l2.v",
+    "rtl/hz_apb.v",
+    "rtl/hz_out.v",
+    "rtl/seabed_hz.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "seabed_hz_tb",
+    "files": ["tb/hz_model.sv", "tb/seabed_hz_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=hit"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/hz_model.sv",
+  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/seabed_hz.sdc"]},
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,1301 @@
+module hz_merge #(
+    parameter REFIT_LANES = 8
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire [23:0]  cfg_clear_depth,
+    input  wire [31:0]  cfg_comp_base,
+    input  wire [31:0]  cfg_exp_base,
+
+    // merge queue head and look-ahead
+    input  wire         head_valid,
+    input  wire [7:0]   head_id,
+    input  wire [23:0]  head_tile,
+    input  wire [3:0]   head_pos,
+    input  wire [3:0]   head_cov,
+    input  wire [95:0]  head_depth,
+    input  wire [31:0]  head_base,
+    input  wire [31:0]  head_dzdx,
+    input  wire [31:0]  head_dzdy,
+    input  wire [2:0]   head_func,
+    input  wire         head_wen,
+    input  wire [1:0]   head_verdict,
+    input  wire [14:0]  head_seq,
+    input  wire         la_valid,
+    input  wire [23:0]  la_tile,
+    output wire         pop,
+
+    // pass mask
+    output reg          pm_valid,
+    output reg  [7:0]   pm_id,
+    output reg  [3:0]   pm_mask,
+
+    // tightening
+    output reg          tight_valid,
+    output reg  [23:0]  tight_tile,
+    output reg  [14:0]  tight_seq,
+    output reg  [1:0]   tight_fmt,
+    output reg  [15:0]  tight_min,
+    output reg  [15:0]  tight_max,
+
+    // L2 requests
+    output wire         rd_valid,
+    input  wire         rd_ready,
+    output wire [31:0]  rd_addr,
+    output wire [23:0]  rd_tile,
+    output wire [5:0]   rd_tag,
+    output wire         wr_valid,
+    input  wire         wr_ready,
+    output wire [31:0]  wr_addr,
+    output wire [23:0]  wr_tile,
+    output wire [255:0] wr_data,
+    input  wire         ret_valid,
+    input  wire [5:0]   ret_tag,
+    input  wire [255:0] ret_data,
+
+    // commands
+    input  wire         close_req,
+    output reg          close_done,
+    input  wire         flush_req,
+    output reg          flush_done,
+    input  wire         inv_valid,
+    output wire         inv_ready,
+    input  wire [23:0]  inv_tile,
+
+    output wire         merge_idle,
+    output reg          merge_sweep_done
+);
+
+    localparam [1:0] FMT_CLEAR = 2'd0;
+    localparam [1:0] FMT_PLANE = 2'd1;
+    localparam [1:0] FMT_EXPANDED = 2'd2;
+
+    localparam [4:0] S_SWEEP = 5'd0;
+    localparam [4:0] S_RUN = 5'd1;
+    localparam [4:0] S_EVICT = 5'd2;
+    localparam [4:0] S_FILL = 5'd3;
+    localparam [4:0] S_FILL_WAIT = 5'd4;
+    localparam [4:0] S_XOUT = 5'd5;
+    localparam [4:0] S_XFILL = 5'd6;
+    localparam [4:0] S_XFILL_WAIT = 5'd7;
+    localparam [4:0] S_REFIT = 5'd8;
+    localparam [4:0] S_XLOAD = 5'd9;
+    localparam [4:0] S_CLOSE = 5'd10;
+    localparam [4:0] S_CLOSE_END = 5'd11;
+    localparam [4:0] S_FLUSH_READ = 5'd12;
+    localparam [4:0] S_FLUSH_CAPTURE = 5'd13;
+    localparam [4:0] S_FLUSH_CHECK = 5'd14;
+    localparam [4:0] S_FLUSH_WRITE = 5'd15;
+    localparam [4:0] S_INV_READ = 5'd16;
+    localparam [4:0] S_INV_CAPTURE = 5'd17;
+    localparam [4:0] S_INV_CHECK = 5'd18;
+    localparam [4:0] S_XSPILL = 5'd19;
+
+    localparam [1:0] NS_EMPTY = 2'd0;
+    localparam [1:0] NS_READ = 2'd1;
+    localparam [1:0] NS_FULL = 2'd2;
+    localparam [1:0] NS_WRITE = 2'd3;
+
+    // plane evaluation, rounded to even and clamped
+    function [23:0] plane_depth;
+        input [31:0] base;
+        input [31:0] dzdx;
+        input [31:0] dzdy;
+        input [2:0]  x;
+        input [2:0]  y;
+        reg   [37:0] step_x;
+        reg   [37:0] step_y;
+        reg   [37:0] v;
+        reg   [29:0] whole;
+        reg          up;
+        reg   [30:0] rounded;
+        begin
+            step_x = {{6{dzdx[31]}}, dzdx};
+            step_y = {{6{dzdy[31]}}, dzdy};
+            v = 38'h0080000000 + {{6{base[31]}}, base}
+                + (x[0] ? step_x : 38'd0) + (x[1] ? {step_x[36:0], 1'b0} : 38'd0) + (x[2] ? {step_x[35:0], 2'b0} : 38'd0)
+                + (y[0] ? step_y : 38'd0) + (y[1] ? {step_y[36:0], 1'b0} : 38'd0) + (y[2] ? {step_y[35:0], 2'b0} : 38'd0);
+            whole = v[37:8];
+            up = (v[7:0] > 8'd128) || ((v[7:0] == 8'd128) && whole[0]);
+            rounded = {whole[29], whole} + {30'd0, up};
+            if (rounded[30]) begin
+                plane_depth = 24'd0;
+            end else if (|rounded[29:24]) begin
+                plane_depth = 24'hffffff;
+            end else begin
+                plane_depth = rounded[23:0];
+            end
+        end
+    endfunction
+
+    // corners 0, 7, 56 and 63
+    function [95:0] plane_corners;
+        input [95:0] plane;
+        begin
+            plane_corners = {plane_depth(plane[31:0], plane[63:32], plane[95:64], 3'd7, 3'd7),
+                             plane_depth(plane[31:0], plane[63:32], plane[95:64], 3'd0, 3'd7),
+                             plane_depth(plane[31:0], plane[63:32], plane[95:64], 3'd7, 3'd0),
+                             plane_depth(plane[31:0], plane[63:32], plane[95:64], 3'd0, 3'd0)};
+        end
+    endfunction
+
+    // depth minus plane, held to -17 (below -16) up to 16 (above 15)
+    function [5:0] saturated_difference;
+        input [23:0] depth;
+        input [23:0] plane;
+        reg   [24:0] difference;
+        begin
+            difference = {1'b0, depth} - {1'b0, plane};
+            if (difference[24] && (difference[23:4] != 20'hfffff)) begin
+                saturated_difference = 6'b101111;
+            end else if (!difference[24] && (difference[23:4] != 20'd0)) begin
+                saturated_difference = 6'b010000;
+            end else begin
+                saturated_difference = {difference[24], difference[4:0]};
+            end
+        end
+    endfunction
+
+    function compare_pass;
+        input [2:0] func;
+        input       less;
+        input       equal;
+        begin
+            case (func)
+                3'd0: compare_pass = 1'b0;
+                3'd1: compare_pass = less;
+                3'd2: compare_pass = equal;
+                3'd3: compare_pass = less || equal;
+                3'd4: compare_pass = !less && !equal;
+                3'd5: compare_pass = !equal;
+                3'd6: compare_pass = !less;
+                default: compare_pass = 1'b1;
+            endcase
+        end
+    endfunction
+
+    function [5:0] quad_sample;
+        input [3:0] pos;
+        input [1:0] k;
+        begin
+            quad_sample = {pos[3:2], k[1], pos[1:0], k[0]};
+        end
+    endfunction
+
+    function [31:0] comp_address;
+        input [31:0] comp_base;
+        input [23:0] tile;
+        input        beat;
+        begin
+            comp_address = comp_base + {7'd0, tile, beat};
+        end
+    endfunction
+
+    function [31:0] exp_address;
+        input [31:0] exp_base;
+        input [23:0] tile;
+        input [2:0]  beat;
+        begin
+            exp_address = exp_base + {6'd0, tile, 2'd0} + {7'd0, tile, 1'b0} + {29'd0, beat};
+        end
+    endfunction
+
+    function [255:0] header_beat;
+        input [15:0] tag;
+        input [1:0]  fmt;
+        begin
+            header_beat = {236'd0, tag, fmt, 1'b0, 1'b1};
+        end
+    endfunction
+
+    // registers
+
+    reg  [4:0]   state;
+    reg  [4:0]   evict_return;
+    reg  [4:0]   xout_return;
+    reg  [7:0]   sweep_row;
+    reg  [2:0]   beat;
+    reg  [5:0]   returned;
+    reg  [23:0]  evict_tile;
+    reg  [7:0]   flush_row;
+    reg  [23:0]  inv_target;
+    reg          close_pending;
+    reg          flush_pending;
+
+    // open slot
+    reg          open_live;
+    reg  [23:0]  open_tile;
+    reg  [511:0] open_slot;
+    reg  [3:0]   open_version;
+    reg  [2:0]   open_count;
+    reg  [95:0]  open_corner;
+    reg          open_corner_ok;
+
+    // next slot
+    reg  [1:0]   next_state;
+    reg          next_pending;
+    reg  [23:0]  next_tile;
+    reg  [23:0]  next_read_tile;
+    reg  [511:0] next_slot;
+    reg  [3:0]   next_version;
+    reg  [2:0]   next_count;
+
+    // refit
+    reg  [3:0]   refit_version;
+    reg  [14:0]  refit_seq;
+
+    // eval stage quad
+    reg          e_valid;
+    reg  [7:0]   e_id;
+    reg  [23:0]  e_tile;
+    reg  [3:0]   e_pos;
+    reg  [3:0]   e_cov;
+    reg  [95:0]  e_depth;
+    reg  [95:0]  e_plane;
+    reg  [2:0]   e_func;
+    reg          e_wen;
+    reg  [1:0]   e_verdict;
+    reg  [14:0]  e_seq;
+
+    // merge stage quad with plane values
+    reg          d_valid;
+    reg  [7:0]   d_id;
+    reg  [23:0]  d_tile;
+    reg  [3:0]   d_pos;
+    reg  [3:0]   d_cov;
+    reg  [95:0]  d_depth;
+    reg  [95:0]  d_plane;
+    reg  [2:0]   d_func;
+    reg          d_wen;
+    reg  [1:0]   d_verdict;
+    reg  [14:0]  d_seq;
+    reg          d_evaluated;
+    reg  [3:0]   d_version;
+    reg  [95:0]  d_sample_plane;
+    reg  [3:0]   d_clear_less;
+    reg  [3:0]   d_clear_equal;
+    reg  [95:0]  d_corner;
+
+    // tightening pipeline
+    reg          t1_valid;
+    reg  [23:0]  t1_tile;
+    reg  [14:0]  t1_seq;
+    reg  [1:0]   t1_fmt;
+    reg  [4:0]   t1_rmin;
+    reg  [4:0]   t1_rmax;
+    reg          t1_full;
+    reg          t1_empty;
+    reg  [95:0]  t1_corner;
+    reg          t2_valid;
+    reg  [23:0]  t2_tile;
+    reg  [14:0]  t2_seq;
+    reg  [1:0]   t2_fmt;
+    reg  [4:0]   t2_rmin;
+    reg  [4:0]   t2_rmax;
+    reg          t2_full;
+    reg          t2_empty;
+    reg  [23:0]  t2_low;
+    reg  [23:0]  t2_high;
+
+    // slot fields
+
+    wire         open_valid = open_slot[0];
+    wire         open_dirty = open_slot[1];
+    wire [1:0]   open_fmt = open_slot[3:2];
+    wire [15:0]  open_tag = open_slot[19:4];
+    wire [4:0]   open_rmin = open_slot[24:20];
+    wire [4:0]   open_rmax = open_slot[29:25];
+    wire [95:0]  open_plane = open_slot[127:32];
+    wire [63:0]  open_mask = open_slot[191:128];
+    wire [319:0] open_residual = open_slot[511:192];
+    wire         open_hit = open_live && open_valid && (open_tag == open_tile[23:8]);
+    wire         open_miss = open_live && !open_hit;
+
+    wire         next_hit = next_slot[0] && (next_slot[19:4] == next_tile[23:8]);
+    wire [1:0]   next_fmt = next_slot[3:2];
+
+    // data banks
+
+    reg          bank_enable;
+    reg          bank_write;
+    reg  [7:0]   bank_row;
+    reg  [511:0] bank_wdata;
+    wire [511:0] bank_rdata;
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_bank
+            hz_sram_data u_bank (
+                .clk  (clk),
+                .ce   (bank_enable),
+                .we   (bank_write),
+                .addr (bank_row),
+                .wdata(bank_wdata[128*b +: 128]),
+                .rdata(bank_rdata[128*b +: 128])
+            );
+        end
+    endgenerate
+
+    // expanded buffer
+
+    wire [23:0]   xbuf_tile;
+    wire          xbuf_valid;
+    wire          xbuf_dirty;
+    wire [1535:0] xbuf_data;
+    reg           xbuf_head_we;
+    reg  [23:0]   xbuf_head_tile;
+    reg           xbuf_head_valid;
+    reg           xbuf_head_dirty;
+    reg  [3:0]    xbuf_sample_we;
+    wire          xbuf_beat_we;
+    wire [2:0]    xbuf_beat_index;
+    wire          spill_busy;
+    wire          spill_last;
+    wire [4:0]    spill_batch;
+    wire [24*REFIT_LANES-1:0] spill_depth;
+
+    wire xbuf_ready = xbuf_valid && (xbuf_tile == open_tile);
+    wire xbuf_holds_victim = xbuf_valid && xbuf_dirty && (xbuf_tile == evict_tile);
+    wire xbuf_other_dirty = xbuf_valid && xbuf_dirty && (xbuf_tile != open_tile);
+
+    hz_xbuf #(
+        .LANES(REFIT_LANES)
+    ) u_xbuf (
+        .clk         (clk),
+        .rst         (rst),
+        .head_we     (xbuf_head_we),
+        .head_tile   (xbuf_head_tile),
+        .head_valid  (xbuf_head_valid),
+        .head_dirty  (xbuf_head_dirty),
+        .tile        (xbuf_tile),
+        .valid       (xbuf_valid),
+        .dirty       (xbuf_dirty),
+        .beat_we     (xbuf_beat_we),
+        .beat_index  (xbuf_beat_index),
+        .beat_data   (ret_data),
+        .lane_we     (spill_busy),
+        .lane_batch  (spill_batch),
+        .lane_depth  (spill_depth),
+        .sample_we   (xbuf_sample_we),
+        .sample_pos  (d_pos),
+        .sample_depth(d_depth),
+        .data        (xbuf_data)
+    );
+
+    // plane targets of the quads in E and D
+
+    wire         refit_busy;
+    wire [31:0]  fit_base;
+    wire [31:0]  fit_dzdx;
+    wire [31:0]  fit_dzdy;
+    wire [95:0]  fit_corner;
+    wire         refit_last;
+    wire         refit_ok;
+    wire [319:0] refit_residual;
+    wire [63:0]  refit_mask;
+    wire [4:0]   refit_rmin;
+    wire [4:0]   refit_rmax;
+
+    wire open_usable = open_hit && ((state == S_RUN) || (state == S_REFIT));
+
+    wire d_on_open = open_usable && (d_tile == open_tile);
+    wire d_on_next = (next_state == NS_FULL) && next_hit && (d_tile == next_tile);
+    wire d_known = d_on_open || d_on_next;
+    wire [3:0] d_target_version = d_on_open ? ((state == S_REFIT) ? refit_version : open_version) : next_version;
+    wire d_current = d_evaluated && d_known && (d_version == d_target_version);
+
+    wire e_on_open = open_usable && (e_tile == open_tile);
+    wire e_on_next = (next_state == NS_FULL) && next_hit && (e_tile == next_tile);
+    wire e_known = e_on_open || e_on_next;
+
+    wire d_culled = d_verdict == 2'd0;
+    wire e_culled = e_verdict == 2'd0;
+    wire d_expanded = d_on_open && (open_fmt == FMT_EXPANDED);
+    wire evaluate_d = d_valid && !d_culled && d_known && !d_current && !d_expanded;
+
+    // eval unit
+    wire         eval_on_open = evaluate_d ? d_on_open : e_on_open;
+    wire [95:0]  eval_quad_plane = evaluate_d ? d_plane : e_plane;
+    wire [95:0]  eval_depth = evaluate_d ? d_depth : e_depth;
+    wire [3:0]   eval_pos = evaluate_d ? d_pos : e_pos;
+    wire [1:0]   eval_slot_fmt = eval_on_open ? open_fmt : next_fmt;
+    wire [95:0]  eval_slot_plane = eval_on_open ? ((state == S_REFIT) ? {fit_dzdy, fit_dzdx, fit_base} : open_plane)
+                                                : next_slot[127:32];
+    wire [95:0]  eval_plane = (eval_slot_fmt == FMT_CLEAR) ? eval_quad_plane : eval_slot_plane;
+    wire [3:0]   eval_version = eval_on_open ? ((state == S_REFIT) ? refit_version : open_version) : next_version;
+
+    reg  [95:0]  eval_sample_plane;
+    reg  [3:0]   eval_clear_less;
+    reg  [3:0]   eval_clear_equal;
+    reg  [5:0]   eval_index;
+    reg  [23:0]  eval_sample_depth;
+    integer k;
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            eval_index = quad_sample(eval_pos, k[1:0]);
+            eval_sample_depth = eval_depth[24*k +: 24];
+            eval_sample_plane[24*k +: 24] = plane_depth(eval_plane[31:0], eval_plane[63:32], eval_plane[95:64],
+                                                        eval_index[2:0], eval_index[5:3]);
+            eval_clear_less[k] = eval_sample_depth < cfg_clear_depth;
+            eval_clear_equal[k] = eval_sample_depth == cfg_clear_depth;
+        end
+    end
+
+
+    // merge stage
+
+    wire fits_open = d_valid && !d_culled && d_on_open && (open_fmt != FMT_EXPANDED) && d_current
+                     && ((open_fmt != FMT_PLANE) || open_corner_ok);
+    wire fits_expanded = d_valid && !d_culled && d_on_open && (open_fmt == FMT_EXPANDED) && xbuf_ready;
+    wire merge_fire = (state == S_RUN) && (fits_open || fits_expanded);
+    wire culled_fire = d_valid && d_culled;
+    wire d_fire = merge_fire || culled_fire;
+
+    reg  [3:0]   pass;
+    reg  [3:0]   write;
+    reg  [3:0]   write_fit;
+    reg  [5:0]   sample_index [0:3];
+    reg  [4:0]   stored_residual;
+    reg  [5:0]   difference;
+    reg  [23:0]  stored_depth;
+    reg          less;
+    reg          equal;
+    reg  [4:0]   merged_rmin;
+    reg  [4:0]   merged_rmax;
+    reg  [511:0] merged_slot;
+    reg  [63:0]  merged_mask;
+    reg  [4:0]   sample_min [0:3];
+    reg  [4:0]   sample_max [0:3];
+    reg  [4:0]   pair_min [0:1];
+    reg  [4:0]   pair_max [0:1];
+    reg  [4:0]   quad_min;
+    reg  [4:0]   quad_max;
+    always @(*) begin
+        merged_slot = open_slot;
+        merged_rmin = (open_fmt == FMT_CLEAR) ? 5'd15 : open_rmin;
+        merged_rmax = (open_fmt == FMT_CLEAR) ? 5'd16 : open_rmax;
+        for (k = 0; k < 4; k = k + 1) begin
+            sample_index[k] = quad_sample(d_pos, k[1:0]);
+            stored_residual = open_residual[5*sample_index[k] +: 5];
+            stored_depth = xbuf_data[24*sample_index[k] +: 24];
+            difference = saturated_difference(d_depth[24*k +: 24], d_sample_plane[24*k +: 24]);
+            if (open_fmt == FMT_EXPANDED) begin
+                less = d_depth[24*k +: 24] < stored_depth;
+                equal = d_depth[24*k +: 24] == stored_depth;
+            end else if (open_mask[sample_index[k]]) begin
+                less = $signed(difference) < $signed({stored_residual[4], stored_residual});
+                equal = difference == {stored_residual[4], stored_residual};
+            end else begin
+                less = d_clear_less[k];
+                equal = d_clear_equal[k];
+            end
+            pass[k] = d_cov[k] && compare_pass(d_func, less, equal);
+            write[k] = pass[k] && d_wen;
+            write_fit[k] = write[k] && (difference[5] == difference[4]);
+            sample_min[k] = 5'd15;
+            sample_max[k] = 5'd16;
+            if (write_fit[k]) begin
+                merged_slot[192 + 5*sample_index[k] +: 5] = difference[4:0];
+                merged_slot[9'd128 + {3'd0, sample_index[k]}] = 1'b1;
+                sample_min[k] = difference[4:0];
+                sample_max[k] = difference[4:0];
+            end
+        end
+
+        // residual range as a tree
+        pair_min[0] = ($signed(sample_min[1]) < $signed(sample_min[0])) ? sample_min[1] : sample_min[0];
+        pair_min[1] = ($signed(sample_min[3]) < $signed(sample_min[2])) ? sample_min[3] : sample_min[2];
+        pair_max[0] = ($signed(sample_max[1]) > $signed(sample_max[0])) ? sample_max[1] : sample_max[0];
+        pair_max[1] = ($signed(sample_max[3]) > $signed(sample_max[2])) ? sample_max[3] : sample_max[2];
+        quad_min = ($signed(pair_min[1]) < $signed(pair_min[0])) ? pair_min[1] : pair_min[0];
+        quad_max = ($signed(pair_max[1]) > $signed(pair_max[0])) ? pair_max[1] : pair_max[0];
+        if ($signed(quad_min) < $signed(merged_rmin)) begin
+            merged_rmin = quad_min;
+        end
+        if ($signed(quad_max) > $signed(merged_rmax)) begin
+            merged_rmax = quad_max;
+        end
+        if (|write) begin
+            merged_slot[1] = 1'b1;
+            merged_slot[24:20] = merged_rmin;
+            merged_slot[29:25] = merged_rmax;
+            if (open_fmt == FMT_CLEAR) begin
+                merged_slot[3:2] = FMT_PLANE;
+                merged_slot[127:32] = d_plane;
+            end
+        end
+        merged_mask = merged_slot[191:128];
+    end
+
+    wire overflow = |(write & ~write_fit);
+    wire refit_start = merge_fire && fits_open && overflow;
+    wire first_write = (open_fmt == FMT_CLEAR) && (|write);
+    wire spill_start = (state == S_XLOAD) && !xbuf_other_dirty;
+
+
+    // refit
+
+    hz_refit #(
+        .LANES(REFIT_LANES)
+    ) u_refit (
+        .clk         (clk),
+        .rst         (rst),
+        .start       (refit_start),
+        .old_base    (open_plane[31:0]),
+        .old_dzdx    (open_plane[63:32]),
+        .old_dzdy    (open_plane[95:64]),
+        .old_residual(open_residual),
+        .old_mask    (open_mask),
+        .old_corner  (open_corner[71:0]),
+        .quad_corner (d_corner[71:0]),
+        .quad_pos    (d_pos),
+        .quad_write  (write),
+        .quad_depth  (d_depth),
+        .clear_depth (cfg_clear_depth),
+        .busy        (refit_busy),
+        .fit_base    (fit_base),
+        .fit_dzdx    (fit_dzdx),
+        .fit_dzdy    (fit_dzdy),
+        .fit_corner  (fit_corner),
+        .last        (refit_last),
+        .fit_ok      (refit_ok),
+        .new_residual(refit_residual),
+        .new_mask    (refit_mask),
+        .new_rmin    (refit_rmin),
+        .new_rmax    (refit_rmax),
+        .spill_start (spill_start),
+        .spill_busy  (spill_busy),
+        .spill_last  (spill_last),
+        .spill_batch (spill_batch),
+        .spill_depth (spill_depth)
+    );
+
+    // look-ahead target
+
+    wire d_candidate = d_valid && !d_culled;
+    wire e_candidate = e_valid && !e_culled;
+    wire h_candidate = head_valid && (head_verdict != 2'd0);
+
+    // first tile after the open one
+    reg        ahead_valid;
+    reg [23:0] ahead_tile;
+    always @(*) begin
+        ahead_valid = 1'b0;
+        ahead_tile = la_tile;
+        if (d_candidate && (!open_live || (d_tile != open_tile))) begin
+            ahead_valid = 1'b1;
+            ahead_tile = d_tile;
+        end else if (e_candidate && (!open_live || (e_tile != open_tile))) begin
+            ahead_valid = 1'b1;
+            ahead_tile = e_tile;
+        end else if (h_candidate && (!open_live || (head_tile != open_tile))) begin
+            ahead_valid = 1'b1;
+            ahead_tile = head_tile;
+        end else if (la_valid && (!open_live || (la_tile != open_tile))) begin
+            ahead_valid = 1'b1;
+            ahead_tile = la_tile;
+        end
+    end
+
+    // first tile after the quad in D, used at a tile change
+    reg        swap_ahead_valid;
+    reg [23:0] swap_ahead_tile;
+    always @(*) begin
+        swap_ahead_valid = 1'b0;
+        swap_ahead_tile = la_tile;
+        if (e_candidate && (e_tile != d_tile)) begin
+            swap_ahead_valid = 1'b1;
+            swap_ahead_tile = e_tile;
+        end else if (h_candidate && (head_tile != d_tile)) begin
+            swap_ahead_valid = 1'b1;
+            swap_ahead_tile = head_tile;
+        end else if (la_valid && (la_tile != d_tile)) begin
+            swap_ahead_valid = 1'b1;
+            swap_ahead_tile = la_tile;
+        end
+    end
+
+    wire run_mode = (state == S_RUN) || (state == S_EVICT) || (state == S_FILL) || (state == S_FILL_WAIT)
+                    || (state == S_XFILL) || (state == S_XFILL_WAIT) || (state == S_REFIT) || (state == S_XLOAD)
+                    || (state == S_XSPILL)
+                    || ((state == S_XOUT) && !close_pending);
+
+    wire tile_change = (state == S_RUN) && d_candidate && (!open_live || (d_tile != open_tile)) && !close_pending;
+    wire same_index = tile_change && open_live && (d_tile[7:0] == open_tile[7:0]);
+    wire swap = tile_change && !same_index && (next_state == NS_FULL) && (next_tile == d_tile);
+
+    wire swap_read = swap && swap_ahead_valid && (swap_ahead_tile[7:0] != d_tile[7:0]);
+    wire ahead_allowed = ahead_valid && (!open_live || (ahead_tile[7:0] != open_tile[7:0]));
+    wire plain_read = run_mode && !swap && !close_pending && !flush_pending && (next_state == NS_EMPTY) && ahead_allowed;
+    wire next_drop = (next_state == NS_FULL) && !swap && ahead_valid && (ahead_tile != next_tile);
+
+    // one corner unit: the next plane at a tile change, the open plane after a fill, else the quad in E
+    wire [95:0] corner_plane = swap ? next_slot[127:32] : (!open_corner_ok ? open_plane : e_plane);
+    wire [95:0] corner_value = plane_corners(corner_plane);
+
+    // bank port
+
+    wire inv_take = inv_valid && inv_ready;
+    wire inv_match = open_valid && (open_tag == inv_target[23:8]);
+
+    always @(*) begin
+        bank_enable = 1'b0;
+        bank_write = 1'b0;
+        bank_row = 8'd0;
+        bank_wdata = next_slot;
+        if (state == S_SWEEP) begin
+            bank_enable = 1'b1;
+            bank_write = 1'b1;
+            bank_row = sweep_row;
+            bank_wdata = 512'd0;
+        end else if (next_state == NS_WRITE) begin
+            bank_enable = 1'b1;
+            bank_write = 1'b1;
+            bank_row = next_tile[7:0];
+            bank_wdata = next_slot;
+        end else if ((state == S_CLOSE) && open_live) begin
+            bank_enable = 1'b1;
+            bank_write = 1'b1;
+            bank_row = open_tile[7:0];
+            bank_wdata = open_slot;
+        end else if (state == S_FLUSH_WRITE) begin
+            bank_enable = 1'b1;
+            bank_write = 1'b1;
+            bank_row = flush_row;
+            bank_wdata = {open_slot[511:2], 1'b0, open_slot[0]};
+        end else if (state == S_FLUSH_READ) begin
+            bank_enable = 1'b1;
+            bank_row = flush_row;
+        end else if (state == S_INV_READ) begin
+            bank_enable = 1'b1;
+            bank_row = inv_target[7:0];
+        end else if ((state == S_INV_CHECK) && inv_match) begin
+            bank_enable = 1'b1;
+            bank_write = 1'b1;
+            bank_row = inv_target[7:0];
+            bank_wdata = 512'd0;
+        end else if (swap_read) begin
+            bank_enable = 1'b1;
+            bank_row = swap_ahead_tile[7:0];
+        end else if (plain_read) begin
+            bank_enable = 1'b1;
+            bank_row = ahead_tile[7:0];
+        end
+    end
+
+    // L2 requests
+
+    wire fill_read = (state == S_FILL) && (beat < 3'd2);
+    wire xfill_read = (state == S_XFILL) && (beat < 3'd6);
+    assign rd_valid = fill_read || xfill_read;
+    assign rd_tile = open_tile;
+    assign rd_addr = fill_read ? comp_address(cfg_comp_base, open_tile, beat[0])
+                               : exp_address(cfg_exp_base, open_tile, beat);
+    assign rd_tag = fill_read ? {5'd0, beat[0]} : {3'd0, beat} + 6'd2;
+
+    wire evict_plane = open_fmt == FMT_PLANE;
+    wire evict_write = (state == S_EVICT) && !((open_fmt == FMT_EXPANDED) && xbuf_holds_victim);
+    wire xout_write = state == S_XOUT;
+    assign wr_valid = evict_write || xout_write;
+    assign wr_tile = xout_write ? xbuf_tile : evict_tile;
+    assign wr_addr = xout_write ? ((beat == 3'd6) ? comp_address(cfg_comp_base, xbuf_tile, 1'b0)
+                                                  : exp_address(cfg_exp_base, xbuf_tile, beat))
+                                : comp_address(cfg_comp_base, evict_tile, beat[0]);
+
+    reg [255:0] write_beat;
+    integer j;
+    always @(*) begin
+        write_beat = open_slot[511:256];
+        if (xout_write) begin
+            write_beat = header_beat(xbuf_tile[23:8], FMT_EXPANDED);
+            for (j = 0; j < 6; j = j + 1) begin
+                if (beat == j[2:0]) begin
+                    write_beat = xbuf_data[256*j +: 256];
+                end
+            end
+        end else if (beat == 3'd0) begin
+            if (evict_plane) begin
+                write_beat = {open_slot[255:2], 1'b0, 1'b1};
+            end else begin
+                write_beat = header_beat(open_tag, open_fmt);
+            end
+        end
+    end
+    assign wr_data = write_beat;
+
+    wire fill_return = ret_valid && ((state == S_FILL) || (state == S_FILL_WAIT)) && (ret_tag[5:1] == 5'd0);
+    wire xfill_return = ret_valid && ((state == S_XFILL) || (state == S_XFILL_WAIT))
+                        && (ret_tag >= 6'd2) && (ret_tag <= 6'd7);
+    wire [2:0] xfill_index = ret_tag[2:0] - 3'd2;
+    assign xbuf_beat_we = xfill_return;
+    assign xbuf_beat_index = xfill_index;
+    wire [5:0] returned_next = returned
+                               | ((fill_return && !ret_tag[0]) ? 6'b000001 : 6'd0)
+                               | ((fill_return && ret_tag[0]) ? 6'b000010 : 6'd0)
+                               | (xfill_return ? (6'b000001 << xfill_index) : 6'd0);
+
+    // expanded buffer control
+
+
+    always @(*) begin
+        xbuf_head_we = 1'b0;
+        xbuf_head_tile = xbuf_tile;
+        xbuf_head_valid = xbuf_valid;
+        xbuf_head_dirty = xbuf_dirty;
+        xbuf_sample_we = 4'd0;
+        if (merge_fire && fits_expanded) begin
+            xbuf_sample_we = write;
+        end
+        if ((state == S_XOUT) && (beat == 3'd6) && wr_ready) begin
+            xbuf_head_we = 1'b1;
+            xbuf_head_dirty = 1'b0;
+        end
+        if ((state == S_XFILL) && (beat == 3'd0)) begin
+            xbuf_head_we = 1'b1;
+            xbuf_head_tile = open_tile;
+            xbuf_head_valid = 1'b0;
+            xbuf_head_dirty = 1'b0;
+        end
+        if ((state == S_XFILL_WAIT) && (returned_next == 6'b111111)) begin
+            xbuf_head_we = 1'b1;
+            xbuf_head_tile = open_tile;
+            xbuf_head_valid = 1'b1;
+            xbuf_head_dirty = 1'b0;
+        end
+        if (spill_start) begin
+            xbuf_head_we = 1'b1;
+            xbuf_head_tile = open_tile;
+            xbuf_head_valid = 1'b0;
+            xbuf_head_dirty = 1'b0;
+        end
+        if (spill_last) begin
+            xbuf_head_we = 1'b1;
+            xbuf_head_tile = open_tile;
+            xbuf_head_valid = 1'b1;
+            xbuf_head_dirty = 1'b1;
+        end
+        if (inv_take && (xbuf_tile == inv_tile)) begin
+            xbuf_head_we = 1'b1;
+            xbuf_head_valid = 1'b0;
+            xbuf_head_dirty = 1'b0;
+        end
+    end
+
+    // quad pipeline
+
+    wire e_move = e_valid && (!d_valid || d_fire) && open_corner_ok;
+    assign pop = head_valid && (state != S_SWEEP) && (!e_valid || e_move);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            e_valid <= 1'b0;
+        end else if (pop) begin
+            e_valid <= 1'b1;
+        end else if (e_move) begin
+            e_valid <= 1'b0;
+        end
+        if (pop) begin
+            e_id <= head_id;
+            e_tile <= head_tile;
+            e_pos <= head_pos;
+            e_cov <= head_cov;
+            e_depth <= head_depth;
+            e_plane <= {head_dzdy, head_dzdx, head_base};
+            e_func <= head_func;
+            e_wen <= head_wen;
+            e_verdict <= head_verdict;
+            e_seq <= head_seq;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            d_valid <= 1'b0;
+            d_evaluated <= 1'b0;
+        end else if (e_move) begin
+            d_valid <= 1'b1;
+            d_evaluated <= e_known && !e_culled && !evaluate_d;
+        end else if (d_fire) begin
+            d_valid <= 1'b0;
+            d_evaluated <= 1'b0;
+        end else if (evaluate_d) begin
+            d_evaluated <= 1'b1;
+        end else if (!d_known) begin
+            d_evaluated <= 1'b0;
+        end
+        if (e_move) begin
+            d_id <= e_id;
+            d_tile <= e_tile;
+            d_pos <= e_pos;
+            d_cov <= e_cov;
+            d_depth <= e_depth;
+            d_plane <= e_plane;
+            d_func <= e_func;
+            d_wen <= e_wen;
+            d_verdict <= e_verdict;
+            d_seq <= e_seq;
+            d_corner <= corner_value;
+        end
+        if (e_move || evaluate_d) begin
+            d_version <= eval_version;
+            d_sample_plane <= eval_sample_plane;
+            d_clear_less <= eval_clear_less;
+            d_clear_equal <= eval_clear_equal;
+        end
+    end
+
+    // pass mask
+    always @(posedge clk) begin
+        if (rst) begin
+            pm_valid <= 1'b0;
+        end else begin
+            pm_valid <= d_fire;
+        end
+        if (d_fire) begin
+            pm_id <= d_id;
+            pm_mask <= culled_fire ? 4'd0 : pass;
+        end
+    end
+
+    // tightening
+
+    wire        tight_from_merge = merge_fire && fits_open && !overflow;
+    wire        tight_from_refit = (state == S_REFIT) && refit_last && refit_ok;
+    wire [4:0]  refit_rmin_word = refit_rmin;
+    wire [4:0]  refit_rmax_word = refit_rmax;
+
+    function [23:0] clamp_add;
+        input [23:0] depth;
+        input [4:0]  residual;
+        reg   [25:0] sum;
+        begin
+            sum = {2'b00, depth} + {{21{residual[4]}}, residual};
+            if (sum[25]) begin
+                clamp_add = 24'd0;
+            end else if (sum[24]) begin
+                clamp_add = 24'hffffff;
+            end else begin
+                clamp_add = sum[23:0];
+            end
+        end
+    endfunction
+
+    reg [23:0] corner_low;
+    reg [23:0] corner_high;
+    always @(*) begin
+        corner_low = t1_corner[23:0];
+        corner_high = t1_corner[23:0];
+        for (k = 1; k < 4; k = k + 1) begin
+            if (t1_corner[24*k +: 24] < corner_low) begin
+                corner_low = t1_corner[24*k +: 24];
+            end
+            if (t1_corner[24*k +: 24] > corner_high) begin
+                corner_high = t1_corner[24*k +: 24];
+            end
+        end
+    end
+
+    reg [23:0] bound_low;
+    reg [23:0] bound_high;
+    always @(*) begin
+        bound_low = clamp_add(t2_low, t2_rmin);
+        bound_high = clamp_add(t2_high, t2_rmax);
+        if (t2_empty) begin
+            bound_low = cfg_clear_depth;
+            bound_high = cfg_clear_depth;
+        end else if (!t2_full) begin
+            if (cfg_clear_depth < bound_low) begin
+                bound_low = cfg_clear_depth;
+            end
+            if (cfg_clear_depth > bound_high) begin
+                bound_high = cfg_clear_depth;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            t1_valid <= 1'b0;
+            t2_valid <= 1'b0;
+            tight_valid <= 1'b0;
+        end else begin
+            t1_valid <= tight_from_merge || tight_from_refit;
+            t2_valid <= t1_valid;
+            tight_valid <= t2_valid;
+        end
+        if (tight_from_refit) begin
+            t1_tile <= open_tile;
+            t1_seq <= refit_seq;
+            t1_fmt <= FMT_PLANE;
+            t1_rmin <= refit_rmin_word;
+            t1_rmax <= refit_rmax_word;
+            t1_full <= &refit_mask;
+            t1_empty <= ~|refit_mask;
+            t1_corner <= fit_corner;
+        end else if (tight_from_merge) begin
+            t1_tile <= open_tile;
+            t1_seq <= d_seq;
+            t1_fmt <= merged_slot[3:2];
+            t1_rmin <= merged_slot[24:20];
+            t1_rmax <= merged_slot[29:25];
+            t1_full <= &merged_mask;
+            t1_empty <= ~|merged_mask;
+            t1_corner <= first_write ? d_corner : open_corner;
+        end
+        t2_tile <= t1_tile;
+        t2_seq <= t1_seq;
+        t2_fmt <= t1_fmt;
+        t2_rmin <= t1_rmin;
+        t2_rmax <= t1_rmax;
+        t2_full <= t1_full;
+        t2_empty <= t1_empty;
+        t2_low <= corner_low;
+        t2_high <= corner_high;
+        tight_tile <= t2_tile;
+        tight_seq <= t2_seq;
+        tight_fmt <= t2_fmt;
+        tight_min <= bound_low[23:8];
+        tight_max <= bound_high[23:8];
+    end
+
+    // open slot, next slot and sequencer
+
+    wire [3:0] new_open_version = {open_count, 1'b1};
+    wire [3:0] new_next_version = {next_count, 1'b0};
+    wire       next_capture = (next_state == NS_READ) || ((next_state == NS_WRITE) && next_pending);
+    // the read issued at a tile change precedes the write-back of the old slot,
+    // so a read of that same row takes the written slot instead of the stale row
+    wire       next_forward = (next_state == NS_WRITE) && (next_read_tile[7:0] == next_tile[7:0]);
+    wire       idle_quads = !d_valid && !e_valid;
+    wire       next_settled = (next_state == NS_EMPTY) || (next_state == NS_FULL);
+    wire       fill_done = (state == S_FILL_WAIT) && (returned_next[1:0] == 2'b11);
+    wire [1:0] fill_fmt = (returned[0] ? open_slot[3:2] : ret_data[3:2]);
+
+    assign inv_ready = (state == S_RUN) && !open_live && idle_quads && next_settled
+                       && !close_pending && !flush_pending;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state <= S_SWEEP;
+            sweep_row <= 8'd0;
+            merge_sweep_done <= 1'b0;
+            open_live <= 1'b0;
+            open_count <= 3'd0;
+            next_count <= 3'd0;
+            next_state <= NS_EMPTY;
+            next_pending <= 1'b0;
+            close_pending <= 1'b0;
+            flush_pending <= 1'b0;
+            close_done <= 1'b0;
+            flush_done <= 1'b0;
+            open_corner_ok <= 1'b0;
+            beat <= 3'd0;
+            returned <= 6'd0;
+        end else begin
+            close_done <= 1'b0;
+            flush_done <= 1'b0;
+            if (close_req) begin
+                close_pending <= 1'b1;
+            end
+            if (flush_req) begin
+                flush_pending <= 1'b1;
+            end
+
+            // open corners after a fill
+            if (!open_corner_ok) begin
+                open_corner <= corner_value;
+                open_corner_ok <= 1'b1;
+            end
+
+            // next slot
+            if (next_capture) begin
+                next_state <= NS_FULL;
+                next_pending <= 1'b0;
+                next_tile <= next_read_tile;
+                next_slot <= next_forward ? next_slot : bank_rdata;
+                next_version <= new_next_version;
+                next_count <= next_count + 3'd1;
+            end else if (next_state == NS_WRITE) begin
+                next_state <= NS_EMPTY;
+            end else if (plain_read) begin
+                next_state <= NS_READ;
+                next_read_tile <= ahead_tile;
+            end else if (next_drop) begin
+                next_state <= NS_EMPTY;
+            end
+
+            // merge
+            if (merge_fire && fits_open) begin
+                open_slot <= merged_slot;
+                if (first_write) begin
+                    open_version <= new_open_version;
+                    open_count <= open_count + 3'd1;
+                    open_corner <= d_corner;
+                end
+                if (overflow) begin
+                    state <= S_REFIT;
+                    refit_version <= first_write ? {open_count + 3'd1, 1'b1} : new_open_version;
+                    open_count <= first_write ? open_count + 3'd2 : open_count + 3'd1;
+                    refit_seq <= d_seq;
+                end
+            end
+            if (merge_fire && fits_expanded && (|write)) begin
+                open_slot[1] <= 1'b1;
+            end
+
+            case (state)
+                S_SWEEP: begin
+                    sweep_row <= sweep_row + 8'd1;
+                    if (sweep_row == 8'd255) begin
+                        state <= S_RUN;
+                        merge_sweep_done <= 1'b1;
+                    end
+                end
+
+                S_RUN: begin
+                    if (swap) begin
+                        open_live <= 1'b1;
+                        open_tile <= next_tile;
+                        open_slot <= next_slot;
+                        open_version <= next_version;
+                        open_corner <= corner_value;
+                        open_corner_ok <= 1'b1;
+                        next_slot <= open_slot;
+                        next_tile <= open_tile;
+                        next_read_tile <= swap_ahead_tile;
+                        next_pending <= swap_read;
+                        if (open_live) begin
+                            next_state <= NS_WRITE;
+                        end else if (swap_read) begin
+                            next_state <= NS_READ;
+                        end else begin
+                            next_state <= NS_EMPTY;
+                        end
+                    end else if (same_index) begin
+                        open_tile <= d_tile;
+                    end else if (open_miss) begin
+                        evict_tile <= {open_tag, open_tile[7:0]};
+                        evict_return <= S_FILL;
+                        beat <= 3'd0;
+                        returned <= 6'd0;
+                        if (open_valid && open_dirty) begin
+                            state <= S_EVICT;
+                        end else begin
+                            state <= S_FILL;
+                        end
+                    end else if (d_valid && !d_culled && d_on_open && (open_fmt == FMT_EXPANDED) && !xbuf_ready) begin
+                        beat <= 3'd0;
+                        returned <= 6'd0;
+                        if (xbuf_valid && xbuf_dirty) begin
+                            xout_return <= S_XFILL;
+                            state <= S_XOUT;
+                        end else begin
+                            state <= S_XFILL;
+                        end
+                    end else if (close_pending && idle_quads && next_settled) begin
+                        state <= S_CLOSE;
+                    end else if (flush_pending && idle_quads && next_settled && !open_live) begin
+                        flush_row <= 8'd0;
+                        state <= S_FLUSH_READ;
+                    end else if (inv_take) begin
+                        inv_target <= inv_tile;
+                        if (next_state == NS_FULL) begin
+                            next_state <= NS_EMPTY;
+                        end
+                        state <= S_INV_READ;
+                    end
+                end
+
+                S_EVICT: begin
+                    if ((open_fmt == FMT_EXPANDED) && xbuf_holds_victim) begin
+                        xout_return <= evict_return;
+                        state <= S_XOUT;
+                    end else if (wr_ready) begin
+                        beat <= beat + 3'd1;
+                        if (!evict_plane || (beat == 3'd1)) begin
+                            beat <= 3'd0;
+                            state <= evict_return;
+                        end
+                    end
+                end
+
+                S_FILL: begin
+                    if (rd_ready) begin
+                        beat <= beat + 3'd1;
+                        if (beat == 3'd1) begin
+                            state <= S_FILL_WAIT;
+                        end
+                    end
+                end
+
+                S_FILL_WAIT: begin
+                    if (fill_done) begin
+                        state <= S_RUN;
+                        open_version <= new_open_version;
+                        open_count <= open_count + 3'd1;
+                        open_corner_ok <= 1'b0;
+                    end
+                end
+
+                S_XOUT: begin
+                    if (wr_ready) begin
+                        beat <= beat + 3'd1;
+                        if (beat == 3'd6) begin
+                            beat <= 3'd0;
+                            state <= xout_return;
+                        end
+                    end
+                end
+
+                S_XFILL: begin
+                    if (rd_ready) begin
+                        beat <= beat + 3'd1;
+                        if (beat == 3'd5) begin
+                            state <= S_XFILL_WAIT;
+                        end
+                    end
+                end
+
+                S_XFILL_WAIT: begin
+                    if (returned_next == 6'b111111) begin
+                        state <= S_RUN;
+                    end
+                end
+
+                S_REFIT: begin
+                    if (refit_last) begin
+                        if (refit_ok) begin
+                            state <= S_RUN;
+                            open_slot[1] <= 1'b1;
+                            open_slot[3:2] <= FMT_PLANE;
+                            open_slot[24:20] <= refit_rmin;
+                            open_slot[29:25] <= refit_rmax;
+                            open_slot[127:32] <= {fit_dzdy, fit_dzdx, fit_base};
+                            open_slot[191:128] <= refit_mask;
+                            open_slot[511:192] <= refit_residual;
+                            open_version <= refit_version;
+                            open_corner <= fit_corner;
+                        end else begin
+                            state <= S_XLOAD;
+                        end
+                    end
+                end
+
+                S_XLOAD: begin
+                    beat <= 3'd0;
+                    if (xbuf_other_dirty) begin
+                        xout_return <= S_XLOAD;
+                        state <= S_XOUT;
+                    end else begin
+                        state <= S_XSPILL;
+                    end
+                end
+
+                S_XSPILL: begin
+                    if (spill_last) begin
+                        open_slot <= {492'd0, open_tag, FMT_EXPANDED, 1'b1, 1'b1};
+                        open_version <= new_open_version;
+                        open_count <= open_count + 3'd1;
+                        state <= S_RUN;
+                    end
+                end
+
+                S_CLOSE: begin
+                    open_live <= 1'b0;
+                    next_state <= NS_EMPTY;
+                    beat <= 3'd0;
+                    if (xbuf_valid && xbuf_dirty) begin
+                        xout_return <= S_CLOSE_END;
+                        state <= S_XOUT;
+                    end else begin
+                        state <= S_CLOSE_END;
+                    end
+                end
+
+                S_CLOSE_END: begin
+                    close_done <= 1'b1;
+                    close_pending <= 1'b0;
+                    state <= S_RUN;
+                end
+
+                S_FLUSH_READ: begin
+                    state <= S_FLUSH_CAPTURE;
+                end
+
+                S_FLUSH_CAPTURE: begin
+                    open_slot <= bank_rdata;
+                    state <= S_FLUSH_CHECK;
+                end
+
+                S_FLUSH_CHECK: begin
+                    evict_tile <= {open_tag, flush_row};
+                    evict_return <= S_FLUSH_WRITE;
+                    beat <= 3'd0;
+                    if (open_valid && open_dirty) begin
+                        state <= S_EVICT;
+                    end else if (flush_row == 8'd255) begin
+                        flush_done <= 1'b1;
+                        flush_pending <= 1'b0;
+                        state <= S_RUN;
+                    end else begin
+                        flush_row <= flush_row + 8'd1;
+                        state <= S_FLUSH_READ;
+                    end
+                end
+
+                S_FLUSH_WRITE: begin
+                    if (flush_row == 8'd255) begin
+                        flush_done <= 1'b1;
+                        flush_pending <= 1'b0;
+                        state <= S_RUN;
+                    end else begin
+                        flush_row <= flush_row + 8'd1;
+                        state <= S_FLUSH_READ;
+                    end
+                end
+
+                S_INV_READ: begin
+                    state <= S_INV_CAPTURE;
+                end
+
+                S_INV_CAPTURE: begin
+                    open_slot <= bank_rdata;
+                    state <= S_INV_CHECK;
+                end
+
+                S_INV_CHECK: begin
+                    state <= S_RUN;
+                end
+
+                default: begin
+                    state <= S_RUN;
+                end
+            endcase
+
+            // fill beats land in the open slot
+            if (fill_return) begin
+                if (ret_tag[0]) begin
+                    open_slot[511:256] <= ret_data;
+                end else begin
+                    open_slot[255:0] <= ret_data;
+                end
+            end
+            if (fill_done) begin
+                open_slot[0] <= 1'b1;
+                open_slot[1] <= 1'b0;
+                open_slot[19:4] <= open_tile[23:8];
+                if (fill_fmt != FMT_PLANE) begin
+                    open_slot[511:20] <= 492'd0;
+                end
+            end
+            if (((state == S_FILL) || (state == S_FILL_WAIT)) || ((state == S_XFILL) || (state == S_XFILL_WAIT))) begin
+                returned <= returned_next;
+            end
+        end
+    end
+
+    assign merge_idle = idle_quads && (state == S_RUN) && !refit_busy && !open_miss && next_settled && !close_pending
+                        && !flush_pending;
+
+endmodule
