@@ -1,0 +1,2219 @@
+`timescale 1ns/1ps
+
+module seabed_hz_tb;
+  import hz_model_pkg::*;
+
+  localparam bit [11:0] ADDRESS_CTRL = 12'h000;
+  localparam bit [11:0] ADDRESS_CLEAR_DEPTH = 12'h004;
+  localparam bit [11:0] ADDRESS_COMP_BASE = 12'h008;
+  localparam bit [11:0] ADDRESS_EXP_BASE = 12'h00C;
+  localparam bit [11:0] ADDRESS_CMD_FIRST = 12'h010;
+  localparam bit [11:0] ADDRESS_CMD_COUNT = 12'h014;
+  localparam bit [11:0] ADDRESS_CMD = 12'h018;
+  localparam bit [11:0] ADDRESS_STATUS = 12'h01C;
+  localparam bit [11:0] ADDRESS_ID = 12'h020;
+  localparam bit [11:0] ADDRESS_CONFIG = 12'h024;
+
+  localparam int COMMAND_NONE = 0;
+  localparam int COMMAND_CLEAR = 1;
+  localparam int COMMAND_FLUSH = 2;
+  localparam int COMMAND_REBUILD = 3;
+
+  localparam bit [31:0] ID_VALUE = 32'h5EB0_0001;
+  localparam int SETTLE_CYCLES = 20;
+  localparam int RESULT_TIMEOUT = 20000;
+  localparam int MAX_ERRORS = 8;
+
+  // clocks
+  logic clk = 0;
+  logic pclk = 0;
+  int clk_high_ps = 444;
+  int clk_low_ps = 445;
+
+  initial begin
+    real period;
+    int total_ps;
+    period = 0.889;
+    void'($value$plusargs("period_ns=%f", period));
+    total_ps = $rtoi(period * 1000.0 + 0.5);
+    clk_high_ps = total_ps / 2;
+    clk_low_ps = total_ps - clk_high_ps;
+    forever begin
+      #(clk_low_ps / 1000.0);
+      clk = 1;
+      #(clk_high_ps / 1000.0);
+      clk = 0;
+    end
+  end
+
+  // pclk starts out of phase with clk
+  initial begin
+    #1.3;
+    forever begin
+      #5.0;
+      pclk = 1;
+      #5.0;
+      pclk = 0;
+    end
+  end
+
+  // ports
+  logic rst_n = 0;
+  logic apb_presetn = 0;
+  logic q_valid = 0;
+  logic q_ready;
+  logic [7:0] q_id = 0;
+  logic [23:0] q_tile = 0;
+  logic [3:0] q_pos = 0;
+  logic [3:0] q_cov = 0;
+  logic [95:0] q_depth = 0;
+  logic [31:0] q_base = 0;
+  logic [31:0] q_dzdx = 0;
+  logic [31:0] q_dzdy = 0;
+  logic r_hz_valid;
+  logic [7:0] r_hz_id;
+  logic [1:0] r_hz_verdict;
+  logic r_pm_valid;
+  logic [7:0] r_pm_id;
+  logic [3:0] r_pm_mask;
+  logic l2_rq_valid;
+  logic [31:0] l2_rq_addr;
+  logic [5:0] l2_rq_tag;
+  logic l2_rq_credit = 0;
+  logic l2_rd_valid = 0;
+  logic [5:0] l2_rd_tag = 0;
+  logic [255:0] l2_rd_data = 0;
+  logic l2_wr_valid;
+  logic [31:0] l2_wr_addr;
+  logic [255:0] l2_wr_data;
+  logic l2_wr_credit = 0;
+  logic l2_wr_ack = 0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = 0;
+  logic [31:0] apb_pwdata = 0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [15:0] scan_out;
+
+  seabed_hz dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .apb_presetn(apb_presetn),
+    .q_valid(q_valid),
+    .q_ready(q_ready),
+    .q_id(q_id),
+    .q_tile(q_tile),
+    .q_pos(q_pos),
+    .q_cov(q_cov),
+    .q_depth(q_depth),
+    .q_base(q_base),
+    .q_dzdx(q_dzdx),
+    .q_dzdy(q_dzdy),
+    .r_hz_valid(r_hz_valid),
+    .r_hz_id(r_hz_id),
+    .r_hz_verdict(r_hz_verdict),
+    .r_pm_valid(r_pm_valid),
+    .r_pm_id(r_pm_id),
+    .r_pm_mask(r_pm_mask),
+    .l2_rq_valid(l2_rq_valid),
+    .l2_rq_addr(l2_rq_addr),
+    .l2_rq_tag(l2_rq_tag),
+    .l2_rq_credit(l2_rq_credit),
+    .l2_rd_valid(l2_rd_valid),
+    .l2_rd_tag(l2_rd_tag),
+    .l2_rd_data(l2_rd_data),
+    .l2_wr_valid(l2_wr_valid),
+    .l2_wr_addr(l2_wr_addr),
+    .l2_wr_data(l2_wr_data),
+    .l2_wr_credit(l2_wr_credit),
+    .l2_wr_ack(l2_wr_ack),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  // reporting
+  int errors = 0;
+  longint cycle = 0;
+  string test_name = "hit";
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  // a hang or a lost result ends the run at once
+  function automatic void fatal(string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  hz_model model;
+  rng_t rng;
+
+  // configuration: registers on pclk and their copies on clk
+  bit [31:0] pclk_ctrl;
+  bit [31:0] pclk_clear_depth;
+  bit [31:0] pclk_comp_base;
+  bit [31:0] pclk_exp_base;
+  bit [31:0] pclk_cmd_first;
+  bit [31:0] pclk_cmd_count;
+  bit [3:0] copy_ctrl;
+  bit [23:0] copy_clear_depth;
+  bit [31:0] copy_comp_base;
+  bit [31:0] copy_exp_base;
+
+  function automatic void pclk_registers_reset();
+    pclk_ctrl = 32'hF;
+    pclk_clear_depth = 32'hFF_FFFF;
+    pclk_comp_base = 0;
+    pclk_exp_base = 0;
+    pclk_cmd_first = 0;
+    pclk_cmd_count = 0;
+  endfunction
+
+  function automatic void copies_reset();
+    copy_ctrl = 4'hF;
+    copy_clear_depth = 24'hFF_FFFF;
+    copy_comp_base = 0;
+    copy_exp_base = 0;
+    model.clear_depth = copy_clear_depth;
+  endfunction
+
+  function automatic void copies_load();
+    copy_ctrl = pclk_ctrl[3:0];
+    copy_clear_depth = pclk_clear_depth[23:0];
+    copy_comp_base = pclk_comp_base;
+    copy_exp_base = pclk_exp_base;
+    model.clear_depth = copy_clear_depth;
+  endfunction
+
+  function automatic bit copies_differ();
+    return copy_ctrl != pclk_ctrl[3:0] || copy_clear_depth != pclk_clear_depth[23:0]
+           || copy_comp_base != pclk_comp_base || copy_exp_base != pclk_exp_base;
+  endfunction
+
+  // quad stream state
+  typedef struct {
+    quad_t q;
+    int gap;
+    bit settle;
+    int serial;
+  } send_entry_t;
+
+  typedef struct {
+    bit marker;
+    int kind;
+    bit [23:0] first;
+    int count;
+    quad_t q;
+    int func;
+    bit write_enable;
+    bit settled;
+    longint accept_cycle;
+    int serial;
+  } accepted_entry_t;
+
+  typedef struct {
+    bit [7:0] id;
+    bit [3:0] mask;
+    int serial;
+    bit [23:0] tile;
+    longint verdict_cycle;
+  } mask_entry_t;
+
+  send_entry_t send_q[$];
+  accepted_entry_t accepted_q[$];
+  mask_entry_t mask_q[$];
+  send_entry_t current;
+  bit presenting = 0;
+  bit current_settled = 0;
+  bit quad_hold = 0;
+  bit command_armed = 0;
+  int command_armed_kind;
+  bit [23:0] command_armed_first;
+  int command_armed_count;
+  bit command_boundary_seen = 0;
+  int next_serial = 0;
+  longint last_result_cycle = 0;
+  longint present_start_cycle = 0;
+  int quads_accepted = 0;
+  int verdicts_seen = 0;
+  int masks_seen = 0;
+  int exact_verdicts = 0;
+  int culls_seen = 0;
+  int accepts_seen = 0;
+
+  longint accept_cycle_of[int];
+  longint verdict_cycle_of[int];
+  longint mask_cycle_of[int];
+  int verdict_of[int];
+  bit [3:0] mask_of[int];
+
+  // reset tracking on clk
+  int reset_request_cycles = 0;
+  bit rst_sampled_1 = 0;
+  bit rst_sampled_2 = 0;
+  bit in_reset = 1;
+  longint reset_end_cycle = -1000;
+  int core_resets = 0;
+  bit sweep_window = 0;
+
+  // L2 crossbar model
+  typedef struct {
+    bit [5:0] tag;
+    bit [31:0] address;
+    int tile;
+    longint due;
+  } read_entry_t;
+
+  typedef struct {
+    bit [31:0] address;
+    bit [255:0] data;
+    int tile;
+    longint due;
+  } write_entry_t;
+
+  bit [255:0] memory[bit [31:0]];
+  read_entry_t reads[$];
+  write_entry_t writes[$];
+  int reads_by_tile[int];
+  int writes_by_tile[int];
+  longint read_credit_returns[$];
+  longint write_credit_returns[$];
+  int read_credit_balance = 0;
+  int write_credit_balance = 0;
+  int read_credits_initial = 0;
+  int write_credits_initial = 0;
+  longint credit_start_cycle = 1 << 40;
+  longint last_ack_due = 0;
+
+  int l2_read_depth = 8;
+  int l2_write_depth = 8;
+  int l2_latency_min = 4;
+  int l2_latency_max = 40;
+  bit l2_in_order = 0;
+  int l2_credit_delay_min = 1;
+  int l2_credit_delay_max = 6;
+  int l2_ack_delay_min = 2;
+  int l2_ack_delay_max = 30;
+
+  int l2_reads_total = 0;
+  int l2_writes_total = 0;
+  bit measure_headers = 0;
+  bit [23:0] measure_first_tile;
+  int measure_tile_count;
+  longint header_first_cycle = -1;
+  longint header_last_cycle = -1;
+  int header_writes_measured = 0;
+  bit l2_quiet_check = 0;
+
+  function automatic bit [255:0] default_beat(bit [31:0] address);
+    bit [255:0] beat;
+    bit [63:0] mix;
+    mix = {32'h9E3779B9, address} ^ 64'hD1B54A32D192ED03;
+    for (int w = 0; w < 4; w++) begin
+      mix ^= mix >> 29;
+      mix *= 64'hBF58476D1CE4E5B9;
+      mix ^= mix >> 32;
+      beat[64*w +: 64] = mix;
+    end
+    return beat;
+  endfunction
+
+  function automatic bit [255:0] memory_read(bit [31:0] address);
+    if (memory.exists(address))
+      return memory[address];
+    return default_beat(address);
+  endfunction
+
+  // beat address to tile and area, by the clk copies of the bases
+  function automatic bit decode_address(bit [31:0] address, output int tile, output bit expanded,
+                                        output int beat);
+    bit [31:0] offset;
+    offset = address - copy_comp_base;
+    if (offset < 32'h0200_0000) begin
+      tile = offset / 2;
+      beat = offset % 2;
+      expanded = 0;
+      return 1;
+    end
+    offset = address - copy_exp_base;
+    if (offset < 32'h0600_0000) begin
+      tile = offset / 6;
+      beat = offset % 6;
+      expanded = 1;
+      return 1;
+    end
+    tile = -1;
+    beat = 0;
+    expanded = 0;
+    return 0;
+  endfunction
+
+  function automatic longint random_between(int low, int high);
+    return rng.range(low, high);
+  endfunction
+
+  function automatic void l2_reset();
+    foreach (writes[n])
+      memory[writes[n].address] = writes[n].data;
+    writes.delete();
+    reads.delete();
+    reads_by_tile.delete();
+    writes_by_tile.delete();
+    read_credit_returns.delete();
+    write_credit_returns.delete();
+    read_credit_balance = 0;
+    write_credit_balance = 0;
+    read_credits_initial = l2_read_depth;
+    write_credits_initial = l2_write_depth;
+    credit_start_cycle = 1 << 40;
+    last_ack_due = 0;
+  endfunction
+
+  function automatic int pop_due(ref longint returns[$]);
+    int best;
+    best = -1;
+    foreach (returns[n])
+      if (returns[n] <= cycle && (best < 0 || returns[n] < returns[best]))
+        best = n;
+    if (best >= 0)
+      returns.delete(best);
+    return best >= 0;
+  endfunction
+
+  function automatic void l2_step();
+    int tile;
+    bit expanded;
+    int beat;
+    read_entry_t read;
+    write_entry_t write;
+    int candidates[$];
+    int pick;
+
+    // read request
+    if (l2_rq_valid === 1'b1) begin
+      if (in_reset)
+        fail("l2_rq_valid during reset");
+      else if (l2_quiet_check)
+        fail("L2 read request before the reset sweep ended");
+      else begin
+        l2_reads_total++;
+        if (read_credit_balance <= 0)
+          fail($sformatf("read request at %08h without a read credit", l2_rq_addr));
+        read_credit_balance--;
+        foreach (reads[n])
+          if (reads[n].tag == l2_rq_tag)
+            fail($sformatf("read tag %0d reused while outstanding (address %08h)", l2_rq_tag, l2_rq_addr));
+        if (!decode_address(l2_rq_addr, tile, expanded, beat))
+          fail($sformatf("read address %08h is outside every tile area", l2_rq_addr));
+        if (tile >= 0 && writes_by_tile.exists(tile) && writes_by_tile[tile] > 0)
+          fail($sformatf("read of tile %06h (address %08h) while a write to it is not acknowledged", tile, l2_rq_addr));
+        read.tag = l2_rq_tag;
+        read.address = l2_rq_addr;
+        read.tile = tile;
+        read.due = cycle + random_between(l2_latency_min, l2_latency_max);
+        reads.push_back(read);
+        if (reads_by_tile.exists(tile))
+          reads_by_tile[tile]++;
+        else
+          reads_by_tile[tile] = 1;
+        read_credit_returns.push_back(cycle + random_between(l2_credit_delay_min, l2_credit_delay_max));
+      end
+    end
+
+    // write request
+    if (l2_wr_valid === 1'b1) begin
+      if (in_reset)
+        fail("l2_wr_valid during reset");
+      else if (l2_quiet_check)
+        fail("L2 write before the reset sweep ended");
+      else begin
+        l2_writes_total++;
+        if (write_credit_balance <= 0)
+          fail($sformatf("write to %08h without a write credit", l2_wr_addr));
+        write_credit_balance--;
+        if (writes.size() >= 16)
+          fail("more than 16 writes outstanding");
+        if (!decode_address(l2_wr_addr, tile, expanded, beat))
+          fail($sformatf("write address %08h is outside every tile area", l2_wr_addr));
+        if (tile >= 0 && reads_by_tile.exists(tile) && reads_by_tile[tile] > 0)
+          fail($sformatf("write to tile %06h (address %08h) while a read of it is outstanding", tile, l2_wr_addr));
+        write.address = l2_wr_addr;
+        write.data = l2_wr_data;
+        write.tile = tile;
+        write.due = cycle + random_between(l2_ack_delay_min, l2_ack_delay_max);
+        if (write.due <= last_ack_due)
+          write.due = last_ack_due + 1;
+        last_ack_due = write.due;
+        writes.push_back(write);
+        if (writes_by_tile.exists(tile))
+          writes_by_tile[tile]++;
+        else
+          writes_by_tile[tile] = 1;
+        write_credit_returns.push_back(cycle + random_between(l2_credit_delay_min, l2_credit_delay_max));
+        if (measure_headers && !expanded && beat == 0 && tile >= measure_first_tile
+            && tile < measure_first_tile + measure_tile_count) begin
+          if (header_first_cycle < 0)
+            header_first_cycle = cycle;
+          header_last_cycle = cycle;
+          header_writes_measured++;
+        end
+      end
+    end
+
+    // credits, one pulse a cycle on each channel
+    l2_rq_credit = 0;
+    l2_wr_credit = 0;
+    if (!in_reset && cycle >= credit_start_cycle) begin
+      if (read_credits_initial > 0) begin
+        read_credits_initial--;
+        l2_rq_credit = 1;
+      end else if (pop_due(read_credit_returns)) begin
+        l2_rq_credit = 1;
+      end
+      if (write_credits_initial > 0) begin
+        write_credits_initial--;
+        l2_wr_credit = 1;
+      end else if (pop_due(write_credit_returns)) begin
+        l2_wr_credit = 1;
+      end
+      if (l2_rq_credit)
+        read_credit_balance++;
+      if (l2_wr_credit)
+        write_credit_balance++;
+    end
+
+    // read data, in any order among the due reads
+    l2_rd_valid = 0;
+    l2_rd_tag = rng.next32();
+    l2_rd_data = {rng.next64(), rng.next64(), rng.next64(), rng.next64()};
+    if (!in_reset) begin
+      foreach (reads[n]) begin
+        if (reads[n].due <= cycle)
+          candidates.push_back(n);
+        if (l2_in_order)
+          break;
+      end
+      if (candidates.size() > 0) begin
+        pick = candidates[rng.range(0, candidates.size() - 1)];
+        read = reads[pick];
+        reads.delete(pick);
+        reads_by_tile[read.tile]--;
+        l2_rd_valid = 1;
+        l2_rd_tag = read.tag;
+        l2_rd_data = memory_read(read.address);
+      end
+    end
+
+    // write acknowledge, in write order; the write becomes visible with it
+    l2_wr_ack = 0;
+    if (!in_reset && writes.size() > 0 && writes[0].due <= cycle) begin
+      write = writes.pop_front();
+      memory[write.address] = write.data;
+      writes_by_tile[write.tile]--;
+      l2_wr_ack = 1;
+    end
+  endfunction
+
+  // results
+  function automatic void process_markers();
+    accepted_entry_t entry;
+    while (accepted_q.size() > 0 && accepted_q[0].marker) begin
+      entry = accepted_q.pop_front();
+      case (entry.kind)
+        COMMAND_CLEAR: model.clear(entry.first, entry.count);
+        COMMAND_FLUSH: model.flush();
+        COMMAND_REBUILD: model.rebuild(entry.first, entry.count);
+        default: model.command_start();
+      endcase
+    end
+  endfunction
+
+  function automatic void monitor_step();
+    accepted_entry_t entry;
+    mask_entry_t expected_mask;
+    int expected;
+    bit [3:0] true_mask;
+    bit [3:0] merged_mask;
+    int verdict;
+
+    if (in_reset) begin
+      if (r_hz_valid === 1'b1)
+        fail("r_hz_valid during reset");
+      if (r_pm_valid === 1'b1)
+        fail("r_pm_valid during reset");
+      return;
+    end
+
+    process_markers();
+
+    if (r_hz_valid === 1'b1) begin
+      verdicts_seen++;
+      last_result_cycle = cycle;
+      verdict = r_hz_verdict;
+      if (accepted_q.size() == 0) begin
+        fail($sformatf("verdict for id %02h with no quad accepted", r_hz_id));
+      end else begin
+        entry = accepted_q.pop_front();
+        verdict_cycle_of[entry.serial] = cycle;
+        verdict_of[entry.serial] = verdict;
+        if (r_hz_id !== entry.q.id)
+          fail($sformatf("verdict id %02h, expected %02h (quad %0d)", r_hz_id, entry.q.id, entry.serial));
+        if (cycle - entry.accept_cycle != 3)
+          fail($sformatf("verdict of quad %0d came %0d cycles after acceptance, not 3", entry.serial,
+                         cycle - entry.accept_cycle));
+        if (verdict == 3) begin
+          fail($sformatf("verdict 3 driven for quad %0d", entry.serial));
+          verdict = VERDICT_FULL;
+        end
+        if (!model.known(entry.q.tile)) begin
+          fail($sformatf("bench error: quad %0d draws tile %06h, which is not cleared", entry.serial, entry.q.tile));
+        end else begin
+          model.process(entry.q, entry.func, entry.write_enable, verdict, entry.settled, expected, true_mask,
+                        merged_mask);
+          if (expected >= 0) begin
+            exact_verdicts++;
+            if (verdict != expected)
+              fail($sformatf("quad %0d id %02h tile %06h pos %0d cov %b func %0d: verdict %s, expected %s",
+                             entry.serial, entry.q.id, entry.q.tile, entry.q.pos, entry.q.cov, entry.func,
+                             verdict_name(verdict), verdict_name(expected)));
+          end
+          if (verdict == VERDICT_CULL && true_mask != 0)
+            fail($sformatf("quad %0d id %02h tile %06h: culled but samples %b pass", entry.serial, entry.q.id,
+                           entry.q.tile, true_mask));
+          if (verdict == VERDICT_ACCEPT && true_mask != entry.q.cov)
+            fail($sformatf("quad %0d id %02h tile %06h: accepted but only samples %b of %b pass", entry.serial,
+                           entry.q.id, entry.q.tile, true_mask, entry.q.cov));
+          if (verdict == VERDICT_CULL)
+            culls_seen++;
+          if (verdict == VERDICT_ACCEPT)
+            accepts_seen++;
+        end
+        expected_mask.id = entry.q.id;
+        expected_mask.mask = merged_mask;
+        expected_mask.serial = entry.serial;
+        expected_mask.tile = entry.q.tile;
+        expected_mask.verdict_cycle = cycle;
+        mask_q.push_back(expected_mask);
+      end
+      process_markers();
+    end
+
+    if (r_pm_valid === 1'b1) begin
+      masks_seen++;
+      last_result_cycle = cycle;
+      if (mask_q.size() == 0) begin
+        fail($sformatf("pass mask for id %02h with no verdict before it", r_pm_id));
+      end else begin
+        expected_mask = mask_q.pop_front();
+        mask_cycle_of[expected_mask.serial] = cycle;
+        mask_of[expected_mask.serial] = r_pm_mask;
+        if (r_pm_id !== expected_mask.id)
+          fail($sformatf("pass mask id %02h, expected %02h (quad %0d)", r_pm_id, expected_mask.id,
+                         expected_mask.serial));
+        else if (r_pm_mask !== expected_mask.mask)
+          fail($sformatf("quad %0d id %02h tile %06h: pass mask %b, expected %b", expected_mask.serial,
+                         expected_mask.id, expected_mask.tile, r_pm_mask, expected_mask.mask));
+      end
+    end
+
+    if (mask_q.size() > 0 && cycle - mask_q[0].verdict_cycle > RESULT_TIMEOUT)
+      fatal($sformatf("no pass mask for quad %0d after %0d cycles", mask_q[0].serial, RESULT_TIMEOUT));
+    if (accepted_q.size() > 0 && !accepted_q[0].marker && cycle - accepted_q[0].accept_cycle > RESULT_TIMEOUT)
+      fatal($sformatf("no verdict for quad %0d", accepted_q[0].serial));
+  endfunction
+
+  function automatic bit results_pending();
+    return accepted_q.size() > 0 || mask_q.size() > 0;
+  endfunction
+
+  function automatic bit settle_ready();
+    return !results_pending() && cycle - last_result_cycle > SETTLE_CYCLES && !command_armed;
+  endfunction
+
+  function automatic void drive_idle_payload();
+    q_id = rng.next32();
+    q_tile = rng.next32();
+    q_pos = rng.next32();
+    q_cov = rng.next32();
+    q_depth = {rng.next32(), rng.next64()};
+    q_base = rng.next32();
+    q_dzdx = rng.next32();
+    q_dzdy = rng.next32();
+  endfunction
+
+  function automatic void driver_step();
+    accepted_entry_t entry;
+
+    // the port closes for a command: its effect goes between the quads before and after
+    if (command_armed && !in_reset && q_ready !== 1'b1) begin
+      entry.marker = 1;
+      entry.kind = command_armed_kind;
+      entry.first = command_armed_first;
+      entry.count = command_armed_count;
+      accepted_q.push_back(entry);
+      command_armed = 0;
+      command_boundary_seen = 1;
+    end
+
+    if (!presenting) begin
+      if (send_q.size() > 0 && send_q[0].gap > 0) begin
+        send_q[0].gap--;
+      end else if (send_q.size() > 0 && !quad_hold && (!send_q[0].settle || settle_ready())) begin
+        current = send_q.pop_front();
+        current_settled = current.settle;
+        presenting = 1;
+        present_start_cycle = cycle;
+        q_id = current.q.id;
+        q_tile = current.q.tile;
+        q_pos = current.q.pos;
+        q_cov = current.q.cov;
+        q_depth = current.q.depth;
+        q_base = current.q.base;
+        q_dzdx = current.q.dzdx;
+        q_dzdy = current.q.dzdy;
+      end
+    end
+
+    if (!presenting) begin
+      q_valid = 0;
+      drive_idle_payload();
+      return;
+    end
+    q_valid = 1;
+
+    // a reset sampled in the last edge discards what the next edge would capture
+    if (q_ready === 1'b1 && rst_sampled_1 && !in_reset) begin
+      entry.marker = 0;
+      entry.q = current.q;
+      entry.func = copy_ctrl[2:0];
+      entry.write_enable = copy_ctrl[3];
+      entry.settled = current_settled;
+      entry.accept_cycle = cycle;
+      entry.serial = current.serial;
+      accepted_q.push_back(entry);
+      accept_cycle_of[current.serial] = cycle;
+      quads_accepted++;
+      presenting = 0;
+    end else if (cycle - present_start_cycle > RESULT_TIMEOUT && !in_reset) begin
+      fatal($sformatf("quad %0d not accepted after %0d cycles", current.serial, RESULT_TIMEOUT));
+    end
+  endfunction
+
+  // all clk-side bench activity happens at the falling edge
+  always @(negedge clk) begin
+    cycle++;
+    rst_sampled_2 = rst_sampled_1;
+    rst_sampled_1 = rst_n;
+
+    if (!rst_sampled_2 && !in_reset) begin
+      // the unit's registers took the reset at the last edge
+      in_reset = 1;
+      core_resets++;
+      accepted_q.delete();
+      mask_q.delete();
+      send_q.delete();
+      presenting = 0;
+      command_armed = 0;
+      l2_reset();
+      model.reset_core();
+      copies_reset();
+    end
+    if (in_reset && rst_sampled_1 && rst_sampled_2) begin
+      in_reset = 0;
+    end
+    if (rst_sampled_1 && !rst_sampled_2) begin
+      reset_end_cycle = cycle;
+      credit_start_cycle = cycle + 4;
+      sweep_window = 1;
+      l2_quiet_check = 1;
+    end
+
+    // the sweep keeps the port closed for 256 cycles
+    if (sweep_window) begin
+      if (cycle < reset_end_cycle + 256) begin
+        if (q_ready === 1'b1)
+          fail($sformatf("q_ready high %0d cycles after reset, during the sweep", cycle - reset_end_cycle));
+      end else begin
+        sweep_window = 0;
+      end
+    end
+    if (l2_quiet_check && q_ready === 1'b1 && !sweep_window)
+      l2_quiet_check = 0;
+    if (in_reset && rst_sampled_1 && q_ready === 1'b1)
+      fail("q_ready high during reset");
+
+    monitor_step();
+    l2_step();
+    driver_step();
+
+    if (reset_request_cycles > 0) begin
+      rst_n = 0;
+      reset_request_cycles--;
+    end else begin
+      rst_n = 1;
+    end
+  end
+
+  // APB master
+  bit apb_in_flight = 0;
+  int apb_accesses = 0;
+
+  // apb_pready is low from the first edge that samples apb_presetn low
+  bit apb_reset_sampled = 1;
+
+  always @(posedge pclk)
+    apb_reset_sampled = !apb_presetn;
+
+  always @(negedge pclk) begin
+    #0.001;
+    if (apb_reset_sampled && apb_pready === 1'b1)
+      fail("apb_pready high during apb_presetn");
+  end
+
+  // one access; done is 0 when an APB reset abandons it
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                            input bit immediate, output bit [31:0] read_data, output bit error,
+                            output bit done);
+    int waited;
+    bit started_in_core_reset;
+    done = 0;
+    error = 0;
+    read_data = 0;
+    if (!immediate)
+      @(negedge pclk);
+    #0.001;
+    if (!apb_presetn)
+      return;
+    apb_in_flight = 1;
+    started_in_core_reset = !rst_n;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? write_data : rng.next32();
+    @(negedge pclk);
+    #0.001;
+    if (!apb_presetn) begin
+      apb_psel = 0;
+      apb_in_flight = 0;
+      return;
+    end
+    apb_penable = 1;
+    waited = 0;
+    forever begin
+      #0.001;
+      if (!apb_presetn) begin
+        apb_psel = 0;
+        apb_penable = 0;
+        apb_in_flight = 0;
+        return;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      @(negedge pclk);
+      waited++;
+      if (waited > 2000) begin
+        fatal($sformatf("APB access to %03h never completed", address));
+        apb_psel = 0;
+        apb_penable = 0;
+        apb_in_flight = 0;
+        return;
+      end
+    end
+    if (started_in_core_reset && !rst_n)
+      fail($sformatf("APB access to %03h completed while rst_n is asserted", address));
+    read_data = apb_prdata;
+    error = apb_pslverr === 1'b1;
+    @(negedge pclk);
+    #0.001;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = rng.next32();
+    apb_pwdata = rng.next32();
+    apb_in_flight = 0;
+    apb_accesses++;
+    done = 1;
+  endtask
+
+  task automatic wait_driver_idle();
+    while (presenting)
+      @(posedge clk);
+  endtask
+
+  function automatic bit register_writable(bit [11:0] address);
+    return address inside {ADDRESS_CTRL, ADDRESS_CLEAR_DEPTH, ADDRESS_COMP_BASE, ADDRESS_EXP_BASE,
+                           ADDRESS_CMD_FIRST, ADDRESS_CMD_COUNT};
+  endfunction
+
+  // access with bookkeeping: quads wait while the clk copies change
+  task automatic apb(input bit write, input bit [11:0] address, input bit [31:0] value,
+                     output bit [31:0] read_data, input bit expect_error = 0, input bit immediate = 0);
+    bit error;
+    bit done;
+    bit held;
+    bit [31:0] saved_ctrl;
+    bit [31:0] saved_clear_depth;
+    bit [31:0] saved_comp_base;
+    bit [31:0] saved_exp_base;
+    bit changes;
+
+    saved_ctrl = pclk_ctrl;
+    saved_clear_depth = pclk_clear_depth;
+    saved_comp_base = pclk_comp_base;
+    saved_exp_base = pclk_exp_base;
+    if (write && !expect_error) begin
+      case (address)
+        ADDRESS_CTRL: pclk_ctrl = value & 32'hF;
+        ADDRESS_CLEAR_DEPTH: pclk_clear_depth = value & 32'hFF_FFFF;
+        ADDRESS_COMP_BASE: pclk_comp_base = value;
+        ADDRESS_EXP_BASE: pclk_exp_base = value;
+        default: ;
+      endcase
+    end
+    changes = copies_differ();
+    held = 0;
+    if (changes && !quad_hold) begin
+      quad_hold = 1;
+      held = 1;
+      wait_driver_idle();
+    end
+    apb_access(write, address, value, immediate, read_data, error, done);
+    if (!done) begin
+      pclk_ctrl = saved_ctrl;
+      pclk_clear_depth = saved_clear_depth;
+      pclk_comp_base = saved_comp_base;
+      pclk_exp_base = saved_exp_base;
+    end else begin
+      if (error != expect_error)
+        fail($sformatf("APB %s of %03h: pslverr %0d, expected %0d", write ? "write" : "read", address, error,
+                       expect_error));
+      if (write && !error) begin
+        if (address == ADDRESS_CMD_FIRST)
+          pclk_cmd_first = value & 32'hFF_FFFF;
+        if (address == ADDRESS_CMD_COUNT)
+          pclk_cmd_count = value & 32'h1FF_FFFF;
+      end
+      if (!in_reset)
+        copies_load();
+    end
+    if (held)
+      quad_hold = 0;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] value, bit expect_error = 0);
+    bit [31:0] unused;
+    apb(1, address, value, unused, expect_error);
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] value, input bit expect_error = 0);
+    apb(0, address, 0, value, expect_error);
+  endtask
+
+  task automatic apb_check(bit [11:0] address, bit [31:0] field_mask, bit [31:0] expected);
+    bit [31:0] value;
+    apb_read(address, value);
+    if ((value & field_mask) != (expected & field_mask))
+      fail($sformatf("register %03h reads %08h, expected %08h in bits %08h", address, value, expected, field_mask));
+  endtask
+
+  // helpers on the quad stream
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_sent();
+    while (send_q.size() > 0 || presenting)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_results();
+    wait_sent();
+    while (results_pending())
+      @(posedge clk);
+  endtask
+
+  task automatic wait_settled();
+    wait_results();
+    while (!settle_ready())
+      @(posedge clk);
+  endtask
+
+  function automatic int send(quad_t q, int gap = 0, bit settle = 0);
+    send_entry_t entry;
+    entry.q = q;
+    entry.q.id = next_serial[7:0];
+    entry.gap = gap;
+    entry.settle = settle;
+    entry.serial = next_serial;
+    next_serial++;
+    send_q.push_back(entry);
+    return entry.serial;
+  endfunction
+
+  task automatic set_ctrl(int func, bit write_enable);
+    wait_sent();
+    apb_write(ADDRESS_CTRL, {28'h0, write_enable, func[2:0]});
+  endtask
+
+  // a command; midstream leaves the quad stream running and finds the boundary at the port
+  task automatic command(int kind, bit [23:0] first = 0, int count = 0, bit midstream = 0);
+    bit [31:0] status;
+    accepted_entry_t entry;
+    int polls;
+    if (kind == COMMAND_CLEAR || kind == COMMAND_REBUILD) begin
+      apb_write(ADDRESS_CMD_FIRST, first);
+      apb_write(ADDRESS_CMD_COUNT, count);
+    end
+    if (!midstream) begin
+      quad_hold = 1;
+      wait_driver_idle();
+      entry.marker = 1;
+      entry.kind = kind;
+      entry.first = first;
+      entry.count = count;
+      accepted_q.push_back(entry);
+    end else begin
+      command_armed_kind = kind;
+      command_armed_first = first;
+      command_armed_count = count;
+      command_boundary_seen = 0;
+      command_armed = 1;
+    end
+    apb_write(ADDRESS_CMD, kind);
+    polls = 0;
+    do begin
+      apb_read(ADDRESS_STATUS, status);
+      polls++;
+      if (polls > 400) begin
+        fatal("command stays busy");
+        break;
+      end
+    end while (status[0]);
+    if (midstream && command_armed) begin
+      fail("the quad port did not close for a command");
+      command_armed = 0;
+    end
+    while (writes.size() > 0)
+      @(posedge clk);
+    if (!midstream)
+      quad_hold = 0;
+  endtask
+
+  // image of every known tile in L2, after a flush
+  function automatic int image_depth(bit [511:0] image, bit [23:0] tile, int i, int clear_depth);
+    int format;
+    bit [1535:0] expanded;
+    int plane;
+    format = image[3:2];
+    if (format == FORMAT_CLEAR)
+      return clear_depth;
+    if (format == FORMAT_EXPANDED) begin
+      for (int j = 0; j < 6; j++)
+        expanded[256*j +: 256] = memory_read(copy_exp_base + 6 * tile + j);
+      return expanded[24*i +: 24];
+    end
+    if (!image[128 + i])
+      return clear_depth;
+    plane = plane_eval(image[63:32], image[95:64], image[127:96], i % 8, i / 8);
+    return plane + $signed(image[192 + 5*i +: 5]);
+  endfunction
+
+  task automatic check_image(string where);
+    bit [511:0] actual;
+    bit [511:0] expected;
+    bit [511:0] care;
+    bit [511:0] difference;
+    tile_state state;
+    int checked;
+    int failures;
+    int depth_actual;
+    int depth_expected;
+    bit [31:0] address;
+    checked = 0;
+    failures = 0;
+    foreach (model.tiles[t]) begin
+      state = model.tiles[t];
+      address = copy_comp_base + 2 * t;
+      actual = {memory_read(address + 1), memory_read(address)};
+      expected = state.image();
+      care = state.image_care();
+      difference = (actual ^ expected) & care;
+      checked++;
+      if (actual[3:2] != expected[3:2]) begin
+        fail($sformatf("%s: tile %06h format in L2 %s, model %s", where, t, format_name(actual[3:2]),
+                       format_name(state.format)));
+        failures++;
+      end else if (difference != 0) begin
+        for (int b = 0; b < 512; b++) begin
+          if (difference[b]) begin
+            fail($sformatf("%s: tile %06h %s image bit %0d is %0d, model %0d (header %08h, model %08h)", where, t,
+                           format_name(state.format), b, actual[b], expected[b], actual[31:0], expected[31:0]));
+            break;
+          end
+        end
+        failures++;
+      end
+      if (failures == 0 || actual[3:2] == expected[3:2]) begin
+        for (int i = 0; i < 64; i++) begin
+          depth_actual = image_depth(actual, t, i, state.clear_depth);
+          depth_expected = state.depth(i);
+          if (depth_actual != depth_expected) begin
+            fail($sformatf("%s: tile %06h sample %0d depth in L2 %06h, model %06h", where, t, i, depth_actual,
+                           depth_expected));
+            failures++;
+            break;
+          end
+        end
+      end
+      if (failures > 3)
+        break;
+    end
+    note($sformatf("%s: L2 image of %0d tiles checked", where, checked));
+  endtask
+
+  task automatic flush_and_check(string where);
+    wait_sent();
+    command(COMMAND_FLUSH);
+    wait_results();
+    check_image(where);
+  endtask
+
+  task automatic clear_tiles(bit [23:0] first, int count);
+    wait_sent();
+    command(COMMAND_CLEAR, first, count);
+  endtask
+
+  // stimulus
+  typedef struct {
+    bit [31:0] base;
+    bit [31:0] dzdx;
+    bit [31:0] dzdy;
+  } plane_t;
+
+  function automatic plane_t make_plane(int depth00, int slope_x, int slope_y, int fraction = 0);
+    plane_t plane;
+    longint base;
+    base = (longint'(depth00) - 64'sd8388608) * 256 + fraction;
+    plane.base = base;
+    plane.dzdx = slope_x;
+    plane.dzdy = slope_y;
+    return plane;
+  endfunction
+
+  function automatic plane_t random_plane(int depth_low, int depth_high, int slope_max);
+    return make_plane(rng.range(depth_low, depth_high), rng.range(-slope_max, slope_max),
+                      rng.range(-slope_max, slope_max), rng.range(0, 255));
+  endfunction
+
+  function automatic bit [3:0] random_coverage(int empty_percent = 3);
+    int choice;
+    choice = rng.range(0, 99);
+    if (choice < empty_percent)
+      return 0;
+    if (choice < 60)
+      return 4'hF;
+    return rng.range(1, 15);
+  endfunction
+
+  function automatic quad_t make_quad(bit [23:0] tile, bit [3:0] pos, bit [3:0] coverage, plane_t plane,
+                                      int noise_low = 0, int noise_high = 0);
+    quad_t q;
+    int depth;
+    q.id = 0;
+    q.tile = tile;
+    q.pos = pos;
+    q.cov = coverage;
+    q.base = plane.base;
+    q.dzdx = plane.dzdx;
+    q.dzdy = plane.dzdy;
+    for (int k = 0; k < 4; k++) begin
+      depth = plane_eval(plane.base, plane.dzdx, plane.dzdy, quad_sample_x(pos, k), quad_sample_y(pos, k));
+      depth = clamp_depth(depth + rng.range(noise_low, noise_high));
+      if (!coverage[k])
+        depth = rng.next32() & 32'hFF_FFFF;
+      q.depth[24*k +: 24] = depth;
+    end
+    return q;
+  endfunction
+
+  function automatic quad_t flat_quad(bit [23:0] tile, bit [3:0] pos, bit [3:0] coverage, int depth);
+    quad_t q;
+    q = make_quad(tile, pos, coverage, make_plane(depth, 0, 0), 0, 0);
+    for (int k = 0; k < 4; k++)
+      if (coverage[k])
+        q.depth[24*k +: 24] = depth;
+    return q;
+  endfunction
+
+  function automatic int random_gap(int busy_percent);
+    if (rng.range(0, 99) < busy_percent)
+      return 0;
+    return rng.range(1, 6);
+  endfunction
+
+  function automatic void set_l2(int latency_min, int latency_max, bit in_order, int credit_min, int credit_max,
+                                 int ack_min, int ack_max);
+    l2_latency_min = latency_min;
+    l2_latency_max = latency_max;
+    l2_in_order = in_order;
+    l2_credit_delay_min = credit_min;
+    l2_credit_delay_max = credit_max;
+    l2_ack_delay_min = ack_min;
+    l2_ack_delay_max = ack_max;
+  endfunction
+
+  // resets
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    reset_request_cycles = cycles;
+    @(posedge clk);
+    while (reset_request_cycles > 0 || !rst_n)
+      @(posedge clk);
+  endtask
+
+  task automatic apb_reset(int cycles);
+    @(negedge pclk);
+    #0.001;
+    apb_presetn = 0;
+    pclk_registers_reset();
+    repeat (cycles)
+      @(negedge pclk);
+    #0.001;
+    apb_presetn = 1;
+  endtask
+
+  task automatic configure(bit [31:0] comp_base, bit [31:0] exp_base, bit [23:0] clear_depth);
+    bit [31:0] value;
+    apb_check(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE);
+    apb_write(ADDRESS_COMP_BASE, comp_base);
+    apb_write(ADDRESS_EXP_BASE, exp_base);
+    apb_write(ADDRESS_CLEAR_DEPTH, clear_depth);
+    apb_write(ADDRESS_CTRL, 32'h9);
+  endtask
+
+  task automatic start_run(bit [31:0] comp_base, bit [31:0] exp_base, bit [23:0] clear_depth);
+    // both resets at start, overlapping for more than 4 pclk cycles
+    reset_request_cycles = 60;
+    apb_presetn = 0;
+    pclk_registers_reset();
+    repeat (5)
+      @(negedge pclk);
+    #0.001;
+    apb_presetn = 1;
+    while (reset_request_cycles > 0 || !rst_n)
+      @(posedge clk);
+    configure(comp_base, exp_base, clear_depth);
+  endtask
+
+  function automatic bit [31:0] random_comp_base();
+    return {4'h0, rng.range(0, 255), 20'h0} + rng.range(0, 1023) * 2;
+  endfunction
+
+  function automatic bit [31:0] random_exp_base();
+    return 32'h4000_0000 + (rng.range(0, 4095) << 16) + rng.range(0, 1023) * 6;
+  endfunction
+
+  function automatic bit [23:0] random_tile();
+    return rng.range(24'h000400, 24'hDFF000);
+  endfunction
+
+  function automatic void shuffle(ref int values[8]);
+    int other;
+    int swap;
+    for (int n = 7; n > 0; n--) begin
+      other = rng.range(0, n);
+      swap = values[n];
+      values[n] = values[other];
+      values[other] = swap;
+    end
+  endfunction
+
+  // phases
+  int figure_hit = -1;
+  int figure_latency = -1;
+
+  task automatic measure_latency(int first_serial, int last_serial, inout int maximum);
+    for (int s = first_serial; s <= last_serial; s++)
+      if (verdict_cycle_of.exists(s) && accept_cycle_of.exists(s))
+        if (verdict_cycle_of[s] - accept_cycle_of[s] > maximum)
+          maximum = verdict_cycle_of[s] - accept_cycle_of[s];
+  endtask
+
+  task automatic phase_hit();
+    bit [23:0] tile;
+    plane_t plane;
+    int first;
+    int last;
+    int latency;
+    int order[8];
+    tile = random_tile();
+    note($sformatf("phase hit: tile %06h", tile));
+    clear_tiles(tile, 1);
+    set_ctrl(FUNC_LEQUAL, 1);
+    plane = random_plane(24'h200000, 24'hC00000, 12 * 256);
+    void'(send(make_quad(tile, 0, 4'hF, plane), 0, 1));
+    wait_settled();
+
+    // same tile at full rate, hits in both caches
+    first = next_serial;
+    for (int n = 0; n < 1100; n++)
+      last = send(make_quad(tile, rng.range(0, 15), random_coverage(2), plane, -12, 12));
+    wait_results();
+    if (accept_cycle_of.exists(first + 1000))
+      figure_hit = accept_cycle_of[first + 1000] - accept_cycle_of[first];
+    latency = 0;
+    measure_latency(first, last, latency);
+    figure_latency = latency;
+    $display("FIGURE hit_cycles_per_kquad %0d", figure_hit);
+    $display("FIGURE verdict_latency_cycles %0d", figure_latency);
+
+    // every function, full rate and with gaps
+    order = '{0, 1, 2, 3, 4, 5, 6, 7};
+    shuffle(order);
+    foreach (order[f]) begin
+      set_ctrl(order[f], rng.chance(75));
+      for (int n = 0; n < 110; n++)
+        void'(send(make_quad(tile, rng.range(0, 15), random_coverage(4), plane, -14, 14),
+                   n < 60 ? 0 : random_gap(50)));
+    end
+    wait_results();
+
+    // settled quads: exact verdicts, some forcing refits
+    foreach (order[f]) begin
+      set_ctrl(order[f], 1);
+      for (int n = 0; n < 4; n++)
+        void'(send(make_quad(tile, rng.range(0, 15), random_coverage(5), plane, -30, 30), 0, 1));
+    end
+    wait_results();
+    flush_and_check("hit");
+  endtask
+
+  task automatic phase_change();
+    bit [23:0] first_tile;
+    plane_t planes[8];
+    int previous;
+    int pick;
+    int first;
+    int clean;
+    int dirty;
+    int choice;
+    int history[$];
+    first_tile = random_tile();
+    note($sformatf("phase change: tiles %06h to %06h", first_tile, first_tile + 7));
+    clear_tiles(first_tile, 8);
+    clear_tiles(first_tile + 256, 2);
+    set_ctrl(FUNC_LEQUAL, 1);
+    foreach (planes[t]) begin
+      planes[t] = random_plane(24'h100000, 24'hE00000, 20 * 256);
+      void'(send(make_quad(first_tile + t, 0, 4'hF, planes[t]), 0, 1));
+    end
+    wait_settled();
+    command(COMMAND_FLUSH);
+
+    // clean hits: nothing is written
+    set_ctrl(FUNC_LESS, 0);
+    previous = 0;
+    first = next_serial;
+    for (int n = 0; n < 1010; n++) begin
+      pick = rng.range(0, 6);
+      if (pick >= previous)
+        pick++;
+      // A, B, A now and then
+      if (n >= 2 && rng.chance(20))
+        pick = history[history.size() - 2];
+      if (pick == previous)
+        pick = (previous + 1) % 8;
+      void'(send(make_quad(first_tile + pick, rng.range(0, 15), random_coverage(2), planes[pick], -10, 10)));
+      history.push_back(pick);
+      previous = pick;
+    end
+    wait_results();
+    clean = accept_cycle_of[first + 1000] - accept_cycle_of[first];
+
+    // dirty hits: every quad writes
+    set_ctrl(FUNC_ALWAYS, 1);
+    previous = 0;
+    first = next_serial;
+    for (int n = 0; n < 1010; n++) begin
+      pick = rng.range(0, 6);
+      if (pick >= previous)
+        pick++;
+      if (n >= 2 && n % 5 == 0)
+        pick = history[history.size() - 2];
+      if (pick == previous)
+        pick = (previous + 1) % 8;
+      void'(send(make_quad(first_tile + pick, rng.range(0, 15), 4'hF, planes[pick], -10, 10)));
+      history.push_back(pick);
+      previous = pick;
+    end
+    wait_results();
+    dirty = accept_cycle_of[first + 1000] - accept_cycle_of[first];
+    note($sformatf("change: clean %0d, dirty %0d cycles per 1000 quads", clean, dirty));
+    $display("FIGURE change_cycles_per_kquad %0d", clean > dirty ? clean : dirty);
+
+    // tile changes with slot conflicts and gaps, bit-exact
+    set_ctrl(FUNC_LEQUAL, 1);
+    for (int n = 0; n < 300; n++) begin
+      choice = rng.range(0, 9);
+      void'(send(make_quad(choice < 8 ? first_tile + choice : first_tile + 256 + choice - 8, rng.range(0, 15),
+                           random_coverage(3), planes[choice % 8], -12, 12), random_gap(70)));
+    end
+    wait_results();
+    flush_and_check("change");
+  endtask
+
+  task automatic refit_stream(bit [23:0] tile, plane_t first_plane, plane_t plane, output int span);
+    int first;
+    int last;
+    // the first quad sets the slot plane; later quads follow the primitive's plane
+    first = send(make_quad(tile, 0, 4'hF, plane));
+    send_q[send_q.size() - 1].q.base = first_plane.base;
+    send_q[send_q.size() - 1].q.dzdx = first_plane.dzdx;
+    send_q[send_q.size() - 1].q.dzdy = first_plane.dzdy;
+    for (int p = 1; p < 16; p++)
+      last = send(make_quad(tile, p, 4'hF, plane));
+    wait_results();
+    span = mask_cycle_of[last] - mask_cycle_of[first];
+  endtask
+
+  task automatic phase_refit();
+    bit [23:0] tiles[4];
+    plane_t plane;
+    plane_t flat;
+    plane_t planes[4];
+    int span_refit;
+    int span_plain;
+    bit [31:0] config_value;
+    int tile_index;
+    int noise;
+    tiles[0] = random_tile();
+    for (int t = 1; t < 4; t++)
+      tiles[t] = tiles[0] + t;
+    note($sformatf("phase refit: tiles %06h to %06h", tiles[0], tiles[3]));
+    clear_tiles(tiles[0], 4);
+
+    // open both tiles with a quad that passes nowhere (depth equal to the clear depth)
+    set_ctrl(FUNC_LESS, 1);
+    void'(send(flat_quad(tiles[0], 5, 4'hF, model.clear_depth), 0, 1));
+    wait_settled();
+
+    // slopes of 4 and 3 per sample: the flat first plane overflows at x = 4
+    plane = make_plane(24'h400000 + rng.range(0, 4095), 4 * 256, 3 * 256);
+    flat = make_plane(plane_eval(plane.base, plane.dzdx, plane.dzdy, 0, 0), 0, 0);
+    refit_stream(tiles[0], flat, plane, span_refit);
+    void'(send(flat_quad(tiles[1], 5, 4'hF, model.clear_depth), 0, 1));
+    wait_settled();
+    refit_stream(tiles[1], plane, plane, span_plain);
+    apb_read(ADDRESS_CONFIG, config_value);
+    note($sformatf("refit: mask stream %0d cycles with a refit, %0d without", span_refit, span_plain));
+    $display("FIGURE refit_cycles %0d", span_refit - span_plain);
+    $display("FIGURE refit_lanes %0d", config_value[4:0]);
+    if (config_value[4:0] < 4 || config_value[4:0] > 16)
+      fail($sformatf("CONFIG reports %0d refit lanes", config_value[4:0]));
+    if (model.tile_format(tiles[0]) != FORMAT_PLANE || model.refits == 0)
+      fail("bench error: the refit stream did not refit to a plane");
+
+    // overlapping primitives: refits that fit, and tiles that expand
+    foreach (planes[t])
+      planes[t] = random_plane(24'h100000, 24'hF00000, 24 * 256);
+    for (int block = 0; block < 6; block++) begin
+      set_ctrl(block % 3 == 0 ? FUNC_ALWAYS : (block % 3 == 1 ? FUNC_LESS : FUNC_GREATER), 1);
+      for (int n = 0; n < 60; n++) begin
+        tile_index = rng.range(2, 3);
+        if (rng.chance(8))
+          planes[tile_index] = random_plane(24'h100000, 24'hF00000, 24 * 256);
+        noise = rng.chance(10) ? 200 : 6;
+        void'(send(make_quad(tiles[tile_index], rng.range(0, 15), random_coverage(3), planes[tile_index], -noise,
+                             noise), random_gap(70), rng.chance(5)));
+      end
+    end
+    wait_results();
+    note($sformatf("refit: %0d refits, %0d expansions in the model", model.refits, model.expansions));
+    flush_and_check("refit");
+  endtask
+
+  task automatic preload_expanded(bit [23:0] tile, int low, int high);
+    int depths[64];
+    bit [1535:0] bits;
+    foreach (depths[i]) begin
+      depths[i] = rng.range(low, high);
+      bits[24*i +: 24] = depths[i];
+    end
+    for (int j = 0; j < 6; j++)
+      memory[copy_exp_base + 6 * tile + j] = bits[256*j +: 256];
+    model.preload_expanded(tile, depths);
+  endtask
+
+  task automatic phase_rebuild();
+    bit [23:0] first_tile;
+    bit [23:0] wide_first;
+    int center;
+    int per_tile;
+    plane_t plane;
+    first_tile = random_tile() & 24'hFFFFC0;
+    note($sformatf("phase rebuild: tiles %06h to %06h", first_tile, first_tile + 63));
+    for (int t = 0; t < 64; t++) begin
+      center = rng.range(0, 24'hFFFFFF);
+      if (t % 4 == 0)
+        preload_expanded(first_tile + t, 0, 24'hFFFFFF);
+      else
+        preload_expanded(first_tile + t, clamp_depth(center - 3000), clamp_depth(center + 3000));
+    end
+
+    // a beat a cycle from L2
+    set_l2(8, 8, 1, 1, 1, 4, 4);
+    measure_first_tile = first_tile;
+    measure_tile_count = 64;
+    header_first_cycle = -1;
+    header_writes_measured = 0;
+    measure_headers = 1;
+    command(COMMAND_REBUILD, first_tile, 64);
+    measure_headers = 0;
+    if (header_writes_measured != 64)
+      fail($sformatf("rebuild of 64 tiles wrote %0d header beats", header_writes_measured));
+    per_tile = (header_last_cycle - header_first_cycle + 62) / 63;
+    note($sformatf("rebuild: header writes from cycle %0d to %0d", header_first_cycle, header_last_cycle));
+    $display("FIGURE rebuild_cycles_per_tile %0d", per_tile);
+
+    // quads on expanded tiles, settled and at full rate, with random L2
+    set_l2(2, 30, 0, 1, 5, 1, 20);
+    set_ctrl(FUNC_LEQUAL, 1);
+    for (int n = 0; n < 24; n++)
+      void'(send(make_quad(first_tile + rng.range(0, 7), rng.range(0, 15), random_coverage(5),
+                           random_plane(0, 24'hFFFFFF, 40 * 256), -100, 100), 0, 1));
+    set_ctrl(FUNC_GEQUAL, 1);
+    for (int n = 0; n < 200; n++)
+      void'(send(make_quad(first_tile + rng.range(0, 5) * 2, rng.range(0, 15), random_coverage(3),
+                           random_plane(0, 24'hFFFFFF, 40 * 256), -100, 100), random_gap(60)));
+    wait_results();
+
+    // a rebuild over more tiles than the records hold, then quads to an evicted record
+    wide_first = (random_tile() & 24'hFFFC00) + 24'h000400;
+    note($sformatf("phase rebuild: tiles %06h to %06h", wide_first, wide_first + 1099));
+    for (int t = 0; t < 1100; t++) begin
+      center = rng.range(0, 24'hFFFFFF);
+      preload_expanded(wide_first + t, clamp_depth(center - 50000), clamp_depth(center + 50000));
+    end
+    set_l2(3, 20, 0, 1, 4, 1, 10);
+    command(COMMAND_REBUILD, wide_first, 1100);
+    set_ctrl(FUNC_LESS, 1);
+    for (int n = 0; n < 12; n++) begin
+      plane = random_plane(0, 24'hFFFFFF, 10 * 256);
+      void'(send(make_quad(wide_first + (n % 2 == 0 ? 5 + n : 1024 + 5 + n), rng.range(0, 15), random_coverage(0),
+                           plane, -200, 200), 0, 1));
+      void'(send(make_quad(wide_first + (n % 2 == 0 ? 5 + n : 1024 + 5 + n), rng.range(0, 15), random_coverage(0),
+                           plane, -200, 200), 0, 1));
+    end
+    wait_results();
+    flush_and_check("rebuild");
+  endtask
+
+  // mixed traffic over a working set with slot and record conflicts
+  task automatic random_traffic(bit [23:0] tiles[$], int quad_count, int settled_percent, bit allow_commands);
+    plane_t planes[$];
+    int current_tile;
+    int block_left;
+    int noise;
+    bit [3:0] coverage;
+    foreach (tiles[t])
+      planes.push_back(random_plane(0, 24'hFFFFFF, rng.chance(20) ? 2000 * 256 : 30 * 256));
+    current_tile = 0;
+    block_left = 0;
+    for (int n = 0; n < quad_count; n++) begin
+      if (block_left == 0) begin
+        wait_sent();
+        if (allow_commands && rng.chance(15)) begin
+          if (rng.chance(50)) begin
+            command(COMMAND_FLUSH);
+          end else begin
+            current_tile = rng.range(0, tiles.size() - 1);
+            command(COMMAND_CLEAR, tiles[current_tile], 1);
+          end
+        end
+        set_ctrl(rng.range(0, 7), rng.chance(80));
+        if (rng.chance(30))
+          set_l2(rng.range(1, 5), rng.range(5, 80), rng.chance(30), 1, rng.range(1, 12), 1, rng.range(1, 40));
+        block_left = rng.range(20, 150);
+      end
+      block_left--;
+      if (rng.chance(30))
+        current_tile = rng.range(0, tiles.size() - 1);
+      if (rng.chance(5))
+        planes[current_tile] = random_plane(0, 24'hFFFFFF, rng.chance(20) ? 2000 * 256 : 30 * 256);
+      noise = rng.chance(8) ? rng.range(16, 5000) : rng.range(0, 15);
+      coverage = random_coverage(4);
+      void'(send(make_quad(tiles[current_tile], rng.range(0, 15), coverage, planes[current_tile], -noise, noise),
+                 rng.chance(80) ? 0 : rng.range(1, 12), rng.chance(settled_percent)));
+    end
+    wait_results();
+  endtask
+
+  function automatic void working_set(ref bit [23:0] tiles[$], input bit [23:0] first_tile);
+    // neighbours, slot conflicts (+256) and record conflicts (+1024)
+    tiles.delete();
+    for (int t = 0; t < 6; t++)
+      tiles.push_back(first_tile + t);
+    tiles.push_back(first_tile + 256);
+    tiles.push_back(first_tile + 257);
+    tiles.push_back(first_tile + 1024);
+    tiles.push_back(first_tile + 1024 + 256);
+    tiles.push_back(first_tile + 2048 + 3);
+  endfunction
+
+  task automatic clear_set(bit [23:0] tiles[$]);
+    foreach (tiles[t])
+      clear_tiles(tiles[t], 1);
+  endtask
+
+  task automatic phase_random();
+    bit [23:0] tiles[$];
+    bit [23:0] first_tile;
+    first_tile = random_tile() & 24'hFFF000;
+    working_set(tiles, first_tile);
+    note($sformatf("phase random: working set from %06h", first_tile));
+    clear_tiles(first_tile, 6);
+    clear_tiles(first_tile + 256, 2);
+    clear_tiles(first_tile + 1024, 1);
+    clear_tiles(first_tile + 1024 + 256, 1);
+    clear_tiles(first_tile + 2048 + 3, 1);
+    random_traffic(tiles, 1400, 6, 1);
+    flush_and_check("random");
+  endtask
+
+  task automatic phase_workload();
+    bit [23:0] first_tile;
+    plane_t planes[16];
+    int tile_index;
+    longint start;
+    int quads;
+    first_tile = random_tile() & 24'hFFFFF0;
+    note($sformatf("phase workload: tiles %06h to %06h", first_tile, first_tile + 15));
+    clear_tiles(first_tile, 16);
+    set_l2(4, 24, 0, 1, 4, 2, 12);
+    set_ctrl(FUNC_LEQUAL, 1);
+    start = cycle;
+    quads = 0;
+    for (int shape = 0; shape < 60; shape++) begin
+      // a primitive covers a few neighbouring tiles, quad by quad
+      plane_t plane;
+      int tiles_covered;
+      plane = random_plane(24'h100000, 24'hF00000, 16 * 256);
+      tile_index = rng.range(0, 15);
+      tiles_covered = rng.range(1, 3);
+      for (int t = 0; t < tiles_covered; t++) begin
+        for (int p = 0; p < 16; p++) begin
+          if (rng.chance(85)) begin
+            void'(send(make_quad(first_tile + (tile_index + t) % 16, p, random_coverage(2), plane,
+                                 rng.chance(4) ? -400 : -3, rng.chance(4) ? 400 : 3), rng.chance(92) ? 0 : rng.range(1, 4)));
+            quads++;
+          end
+        end
+      end
+      if (shape % 20 == 19)
+        set_ctrl(shape % 40 == 19 ? FUNC_LESS : FUNC_LEQUAL, 1);
+    end
+    wait_results();
+    note($sformatf("workload: %0d quads in %0d cycles", quads, cycle - start));
+    $display("FIGURE cycles %0d", cycle - start);
+    flush_and_check("workload");
+  endtask
+
+  task automatic bounds_quads(bit [23:0] tiles[$], int depths[$]);
+    int order[8];
+    int depth;
+    bit [3:0] coverage;
+    order = '{0, 1, 2, 3, 4, 5, 6, 7};
+    foreach (order[f]) begin
+      set_ctrl(order[f], rng.chance(70));
+      for (int n = 0; n < 7; n++) begin
+        depth = depths[rng.range(0, depths.size() - 1)];
+        coverage = random_coverage(8);
+        if (rng.chance(70))
+          void'(send(flat_quad(tiles[rng.range(0, tiles.size() - 1)], rng.range(0, 15), coverage, depth), 0, 1));
+        else
+          void'(send(make_quad(tiles[rng.range(0, tiles.size() - 1)], rng.range(0, 15), coverage,
+                               make_plane(depth, rng.range(-4000, 4000), rng.range(-4000, 4000)), -3, 3), 0, 1));
+      end
+    end
+    wait_results();
+  endtask
+
+  task automatic phase_bounds();
+    bit [23:0] first_tile;
+    bit [23:0] tiles[$];
+    int depths[$];
+    int exact_before;
+    first_tile = random_tile() & 24'hFFFFF0;
+    note($sformatf("phase bounds: far plane tiles %06h, zero-depth tiles %06h", first_tile, first_tile + 8));
+
+    // far plane
+    apb_write(ADDRESS_CLEAR_DEPTH, 24'hFFFFFF);
+    clear_tiles(first_tile, 5);
+    tiles = '{first_tile, first_tile + 1, first_tile + 2, first_tile + 3};
+    depths = '{24'hFFFFFF, 24'hFFFFFE, 24'hFFFF00, 24'hFFFEFF, 24'hFFFF80, 0, 1, 24'h800000};
+    exact_before = exact_verdicts;
+    bounds_quads(tiles, depths);
+
+    // a corner clamped at zero with a residual of -10 elsewhere: min must stay 0
+    set_ctrl(FUNC_ALWAYS, 1);
+    void'(send(make_quad(first_tile + 4, 4'h0, 4'h4, make_plane(0, -40 * 256, 40 * 256), -10, -10), 0, 1));
+    set_ctrl(FUNC_GREATER, 1);
+    void'(send(flat_quad(first_tile + 4, 4'h7, 4'hF, 5), 0, 1));
+    void'(send(flat_quad(first_tile + 4, 4'h7, 4'hF, 0), 0, 1));
+    wait_results();
+    flush_and_check("bounds far");
+    foreach (tiles[t])
+      model.forget(tiles[t]);
+    model.forget(first_tile + 4);
+
+    // zero depth
+    apb_write(ADDRESS_CLEAR_DEPTH, 0);
+    clear_tiles(first_tile + 8, 5);
+    tiles = '{first_tile + 8, first_tile + 9, first_tile + 10, first_tile + 11};
+    depths = '{0, 1, 24'hFF, 24'h100, 24'h80, 24'hFFFFFF, 24'h7FFFFF};
+    bounds_quads(tiles, depths);
+
+    // a corner clamped at the far end with a residual of +10 elsewhere: max must stay 0xFFFF
+    set_ctrl(FUNC_ALWAYS, 1);
+    void'(send(make_quad(first_tile + 12, 4'h0, 4'h1, make_plane(24'hFFFF40, 64 * 256, 64 * 256), 10, 10), 0, 1));
+    set_ctrl(FUNC_LESS, 1);
+    void'(send(flat_quad(first_tile + 12, 4'h5, 4'hF, 24'h800000), 0, 1));
+    void'(send(flat_quad(first_tile + 12, 4'h6, 4'hF, 24'hFFFFFF), 0, 1));
+    wait_results();
+    note($sformatf("bounds: %0d exact verdicts", exact_verdicts - exact_before));
+    flush_and_check("bounds zero");
+    foreach (tiles[t])
+      model.forget(tiles[t]);
+    model.forget(first_tile + 12);
+    apb_write(ADDRESS_CLEAR_DEPTH, 24'hFFFFFF);
+  endtask
+
+  // stream to the open tile, on its plane, so that only the command closes the port
+  task automatic open_tile_stream(bit [23:0] tile, plane_t plane, int count);
+    for (int n = 0; n < count; n++)
+      void'(send(make_quad(tile, rng.range(0, 15), random_coverage(2), plane, -8, 8),
+                 rng.chance(70) ? 0 : rng.range(1, 3)));
+  endtask
+
+  task automatic phase_commands();
+    bit [23:0] first_tile;
+    bit [23:0] tile;
+    plane_t plane;
+    bit [31:0] value;
+    first_tile = random_tile() & 24'hFFFFF0;
+    tile = first_tile + 2;
+    note($sformatf("phase commands: tiles %06h to %06h", first_tile, first_tile + 5));
+    set_l2(2, 25, 0, 1, 5, 1, 15);
+    clear_tiles(first_tile, 6);
+    set_ctrl(FUNC_LEQUAL, 1);
+    plane = random_plane(24'h200000, 24'hD00000, 10 * 256);
+    void'(send(make_quad(tile, 0, 4'hF, plane), 0, 1));
+    wait_settled();
+
+    // flush in the middle of a stream to the open tile
+    open_tile_stream(tile, plane, 200);
+    wait_cycles(40);
+    command(COMMAND_FLUSH, 0, 0, 1);
+    wait_results();
+    void'(send(make_quad(tile, 3, 4'hF, plane, -3, 3), 0, 1));
+    wait_settled();
+
+    // clear of a range holding the open tile
+    open_tile_stream(tile, plane, 200);
+    wait_cycles(40);
+    command(COMMAND_CLEAR, tile - 1, 3, 1);
+    wait_results();
+    for (int n = 0; n < 6; n++)
+      void'(send(make_quad(tile, rng.range(0, 15), 4'hF, plane, -5, 5), 0, 1));
+    wait_results();
+
+    // rebuild of the open tile from expanded data written outside the unit
+    preload_expanded(tile, 24'h300000, 24'h340000);
+    void'(send(make_quad(tile, 1, 4'hF, plane, -3, 3), 0, 1));
+    wait_settled();
+    open_tile_stream(tile, plane, 200);
+    wait_cycles(40);
+    command(COMMAND_REBUILD, tile, 1, 1);
+    wait_results();
+    for (int n = 0; n < 6; n++)
+      void'(send(make_quad(tile, rng.range(0, 15), 4'hF, plane, -5, 5), 0, 1));
+    wait_results();
+
+    // a command word of 0 does nothing
+    open_tile_stream(tile + 1, plane, 60);
+    wait_cycles(20);
+    apb_write(ADDRESS_CMD, 0);
+    wait_results();
+
+    // a command while another one runs is refused
+    apb_write(ADDRESS_CMD_FIRST, first_tile + 16);
+    apb_write(ADDRESS_CMD_COUNT, 700);
+    wait_sent();
+    quad_hold = 1;
+    begin
+      accepted_entry_t entry;
+      entry.marker = 1;
+      entry.kind = COMMAND_CLEAR;
+      entry.first = first_tile + 16;
+      entry.count = 700;
+      accepted_q.push_back(entry);
+    end
+    apb_write(ADDRESS_CMD, COMMAND_CLEAR);
+    apb_write(ADDRESS_CMD, COMMAND_FLUSH, 1);
+    apb_read(ADDRESS_STATUS, value);
+    if (!value[0])
+      fail("STATUS does not show the clear of 700 tiles as busy");
+    do
+      apb_read(ADDRESS_STATUS, value);
+    while (value[0]);
+    while (writes.size() > 0)
+      @(posedge clk);
+    quad_hold = 0;
+
+    // registers: read back, unmapped addresses
+    apb_check(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE);
+    apb_check(ADDRESS_CMD_FIRST, 32'hFF_FFFF, first_tile + 16);
+    apb_check(ADDRESS_CMD_COUNT, 32'h1FF_FFFF, 700);
+    apb_check(ADDRESS_COMP_BASE, 32'hFFFF_FFFF, pclk_comp_base);
+    apb_check(ADDRESS_EXP_BASE, 32'hFFFF_FFFF, pclk_exp_base);
+    apb_check(ADDRESS_CLEAR_DEPTH, 32'hFF_FFFF, pclk_clear_depth);
+    apb_check(ADDRESS_CTRL, 32'hF, pclk_ctrl);
+    apb_check(ADDRESS_STATUS, 32'h3, 32'h2);
+    apb_read(12'h028, value, 1);
+    apb_read(12'hFFC, value, 1);
+    apb_write(12'h030, 32'hFFFF_FFFF, 1);
+    apb_write(12'h800, 32'h0000_0001, 1);
+    apb_check(ADDRESS_CTRL, 32'hF, pclk_ctrl);
+    apb_check(ADDRESS_COMP_BASE, 32'hFFFF_FFFF, pclk_comp_base);
+
+    // the cleared range is drawn after the refused command
+    set_ctrl(FUNC_LESS, 1);
+    for (int n = 0; n < 40; n++)
+      void'(send(make_quad(first_tile + 16 + rng.range(0, 3), rng.range(0, 15), random_coverage(3), plane, -8, 8),
+                 random_gap(60)));
+    wait_results();
+    flush_and_check("commands");
+  endtask
+
+  // directed cases
+  task automatic directed_same_slot();
+    bit [23:0] a;
+    plane_t plane_a;
+    plane_t plane_b;
+    a = random_tile() & 24'hFFF0FF | 24'h000010;
+    note($sformatf("directed: same slot index, tiles %06h, %06h, %06h", a, a + 256, a + 1024));
+    clear_tiles(a, 1);
+    clear_tiles(a + 256, 1);
+    clear_tiles(a + 1024, 1);
+    set_ctrl(FUNC_LESS, 1);
+    plane_a = random_plane(24'h100000, 24'h700000, 8 * 256);
+    plane_b = random_plane(24'h800000, 24'hE00000, 8 * 256);
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 16; p++)
+        void'(send(make_quad(a, p, 4'hF, plane_a, -4, 4)));
+      for (int p = 0; p < 16; p++)
+        void'(send(make_quad(round == 0 ? a + 256 : a + 1024, p, 4'hF, plane_b, -4, 4)));
+      for (int p = 0; p < 8; p++)
+        void'(send(make_quad(a, p, 4'hF, plane_a, -12, -5)));
+      void'(send(make_quad(round == 0 ? a + 256 : a + 1024, 15, 4'hF, plane_b, -12, -5)));
+      void'(send(make_quad(a, 9, 4'hF, plane_a, -12, -5)));
+      wait_results();
+      void'(send(make_quad(a, 10, 4'hF, plane_a, -14, -13), 0, 1));
+      void'(send(make_quad(a, 10, 4'hF, plane_a, -15, -15), 0, 1));
+      wait_results();
+    end
+    flush_and_check("same slot index");
+  endtask
+
+  task automatic directed_same_sequence();
+    bit [23:0] t;
+    plane_t plane;
+    int serial;
+    t = random_tile() & 24'hFFF3FF;
+    note($sformatf("directed: tightenings and equal sequence numbers, tiles %06h and %06h", t, t + 1024));
+    clear_tiles(t, 2);
+    clear_tiles(t + 1024, 1);
+    set_ctrl(FUNC_LESS, 1);
+    plane = make_plane(24'h400000, 0, 0);
+
+    // a writer to t, then a culled quad to a tile of the same record index carrying the same number
+    void'(send(make_quad(t, 0, 4'hF, plane)));
+    void'(send(make_quad(t + 1024, 0, 4'h0, plane)));
+    wait_results();
+    set_ctrl(FUNC_GREATER, 1);
+    serial = send(flat_quad(t + 1024, 3, 4'hF, 24'h100000), 0, 1);
+    wait_results();
+    if (verdict_of[serial] == VERDICT_CULL)
+      fail("a tightening of another tile reached a record with the same sequence number");
+    set_ctrl(FUNC_LESS, 1);
+
+    // A, B, A with the same numbers, then settled probes
+    for (int round = 0; round < 3; round++) begin
+      bit [23:0] b;
+      b = round == 0 ? t + 1 : t + 1024;
+      void'(send(make_quad(t, 5 + round, 4'hF, make_plane(24'h3F0000 - round * 4096, 0, 0))));
+      void'(send(make_quad(b, round, 4'h0, plane)));
+      void'(send(make_quad(t, 9, 4'h0, plane)));
+      void'(send(make_quad(b, round + 4, 4'hF, make_plane(24'h480000, 0, 0), 0, 0)));
+      void'(send(make_quad(t, 12, 4'h0, plane)));
+      wait_results();
+      for (int n = 0; n < 2; n++) begin
+        void'(send(flat_quad(t, 14, 4'hF, 24'h3E0000 - round * 8192 - n * 256), 0, 1));
+        void'(send(flat_quad(b, 15, 4'hF, 24'h470000 - n * 256), 0, 1));
+        void'(send(flat_quad(t, 13, 4'hF, 24'h700000), 0, 1));
+        void'(send(flat_quad(b, 13, 4'hF, 24'h700000), 0, 1));
+      end
+      wait_results();
+    end
+  endtask
+
+  task automatic directed_flat_primitive();
+    bit [23:0] t;
+    plane_t plane;
+    int first;
+    int last;
+    t = random_tile();
+    note($sformatf("directed: flat primitive on tile %06h", t));
+    clear_tiles(t, 1);
+    set_ctrl(FUNC_ALWAYS, 0);
+    plane = random_plane(24'h300000, 24'hB00000, 50 * 256);
+    void'(send(make_quad(t, 0, 4'h1, plane), 0, 1));
+    wait_settled();
+    set_ctrl(FUNC_LESS, 1);
+    for (int p = 0; p < 16; p++)
+      last = send(make_quad(t, p, 4'hF, plane));
+    first = last - 15;
+    wait_results();
+    if (accept_cycle_of[last] - accept_cycle_of[first] != 15)
+      fail($sformatf("16 quads of one primitive took %0d cycles to accept, not 15",
+                     accept_cycle_of[last] - accept_cycle_of[first]));
+    if (model.tile_format(t) != FORMAT_PLANE)
+      fail("bench error: the flat primitive did not leave a plane in the model");
+    flush_and_check("flat primitive");
+  endtask
+
+  task automatic directed_expanded_pair();
+    bit [23:0] e1;
+    bit [23:0] e2;
+    e1 = random_tile();
+    e2 = e1 + 3;
+    note($sformatf("directed: expanded tiles %06h and %06h", e1, e2));
+    clear_tiles(e1, 4);
+    set_ctrl(FUNC_ALWAYS, 1);
+    for (int p = 0; p < 16; p++) begin
+      void'(send(make_quad(e1, p, 4'hF, random_plane(0, 24'hFFFFFF, 100 * 256), -3000, 3000)));
+      void'(send(make_quad(e2, p, 4'hF, random_plane(0, 24'hFFFFFF, 100 * 256), -3000, 3000)));
+    end
+    wait_results();
+    if (model.tile_format(e1) != FORMAT_EXPANDED || model.tile_format(e2) != FORMAT_EXPANDED)
+      fail("bench error: the pair did not expand in the model");
+    set_ctrl(FUNC_LEQUAL, 1);
+    for (int n = 0; n < 40; n++)
+      void'(send(make_quad(n % 2 ? e2 : e1, rng.range(0, 15), random_coverage(3),
+                           random_plane(0, 24'hFFFFFF, 100 * 256), -3000, 3000), random_gap(60)));
+    wait_results();
+    set_ctrl(FUNC_ALWAYS, 1);
+    void'(send(make_quad(e2, 7, 4'hF, random_plane(0, 24'hFFFFFF, 100 * 256), 0, 0)));
+    flush_and_check("expanded pair");
+  endtask
+
+  task automatic directed_clear_dirty();
+    bit [23:0] c;
+    plane_t plane;
+    c = random_tile();
+    note($sformatf("directed: clear of dirty tile %06h", c));
+    clear_tiles(c, 2);
+    set_ctrl(FUNC_LESS, 1);
+    plane = random_plane(24'h200000, 24'h600000, 10 * 256);
+    for (int p = 0; p < 16; p++)
+      void'(send(make_quad(c, p, 4'hF, plane, -5, 5)));
+    for (int p = 0; p < 4; p++)
+      void'(send(make_quad(c + 1, p, 4'hF, plane, -5, 5)));
+    wait_results();
+    clear_tiles(c, 1);
+    void'(send(make_quad(c, 5, 4'hF, make_plane(24'hA00000, 0, 0)), 0, 1));
+    void'(send(make_quad(c, 6, 4'hF, make_plane(24'hA00000, 0, 0)), 0, 1));
+    wait_results();
+    flush_and_check("clear of a dirty tile");
+  endtask
+
+  task automatic directed_cull_behind();
+    bit [23:0] t;
+    plane_t plane;
+    int serial;
+    t = random_tile();
+    note($sformatf("directed: cull behind a drawn tile %06h", t));
+    clear_tiles(t, 2);
+    set_ctrl(FUNC_LESS, 1);
+    plane = make_plane(24'h400000, 16 * 256, 8 * 256);
+    for (int p = 0; p < 16; p++)
+      void'(send(make_quad(t, p, 4'hF, plane, -2, 2)));
+    wait_settled();
+    for (int p = 0; p < 16; p++)
+      void'(send(make_quad(t + 1, p, 4'hF, plane, -2, 2)));
+    wait_settled();
+    serial = send(flat_quad(t, 6, 4'hF, 24'h500000), 0, 1);
+    wait_results();
+    if (verdict_of[serial] != VERDICT_CULL)
+      fail($sformatf("a LESS quad behind tile %06h was not culled", t));
+  endtask
+
+  task automatic phase_directed();
+    set_l2(2, 30, 0, 1, 6, 1, 25);
+    directed_same_slot();
+    directed_same_sequence();
+    directed_flat_primitive();
+    directed_expanded_pair();
+    directed_clear_dirty();
+    directed_cull_behind();
+    flush_and_check("directed");
+  endtask
+
+  // resets
+  task automatic background_traffic(bit [23:0] first_tile, int count, plane_t plane);
+    for (int n = 0; n < count; n++)
+      void'(send(make_quad(first_tile + rng.range(0, 3), rng.range(0, 15), random_coverage(3), plane, -10, 10),
+                 random_gap(75)));
+  endtask
+
+  task automatic restore_config(bit [31:0] comp_base, bit [31:0] exp_base, bit [23:0] clear_depth, bit [3:0] ctrl);
+    apb_write(ADDRESS_COMP_BASE, comp_base);
+    apb_write(ADDRESS_EXP_BASE, exp_base);
+    apb_write(ADDRESS_CLEAR_DEPTH, clear_depth);
+    apb_write(ADDRESS_CTRL, ctrl);
+  endtask
+
+  task automatic phase_reset(bit [31:0] exp_base);
+    bit [23:0] w;
+    bit [23:0] f;
+    plane_t plane;
+    bit [31:0] value;
+    bit error;
+    bit done;
+    int offsets[6];
+    int apb_offsets[5];
+    int accepted_before;
+    w = random_tile() & 24'hFFFFF0;
+    f = w + 8;
+    note($sformatf("phase reset: traffic tiles %06h, fresh tiles %06h", w, f));
+    set_l2(4, 60, 0, 1, 8, 2, 30);
+    clear_tiles(w, 4);
+    clear_tiles(f, 4);
+    set_ctrl(FUNC_LEQUAL, 1);
+    plane = random_plane(24'h300000, 24'hC00000, 20 * 256);
+
+    // rst_n alone in mid-traffic; a quad waits at the port from the first cycle after
+    note("reset: rst_n alone in mid-traffic");
+    accepted_before = quads_accepted;
+    background_traffic(w, 400, plane);
+    while (quads_accepted < accepted_before + 100)
+      @(posedge clk);
+    core_reset(4);
+    model.tiles[int'(f)] = new(f, 24'hFFFFFF);
+    void'(send(make_quad(f, 0, 4'hF, make_plane(24'h600000, 300, 200))));
+    wait_results();
+    if (verdict_of[next_serial - 1] != VERDICT_ACCEPT)
+      fail("the first quad after a core reset did not use the reset CTRL (ALWAYS)");
+    apb_check(ADDRESS_STATUS, 32'h2, 32'h2);
+    clear_tiles(w, 4);
+    background_traffic(w, 150, plane);
+    wait_results();
+
+    // apb_presetn alone, in each cycle of an access, with quads running
+    note("reset: apb_presetn alone");
+    apb_offsets = '{0, 1, 2, 3, 5};
+    foreach (apb_offsets[n]) begin
+      background_traffic(w, 200, plane);
+      wait_cycles(30);
+      fork
+        apb_access(0, ADDRESS_STATUS, 0, 0, value, error, done);
+        begin
+          repeat (apb_offsets[n] + 1)
+            @(negedge pclk);
+          apb_presetn = 0;
+          pclk_registers_reset();
+          repeat (2)
+            @(negedge pclk);
+          quad_hold = 1;
+          repeat (2)
+            @(negedge pclk);
+          #0.001;
+          apb_presetn = 1;
+        end
+      join
+      // access in the first cycle after the reset
+      wait_driver_idle();
+      apb(0, ADDRESS_ID, 0, value, 0, 1);
+      if (value != ID_VALUE)
+        fail($sformatf("ID reads %08h in the first access after apb_presetn", value));
+      apb_check(ADDRESS_CTRL, 32'hF, 32'hF);
+      apb_check(ADDRESS_CLEAR_DEPTH, 32'hFF_FFFF, 32'hFF_FFFF);
+      restore_config(0, exp_base, 24'hFFFFFF, 4'h9);
+      quad_hold = 0;
+      wait_results();
+    end
+
+    // a command keeps running through apb_presetn
+    note("reset: apb_presetn during a command");
+    quad_hold = 1;
+    begin
+      accepted_entry_t entry;
+      apb_write(ADDRESS_CMD_FIRST, f + 16);
+      apb_write(ADDRESS_CMD_COUNT, 300);
+      entry.marker = 1;
+      entry.kind = COMMAND_CLEAR;
+      entry.first = f + 16;
+      entry.count = 300;
+      accepted_q.push_back(entry);
+      apb_write(ADDRESS_CMD, COMMAND_CLEAR);
+    end
+    apb_reset(4);
+    restore_config(0, exp_base, 24'hFFFFFF, 4'h9);
+    do
+      apb_read(ADDRESS_STATUS, value);
+    while (value[0]);
+    while (writes.size() > 0)
+      @(posedge clk);
+    quad_hold = 0;
+
+    // rst_n alone in each cycle of an APB access
+    note("reset: rst_n during APB accesses");
+    offsets = '{0, 3, 7, 12, 18, 26};
+    foreach (offsets[n]) begin
+      wait_results();
+      fork
+        begin
+          apb_access(0, ADDRESS_ID, 0, 0, value, error, done);
+          if (!done || value != ID_VALUE || error)
+            fail($sformatf("ID read across a core reset: done %0d, value %08h, pslverr %0d", done, value, error));
+        end
+        begin
+          wait_cycles(offsets[n] + 1);
+          core_reset(4);
+        end
+      join
+      copies_load();
+    end
+    wait_cycles(300);
+    apb_check(ADDRESS_CTRL, 32'hF, 32'h9);
+
+    // both resets together in mid-traffic, overlapping for 4 pclk cycles
+    note("reset: both resets");
+    clear_tiles(w, 4);
+    model.tiles[int'(f + 1)] = new(f + 1, 24'hFFFFFF);
+    accepted_before = quads_accepted;
+    background_traffic(w, 300, plane);
+    while (quads_accepted < accepted_before + 100)
+      @(posedge clk);
+    fork
+      core_reset(90);
+      begin
+        @(negedge pclk);
+        @(negedge pclk);
+        #0.001;
+        apb_presetn = 0;
+        pclk_registers_reset();
+        repeat (4)
+          @(negedge pclk);
+        #0.001;
+        apb_presetn = 1;
+        // access in the first cycle after apb_presetn; it waits for the core reset
+        apb_access(0, ADDRESS_ID, 0, 1, value, error, done);
+        if (!done || value != ID_VALUE)
+          fail($sformatf("ID read after both resets: done %0d, value %08h", done, value));
+      end
+    join
+    model.tiles[int'(f + 1)] = new(f + 1, 24'hFFFFFF);
+    void'(send(make_quad(f + 1, 5, 4'hF, make_plane(24'h500000, 100, 100))));
+    wait_results();
+    copies_load();
+    restore_config(0, exp_base, 24'hFFFFFF, 4'h9);
+    clear_tiles(w, 4);
+    background_traffic(w, 200, plane);
+    wait_results();
+    flush_and_check("reset");
+  endtask
+
+  // run selection
+  bit [31:0] run_comp_base;
+  bit [31:0] run_exp_base;
+
+  initial begin
+    int seed;
+    longint watchdog_cycles;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed * 1000003 + test_name.len() * 7919 + test_name.getc(0));
+    model = new();
+    pclk_registers_reset();
+    copies_reset();
+    l2_reset();
+    run_comp_base = random_comp_base();
+    run_exp_base = random_exp_base();
+    if (test_name == "reset")
+      run_comp_base = 0;
+    note($sformatf("test %s seed %0d: COMP_BASE %08h EXP_BASE %08h", test_name, seed, run_comp_base, run_exp_base));
+    start_run(run_comp_base, run_exp_base, test_name == "refit" ? 24'hFFFF00 : 24'hFFFFFF);
+    case (test_name)
+      "hit": phase_hit();
+      "change": phase_change();
+      "refit": phase_refit();
+      "rebuild": phase_rebuild();
+      "random": begin
+        set_l2(1, 60, 0, 1, 10, 1, 40);
+        phase_random();
+        phase_random();
+      end
+      "commands": phase_commands();
+      "reset": phase_reset(run_exp_base);
+      "bounds": phase_bounds();
+      "workload": phase_workload();
+      "directed": phase_directed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_results();
+    note($sformatf("%0d quads, %0d exact verdicts, %0d culls, %0d accepts, %0d L2 reads, %0d L2 writes, %0d APB accesses",
+                   quads_accepted, exact_verdicts, culls_seen, accepts_seen, l2_reads_total, l2_writes_total,
+                   apb_accesses));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(400_000);
+    $display("BENCH FAIL watchdog: run did not finish in 400 us of simulated time (cycle %0d, %0d quads waiting, presenting %0d, hold %0d, q_ready %0d, %0d results pending, APB in flight %0d)",
+             cycle, send_q.size(), presenting, quad_hold, q_ready, accepted_q.size() + mask_q.size(), apb_in_flight);
+    $finish;
+  end
+
+endmodule
