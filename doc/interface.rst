@@ -196,6 +196,37 @@ yet acknowledged. At most 16 writes are outstanding.
 APB
 ---
 
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``apb_psel``
+     - 1
+     - select
+   * - ``apb_penable``
+     - 1
+     - access phase
+   * - ``apb_pwrite``
+     - 1
+     - write when high
+   * - ``apb_paddr``
+     - 12
+     - byte address; bits 1:0 must be zero
+   * - ``apb_pwdata``
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - 32 (out)
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - 1 (out)
+     - the access completes
+   * - ``apb_pslverr``
+     - 1 (out)
+     - the access failed
+
 APB follows the AMBA APB protocol with wait states. ``apb_pready`` stays low
 until the access has crossed to ``clk`` and its acknowledge has returned.
 Every access, read or write, crosses. An access to an address not in the map
@@ -256,6 +287,11 @@ waits, and completes after the core reset ends.
      - R
      - 0x5EB0_0001
      - constant
+   * - 0x024
+     - ``CONFIG``
+     - R
+     - 
+     - bits 4:0 ``REFIT_LANES``, the samples re-encoded per refit cycle
 
 Compare functions follow the usual order: 0 NEVER, 1 LESS, 2 EQUAL, 3 LEQUAL,
 4 GREATER, 5 NOTEQUAL, 6 GEQUAL, 7 ALWAYS. A sample passes when the function
@@ -286,8 +322,11 @@ Reset of one clock domain
 -------------------------
 
 - ``rst_n`` alone: every record and slot is discarded, dirty ones included,
-  outstanding L2 requests are forgotten (their returns are ignored), credits
-  return to 0, and the quad port is closed until the sweep ends. APB
+  and credits return to 0. The L2 crossbar port must be idle or reset
+  together with ``rst_n``: a read return or write acknowledge of a request
+  made before the reset must not arrive after it, since the unit cannot tell
+  it from one of a new request. The quad port is closed until the sweep
+  ends. APB
   registers in the ``pclk`` domain keep their values; an APB access in
   flight completes after the core reset ends. The ``clk`` copies of the
   configuration registers are reloaded from the ``pclk`` registers by the

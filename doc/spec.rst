@@ -125,6 +125,9 @@ The record of the tile being tested is held in an open record register.
   record's sequence number becomes the quad's.
 - A quad that cannot write carries the counter's current value and changes
   nothing.
+- The open record and the write-back register are looked up by record
+  index. When either holds the quad's index it is the quad's record, and a
+  different tag there is a miss, as for a bank row.
 - On a record miss a new record is made with the quad's tag, format PLANE,
   min 0, max 0xFFFF and the quad's sequence number; the old record of that
   index is lost. Its bounds are exact once a tightening arrives.
@@ -132,9 +135,10 @@ The record of the tile being tested is held in an open record register.
   tightening: tile, sequence number of the merged quad, format, and bounds
   from the slot. It applies to the open record, or to a record in a bank by
   read-modify-write in a cycle in which that bank is free, only when both
-  the full tile address and the sequence number are equal. A tightening that
-  cannot be applied yet waits in a one-entry register; a newer one replaces
-  it. A tightening is never applied to a record whose sequence number has
+  the full tile address and the sequence number are equal. Every tightening
+  passes through a one-entry register; a newer one replaces a waiting one.
+  A tightening for a tile whose record is being written by a command is
+  dropped. A tightening is never applied to a record whose sequence number has
   moved, so it never drops a pending widening.
 - Slot bounds: ``lo = min(P at the four corners) + rmin`` and
   ``hi = max(P at the four corners) + rmax``, each clamped to 0 to
@@ -158,7 +162,10 @@ Hierarchical-Z pipeline
 
 A quad whose tile differs from the open record's makes ``q_ready`` low in
 the next cycle, so the write-back at A+3 never meets a read of H1 in the same
-bank. The open record is written back before a command runs.
+bank. When every quad changes tile, quads are accepted at A, A+1, A+4, A+5
+and so on, two cycles a quad on average. Summary bank priority is the H1
+read, then the write-back, then a record write of a command, then a
+read-modify-write of a tightening; the reset sweep runs alone. The open record is written back before a command runs.
 
 Merge
 -----
@@ -167,14 +174,15 @@ Quads leave the merge queue in acceptance order. Culled quads give a pass
 mask of 0 and touch no slot.
 
 Slots
-  The open slot holds the tile being merged, with its depths decoded from
-  the plane and residuals. The next slot holds the next tile in the merge
-  queue (the first tile after the head entry that differs from it and is
-  not culled), read from its bank row ahead of its first quad. The banks
-  alternate the next slot's read and the old slot's write-back, so a tile
-  change costs two cycles. The open slot is written back to its bank row at
-  every tile change; the bank write comes before the read of the following
-  next slot, so tiles A, B, A read the fresh row.
+  The open slot holds the tile being merged as plane, written mask and
+  residuals. The next slot holds the next tile in the merge queue (the
+  first tile after the head entry that differs from it and is not culled),
+  read from its bank row ahead of its first quad. The banks alternate the
+  next slot's read and the old slot's write-back, so a tile change costs
+  two cycles. The open slot is written back to its bank row at every tile
+  change and at a close, clean or dirty. A read of a row whose write-back
+  is still pending takes the slot being written instead of the bank data,
+  so tiles A, B, A see the fresh slot.
 
 Same index, other tile
   When the next tile has the open tile's slot index and another tag, no read
@@ -215,7 +223,10 @@ Refit
   merge for 64/N cycles. rmin and rmax are recomputed over the written
   samples. If any written sample does not fit, the tile becomes EXPANDED:
   its 64 depths (clear depth for unwritten samples) go to the expanded
-  buffer, which is marked dirty, and the slot becomes EXPANDED.
+  buffer, which is marked dirty, and the slot becomes EXPANDED. Filling
+  the buffer takes a second pass of 64/N cycles, after a dirty buffer of
+  another tile is written out. No tightening is sent for a quad whose
+  refit fails.
 
 Expanded buffer
   ``hz_xbuf`` holds the 64 depths of one EXPANDED tile, with its tile
@@ -242,12 +253,18 @@ the command ends and every L2 write it made is acknowledged.
   counter), a slot that holds the tile is made invalid without write-back,
   and the expanded buffer is made invalid if it holds the tile.
 - Flush: every valid dirty slot is written to its compressed area and marked
-  clean.
+  clean. Flush always follows the close.
 - Rebuild, the same tile range: for each tile, the 6 expanded beats are read
   at one a cycle, the record is written as EXPANDED with the min and max of
   the 64 depths, the header beat is written in EXPANDED format, and a slot
   or expanded buffer that holds the tile is made invalid. A rebuild takes
-  six cycles per tile while L2 returns a beat a cycle.
+  six cycles per tile while L2 returns a beat a cycle and the read credits
+  cover the read latency plus 5 cycles. Records written by clear and
+  rebuild take the sequence counter's current value.
+
+The merge uses L2 read tags 0 to 7 (0 and 1 for a slot fill, 2 to 7 for an
+expanded fill); the rebuild uses tags 8 to 63, for up to 9 tiles in
+flight.
 
 Reset
 -----
@@ -267,7 +284,7 @@ Throughput and latency
 - A refit adds 64/N cycles to the mask stream (``refit_cycles`` times
   ``refit_lanes`` at most 64).
 - A rebuild takes 6 cycles per tile (``rebuild_cycles_per_tile``: cycles
-  from the first to the last record write of a 64-tile rebuild, over 63).
+  from the first to the last header-beat write of a 64-tile rebuild, over 63).
 
 Units
 -----

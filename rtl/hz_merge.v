@@ -97,62 +97,106 @@ module hz_merge #(
     localparam [1:0] NS_FULL = 2'd2;
     localparam [1:0] NS_WRITE = 2'd3;
 
-    // plane evaluation, rounded to even and clamped
-    function [23:0] plane_depth;
-        input [31:0] base;
-        input [31:0] dzdx;
-        input [31:0] dzdy;
-        input [2:0]  x;
-        input [2:0]  y;
-        reg   [37:0] step_x;
-        reg   [37:0] step_y;
-        reg   [37:0] v;
-        reg   [29:0] whole;
-        reg          up;
-        reg   [30:0] rounded;
+    localparam [36:0] PLANE_OFFSET = 37'h0080000080;
+
+    // rounded to even and clamped; w is the plane value plus 128
+    function [23:0] round_clamp;
+        input [36:0] w;
+        reg   [28:0] whole;
         begin
-            step_x = {{6{dzdx[31]}}, dzdx};
-            step_y = {{6{dzdy[31]}}, dzdy};
-            v = 38'h0080000000 + {{6{base[31]}}, base}
-                + (x[0] ? step_x : 38'd0) + (x[1] ? {step_x[36:0], 1'b0} : 38'd0) + (x[2] ? {step_x[35:0], 2'b0} : 38'd0)
-                + (y[0] ? step_y : 38'd0) + (y[1] ? {step_y[36:0], 1'b0} : 38'd0) + (y[2] ? {step_y[35:0], 2'b0} : 38'd0);
-            whole = v[37:8];
-            up = (v[7:0] > 8'd128) || ((v[7:0] == 8'd128) && whole[0]);
-            rounded = {whole[29], whole} + {30'd0, up};
-            if (rounded[30]) begin
-                plane_depth = 24'd0;
-            end else if (|rounded[29:24]) begin
-                plane_depth = 24'hffffff;
+            whole = w[36:8];
+            if (whole[28]) begin
+                round_clamp = 24'd0;
+            end else if (|whole[27:24]) begin
+                round_clamp = 24'hffffff;
             end else begin
-                plane_depth = rounded[23:0];
+                round_clamp = {whole[23:1], whole[0] && (w[7:0] != 8'd0)};
             end
+        end
+    endfunction
+
+    // in_range multiples of a slope
+    function [36:0] times;
+        input [31:0] slope;
+        input [2:0]  factor;
+        reg   [36:0] wide;
+        begin
+            wide = {{5{slope[31]}}, slope};
+            times = (factor[0] ? wide : 37'd0)
+                    + (factor[1] ? {wide[35:0], 1'b0} : 37'd0)
+                    + (factor[2] ? {wide[34:0], 2'b0} : 37'd0);
         end
     endfunction
 
     // corners 0, 7, 56 and 63
     function [95:0] plane_corners;
         input [95:0] plane;
+        reg   [36:0] w0;
+        reg   [36:0] w7;
+        reg   [36:0] w56;
+        reg   [36:0] w63;
         begin
-            plane_corners = {plane_depth(plane[31:0], plane[63:32], plane[95:64], 3'd7, 3'd7),
-                             plane_depth(plane[31:0], plane[63:32], plane[95:64], 3'd0, 3'd7),
-                             plane_depth(plane[31:0], plane[63:32], plane[95:64], 3'd7, 3'd0),
-                             plane_depth(plane[31:0], plane[63:32], plane[95:64], 3'd0, 3'd0)};
+            w0 = {{5{plane[31]}}, plane[31:0]} + PLANE_OFFSET;
+            w7 = w0 + times(plane[63:32], 3'd7);
+            w56 = w0 + times(plane[95:64], 3'd7);
+            w63 = w7 + times(plane[95:64], 3'd7);
+            plane_corners = {round_clamp(w63), round_clamp(w56), round_clamp(w7), round_clamp(w0)};
         end
     endfunction
 
-    // depth minus plane, held to -17 (below -16) up to 16 (above 15)
-    function [5:0] saturated_difference;
-        input [23:0] depth;
-        input [23:0] plane;
-        reg   [24:0] difference;
+    // plane plus 128 at the quad's sample 0
+    function [36:0] base_point;
+        input [95:0] plane;
+        input [3:0]  pos;
         begin
-            difference = {1'b0, depth} - {1'b0, plane};
-            if (difference[24] && (difference[23:4] != 20'hfffff)) begin
-                saturated_difference = 6'b101111;
-            end else if (!difference[24] && (difference[23:4] != 20'd0)) begin
-                saturated_difference = 6'b010000;
+            base_point = {{5{plane[31]}}, plane[31:0]} + PLANE_OFFSET
+                         + times(plane[63:32], {pos[1:0], 1'b0}) + times(plane[95:64], {pos[3:2], 1'b0});
+        end
+    endfunction
+
+    // depth minus the rounded and clamped plane, held to -17 (below -16) up to 16 (above 15);
+    // one carry chain gives the difference before rounding and clamping, which are
+    // resolved from its top bits and the low bits of the depth
+    function [5:0] sample_difference;
+        input [36:0] point;
+        input [31:0] dzdx;
+        input [31:0] dzdy;
+        input [1:0]  k;
+        input [23:0] depth;
+        reg   [38:0] s;
+        reg   [30:0] f;
+        reg          tie;
+        reg          adjust;
+        reg          in_range;
+        reg          positive_large;
+        reg          negative_large;
+        reg          depth_low;
+        reg          depth_high;
+        reg   [6:0]  r;
+        begin
+            s = {7'd0, depth, 8'hff} - {{2{point[36]}}, point}
+                - (k[0] ? {{7{dzdx[31]}}, dzdx} : 39'd0) - (k[1] ? {{7{dzdy[31]}}, dzdy} : 39'd0);
+            f = s[38:8];
+            tie = s[7:0] == 8'hff;
+            adjust = tie && (depth[0] ^ f[0]);
+            in_range = (f[30:5] == 26'd0) || (f[30:5] == 26'h3ffffff);
+            positive_large = !f[30] && !in_range;
+            negative_large = f[30] && !in_range;
+            depth_low = depth[23:5] == 19'd0;
+            depth_high = depth[23:5] == 19'h7ffff;
+            if (positive_large || (in_range && depth_low && ($signed(f[5:0]) > $signed({1'b0, depth[4:0]})))) begin
+                r = depth_low ? {2'b00, depth[4:0]} : 7'd32;
+            end else if (negative_large || (in_range && depth_high && ($signed(f[5:0]) <= $signed({1'b1, depth[4:0]})))) begin
+                r = depth_high ? {2'b11, depth[4:0]} + 7'd1 : 7'b1000000;
             end else begin
-                saturated_difference = {difference[24], difference[4:0]};
+                r = {f[5], f[5:0]} + {6'd0, adjust};
+            end
+            if ($signed(r) > 7'sd16) begin
+                sample_difference = 6'b010000;
+            end else if ($signed(r) < -7'sd17) begin
+                sample_difference = 6'b101111;
+            end else begin
+                sample_difference = r[5:0];
             end
         end
     endfunction
@@ -245,7 +289,7 @@ module hz_merge #(
     reg  [3:0]   refit_version;
     reg  [14:0]  refit_seq;
 
-    // eval stage quad
+    // quad in E: payload
     reg          e_valid;
     reg  [7:0]   e_id;
     reg  [23:0]  e_tile;
@@ -258,7 +302,28 @@ module hz_merge #(
     reg  [1:0]   e_verdict;
     reg  [14:0]  e_seq;
 
-    // merge stage quad with plane values
+    // quad in F: payload and base point
+    reg          f_valid;
+    reg  [7:0]   f_id;
+    reg  [23:0]  f_tile;
+    reg  [3:0]   f_pos;
+    reg  [3:0]   f_cov;
+    reg  [95:0]  f_depth;
+    reg  [95:0]  f_plane;
+    reg  [2:0]   f_func;
+    reg          f_wen;
+    reg  [1:0]   f_verdict;
+    reg  [14:0]  f_seq;
+    reg  [95:0]  f_corner;
+    reg  [3:0]   f_clear_less;
+    reg  [3:0]   f_clear_equal;
+    reg          f_point_ok;
+    reg  [3:0]   f_point_version;
+    reg  [36:0]  f_point;
+    reg  [31:0]  f_dzdx;
+    reg  [31:0]  f_dzdy;
+
+    // quad in D: payload, base point and sample differences
     reg          d_valid;
     reg  [7:0]   d_id;
     reg  [23:0]  d_tile;
@@ -270,12 +335,17 @@ module hz_merge #(
     reg          d_wen;
     reg  [1:0]   d_verdict;
     reg  [14:0]  d_seq;
-    reg          d_evaluated;
-    reg  [3:0]   d_version;
-    reg  [95:0]  d_sample_plane;
+    reg  [95:0]  d_corner;
     reg  [3:0]   d_clear_less;
     reg  [3:0]   d_clear_equal;
-    reg  [95:0]  d_corner;
+    reg          d_point_ok;
+    reg  [3:0]   d_point_version;
+    reg  [36:0]  d_point;
+    reg  [31:0]  d_dzdx;
+    reg  [31:0]  d_dzdy;
+    reg          d_diff_ok;
+    reg  [3:0]   d_diff_version;
+    reg  [23:0]  d_diff;
 
     // tightening pipeline
     reg          t1_valid;
@@ -383,7 +453,7 @@ module hz_merge #(
         .data        (xbuf_data)
     );
 
-    // plane targets of the quads in E and D
+    // plane targets of the quads in E, F and D
 
     wire         refit_busy;
     wire [31:0]  fit_base;
@@ -398,49 +468,45 @@ module hz_merge #(
     wire [4:0]   refit_rmax;
 
     wire open_usable = open_hit && ((state == S_RUN) || (state == S_REFIT));
+    wire [3:0]  open_target_version = (state == S_REFIT) ? refit_version : open_version;
+    wire [95:0] open_target_plane = (state == S_REFIT) ? {fit_dzdy, fit_dzdx, fit_base} : open_plane;
+    wire next_full_hit = (next_state == NS_FULL) && next_hit;
+
+    // next slot captured in this cycle: its plane is used before it is registered
+    wire       next_capture = (next_state == NS_READ) || ((next_state == NS_WRITE) && next_pending);
+    // the read issued at a tile change precedes the write-back of the old slot,
+    // so a read of that same row takes the written slot instead of the stale row
+    wire       next_forward = (next_state == NS_WRITE) && (next_read_tile[7:0] == next_tile[7:0]);
+    wire [3:0] new_next_version = {next_count, 1'b0};
+    wire         capture_valid = next_forward ? next_slot[0] : bank_rdata[0];
+    wire [1:0]   capture_fmt = next_forward ? next_slot[3:2] : bank_rdata[3:2];
+    wire [15:0]  capture_tag = next_forward ? next_slot[19:4] : bank_rdata[19:4];
+    wire [95:0]  capture_plane = next_forward ? next_slot[127:32] : bank_rdata[127:32];
+    wire capture_hit = next_capture && capture_valid && (capture_tag == next_read_tile[23:8]);
 
     wire d_on_open = open_usable && (d_tile == open_tile);
-    wire d_on_next = (next_state == NS_FULL) && next_hit && (d_tile == next_tile);
-    wire d_known = d_on_open || d_on_next;
-    wire [3:0] d_target_version = d_on_open ? ((state == S_REFIT) ? refit_version : open_version) : next_version;
-    wire d_current = d_evaluated && d_known && (d_version == d_target_version);
+    wire d_on_next = next_full_hit && (d_tile == next_tile);
+    wire d_on_capture = capture_hit && (d_tile == next_read_tile);
+    wire d_known = d_on_open || d_on_next || d_on_capture;
+    wire [3:0] d_target_version = d_on_open ? open_target_version : (d_on_next ? next_version : new_next_version);
+    wire d_point_current = d_point_ok && (d_point_version == d_target_version);
+    wire d_current = d_diff_ok && d_known && (d_diff_version == d_target_version);
+
+    wire f_on_open = open_usable && (f_tile == open_tile);
+    wire f_on_next = next_full_hit && (f_tile == next_tile);
+    wire f_on_capture = capture_hit && (f_tile == next_read_tile);
+    wire f_known = f_on_open || f_on_next || f_on_capture;
+    wire [3:0] f_target_version = f_on_open ? open_target_version : (f_on_next ? next_version : new_next_version);
+    wire f_point_current = f_point_ok && (f_point_version == f_target_version);
 
     wire e_on_open = open_usable && (e_tile == open_tile);
-    wire e_on_next = (next_state == NS_FULL) && next_hit && (e_tile == next_tile);
-    wire e_known = e_on_open || e_on_next;
+    wire e_on_next = next_full_hit && (e_tile == next_tile);
+    wire e_on_capture = capture_hit && (e_tile == next_read_tile);
+    wire e_known = e_on_open || e_on_next || e_on_capture;
 
     wire d_culled = d_verdict == 2'd0;
+    wire f_culled = f_verdict == 2'd0;
     wire e_culled = e_verdict == 2'd0;
-    wire d_expanded = d_on_open && (open_fmt == FMT_EXPANDED);
-    wire evaluate_d = d_valid && !d_culled && d_known && !d_current && !d_expanded;
-
-    // eval unit
-    wire         eval_on_open = evaluate_d ? d_on_open : e_on_open;
-    wire [95:0]  eval_quad_plane = evaluate_d ? d_plane : e_plane;
-    wire [95:0]  eval_depth = evaluate_d ? d_depth : e_depth;
-    wire [3:0]   eval_pos = evaluate_d ? d_pos : e_pos;
-    wire [1:0]   eval_slot_fmt = eval_on_open ? open_fmt : next_fmt;
-    wire [95:0]  eval_slot_plane = eval_on_open ? ((state == S_REFIT) ? {fit_dzdy, fit_dzdx, fit_base} : open_plane)
-                                                : next_slot[127:32];
-    wire [95:0]  eval_plane = (eval_slot_fmt == FMT_CLEAR) ? eval_quad_plane : eval_slot_plane;
-    wire [3:0]   eval_version = eval_on_open ? ((state == S_REFIT) ? refit_version : open_version) : next_version;
-
-    reg  [95:0]  eval_sample_plane;
-    reg  [3:0]   eval_clear_less;
-    reg  [3:0]   eval_clear_equal;
-    reg  [5:0]   eval_index;
-    reg  [23:0]  eval_sample_depth;
-    integer k;
-    always @(*) begin
-        for (k = 0; k < 4; k = k + 1) begin
-            eval_index = quad_sample(eval_pos, k[1:0]);
-            eval_sample_depth = eval_depth[24*k +: 24];
-            eval_sample_plane[24*k +: 24] = plane_depth(eval_plane[31:0], eval_plane[63:32], eval_plane[95:64],
-                                                        eval_index[2:0], eval_index[5:3]);
-            eval_clear_less[k] = eval_sample_depth < cfg_clear_depth;
-            eval_clear_equal[k] = eval_sample_depth == cfg_clear_depth;
-        end
-    end
 
 
     // merge stage
@@ -471,6 +537,7 @@ module hz_merge #(
     reg  [4:0]   pair_max [0:1];
     reg  [4:0]   quad_min;
     reg  [4:0]   quad_max;
+    integer k;
     always @(*) begin
         merged_slot = open_slot;
         merged_rmin = (open_fmt == FMT_CLEAR) ? 5'd15 : open_rmin;
@@ -479,7 +546,7 @@ module hz_merge #(
             sample_index[k] = quad_sample(d_pos, k[1:0]);
             stored_residual = open_residual[5*sample_index[k] +: 5];
             stored_depth = xbuf_data[24*sample_index[k] +: 24];
-            difference = saturated_difference(d_depth[24*k +: 24], d_sample_plane[24*k +: 24]);
+            difference = d_diff[6*k +: 6];
             if (open_fmt == FMT_EXPANDED) begin
                 less = d_depth[24*k +: 24] < stored_depth;
                 equal = d_depth[24*k +: 24] == stored_depth;
@@ -539,41 +606,44 @@ module hz_merge #(
     hz_refit #(
         .LANES(REFIT_LANES)
     ) u_refit (
-        .clk         (clk),
-        .rst         (rst),
-        .start       (refit_start),
-        .old_base    (open_plane[31:0]),
-        .old_dzdx    (open_plane[63:32]),
-        .old_dzdy    (open_plane[95:64]),
-        .old_residual(open_residual),
-        .old_mask    (open_mask),
-        .old_corner  (open_corner[71:0]),
-        .quad_corner (d_corner[71:0]),
-        .quad_pos    (d_pos),
-        .quad_write  (write),
-        .quad_depth  (d_depth),
-        .clear_depth (cfg_clear_depth),
-        .busy        (refit_busy),
-        .fit_base    (fit_base),
-        .fit_dzdx    (fit_dzdx),
-        .fit_dzdy    (fit_dzdy),
-        .fit_corner  (fit_corner),
-        .last        (refit_last),
-        .fit_ok      (refit_ok),
-        .new_residual(refit_residual),
-        .new_mask    (refit_mask),
-        .new_rmin    (refit_rmin),
-        .new_rmax    (refit_rmax),
-        .spill_start (spill_start),
-        .spill_busy  (spill_busy),
-        .spill_last  (spill_last),
-        .spill_batch (spill_batch),
-        .spill_depth (spill_depth)
+        .clk                (clk),
+        .rst                (rst),
+        .start              (refit_start),
+        .old_corner         (open_corner[71:0]),
+        .old_corner_residual({open_residual[284:280], open_residual[39:35], open_residual[4:0]}),
+        .old_corner_written ({open_mask[56], open_mask[7], open_mask[0]}),
+        .quad_corner        (d_corner[71:0]),
+        .quad_pos           (d_pos),
+        .quad_write         (write),
+        .quad_depth         (d_depth),
+        .slot_base          (open_plane[31:0]),
+        .slot_dzdx          (open_plane[63:32]),
+        .slot_dzdy          (open_plane[95:64]),
+        .slot_residual      (open_residual),
+        .slot_mask          (open_mask),
+        .clear_depth        (cfg_clear_depth),
+        .busy               (refit_busy),
+        .fit_base           (fit_base),
+        .fit_dzdx           (fit_dzdx),
+        .fit_dzdy           (fit_dzdy),
+        .fit_corner         (fit_corner),
+        .last               (refit_last),
+        .fit_ok             (refit_ok),
+        .new_residual       (refit_residual),
+        .new_mask           (refit_mask),
+        .new_rmin           (refit_rmin),
+        .new_rmax           (refit_rmax),
+        .spill_start        (spill_start),
+        .spill_busy         (spill_busy),
+        .spill_last         (spill_last),
+        .spill_batch        (spill_batch),
+        .spill_depth        (spill_depth)
     );
 
     // look-ahead target
 
     wire d_candidate = d_valid && !d_culled;
+    wire f_candidate = f_valid && !f_culled;
     wire e_candidate = e_valid && !e_culled;
     wire h_candidate = head_valid && (head_verdict != 2'd0);
 
@@ -586,6 +656,9 @@ module hz_merge #(
         if (d_candidate && (!open_live || (d_tile != open_tile))) begin
             ahead_valid = 1'b1;
             ahead_tile = d_tile;
+        end else if (f_candidate && (!open_live || (f_tile != open_tile))) begin
+            ahead_valid = 1'b1;
+            ahead_tile = f_tile;
         end else if (e_candidate && (!open_live || (e_tile != open_tile))) begin
             ahead_valid = 1'b1;
             ahead_tile = e_tile;
@@ -604,7 +677,10 @@ module hz_merge #(
     always @(*) begin
         swap_ahead_valid = 1'b0;
         swap_ahead_tile = la_tile;
-        if (e_candidate && (e_tile != d_tile)) begin
+        if (f_candidate && (f_tile != d_tile)) begin
+            swap_ahead_valid = 1'b1;
+            swap_ahead_tile = f_tile;
+        end else if (e_candidate && (e_tile != d_tile)) begin
             swap_ahead_valid = 1'b1;
             swap_ahead_tile = e_tile;
         end else if (h_candidate && (head_tile != d_tile)) begin
@@ -782,11 +858,71 @@ module hz_merge #(
         end
     end
 
-    // quad pipeline
+    // quad pipeline: E holds the payload, F the base point, D the sample differences
 
-    wire e_move = e_valid && (!d_valid || d_fire) && open_corner_ok;
+    wire f_move = f_valid && (!d_valid || d_fire);
+    wire e_move = e_valid && (!f_valid || f_move) && open_corner_ok && !swap;
     assign pop = head_valid && (state != S_SWEEP) && (!e_valid || e_move);
 
+    // base point unit: the oldest quad whose point is stale and whose plane is known
+    wire point_d = d_valid && !d_culled && d_known && !d_point_current;
+    wire point_f = !point_d && f_valid && !f_culled && f_known && !f_point_current;
+    wire point_e = !point_d && !point_f && e_move && !e_culled && e_known;
+
+    reg         point_on_open;
+    reg         point_on_next;
+    reg  [95:0] point_quad_plane;
+    reg  [3:0]  point_pos;
+    always @(*) begin
+        point_on_open = e_on_open;
+        point_on_next = e_on_next;
+        point_quad_plane = e_plane;
+        point_pos = e_pos;
+        if (point_d) begin
+            point_on_open = d_on_open;
+            point_on_next = d_on_next;
+            point_quad_plane = d_plane;
+            point_pos = d_pos;
+        end else if (point_f) begin
+            point_on_open = f_on_open;
+            point_on_next = f_on_next;
+            point_quad_plane = f_plane;
+            point_pos = f_pos;
+        end
+    end
+
+    wire [95:0] point_slot_plane = point_on_open ? open_target_plane
+                                                 : (point_on_next ? next_slot[127:32] : capture_plane);
+    wire [1:0]  point_slot_fmt = point_on_open ? open_fmt : (point_on_next ? next_fmt : capture_fmt);
+    wire [95:0] point_plane = (point_slot_fmt == FMT_CLEAR) ? point_quad_plane : point_slot_plane;
+    wire [3:0]  point_version = point_on_open ? open_target_version
+                                              : (point_on_next ? next_version : new_next_version);
+    wire [36:0] point_value = base_point(point_plane, point_pos);
+
+    // difference unit: the quad moving into D, else the quad in D
+    wire [36:0] diff_point = f_move ? f_point : d_point;
+    wire [31:0] diff_dzdx = f_move ? f_dzdx : d_dzdx;
+    wire [31:0] diff_dzdy = f_move ? f_dzdy : d_dzdy;
+    wire [95:0] diff_depth = f_move ? f_depth : d_depth;
+    wire        diff_in_place = !f_move && d_valid && !d_culled && d_point_current && !d_current;
+    reg  [23:0] diff_value;
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            diff_value[6*k +: 6] = sample_difference(diff_point, diff_dzdx, diff_dzdy, k[1:0], diff_depth[24*k +: 24]);
+        end
+    end
+
+    // clear depth compare
+    reg  [3:0]  clear_less;
+    reg  [3:0]  clear_equal;
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            clear_less[k] = e_depth[24*k +: 24] < cfg_clear_depth;
+            clear_equal[k] = e_depth[24*k +: 24] == cfg_clear_depth;
+        end
+    end
+
+    // E
     always @(posedge clk) begin
         if (rst) begin
             e_valid <= 1'b0;
@@ -809,39 +945,101 @@ module hz_merge #(
         end
     end
 
+    // F
+    always @(posedge clk) begin
+        if (rst) begin
+            f_valid <= 1'b0;
+        end else if (e_move) begin
+            f_valid <= 1'b1;
+        end else if (f_move) begin
+            f_valid <= 1'b0;
+        end
+        if (e_move) begin
+            f_id <= e_id;
+            f_tile <= e_tile;
+            f_pos <= e_pos;
+            f_cov <= e_cov;
+            f_depth <= e_depth;
+            f_plane <= e_plane;
+            f_func <= e_func;
+            f_wen <= e_wen;
+            f_verdict <= e_verdict;
+            f_seq <= e_seq;
+            f_corner <= corner_value;
+            f_clear_less <= clear_less;
+            f_clear_equal <= clear_equal;
+        end
+        if (rst) begin
+            f_point_ok <= 1'b0;
+        end else if (point_e || (point_f && !f_move)) begin
+            f_point_ok <= 1'b1;
+        end else if (e_move) begin
+            f_point_ok <= 1'b0;
+        end
+        if (point_e || (point_f && !f_move)) begin
+            f_point_version <= point_version;
+            f_point <= point_value;
+            f_dzdx <= point_plane[63:32];
+            f_dzdy <= point_plane[95:64];
+        end
+    end
+
+    // D
     always @(posedge clk) begin
         if (rst) begin
             d_valid <= 1'b0;
-            d_evaluated <= 1'b0;
-        end else if (e_move) begin
+        end else if (f_move) begin
             d_valid <= 1'b1;
-            d_evaluated <= e_known && !e_culled && !evaluate_d;
         end else if (d_fire) begin
             d_valid <= 1'b0;
-            d_evaluated <= 1'b0;
-        end else if (evaluate_d) begin
-            d_evaluated <= 1'b1;
-        end else if (!d_known) begin
-            d_evaluated <= 1'b0;
         end
-        if (e_move) begin
-            d_id <= e_id;
-            d_tile <= e_tile;
-            d_pos <= e_pos;
-            d_cov <= e_cov;
-            d_depth <= e_depth;
-            d_plane <= e_plane;
-            d_func <= e_func;
-            d_wen <= e_wen;
-            d_verdict <= e_verdict;
-            d_seq <= e_seq;
-            d_corner <= corner_value;
+        if (f_move) begin
+            d_id <= f_id;
+            d_tile <= f_tile;
+            d_pos <= f_pos;
+            d_cov <= f_cov;
+            d_depth <= f_depth;
+            d_plane <= f_plane;
+            d_func <= f_func;
+            d_wen <= f_wen;
+            d_verdict <= f_verdict;
+            d_seq <= f_seq;
+            d_corner <= f_corner;
+            d_clear_less <= f_clear_less;
+            d_clear_equal <= f_clear_equal;
         end
-        if (e_move || evaluate_d) begin
-            d_version <= eval_version;
-            d_sample_plane <= eval_sample_plane;
-            d_clear_less <= eval_clear_less;
-            d_clear_equal <= eval_clear_equal;
+        if (rst) begin
+            d_point_ok <= 1'b0;
+        end else if (point_d || (point_f && f_move)) begin
+            d_point_ok <= 1'b1;
+        end else if (f_move) begin
+            d_point_ok <= f_point_ok;
+        end
+        if (point_d || (point_f && f_move)) begin
+            d_point_version <= point_version;
+            d_point <= point_value;
+            d_dzdx <= point_plane[63:32];
+            d_dzdy <= point_plane[95:64];
+        end else if (f_move) begin
+            d_point_version <= f_point_version;
+            d_point <= f_point;
+            d_dzdx <= f_dzdx;
+            d_dzdy <= f_dzdy;
+        end
+        if (rst) begin
+            d_diff_ok <= 1'b0;
+        end else if (f_move) begin
+            d_diff_ok <= f_point_ok;
+        end else if (diff_in_place) begin
+            d_diff_ok <= 1'b1;
+        end
+        if (f_move) begin
+            d_diff_version <= f_point_version;
+        end else if (diff_in_place) begin
+            d_diff_version <= d_point_version;
+        end
+        if (f_move || diff_in_place) begin
+            d_diff <= diff_value;
         end
     end
 
@@ -962,12 +1160,7 @@ module hz_merge #(
     // open slot, next slot and sequencer
 
     wire [3:0] new_open_version = {open_count, 1'b1};
-    wire [3:0] new_next_version = {next_count, 1'b0};
-    wire       next_capture = (next_state == NS_READ) || ((next_state == NS_WRITE) && next_pending);
-    // the read issued at a tile change precedes the write-back of the old slot,
-    // so a read of that same row takes the written slot instead of the stale row
-    wire       next_forward = (next_state == NS_WRITE) && (next_read_tile[7:0] == next_tile[7:0]);
-    wire       idle_quads = !d_valid && !e_valid;
+    wire       idle_quads = !d_valid && !f_valid && !e_valid;
     wire       next_settled = (next_state == NS_EMPTY) || (next_state == NS_FULL);
     wire       fill_done = (state == S_FILL_WAIT) && (returned_next[1:0] == 2'b11);
     wire [1:0] fill_fmt = (returned[0] ? open_slot[3:2] : ret_data[3:2]);

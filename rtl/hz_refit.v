@@ -4,18 +4,22 @@ module hz_refit #(
     input  wire          clk,
     input  wire          rst,
 
-    // cycle of the overflow, with the slot before the merge
+    // cycle of the overflow: corners before the quad's writes
     input  wire          start,
-    input  wire [31:0]   old_base,
-    input  wire [31:0]   old_dzdx,
-    input  wire [31:0]   old_dzdy,
-    input  wire [319:0]  old_residual,
-    input  wire [63:0]   old_mask,
     input  wire [71:0]   old_corner,
+    input  wire [14:0]   old_corner_residual,
+    input  wire [2:0]    old_corner_written,
     input  wire [71:0]   quad_corner,
     input  wire [3:0]    quad_pos,
     input  wire [3:0]    quad_write,
     input  wire [95:0]   quad_depth,
+
+    // slot after the merge, stable while the lanes run
+    input  wire [31:0]   slot_base,
+    input  wire [31:0]   slot_dzdx,
+    input  wire [31:0]   slot_dzdy,
+    input  wire [319:0]  slot_residual,
+    input  wire [63:0]   slot_mask,
     input  wire [23:0]   clear_depth,
 
     output reg           busy,
@@ -40,89 +44,69 @@ module hz_refit #(
     output wire [24*LANES-1:0] spill_depth
 );
 
-    localparam ROUNDS = (64 + LANES - 1) / LANES;
+    // lanes handle samples LANES*batch + lane; LANES is 4, 8 or 16
+    localparam ROUNDS = 64 / LANES;
     localparam [4:0] LAST_BATCH = ROUNDS[4:0] - 5'd1;
+    localparam CORNER_BATCH_7 = 7 / LANES;
+    localparam CORNER_BATCH_56 = 56 / LANES;
+    localparam [4:0] BATCH_C7 = CORNER_BATCH_7[4:0];
+    localparam [4:0] BATCH_C56 = CORNER_BATCH_56[4:0];
+    localparam [36:0] OLD_OFFSET = 37'h0080000080;
 
-    function [23:0] plane_depth;
-        input [31:0] base;
-        input [31:0] dzdx;
-        input [31:0] dzdy;
-        input [2:0]  x;
-        input [2:0]  y;
-        reg   [37:0] step_x;
-        reg   [37:0] step_y;
-        reg   [37:0] v;
-        reg   [29:0] whole;
-        reg          up;
-        reg   [30:0] rounded;
+    // rounded to even and clamped; w is the plane value plus 128
+    function [23:0] round_clamp;
+        input [36:0] w;
+        reg   [28:0] whole;
         begin
-            step_x = {{6{dzdx[31]}}, dzdx};
-            step_y = {{6{dzdy[31]}}, dzdy};
-            v = 38'h0080000000 + {{6{base[31]}}, base}
-                + (x[0] ? step_x : 38'd0) + (x[1] ? {step_x[36:0], 1'b0} : 38'd0) + (x[2] ? {step_x[35:0], 2'b0} : 38'd0)
-                + (y[0] ? step_y : 38'd0) + (y[1] ? {step_y[36:0], 1'b0} : 38'd0) + (y[2] ? {step_y[35:0], 2'b0} : 38'd0);
-            whole = v[37:8];
-            up = (v[7:0] > 8'd128) || ((v[7:0] == 8'd128) && whole[0]);
-            rounded = {whole[29], whole} + {30'd0, up};
-            if (rounded[30]) begin
-                plane_depth = 24'd0;
-            end else if (|rounded[29:24]) begin
-                plane_depth = 24'hffffff;
+            whole = w[36:8];
+            if (whole[28]) begin
+                round_clamp = 24'd0;
+            end else if (|whole[27:24]) begin
+                round_clamp = 24'hffffff;
             end else begin
-                plane_depth = rounded[23:0];
+                round_clamp = {whole[23:1], whole[0] && (w[7:0] != 8'd0)};
             end
         end
     endfunction
 
-    // fitted plane from corner depths 0, 7 and 56
+    // small multiples of a slope
+    function [36:0] times;
+        input [31:0] slope;
+        input [2:0]  factor;
+        reg   [36:0] wide;
+        begin
+            wide = {{5{slope[31]}}, slope};
+            times = (factor[0] ? wide : 37'd0)
+                    + (factor[1] ? {wide[35:0], 1'b0} : 37'd0)
+                    + (factor[2] ? {wide[34:0], 2'b0} : 37'd0);
+        end
+    endfunction
+
+    // plane from corner depths 0, 7 and 56
     function [95:0] corner_fit;
         input [23:0] d0;
         input [23:0] d7;
         input [23:0] d56;
-        reg   [31:0] base;
         reg   [39:0] dx;
         reg   [39:0] dy;
         reg   [31:0] px;
         reg   [31:0] py;
         begin
-            base = ({8'd0, d0} - 32'h00800000) << 8;
             dx = {16'd0, d7} - {16'd0, d0};
             dy = {16'd0, d56} - {16'd0, d0};
             px = 32'(((dx << 13) + (dx << 10) + (dx << 7) + (dx << 4) + (dx << 1) + 40'd128) >> 8);
             py = 32'(((dy << 13) + (dy << 10) + (dy << 7) + (dy << 4) + (dy << 1) + 40'd128) >> 8);
-            corner_fit = {py, px, base};
+            corner_fit = {py, px, ~d0[23], d0[22:0], 8'd0};
         end
     endfunction
-
-    // tile sample of quad sample k
-    function [5:0] quad_sample;
-        input [3:0] pos;
-        input [1:0] k;
-        begin
-            quad_sample = {pos[3:2], k[1], pos[1:0], k[0]};
-        end
-    endfunction
-
-    reg  [4:0]    batch;
-    reg  [3:0]    patch_pos;
-    reg  [3:0]    patch_write;
-    reg  [95:0]   patch_depth;
-    reg  [63:0]   mask_after;
-    reg  [23:0]   lane_depth [0:LANES-1];
-    reg  [LANES-1:0] lane_written;
-    reg  [319:0]  residual;
-    reg  [4:0]    spill_count;
-    reg  [4:0]    rmin;
-    reg  [4:0]    rmax;
-    reg           fail;
 
     // corner depths after the quad
-    wire [23:0] old_c0 = old_corner[23:0] + {{19{old_residual[4]}}, old_residual[4:0]};
-    wire [23:0] old_c7 = old_corner[47:24] + {{19{old_residual[39]}}, old_residual[39:35]};
-    wire [23:0] old_c56 = old_corner[71:48] + {{19{old_residual[284]}}, old_residual[284:280]};
-    wire [23:0] keep_d0 = old_mask[0] ? old_c0 : quad_corner[23:0];
-    wire [23:0] keep_d7 = old_mask[7] ? old_c7 : quad_corner[47:24];
-    wire [23:0] keep_d56 = old_mask[56] ? old_c56 : quad_corner[71:48];
+    wire [23:0] old_d0 = old_corner[23:0] + {{19{old_corner_residual[4]}}, old_corner_residual[4:0]};
+    wire [23:0] old_d7 = old_corner[47:24] + {{19{old_corner_residual[9]}}, old_corner_residual[9:5]};
+    wire [23:0] old_d56 = old_corner[71:48] + {{19{old_corner_residual[14]}}, old_corner_residual[14:10]};
+    wire [23:0] keep_d0 = old_corner_written[0] ? old_d0 : quad_corner[23:0];
+    wire [23:0] keep_d7 = old_corner_written[1] ? old_d7 : quad_corner[47:24];
+    wire [23:0] keep_d56 = old_corner_written[2] ? old_d56 : quad_corner[71:48];
     wire        cover_c0 = quad_pos == 4'd0;
     wire        cover_c7 = quad_pos == 4'd3;
     wire        cover_c56 = quad_pos == 4'd12;
@@ -133,97 +117,115 @@ module hz_refit #(
     // both fits are made before the pass bits settle
     wire [95:0] fit_keep = corner_fit(keep_d0, keep_d7, keep_d56);
     wire [95:0] fit_write = corner_fit(write_d0, write_d7, write_d56);
-    wire        corner_written = (cover_c0 && quad_write[0]) || (cover_c7 && quad_write[1]) || (cover_c56 && quad_write[2]);
+    wire        corner_written = (cover_c0 && quad_write[0]) || (cover_c7 && quad_write[1])
+                                 || (cover_c56 && quad_write[2]);
     wire [95:0] fit_next = corner_written ? fit_write : fit_keep;
 
-    assign fit_corner = {plane_depth(fit_base, fit_dzdx, fit_dzdy, 3'd7, 3'd7),
-                         plane_depth(fit_base, fit_dzdx, fit_dzdy, 3'd0, 3'd7),
-                         plane_depth(fit_base, fit_dzdx, fit_dzdy, 3'd7, 3'd0),
-                         fit_base[31:8] + 24'h800000};
+    reg  [4:0]    batch;
+    reg  [3:0]    patch_pos;
+    reg  [3:0]    patch_write;
+    reg  [95:0]   patch_depth;
+    reg  [63:0]   mask_after;
+    reg  [319:0]  residual;
+    reg  [4:0]    rmin;
+    reg  [4:0]    rmax;
+    reg           fail;
+    reg  [36:0]   row_old;
+    reg  [36:0]   row_new;
+    reg  [71:0]   corner_low;
 
-    // quad writes as a tile mask
-    reg [63:0] write_mask;
-    integer k;
-    always @(*) begin
-        write_mask = 64'd0;
-        for (k = 0; k < 4; k = k + 1) begin
-            if (quad_write[k]) begin
-                write_mask[quad_sample(quad_pos, k[1:0])] = 1'b1;
-            end
+    wire          running = busy || spill_busy;
+    wire          first = batch == 5'd0;
+
+    // row values of the batch: old plane plus offset, new plane plus 128
+    wire [36:0] base_wide = {{5{slot_base[31]}}, slot_base};
+    wire [36:0] old_row = first ? base_wide + OLD_OFFSET : row_old;
+    wire [36:0] new_row = first ? {5'd0, ~fit_base[31], fit_base[30:8], 8'h80} : row_new;
+
+    // row step to the next batch
+    wire [36:0] old_step_y = times(slot_dzdy, LANES == 16 ? 3'd2 : 3'd1);
+    wire [36:0] new_step_y = times(fit_dzdy, LANES == 16 ? 3'd2 : 3'd1);
+    wire [36:0] old_step;
+    wire [36:0] new_step;
+    generate
+        if (LANES == 4) begin : g_step_half
+            wire [36:0] old_step_x = times(slot_dzdx, 3'd4);
+            wire [36:0] new_step_x = times(fit_dzdx, 3'd4);
+            assign old_step = batch[0] ? old_step_y - old_step_x : old_step_x;
+            assign new_step = batch[0] ? new_step_y - new_step_x : new_step_x;
+        end else begin : g_step_row
+            assign old_step = old_step_y;
+            assign new_step = new_step_y;
         end
-    end
+    endgenerate
 
-    // old depths of the next batch
-    wire        held = busy || spill_busy;
-    wire [4:0]  old_batch = spill_busy ? spill_count : (busy ? batch + 5'd1 : 5'd0);
-    wire [3:0]  use_pos = held ? patch_pos : quad_pos;
-    wire [3:0]  use_write = held ? patch_write : quad_write;
-    wire [95:0] use_depth = held ? patch_depth : quad_depth;
-    wire        old_load = start || (busy && ({27'd0, batch} + 32'd1 < ROUNDS));
-
-    reg [23:0]      old_depth [0:LANES-1];
-    reg [LANES-1:0] old_written;
-    reg [LANES-1:0] old_inside;
+    // lanes
+    reg  [LANES-1:0]   lane_written;
+    reg  [LANES-1:0]   lane_fits;
+    reg  [4:0]         lane_residual [0:LANES-1];
+    reg  [23:0]        lane_old_depth [0:LANES-1];
+    reg  [23:0]        lane_new_plane [0:LANES-1];
+    reg  [36:0]        lane_old_w;
+    reg  [36:0]        lane_new_w;
+    reg  [23:0]        old_plane;
+    reg  [23:0]        known_depth;
+    reg  [4:0]         known_residual;
+    reg  [25:0]        difference;
+    reg  [5:0]         index;
+    reg                patched;
+    reg  [23:0]        patched_depth;
     integer lane;
     integer s;
-    reg [9:0]  index_wide;
-    reg [5:0]  index;
-    reg        patched;
-    reg [23:0] patched_depth;
-    reg [4:0]  old_r;
     always @(*) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            index_wide = {5'd0, old_batch} * LANES[9:0] + lane[9:0];
-            index = index_wide[5:0];
-            old_inside[lane] = index_wide < 10'd64;
+            index = batch[3:0] * LANES[5:0] + lane[5:0];
+            lane_old_w = old_row + times(slot_dzdx, lane[2:0]) + times(slot_dzdy, {2'd0, lane[3]});
+            lane_new_w = new_row + times(fit_dzdx, lane[2:0]) + times(fit_dzdy, {2'd0, lane[3]});
+            old_plane = round_clamp(lane_old_w);
+            lane_new_plane[lane] = round_clamp(lane_new_w);
             patched = 1'b0;
             patched_depth = 24'd0;
             for (s = 0; s < 4; s = s + 1) begin
-                if (use_write[s] && (quad_sample(use_pos, s[1:0]) == index)) begin
+                if (patch_write[s] && ({patch_pos[3:2], s[1], patch_pos[1:0], s[0]} == index)) begin
                     patched = 1'b1;
-                    patched_depth = use_depth[24*s +: 24];
+                    patched_depth = patch_depth[24*s +: 24];
                 end
             end
-            old_r = old_residual[5*index +: 5];
-            old_written[lane] = old_mask[index] || patched;
-            if (patched) begin
-                old_depth[lane] = patched_depth;
-            end else if (old_mask[index]) begin
-                old_depth[lane] = plane_depth(old_base, old_dzdx, old_dzdy, index[2:0], index[5:3])
-                                  + {{19{old_r[4]}}, old_r};
-            end else begin
-                old_depth[lane] = clear_depth;
-            end
+            known_depth = patched ? patched_depth : old_plane;
+            known_residual = patched ? 5'd0 : slot_residual[5*index +: 5];
+            difference = {2'b00, known_depth} + {{21{known_residual[4]}}, known_residual}
+                          - {2'b00, lane_new_plane[lane]};
+            lane_written[lane] = slot_mask[index] || patched;
+            lane_fits[lane] = ($signed(difference) >= -26'sd16) && ($signed(difference) <= 26'sd15);
+            lane_residual[lane] = difference[4:0];
+            lane_old_depth[lane] = lane_written[lane]
+                                   ? known_depth + {{19{known_residual[4]}}, known_residual}
+                                   : clear_depth;
         end
     end
 
-    // re-encode against the fitted plane
+    // residual image, range and fit check
     reg [319:0] residual_next;
     reg [4:0]   rmin_next;
     reg [4:0]   rmax_next;
     reg         fail_next;
-    reg [5:0]   new_index;
-    reg [25:0]  difference;
-    reg         fits;
     reg [4:0]   lane_min [0:LANES-1];
     reg [4:0]   lane_max [0:LANES-1];
+    reg [5:0]   new_index;
     integer step;
     integer pair;
     always @(*) begin
         residual_next = residual;
         fail_next = fail;
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            new_index = batch[4:0] * LANES[5:0] + lane[5:0];
-            difference = {2'b00, lane_depth[lane]}
-                         - {2'b00, plane_depth(fit_base, fit_dzdx, fit_dzdy, new_index[2:0], new_index[5:3])};
-            fits = ($signed(difference) >= -26'sd16) && ($signed(difference) <= 26'sd15);
+            new_index = batch[3:0] * LANES[5:0] + lane[5:0];
             lane_min[lane] = 5'd15;
             lane_max[lane] = 5'd16;
-            if (busy && lane_written[lane]) begin
-                residual_next[5*new_index +: 5] = difference[4:0];
-                lane_min[lane] = difference[4:0];
-                lane_max[lane] = difference[4:0];
-                if (!fits) begin
+            if (lane_written[lane]) begin
+                residual_next[5*new_index +: 5] = lane_residual[lane];
+                lane_min[lane] = lane_residual[lane];
+                lane_max[lane] = lane_residual[lane];
+                if (!lane_fits[lane]) begin
                     fail_next = 1'b1;
                 end
             end
@@ -250,46 +252,62 @@ module hz_refit #(
     assign new_mask = mask_after;
     assign new_rmin = rmin_next;
     assign new_rmax = rmax_next;
-    assign spill_last = spill_busy && (spill_count == LAST_BATCH);
-    assign spill_batch = spill_count;
+    assign spill_last = spill_busy && (batch == LAST_BATCH);
+    assign spill_batch = batch;
+
+    // corners of the new plane: 0, 7 and 56 taken on the way, 63 in the last batch
+    assign fit_corner = {lane_new_plane[(63 % LANES)], corner_low};
 
     genvar spill_lane;
     generate
         for (spill_lane = 0; spill_lane < LANES; spill_lane = spill_lane + 1) begin : g_spill
-            assign spill_depth[24*spill_lane +: 24] = old_depth[spill_lane];
+            assign spill_depth[24*spill_lane +: 24] = lane_old_depth[spill_lane];
         end
     endgenerate
-
-    always @(posedge clk) begin
-        if (rst) begin
-            spill_busy <= 1'b0;
-            spill_count <= 5'd0;
-        end else if (spill_start) begin
-            spill_busy <= 1'b1;
-            spill_count <= 5'd0;
-        end else if (spill_last) begin
-            spill_busy <= 1'b0;
-        end else if (spill_busy) begin
-            spill_count <= spill_count + 5'd1;
-        end
-    end
 
     // control
     always @(posedge clk) begin
         if (rst) begin
             busy <= 1'b0;
+            spill_busy <= 1'b0;
             batch <= 5'd0;
         end else if (start) begin
             busy <= 1'b1;
             batch <= 5'd0;
+        end else if (spill_start) begin
+            spill_busy <= 1'b1;
+            batch <= 5'd0;
         end else if (last) begin
             busy <= 1'b0;
-        end else if (busy) begin
+            batch <= 5'd0;
+        end else if (spill_last) begin
+            spill_busy <= 1'b0;
+            batch <= 5'd0;
+        end else if (running) begin
             batch <= batch + 5'd1;
         end
     end
 
+    // row accumulators
+    always @(posedge clk) begin
+        if (running) begin
+            row_old <= old_row + old_step;
+            row_new <= new_row + new_step;
+        end
+    end
+
     // start state
+    reg [63:0] write_mask;
+    integer k;
+    always @(*) begin
+        write_mask = 64'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (quad_write[k]) begin
+                write_mask[{quad_pos[3:2], k[1], quad_pos[1:0], k[0]}] = 1'b1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (start) begin
             fit_base <= fit_next[31:0];
@@ -298,19 +316,32 @@ module hz_refit #(
             patch_pos <= quad_pos;
             patch_write <= quad_write;
             patch_depth <= quad_depth;
-            mask_after <= old_mask | write_mask;
         end
     end
 
-    // lane registers and accumulators
-    integer load_lane;
     always @(posedge clk) begin
-        if (old_load) begin
-            for (load_lane = 0; load_lane < LANES; load_lane = load_lane + 1) begin
-                lane_depth[load_lane] <= old_depth[load_lane];
-                lane_written[load_lane] <= old_written[load_lane] && old_inside[load_lane];
-            end
+        if (start) begin
+            mask_after <= write_mask;
+        end else if (busy && first) begin
+            mask_after <= mask_after | slot_mask;
         end
+    end
+
+    // corner capture
+    always @(posedge clk) begin
+        if (busy && (batch == 5'd0)) begin
+            corner_low[23:0] <= lane_new_plane[0];
+        end
+        if (busy && (batch == BATCH_C7)) begin
+            corner_low[47:24] <= lane_new_plane[(7 % LANES)];
+        end
+        if (busy && (batch == BATCH_C56)) begin
+            corner_low[71:48] <= lane_new_plane[(56 % LANES)];
+        end
+    end
+
+    // accumulated result
+    always @(posedge clk) begin
         if (start) begin
             residual <= 320'd0;
             rmin <= 5'd15;

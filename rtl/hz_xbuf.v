@@ -31,39 +31,48 @@ module hz_xbuf #(
     output wire [1535:0] data
 );
 
-    reg [1535:0] depth;
-    reg [1535:0] depth_next;
+    // beat, lane and quad writes never meet in one cycle, so each bit takes
+    // an and-or of the three sources with its own enable
+    genvar i;
+    genvar n;
+    generate
+        for (i = 0; i < 64; i = i + 1) begin : g_sample
+            localparam integer QUAD_SAMPLE = 2 * ((i / 8) % 2) + (i % 2);
+            localparam integer QUAD_POS = 4 * (i / 16) + (i % 8) / 2;
+            localparam integer BATCH = i / LANES;
+            localparam [3:0] POS = QUAD_POS[3:0];
+            localparam [4:0] LANE_BATCH = BATCH[4:0];
 
-    integer i;
-    integer j;
-    reg [1:0] k;
+            wire lane_hit = lane_we && (lane_batch == LANE_BATCH);
+            wire sample_hit = sample_we[QUAD_SAMPLE] && (sample_pos == POS);
+            wire [23:0] beat_hit;
+            wire [23:0] beat_bit;
+            reg  [23:0] value;
 
-    assign data = depth;
+            for (n = 0; n < 24; n = n + 1) begin : g_bit
+                localparam integer BEAT = (24 * i + n) / 256;
+                localparam [2:0] BEAT_INDEX = BEAT[2:0];
+                assign beat_hit[n] = beat_we && (beat_index == BEAT_INDEX);
+                assign beat_bit[n] = beat_data[(24 * i + n) % 256];
+            end
 
-    // every sample has one quad sample, one lane and one beat that can write it
-    always @(*) begin
-        depth_next = depth;
-        if (beat_we) begin
-            for (j = 0; j < 6; j = j + 1) begin
-                if (beat_index == j[2:0]) begin
-                    depth_next[256*j +: 256] = beat_data;
+            wire [23:0] enable = beat_hit | {24{lane_hit || sample_hit}};
+            wire [23:0] next_value = (beat_hit & beat_bit)
+                                     | ({24{lane_hit}} & lane_depth[24 * (i % LANES) +: 24])
+                                     | ({24{sample_hit}} & sample_depth[24 * QUAD_SAMPLE +: 24]);
+
+            integer b;
+            always @(posedge clk) begin
+                for (b = 0; b < 24; b = b + 1) begin
+                    if (enable[b]) begin
+                        value[b] <= next_value[b];
+                    end
                 end
             end
-        end
-        for (i = 0; i < 64; i = i + 1) begin
-            k = {i[3], i[0]};
-            if (lane_we && ({27'd0, lane_batch} == i / LANES)) begin
-                depth_next[24*i +: 24] = lane_depth[24*(i % LANES) +: 24];
-            end
-            if (sample_we[k] && (sample_pos == {i[5:4], i[2:1]})) begin
-                depth_next[24*i +: 24] = sample_depth[24*k +: 24];
-            end
-        end
-    end
 
-    always @(posedge clk) begin
-        depth <= depth_next;
-    end
+            assign data[24 * i +: 24] = value;
+        end
+    endgenerate
 
     // state
     always @(posedge clk) begin

@@ -1401,6 +1401,65 @@ module seabed_hz_tb;
     span = mask_cycle_of[last] - mask_cycle_of[first];
   endtask
 
+  // each tile: the first quad carries a plane whose slopes are off, so a later quad overflows;
+  // then a second primitive over part of the tile refits from mixed corners
+  task automatic refit_scenarios(bit [23:0] first_tile, int count);
+    plane_t front;
+    plane_t first_plane;
+    plane_t second;
+    int order[16];
+    int refits_before;
+    int expansions_before;
+    refits_before = model.refits;
+    expansions_before = model.expansions;
+    clear_tiles(first_tile, count);
+    for (int round = 0; round < 2; round++) begin
+      set_ctrl(round == 0 ? FUNC_ALWAYS : FUNC_LESS, 1);
+      for (int t = 0; t < count; t++) begin
+        foreach (order[p])
+          order[p] = p;
+        for (int p = 15; p > 0; p--) begin
+          int other;
+          int swap;
+          other = rng.range(0, p);
+          swap = order[p];
+          order[p] = order[other];
+          order[other] = swap;
+        end
+        front = random_plane(24'h200000, 24'hD00000, 40 * 256);
+        if (round == 0) begin
+          // the first quad at the origin, where both planes agree within 14
+          for (int p = 1; p < 16; p++)
+            if (order[p] == 0) begin
+              order[p] = order[0];
+              order[0] = 0;
+            end
+          first_plane = front;
+          first_plane.dzdx = front.dzdx + (rng.chance(50) ? 1 : -1) * rng.range(3 * 256, 7 * 256);
+          first_plane.dzdy = front.dzdy + (rng.chance(50) ? 1 : -1) * rng.range(0, 7 * 256);
+          for (int n = 0; n < 16; n++) begin
+            void'(send(make_quad(first_tile + t, order[n], 4'hF, front, 0, rng.chance(80) ? 0 : 1), rng.chance(85) ? 0 : 1));
+            if (n == 0) begin
+              send_q[send_q.size() - 1].q.base = first_plane.base;
+              send_q[send_q.size() - 1].q.dzdx = first_plane.dzdx;
+              send_q[send_q.size() - 1].q.dzdy = first_plane.dzdy;
+            end
+          end
+        end else begin
+          // in front of the tile over a few quads
+          second = random_plane(24'h100000, 24'h180000, rng.chance(50) ? 0 : 20 * 256);
+          for (int n = 0; n < rng.range(1, 6); n++)
+            void'(send(make_quad(first_tile + t, order[n], random_coverage(0), second, -2, 2), rng.chance(85) ? 0 : 1));
+        end
+      end
+      wait_results();
+      note($sformatf("refit: round %0d, %0d refits, %0d expansions over %0d tiles", round,
+                     model.refits - refits_before, model.expansions - expansions_before, count));
+    end
+    note($sformatf("refit: %0d refits, %0d expansions over %0d tiles", model.refits - refits_before,
+                   model.expansions - expansions_before, count));
+  endtask
+
   task automatic phase_refit();
     bit [23:0] tiles[4];
     plane_t plane;
@@ -1437,6 +1496,9 @@ module seabed_hz_tb;
       fail($sformatf("CONFIG reports %0d refit lanes", config_value[4:0]));
     if (model.tile_format(tiles[0]) != FORMAT_PLANE || model.refits == 0)
       fail("bench error: the refit stream did not refit to a plane");
+
+    // first planes that drift from the primitive: refits to a plane, at full rate across tile changes
+    refit_scenarios(tiles[0] + 16, 12);
 
     // overlapping primitives: refits that fit, and tiles that expand
     foreach (planes[t])
@@ -1618,7 +1680,7 @@ module seabed_hz_tb;
     set_ctrl(FUNC_LEQUAL, 1);
     start = cycle;
     quads = 0;
-    for (int shape = 0; shape < 60; shape++) begin
+    for (int shape = 0; shape < 140; shape++) begin
       // a primitive covers a few neighbouring tiles, quad by quad
       plane_t plane;
       int tiles_covered;

@@ -1,0 +1,37 @@
+# seabed_hz
+# make lint | bench | function | synth | floorplan | place | cts | route | finish | early | ci | signoff
+
+CONFIG = signoff/seabed_hz.toml
+OUT = build/signoff
+FLOW = $(MAKE) --no-print-directory -f flow/Makefile
+
+.PHONY: lint bench function synth floorplan place place_repair cts route finish early ci signoff lock
+
+lint:
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module seabed_hz rtl/*.v tb/models/*.v
+
+lock:
+	signoff lock
+
+# testbench on the RTL, with the design checks
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(OUT)/bench
+
+# bench, coverage and mutants
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/function
+
+synth floorplan place place_repair cts route finish:
+	$(FLOW) $@
+
+# constraints and taps on the placed database
+early:
+	$(FLOW) early EARLY_OUT=$(CURDIR)/$(OUT)/early
+
+# what CI runs on every landing
+ci:
+	bash .ci/checks
+
+# the whole sign-off from a clean checkout
+signoff: finish
+	signoff run $(CONFIG) --out $(OUT)/full
