@@ -1,0 +1,74 @@
+export DESIGN_NAME = seabed_hz
+export DESIGN_NICKNAME = seabed_hz
+export PLATFORM = asap7
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_TCL_DIR = $(PROJECT_DIR)/flow
+
+# sources
+export RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.v))
+export REFIT_LANES ?= 8
+export VERILOG_TOP_PARAMS = REFIT_LANES $(REFIT_LANES)
+
+# constraints; the flow runs mode func with scan_en left free
+export SDC_FILE = $(PROJECT_DIR)/constraints/seabed_hz.sdc
+export SEABED_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# libraries: LVT first, so flops, clock buffers, ties and fill are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SRAM_NAMES = fakeram_256x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# the SRAMs have a typical view only, so both corners take it
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_SCRIPT = $(FLOW_TCL_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# floorplan: the core is sized from the synthesized area (core_size.tcl);
+# CORE_SIZE = WIDTH HEIGHT in um fixes it at RTL freeze
+export CORE_UTILIZATION = 53
+export CORE_ASPECT = 1.6
+export CHANNEL_WIDTH = 12
+export PRE_FLOORPLAN_TCL = $(FLOW_TCL_DIR)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_TCL_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_TCL_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_TCL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL_DIR)/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# clock tree: repair runs after the SDC is read again with the built tree
+export PRE_CTS_TCL = $(FLOW_TCL_DIR)/clock.tcl
+export POST_CTS_TCL = $(FLOW_TCL_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_ON_LEAVES ?= 0
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+export SKIP_REPORT_METRICS ?= 0
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_TCL_DIR)/final_report.tcl
