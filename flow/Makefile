@@ -1,4 +1,5 @@
-# make synth | floorplan | place | place_repair | cts | route | finish | report | early | eco
+# make synth | floorplan | global_place | place | place_repair | cts | route | finish
+# make report | early | early_gp | floorplan_check | floorplan_check_selftest | picture | eco
 # each stage saves its database under build/flow; a stage runs again when its
 # input database or one of its scripts changes.
 
@@ -7,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(PROJECT_DIR)/build/flow
 FLOW_VARIANT ?= base
 NUM_CORES ?= 8
-REFIT_LANES ?= 8
+REFIT_LANES ?= 4
 RTL_DIR ?= $(PROJECT_DIR)/rtl
 
 RESULTS = $(WORK_HOME)/results/asap7/seabed_hz/$(FLOW_VARIANT)
@@ -32,7 +33,8 @@ CONFIG = $(PROJECT_DIR)/flow/config.mk
 SDC = $(PROJECT_DIR)/constraints/seabed_hz.sdc
 TCL = $(PROJECT_DIR)/flow
 
-.PHONY: synth floorplan place place_repair cts route finish report early eco clean
+.PHONY: synth floorplan global_place place place_repair cts route finish report early eco clean \
+	early_gp check_place floorplan_check floorplan_check_selftest picture
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -42,6 +44,18 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.odb
 
+# synthesis, floorplan and global placement with the scan stitch, then the
+# checks of the placed database (check_place.tcl)
+global_place: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(TCL)/check_place.tcl CHECK_DB=$(RESULTS)/3_3_place_gp.odb \
+		RUN_LOG_NAME_STEM=check_place
+
+# the same checks on any database, without building it
+CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+check_place:
+	$(ORFS) run RUN_SCRIPT=$(TCL)/check_place.tcl CHECK_DB=$(CHECK_DB) \
+		RUN_LOG_NAME_STEM=check_place_$(basename $(notdir $(CHECK_DB)))
+
 $(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(TCL)/synth.tcl
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -50,14 +64,21 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(SDC) $(CONFIG) \
 		$(TCL)/setup.tcl $(TCL)/core_size.tcl $(TCL)/floorplan.tcl $(TCL)/pins.tcl $(TCL)/scan.tcl $(TCL)/pdn.tcl
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(TCL)/scan_stitch.tcl
-	$(ORFS) do-place
+# global placement ends with the scan stitch (POST_GLOBAL_PLACE_TCL)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(TCL)/scan_stitch.tcl $(TCL)/scan.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
 	$(ORFS) do-3_6_place_repair_timing
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(TCL)/clock.tcl $(TCL)/clock_repair.tcl
-	$(ORFS) do-cts
+# the tree starts from the repaired placement (cts.tcl); a trial on an
+# existing database: make cts FLOW_VARIANT=NAME -o $(RESULTS)/3_6_place_repair_timing.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb $(TCL)/cts.tcl $(TCL)/clock.tcl $(TCL)/clock_repair.tcl
+	$(ORFS) run RUN_SCRIPT=$(TCL)/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS) do-4_cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
@@ -69,6 +90,47 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(TCL)/final_report.tcl
 STAGE ?= 3_6_place_repair_timing
 report:
 	$(ORFS) run RUN_SCRIPT=$(TCL)/report.tcl REPORT_STAGE=$(STAGE) RUN_LOG_NAME_STEM=report_$(STAGE)
+
+# floorplan and scan targets on the global placement database
+# the checks read the databases as they stand and build nothing: a stale
+# database would otherwise start synthesis again
+PLACED_DB ?= $(RESULTS)/3_3_place_gp.odb
+FLOORPLAN_DB ?= $(RESULTS)/2_floorplan.odb
+floorplan_check:
+	test -f $(PLACED_DB) && test -f $(FLOORPLAN_DB)
+	$(ORFS) run RUN_SCRIPT=$(TCL)/check_floorplan.tcl PLACED_DB=$(PLACED_DB) \
+		FLOORPLAN_DB=$(FLOORPLAN_DB) RUN_LOG_NAME_STEM=check_floorplan
+
+# the floorplan check must fail on a damaged copy of the database: one data
+# bank off the north edge, one q_ pin on the west edge
+SELFTEST_DIR = $(PROJECT_DIR)/build/floorplan_selftest
+floorplan_check_selftest:
+	test -f $(PLACED_DB) && test -f $(FLOORPLAN_DB)
+	mkdir -p $(SELFTEST_DIR)
+	$(ORFS) run RUN_SCRIPT=$(TCL)/floorplan_damage.tcl PLACED_DB=$(PLACED_DB) \
+		DAMAGED_DB=$(SELFTEST_DIR)/damaged.odb RUN_LOG_NAME_STEM=floorplan_damage
+	if $(ORFS) run RUN_SCRIPT=$(TCL)/check_floorplan.tcl PLACED_DB=$(SELFTEST_DIR)/damaged.odb \
+			FLOORPLAN_DB=$(FLOORPLAN_DB) RUN_LOG_NAME_STEM=check_floorplan_damaged \
+			> $(SELFTEST_DIR)/check.log 2>&1; then \
+		echo "selftest: FAIL: the check passed a damaged database"; exit 1; \
+	fi
+	grep -q "FAIL: macros flush north" $(SELFTEST_DIR)/check.log
+	grep -q "FAIL: q_\* pins" $(SELFTEST_DIR)/check.log
+	grep "check_floorplan: \(pass\|FAIL\)" $(SELFTEST_DIR)/check.log
+	@echo "selftest: pass: the check fails on the damaged database"
+
+# layout picture of a database, offscreen
+PICTURE_DB ?= $(RESULTS)/3_6_place_repair_timing.odb
+PICTURE_PNG ?= $(PROJECT_DIR)/build/picture/$(FLOW_VARIANT)_$(basename $(notdir $(PICTURE_DB))).png
+picture:
+	test -f $(PICTURE_DB)
+	$(ORFS) run RUN_SCRIPT=$(TCL)/picture.tcl PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PICTURE_PNG) \
+		QT_QPA_PLATFORM=offscreen RUN_LOG_NAME_STEM=picture
+
+# sign-off's early check of the constraints on the global placement database
+early_gp:
+	test -f $(RESULTS)/3_3_place_gp.odb
+	cd $(PROJECT_DIR) && signoff run signoff/seabed_hz.toml --early $(RESULTS)/3_3_place_gp.odb --out $(EARLY_OUT)
 
 # sign-off's early check of the constraints on the placed database
 EARLY_OUT ?= $(PROJECT_DIR)/build/signoff_early

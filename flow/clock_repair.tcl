@@ -24,7 +24,31 @@ proc is_ungated_clock_net {net} {
     return 0
 }
 
-proc nearest_leaf_net {pin} {
+# register clock pins on ungated leaf nets: {net {x y x y ...}}
+proc ungated_leaf_sinks {} {
+    set sinks {}
+    set verdicts {}
+    foreach candidate [[ord::get_db_block] getInsts] {
+        set master [$candidate getMaster]
+        if {![$master isSequential] || [$master isBlock]} continue
+        set clock_pin [$candidate findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        set net [$clock_pin getNet]
+        if {$net eq "NULL"} continue
+        set name [$net getName]
+        if {![dict exists $verdicts $name]} {
+            dict set verdicts $name [is_ungated_clock_net $net]
+        }
+        if {![dict get $verdicts $name]} continue
+        lassign [$clock_pin getAvgXY] ok cx cy
+        if {!$ok} continue
+        dict lappend sinks $name $cx $cy
+    }
+    return $sinks
+}
+
+# the leaf net with the register nearest to the pin, among nets not taken
+proc nearest_leaf_net {pin sinks taken} {
     set inst [$pin getInst]
     set box [$inst getBBox]
     lassign [$pin getAvgXY] found x y
@@ -34,33 +58,59 @@ proc nearest_leaf_net {pin} {
     }
     set best ""
     set best_distance 0
-    foreach candidate [[ord::get_db_block] getInsts] {
-        set master [$candidate getMaster]
-        if {![$master isSequential] || [$master isBlock]} continue
-        set clock_pin [$candidate findITerm CLK]
-        if {$clock_pin eq "NULL"} continue
-        set net [$clock_pin getNet]
-        if {$net eq "NULL"} continue
-        if {![is_ungated_clock_net $net]} continue
-        lassign [$clock_pin getAvgXY] ok cx cy
-        if {!$ok} continue
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+    dict for {name points} $sinks {
+        if {[dict exists $taken $name]} continue
+        foreach {cx cy} $points {
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $name
+                set best_distance $distance
+            }
         }
     }
-    return $best
+    return [list $best $best_distance]
 }
 
-if {[info exists ::sram_clock_pins]} {
+# one SRAM a leaf net at most, so no leaf buffer drives two SRAM clock pins
+if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
+    set sinks [ungated_leaf_sinks]
+    puts "clock: [dict size $sinks] ungated leaf nets"
+    set taken {}
     foreach pin $::sram_clock_pins {
-        set net [nearest_leaf_net $pin]
-        if {$net eq ""} {
-            utl::error FLW 930 "no clock leaf net for [[$pin getInst] getName]"
+        lassign [nearest_leaf_net $pin $sinks $taken] name distance
+        if {$name eq ""} {
+            utl::error FLW 930 "no free clock leaf net for [[$pin getInst] getName]"
         }
-        $pin connect $net
-        puts "clock: [[$pin getInst] getName] on [$net getName]"
+        dict set taken $name 1
+        $pin connect [[ord::get_db_block] findNet $name]
+        puts [format "clock: %s on %s, nearest register %.1f um away" \
+            [[$pin getInst] getName] $name [microns $distance]]
+    }
+}
+
+# SRAM clock arrival against the registers' mean arrival, in ps
+# uses the clock_arrival procedures that the SDC sources
+proc report_sram_clock_latency {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    dict for {corner mean} $means {
+        puts [format "clock latency: %s registers of clk, mean %.1f ps (%d clock pins)" \
+            $corner [expr {$mean * 1e12}] [dict size $pins]]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [sta::find_pin "[$inst getName]/clk"]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set vertex [lindex [$pin vertices] 0]
+        set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+        if {![dict exists $arrivals clk]} {
+            puts "clock latency: [$inst getName] has no clk arrival"
+            continue
+        }
+        dict for {corner time} [dict get $arrivals clk] {
+            set mean [dict get $means $corner]
+            puts [format "clock latency: %s %s %.1f ps, %+.1f ps from the register mean" \
+                $corner [$inst getName] [expr {$time * 1e12}] [expr {($time - $mean) * 1e12}]]
+        }
     }
 }
 
@@ -71,10 +121,19 @@ set ::clock_tree_built 1
 source $::env(SEABED_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-report_clock_skew -setup
+foreach corner {slow fast} {
+    report_clock_skew -setup -corner $corner
+    report_clock_skew -hold -corner $corner
+}
 report_clock_min_period
+report_sram_clock_latency
 
-# setup and hold repair at both corners
+# setup and hold repair at both corners; a trial of the tree alone sets
+# POST_CTS_REPAIR = 0
+if {[info exists ::env(POST_CTS_REPAIR)] && !$::env(POST_CTS_REPAIR)} {
+    puts "clock: repair skipped (POST_CTS_REPAIR = 0)"
+    return
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

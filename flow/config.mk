@@ -8,7 +8,7 @@ export FLOW_TCL_DIR = $(PROJECT_DIR)/flow
 # sources
 export RTL_DIR ?= $(PROJECT_DIR)/rtl
 export VERILOG_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.v))
-export REFIT_LANES ?= 8
+export REFIT_LANES ?= 4
 export VERILOG_TOP_PARAMS = REFIT_LANES $(REFIT_LANES)
 
 # constraints; the flow runs mode func with scan_en left free
@@ -65,6 +65,7 @@ export POST_CTS_TCL = $(FLOW_TCL_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_ON_LEAVES ?= 0
+export POST_CTS_REPAIR ?= 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -11,10 +11,22 @@ set height_step 2.16
 set width_step 0.432
 set margin 2.16
 
+# flops count as the scan flops that the scan swap puts in their place
+# (floorplan.tcl), so the core holds the cells at the floorplan
+proc scan_twin {master} {
+    if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
+        set twin [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+        if {$twin ne "NULL"} {
+            return $twin
+        }
+    }
+    return $master
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
+    set master [scan_twin [$inst getMaster]]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

@@ -91,6 +91,7 @@ module hz_merge #(
     localparam [4:0] S_INV_CAPTURE = 5'd17;
     localparam [4:0] S_INV_CHECK = 5'd18;
     localparam [4:0] S_XSPILL = 5'd19;
+    localparam [4:0] S_FOLD = 5'd20;
 
     localparam [1:0] NS_EMPTY = 2'd0;
     localparam [1:0] NS_READ = 2'd1;
@@ -98,6 +99,88 @@ module hz_merge #(
     localparam [1:0] NS_WRITE = 2'd3;
 
     localparam [36:0] PLANE_OFFSET = 37'h0080000080;
+    localparam [36:0] POINT_OFFSET = 37'h008000007f;
+
+    // parallel-prefix (Kogge-Stone) sum of two 33-bit words and a carry in
+    function [32:0] prefix_add33;
+        input [32:0] a;
+        input [32:0] b;
+        input        carry;
+        reg   [32:0] g;
+        reg   [32:0] p;
+        reg   [32:0] h;
+        reg   [32:0] t;
+        integer level;
+        integer bit_index;
+        begin
+            g = a & b;
+            p = a ^ b;
+            g[0] = g[0] | (p[0] & carry);
+            h = g;
+            t = p;
+            for (level = 1; level < 33; level = level * 2) begin
+                for (bit_index = 32; bit_index >= level; bit_index = bit_index - 1) begin
+                    h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
+                    t[bit_index] = t[bit_index] & t[bit_index - level];
+                end
+            end
+            prefix_add33 = p ^ {h[31:0], carry};
+        end
+    endfunction
+
+    // parallel-prefix (Kogge-Stone) sum of two 37-bit words and a carry in
+    function [36:0] prefix_add37;
+        input [36:0] a;
+        input [36:0] b;
+        input        carry;
+        reg   [36:0] g;
+        reg   [36:0] p;
+        reg   [36:0] h;
+        reg   [36:0] t;
+        integer level;
+        integer bit_index;
+        begin
+            g = a & b;
+            p = a ^ b;
+            g[0] = g[0] | (p[0] & carry);
+            h = g;
+            t = p;
+            for (level = 1; level < 37; level = level * 2) begin
+                for (bit_index = 36; bit_index >= level; bit_index = bit_index - 1) begin
+                    h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
+                    t[bit_index] = t[bit_index] & t[bit_index - level];
+                end
+            end
+            prefix_add37 = p ^ {h[35:0], carry};
+        end
+    endfunction
+
+    // parallel-prefix (Kogge-Stone) sum of two 39-bit words and a carry in
+    function [38:0] prefix_add39;
+        input [38:0] a;
+        input [38:0] b;
+        input        carry;
+        reg   [38:0] g;
+        reg   [38:0] p;
+        reg   [38:0] h;
+        reg   [38:0] t;
+        integer level;
+        integer bit_index;
+        begin
+            g = a & b;
+            p = a ^ b;
+            g[0] = g[0] | (p[0] & carry);
+            h = g;
+            t = p;
+            for (level = 1; level < 39; level = level * 2) begin
+                for (bit_index = 38; bit_index >= level; bit_index = bit_index - 1) begin
+                    h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
+                    t[bit_index] = t[bit_index] & t[bit_index - level];
+                end
+            end
+            prefix_add39 = p ^ {h[37:0], carry};
+        end
+    endfunction
 
     // rounded to even and clamped; w is the plane value plus 128
     function [23:0] round_clamp;
@@ -144,13 +227,42 @@ module hz_merge #(
         end
     endfunction
 
-    // plane plus 128 at the quad's sample 0
+    // carry-save row: sum and carry of three words
+    function [73:0] csa37;
+        input [36:0] a;
+        input [36:0] b;
+        input [36:0] c;
+        reg   [36:0] s;
+        reg   [35:0] m;
+        begin
+            s = a ^ b ^ c;
+            m = (a[35:0] & b[35:0]) | (a[35:0] & c[35:0]) | (b[35:0] & c[35:0]);
+            csa37 = {m, 1'b0, s};
+        end
+    endfunction
+
+    // plane plus 127 at the quad's sample 0, one below the rounding offset so that
+    // the sample sums need no second increment
     function [36:0] base_point;
         input [95:0] plane;
         input [3:0]  pos;
+        reg   [36:0] b;
+        reg   [35:0] dx;
+        reg   [35:0] dy;
+        reg   [73:0] r1;
+        reg   [73:0] r2;
+        reg   [73:0] r3;
+        reg   [73:0] r4;
         begin
-            base_point = {{5{plane[31]}}, plane[31:0]} + PLANE_OFFSET
-                         + times(plane[63:32], {pos[1:0], 1'b0}) + times(plane[95:64], {pos[3:2], 1'b0});
+            b = {{5{plane[31]}}, plane[31:0]};
+            dx = {{4{plane[63]}}, plane[63:32]};
+            dy = {{4{plane[95]}}, plane[95:64]};
+            r1 = csa37(b, POINT_OFFSET, pos[0] ? {dx[35:0], 1'b0} : 37'd0);
+            r2 = csa37(pos[1] ? {dx[34:0], 2'b0} : 37'd0, pos[2] ? {dy[35:0], 1'b0} : 37'd0,
+                       pos[3] ? {dy[34:0], 2'b0} : 37'd0);
+            r3 = csa37(r1[36:0], r1[73:37], r2[36:0]);
+            r4 = csa37(r3[36:0], r3[73:37], r2[73:37]);
+            base_point = prefix_add37(r4[36:0], r4[73:37], 1'b0);
         end
     endfunction
 
@@ -161,8 +273,15 @@ module hz_merge #(
         input [36:0] point;
         input [31:0] dzdx;
         input [31:0] dzdy;
+        input [32:0] dxy;
         input [1:0]  k;
         input [23:0] depth;
+        reg   [38:0] offset;
+        reg   [38:0] term_a;
+        reg   [38:0] term_b;
+        reg   [38:0] term_c;
+        reg   [38:0] row_sum;
+        reg   [37:0] row_carry;
         reg   [38:0] s;
         reg   [30:0] f;
         reg          tie;
@@ -174,8 +293,19 @@ module hz_merge #(
         reg          depth_high;
         reg   [6:0]  r;
         begin
-            s = {7'd0, depth, 8'hff} - {{2{point[36]}}, point}
-                - (k[0] ? {{7{dzdx[31]}}, dzdx} : 39'd0) - (k[1] ? {{7{dzdy[31]}}, dzdy} : 39'd0);
+            case (k)
+                2'd0: offset = 39'd0;
+                2'd1: offset = {{7{dzdx[31]}}, dzdx};
+                2'd2: offset = {{7{dzdy[31]}}, dzdy};
+                default: offset = {{6{dxy[32]}}, dxy};
+            endcase
+            // depth*256 + 255 - (point + 1) - offset + 1, as one carry-save row and one adder
+            term_a = {7'd0, depth, 8'hff};
+            term_b = ~{{2{point[36]}}, point};
+            term_c = ~offset;
+            row_sum = term_a ^ term_b ^ term_c;
+            row_carry = (term_a[37:0] & term_b[37:0]) | (term_a[37:0] & term_c[37:0]) | (term_b[37:0] & term_c[37:0]);
+            s = prefix_add39(row_sum, {row_carry, 1'b0}, 1'b1);
             f = s[38:8];
             tie = s[7:0] == 8'hff;
             adjust = tie && (depth[0] ^ f[0]);
@@ -322,12 +452,14 @@ module hz_merge #(
     reg  [36:0]  f_point;
     reg  [31:0]  f_dzdx;
     reg  [31:0]  f_dzdy;
+    reg  [32:0]  f_dxy;
 
     // quad in D: payload, base point and sample differences
     reg          d_valid;
     reg  [7:0]   d_id;
     reg  [23:0]  d_tile;
     reg  [3:0]   d_pos;
+    reg  [15:0]  d_place;
     reg  [3:0]   d_cov;
     reg  [95:0]  d_depth;
     reg  [95:0]  d_plane;
@@ -343,6 +475,7 @@ module hz_merge #(
     reg  [36:0]  d_point;
     reg  [31:0]  d_dzdx;
     reg  [31:0]  d_dzdy;
+    reg  [32:0]  d_dxy;
     reg          d_diff_ok;
     reg  [3:0]   d_diff_version;
     reg  [23:0]  d_diff;
@@ -374,8 +507,6 @@ module hz_merge #(
     wire         open_dirty = open_slot[1];
     wire [1:0]   open_fmt = open_slot[3:2];
     wire [15:0]  open_tag = open_slot[19:4];
-    wire [4:0]   open_rmin = open_slot[24:20];
-    wire [4:0]   open_rmax = open_slot[29:25];
     wire [95:0]  open_plane = open_slot[127:32];
     wire [63:0]  open_mask = open_slot[191:128];
     wire [319:0] open_residual = open_slot[511:192];
@@ -467,9 +598,21 @@ module hz_merge #(
     wire [4:0]   refit_rmin;
     wire [4:0]   refit_rmax;
 
-    wire open_usable = open_hit && ((state == S_RUN) || (state == S_REFIT));
-    wire [3:0]  open_target_version = (state == S_REFIT) ? refit_version : open_version;
-    wire [95:0] open_target_plane = (state == S_REFIT) ? {fit_dzdy, fit_dzdx, fit_base} : open_plane;
+    wire in_refit = (state == S_REFIT) || (state == S_FOLD);
+    wire open_usable = open_hit && ((state == S_RUN) || in_refit);
+    wire [3:0]  open_target_version = in_refit ? refit_version : open_version;
+    wire [95:0] open_target_plane = in_refit ? {fit_dzdy, fit_dzdx, fit_base} : open_plane;
+
+    // merge base: the refit result in the cycle after the lanes, else the open slot
+    wire         fold = state == S_FOLD;
+    wire [511:0] refit_image = {refit_residual, refit_mask, fit_dzdy, fit_dzdx, fit_base, 2'b00, refit_rmax, refit_rmin,
+                                open_tag, FMT_PLANE, 1'b1, 1'b1};
+    wire [511:0] base_slot = fold ? refit_image : open_slot;
+    wire [1:0]   base_fmt = base_slot[3:2];
+    wire [4:0]   base_rmin = base_slot[24:20];
+    wire [4:0]   base_rmax = base_slot[29:25];
+    wire [63:0]  base_mask = base_slot[191:128];
+    wire [319:0] base_residual = base_slot[511:192];
     wire next_full_hit = (next_state == NS_FULL) && next_hit;
 
     // next slot captured in this cycle: its plane is used before it is registered
@@ -478,11 +621,10 @@ module hz_merge #(
     // so a read of that same row takes the written slot instead of the stale row
     wire       next_forward = (next_state == NS_WRITE) && (next_read_tile[7:0] == next_tile[7:0]);
     wire [3:0] new_next_version = {next_count, 1'b0};
-    wire         capture_valid = next_forward ? next_slot[0] : bank_rdata[0];
     wire [1:0]   capture_fmt = next_forward ? next_slot[3:2] : bank_rdata[3:2];
-    wire [15:0]  capture_tag = next_forward ? next_slot[19:4] : bank_rdata[19:4];
     wire [95:0]  capture_plane = next_forward ? next_slot[127:32] : bank_rdata[127:32];
-    wire capture_hit = next_capture && capture_valid && (capture_tag == next_read_tile[23:8]);
+    // a capture that misses is caught by the versions: the slot fills before any merge
+    wire capture_hit = next_capture;
 
     wire d_on_open = open_usable && (d_tile == open_tile);
     wire d_on_next = next_full_hit && (d_tile == next_tile);
@@ -511,10 +653,19 @@ module hz_merge #(
 
     // merge stage
 
-    wire fits_open = d_valid && !d_culled && d_on_open && (open_fmt != FMT_EXPANDED) && d_current
-                     && ((open_fmt != FMT_PLANE) || open_corner_ok);
-    wire fits_expanded = d_valid && !d_culled && d_on_open && (open_fmt == FMT_EXPANDED) && xbuf_ready;
-    wire merge_fire = (state == S_RUN) && (fits_open || fits_expanded);
+    // a quad that may overflow waits for fits made against the current corners
+    wire [3:0] d_outside;
+    assign d_outside[0] = d_diff[5] ^ d_diff[4];
+    assign d_outside[1] = d_diff[11] ^ d_diff[10];
+    assign d_outside[2] = d_diff[17] ^ d_diff[16];
+    assign d_outside[3] = d_diff[23] ^ d_diff[22];
+    wire d_may_overflow = d_wen && |(d_cov & d_outside);
+    reg  fit_fresh;
+    wire fit_wait = d_may_overflow && !fit_fresh;
+    wire fits_open = d_valid && !d_culled && d_on_open && (base_fmt != FMT_EXPANDED) && d_current
+                     && ((base_fmt != FMT_PLANE) || open_corner_ok) && !fit_wait;
+    wire fits_expanded = d_valid && !d_culled && d_on_open && (base_fmt == FMT_EXPANDED) && xbuf_ready;
+    wire merge_fire = ((state == S_RUN) || (fold && refit_ok)) && (fits_open || fits_expanded);
     wire culled_fire = d_valid && d_culled;
     wire d_fire = merge_fire || culled_fire;
 
@@ -537,36 +688,53 @@ module hz_merge #(
     reg  [4:0]   pair_max [0:1];
     reg  [4:0]   quad_min;
     reg  [4:0]   quad_max;
-    integer k;
+    reg          stored_written;
+    integer k_first;
+    integer k_second;
+    integer k_third;
+    integer k_fourth;
+    integer q;
     always @(*) begin
-        merged_slot = open_slot;
-        merged_rmin = (open_fmt == FMT_CLEAR) ? 5'd15 : open_rmin;
-        merged_rmax = (open_fmt == FMT_CLEAR) ? 5'd16 : open_rmax;
-        for (k = 0; k < 4; k = k + 1) begin
-            sample_index[k] = quad_sample(d_pos, k[1:0]);
-            stored_residual = open_residual[5*sample_index[k] +: 5];
-            stored_depth = xbuf_data[24*sample_index[k] +: 24];
-            difference = d_diff[6*k +: 6];
-            if (open_fmt == FMT_EXPANDED) begin
-                less = d_depth[24*k +: 24] < stored_depth;
-                equal = d_depth[24*k +: 24] == stored_depth;
-            end else if (open_mask[sample_index[k]]) begin
+        merged_slot = base_slot;
+        merged_rmin = (base_fmt == FMT_CLEAR) ? 5'd15 : base_rmin;
+        merged_rmax = (base_fmt == FMT_CLEAR) ? 5'd16 : base_rmax;
+        for (k_first = 0; k_first < 4; k_first = k_first + 1) begin
+            // 16:1 reads selected by the registered quad position
+            stored_residual = 5'd0;
+            stored_depth = 24'd0;
+            stored_written = 1'b0;
+            for (q = 0; q < 16; q = q + 1) begin
+                sample_index[k_first] = quad_sample(q[3:0], k_first[1:0]);
+                stored_residual = stored_residual | ({5{d_place[q]}} & base_residual[5*sample_index[k_first] +: 5]);
+                stored_depth = stored_depth | ({24{d_place[q]}} & xbuf_data[24*sample_index[k_first] +: 24]);
+                stored_written = stored_written | (d_place[q] & base_mask[sample_index[k_first]]);
+            end
+            difference = d_diff[6*k_first +: 6];
+            if (base_fmt == FMT_EXPANDED) begin
+                less = d_depth[24*k_first +: 24] < stored_depth;
+                equal = d_depth[24*k_first +: 24] == stored_depth;
+            end else if (stored_written) begin
                 less = $signed(difference) < $signed({stored_residual[4], stored_residual});
                 equal = difference == {stored_residual[4], stored_residual};
             end else begin
-                less = d_clear_less[k];
-                equal = d_clear_equal[k];
+                less = d_clear_less[k_first];
+                equal = d_clear_equal[k_first];
             end
-            pass[k] = d_cov[k] && compare_pass(d_func, less, equal);
-            write[k] = pass[k] && d_wen;
-            write_fit[k] = write[k] && (difference[5] == difference[4]);
-            sample_min[k] = 5'd15;
-            sample_max[k] = 5'd16;
-            if (write_fit[k]) begin
-                merged_slot[192 + 5*sample_index[k] +: 5] = difference[4:0];
-                merged_slot[9'd128 + {3'd0, sample_index[k]}] = 1'b1;
-                sample_min[k] = difference[4:0];
-                sample_max[k] = difference[4:0];
+            pass[k_first] = d_cov[k_first] && compare_pass(d_func, less, equal);
+            write[k_first] = pass[k_first] && d_wen;
+            write_fit[k_first] = write[k_first] && (difference[5] == difference[4]);
+            sample_min[k_first] = 5'd15;
+            sample_max[k_first] = 5'd16;
+            for (q = 0; q < 16; q = q + 1) begin
+                sample_index[k_first] = quad_sample(q[3:0], k_first[1:0]);
+                if (d_place[q] && write_fit[k_first]) begin
+                    merged_slot[192 + 5*sample_index[k_first] +: 5] = difference[4:0];
+                    merged_slot[9'd128 + {3'd0, sample_index[k_first]}] = 1'b1;
+                end
+            end
+            if (write_fit[k_first]) begin
+                sample_min[k_first] = difference[4:0];
+                sample_max[k_first] = difference[4:0];
             end
         end
 
@@ -587,7 +755,7 @@ module hz_merge #(
             merged_slot[1] = 1'b1;
             merged_slot[24:20] = merged_rmin;
             merged_slot[29:25] = merged_rmax;
-            if (open_fmt == FMT_CLEAR) begin
+            if (base_fmt == FMT_CLEAR) begin
                 merged_slot[3:2] = FMT_PLANE;
                 merged_slot[127:32] = d_plane;
             end
@@ -597,48 +765,10 @@ module hz_merge #(
 
     wire overflow = |(write & ~write_fit);
     wire refit_start = merge_fire && fits_open && overflow;
-    wire first_write = (open_fmt == FMT_CLEAR) && (|write);
+    wire first_write = (base_fmt == FMT_CLEAR) && (|write);
     wire spill_start = (state == S_XLOAD) && !xbuf_other_dirty;
 
 
-    // refit
-
-    hz_refit #(
-        .LANES(REFIT_LANES)
-    ) u_refit (
-        .clk                (clk),
-        .rst                (rst),
-        .start              (refit_start),
-        .old_corner         (open_corner[71:0]),
-        .old_corner_residual({open_residual[284:280], open_residual[39:35], open_residual[4:0]}),
-        .old_corner_written ({open_mask[56], open_mask[7], open_mask[0]}),
-        .quad_corner        (d_corner[71:0]),
-        .quad_pos           (d_pos),
-        .quad_write         (write),
-        .quad_depth         (d_depth),
-        .slot_base          (open_plane[31:0]),
-        .slot_dzdx          (open_plane[63:32]),
-        .slot_dzdy          (open_plane[95:64]),
-        .slot_residual      (open_residual),
-        .slot_mask          (open_mask),
-        .clear_depth        (cfg_clear_depth),
-        .busy               (refit_busy),
-        .fit_base           (fit_base),
-        .fit_dzdx           (fit_dzdx),
-        .fit_dzdy           (fit_dzdy),
-        .fit_corner         (fit_corner),
-        .last               (refit_last),
-        .fit_ok             (refit_ok),
-        .new_residual       (refit_residual),
-        .new_mask           (refit_mask),
-        .new_rmin           (refit_rmin),
-        .new_rmax           (refit_rmax),
-        .spill_start        (spill_start),
-        .spill_busy         (spill_busy),
-        .spill_last         (spill_last),
-        .spill_batch        (spill_batch),
-        .spill_depth        (spill_depth)
-    );
 
     // look-ahead target
 
@@ -693,7 +823,7 @@ module hz_merge #(
     end
 
     wire run_mode = (state == S_RUN) || (state == S_EVICT) || (state == S_FILL) || (state == S_FILL_WAIT)
-                    || (state == S_XFILL) || (state == S_XFILL_WAIT) || (state == S_REFIT) || (state == S_XLOAD)
+                    || (state == S_XFILL) || (state == S_XFILL_WAIT) || in_refit || (state == S_XLOAD)
                     || (state == S_XSPILL)
                     || ((state == S_XOUT) && !close_pending);
 
@@ -864,6 +994,67 @@ module hz_merge #(
     wire e_move = e_valid && (!f_valid || f_move) && open_corner_ok && !swap;
     assign pop = head_valid && (state != S_SWEEP) && (!e_valid || e_move);
 
+    // speculative fits: for the quad moving into D, or for the quad in D while it waits
+    // the choice is registered: a quad that waited in D gets its fits a cycle later
+    reg  fit_waited;
+    wire spec_from_f = f_valid && !fit_waited;
+    wire corner_quad = (d_pos == 4'd0) || (d_pos == 4'd3) || (d_pos == 4'd12);
+    wire corner_touch = merge_fire && (first_write || (corner_quad && (|write)));
+    wire spec_target = spec_from_f ? f_move : (d_valid && !d_fire);
+    wire corner_steady = (state == S_RUN) && open_corner_ok && !tile_change && !corner_touch;
+    reg  corner_quiet;
+    always @(posedge clk) begin
+        if (rst) begin
+            fit_fresh <= 1'b0;
+            corner_quiet <= 1'b0;
+            fit_waited <= 1'b0;
+        end else begin
+            fit_waited <= d_valid && fit_wait && !d_fire;
+            // the fits read corner depths registered a cycle earlier
+            corner_quiet <= corner_steady;
+            fit_fresh <= spec_target && corner_steady && corner_quiet;
+        end
+    end
+
+    // refit
+
+    hz_refit #(
+        .LANES(REFIT_LANES)
+    ) u_refit (
+        .clk                (clk),
+        .rst                (rst),
+        .spec_corner        (open_corner[71:0]),
+        .spec_corner_residual({open_residual[284:280], open_residual[39:35], open_residual[4:0]}),
+        .spec_corner_written({open_mask[56], open_mask[7], open_mask[0]}),
+        .spec_quad_corner   (spec_from_f ? f_corner[71:0] : d_corner[71:0]),
+        .spec_quad_pos      (spec_from_f ? f_pos : d_pos),
+        .spec_quad_depth    (spec_from_f ? f_depth[71:0] : d_depth[71:0]),
+        .start              (refit_start),
+        .quad_pos           (d_pos),
+        .quad_write         (write),
+        .quad_depth         (d_depth),
+        .slot_plane         (open_plane),
+        .slot_residual      (open_residual),
+        .slot_mask          (open_mask),
+        .clear_depth        (cfg_clear_depth),
+        .busy               (refit_busy),
+        .fit_base           (fit_base),
+        .fit_dzdx           (fit_dzdx),
+        .fit_dzdy           (fit_dzdy),
+        .fit_corner         (fit_corner),
+        .last               (refit_last),
+        .fit_ok             (refit_ok),
+        .new_residual       (refit_residual),
+        .new_mask           (refit_mask),
+        .new_rmin           (refit_rmin),
+        .new_rmax           (refit_rmax),
+        .spill_start        (spill_start),
+        .spill_busy         (spill_busy),
+        .spill_last         (spill_last),
+        .spill_batch        (spill_batch),
+        .spill_depth        (spill_depth)
+    );
+
     // base point unit: the oldest quad whose point is stale and whose plane is known
     wire point_d = d_valid && !d_culled && d_known && !d_point_current;
     wire point_f = !point_d && f_valid && !f_culled && f_known && !f_point_current;
@@ -898,17 +1089,21 @@ module hz_merge #(
     wire [3:0]  point_version = point_on_open ? open_target_version
                                               : (point_on_next ? next_version : new_next_version);
     wire [36:0] point_value = base_point(point_plane, point_pos);
+    wire [32:0] point_dxy = prefix_add33({point_plane[63], point_plane[63:32]}, {point_plane[95], point_plane[95:64]}, 1'b0);
 
     // difference unit: the quad moving into D, else the quad in D
-    wire [36:0] diff_point = f_move ? f_point : d_point;
-    wire [31:0] diff_dzdx = f_move ? f_dzdx : d_dzdx;
-    wire [31:0] diff_dzdy = f_move ? f_dzdy : d_dzdy;
-    wire [95:0] diff_depth = f_move ? f_depth : d_depth;
-    wire        diff_in_place = !f_move && d_valid && !d_culled && d_point_current && !d_current;
+    // a quad that needs its differences in place cannot merge, so nothing moves into D then
+    wire        diff_own = d_valid && !d_culled && d_point_current && !d_current;
+    wire [36:0] diff_point = diff_own ? d_point : f_point;
+    wire [31:0] diff_dzdx = diff_own ? d_dzdx : f_dzdx;
+    wire [31:0] diff_dzdy = diff_own ? d_dzdy : f_dzdy;
+    wire [32:0] diff_dxy = diff_own ? d_dxy : f_dxy;
+    wire [95:0] diff_depth = diff_own ? d_depth : f_depth;
+    wire        diff_in_place = !f_move && diff_own;
     reg  [23:0] diff_value;
     always @(*) begin
-        for (k = 0; k < 4; k = k + 1) begin
-            diff_value[6*k +: 6] = sample_difference(diff_point, diff_dzdx, diff_dzdy, k[1:0], diff_depth[24*k +: 24]);
+        for (k_second = 0; k_second < 4; k_second = k_second + 1) begin
+            diff_value[6*k_second +: 6] = sample_difference(diff_point, diff_dzdx, diff_dzdy, diff_dxy, k_second[1:0], diff_depth[24*k_second +: 24]);
         end
     end
 
@@ -916,9 +1111,9 @@ module hz_merge #(
     reg  [3:0]  clear_less;
     reg  [3:0]  clear_equal;
     always @(*) begin
-        for (k = 0; k < 4; k = k + 1) begin
-            clear_less[k] = e_depth[24*k +: 24] < cfg_clear_depth;
-            clear_equal[k] = e_depth[24*k +: 24] == cfg_clear_depth;
+        for (k_third = 0; k_third < 4; k_third = k_third + 1) begin
+            clear_less[k_third] = e_depth[24*k_third +: 24] < cfg_clear_depth;
+            clear_equal[k_third] = e_depth[24*k_third +: 24] == cfg_clear_depth;
         end
     end
 
@@ -981,6 +1176,7 @@ module hz_merge #(
             f_point <= point_value;
             f_dzdx <= point_plane[63:32];
             f_dzdy <= point_plane[95:64];
+            f_dxy <= point_dxy;
         end
     end
 
@@ -997,6 +1193,7 @@ module hz_merge #(
             d_id <= f_id;
             d_tile <= f_tile;
             d_pos <= f_pos;
+            d_place <= 16'd1 << f_pos;
             d_cov <= f_cov;
             d_depth <= f_depth;
             d_plane <= f_plane;
@@ -1020,16 +1217,18 @@ module hz_merge #(
             d_point <= point_value;
             d_dzdx <= point_plane[63:32];
             d_dzdy <= point_plane[95:64];
+            d_dxy <= point_dxy;
         end else if (f_move) begin
             d_point_version <= f_point_version;
             d_point <= f_point;
             d_dzdx <= f_dzdx;
             d_dzdy <= f_dzdy;
+            d_dxy <= f_dxy;
         end
         if (rst) begin
             d_diff_ok <= 1'b0;
         end else if (f_move) begin
-            d_diff_ok <= f_point_ok;
+            d_diff_ok <= f_point_ok && !diff_own;
         end else if (diff_in_place) begin
             d_diff_ok <= 1'b1;
         end
@@ -1059,7 +1258,7 @@ module hz_merge #(
     // tightening
 
     wire        tight_from_merge = merge_fire && fits_open && !overflow;
-    wire        tight_from_refit = (state == S_REFIT) && refit_last && refit_ok;
+    wire        tight_from_refit = fold && refit_ok && !tight_from_merge;
     wire [4:0]  refit_rmin_word = refit_rmin;
     wire [4:0]  refit_rmax_word = refit_rmax;
 
@@ -1084,12 +1283,12 @@ module hz_merge #(
     always @(*) begin
         corner_low = t1_corner[23:0];
         corner_high = t1_corner[23:0];
-        for (k = 1; k < 4; k = k + 1) begin
-            if (t1_corner[24*k +: 24] < corner_low) begin
-                corner_low = t1_corner[24*k +: 24];
+        for (k_fourth = 1; k_fourth < 4; k_fourth = k_fourth + 1) begin
+            if (t1_corner[24*k_fourth +: 24] < corner_low) begin
+                corner_low = t1_corner[24*k_fourth +: 24];
             end
-            if (t1_corner[24*k +: 24] > corner_high) begin
-                corner_high = t1_corner[24*k +: 24];
+            if (t1_corner[24*k_fourth +: 24] > corner_high) begin
+                corner_high = t1_corner[24*k_fourth +: 24];
             end
         end
     end
@@ -1139,7 +1338,7 @@ module hz_merge #(
             t1_rmax <= merged_slot[29:25];
             t1_full <= &merged_mask;
             t1_empty <= ~|merged_mask;
-            t1_corner <= first_write ? d_corner : open_corner;
+            t1_corner <= fold ? fit_corner : (first_write ? d_corner : open_corner);
         end
         t2_tile <= t1_tile;
         t2_seq <= t1_seq;
@@ -1358,20 +1557,20 @@ module hz_merge #(
 
                 S_REFIT: begin
                     if (refit_last) begin
-                        if (refit_ok) begin
+                        state <= S_FOLD;
+                    end
+                end
+
+                S_FOLD: begin
+                    if (refit_ok) begin
+                        if (!refit_start) begin
                             state <= S_RUN;
-                            open_slot[1] <= 1'b1;
-                            open_slot[3:2] <= FMT_PLANE;
-                            open_slot[24:20] <= refit_rmin;
-                            open_slot[29:25] <= refit_rmax;
-                            open_slot[127:32] <= {fit_dzdy, fit_dzdx, fit_base};
-                            open_slot[191:128] <= refit_mask;
-                            open_slot[511:192] <= refit_residual;
-                            open_version <= refit_version;
-                            open_corner <= fit_corner;
-                        end else begin
-                            state <= S_XLOAD;
                         end
+                        open_slot <= merged_slot;
+                        open_version <= refit_version;
+                        open_corner <= fit_corner;
+                    end else begin
+                        state <= S_XLOAD;
                     end
                 end
 

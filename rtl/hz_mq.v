@@ -115,24 +115,26 @@ module hz_mq (
   reg [RING-1:0] live;
   reg [2:0]      slot;
   reg [2:0]      age;
-  integer k;
+  integer k_first;
+  integer k_second;
+  integer k_third;
 
   always @(*) begin
-    for (k = 0; k < RING; k = k + 1) begin
-      differs[k] = (ring[k][TILE_LSB+23:TILE_LSB] != head_word[TILE_LSB+23:TILE_LSB])
-                && (ring[k][VERDICT_LSB+1:VERDICT_LSB] != 2'd0);
+    for (k_first = 0; k_first < RING; k_first = k_first + 1) begin
+      differs[k_first] = (ring[k_first][TILE_LSB+23:TILE_LSB] != head_word[TILE_LSB+23:TILE_LSB])
+                && (ring[k_first][VERDICT_LSB+1:VERDICT_LSB] != 2'd0);
     end
   end
 
   // an entry is live when its age behind the read index is below the count
   always @(*) begin
-    for (k = 0; k < RING; k = k + 1) begin
-      if (k[2:0] >= read_index) begin
-        age = k[2:0] - read_index;
+    for (k_second = 0; k_second < RING; k_second = k_second + 1) begin
+      if (k_second[2:0] >= read_index) begin
+        age = k_second[2:0] - read_index;
       end else begin
-        age = k[2:0] + 3'd7 - read_index;
+        age = k_second[2:0] + 3'd7 - read_index;
       end
-      live[k] = (age < ring_count);
+      live[k_second] = (age < ring_count);
     end
   end
 
@@ -140,7 +142,7 @@ module hz_mq (
     la_valid = 1'b0;
     la_tile = 24'd0;
     slot = read_index;
-    for (k = 0; k < RING; k = k + 1) begin
+    for (k_third = 0; k_third < RING; k_third = k_third + 1) begin
       if (!la_valid && live[slot] && differs[slot]) begin
         la_valid = 1'b1;
         la_tile = ring[slot][TILE_LSB+23:TILE_LSB];

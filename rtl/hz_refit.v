@@ -4,20 +4,22 @@ module hz_refit #(
     input  wire          clk,
     input  wire          rst,
 
-    // cycle of the overflow: corners before the quad's writes
+    // speculative fit, every cycle: slot corners now, quad that is in D next cycle
+    input  wire [71:0]   spec_corner,
+    input  wire [14:0]   spec_corner_residual,
+    input  wire [2:0]    spec_corner_written,
+    input  wire [71:0]   spec_quad_corner,
+    input  wire [3:0]    spec_quad_pos,
+    input  wire [71:0]   spec_quad_depth,
+
+    // cycle of the overflow
     input  wire          start,
-    input  wire [71:0]   old_corner,
-    input  wire [14:0]   old_corner_residual,
-    input  wire [2:0]    old_corner_written,
-    input  wire [71:0]   quad_corner,
     input  wire [3:0]    quad_pos,
     input  wire [3:0]    quad_write,
     input  wire [95:0]   quad_depth,
 
     // slot after the merge, stable while the lanes run
-    input  wire [31:0]   slot_base,
-    input  wire [31:0]   slot_dzdx,
-    input  wire [31:0]   slot_dzdy,
+    input  wire [95:0]   slot_plane,
     input  wire [319:0]  slot_residual,
     input  wire [63:0]   slot_mask,
     input  wire [23:0]   clear_depth,
@@ -26,13 +28,13 @@ module hz_refit #(
     output reg  [31:0]   fit_base,
     output reg  [31:0]   fit_dzdx,
     output reg  [31:0]   fit_dzdy,
-    output wire [95:0]   fit_corner,
+    output reg  [95:0]   fit_corner,
 
-    // result in the last cycle
+    // lanes end in the last cycle; the result is complete one cycle later
     output wire          last,
     output wire          fit_ok,
-    output wire [319:0]  new_residual,
-    output wire [63:0]   new_mask,
+    output reg  [319:0]  new_residual,
+    output reg  [63:0]   new_mask,
     output wire [4:0]    new_rmin,
     output wire [4:0]    new_rmax,
 
@@ -49,9 +51,107 @@ module hz_refit #(
     localparam [4:0] LAST_BATCH = ROUNDS[4:0] - 5'd1;
     localparam CORNER_BATCH_7 = 7 / LANES;
     localparam CORNER_BATCH_56 = 56 / LANES;
+    localparam CORNER_BATCH_63 = 63 / LANES;
     localparam [4:0] BATCH_C7 = CORNER_BATCH_7[4:0];
     localparam [4:0] BATCH_C56 = CORNER_BATCH_56[4:0];
-    localparam [36:0] OLD_OFFSET = 37'h0080000080;
+    localparam [4:0] BATCH_C63 = CORNER_BATCH_63[4:0];
+    localparam [36:0] PLANE_OFFSET = 37'h0080000080;
+
+    // parallel-prefix (Kogge-Stone) sum of two 26-bit words and a carry in
+    function [25:0] prefix_add26;
+        input [25:0] a;
+        input [25:0] b;
+        input        carry;
+        reg   [25:0] g;
+        reg   [25:0] p;
+        reg   [25:0] h;
+        reg   [25:0] t;
+        integer level;
+        integer bit_index;
+        begin
+            g = a & b;
+            p = a ^ b;
+            g[0] = g[0] | (p[0] & carry);
+            h = g;
+            t = p;
+            for (level = 1; level < 26; level = level * 2) begin
+                for (bit_index = 25; bit_index >= level; bit_index = bit_index - 1) begin
+                    h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
+                    t[bit_index] = t[bit_index] & t[bit_index - level];
+                end
+            end
+            prefix_add26 = p ^ {h[24:0], carry};
+        end
+    endfunction
+
+    // parallel-prefix (Kogge-Stone) sum of two 32-bit words and a carry in
+    function [31:0] prefix_add32;
+        input [31:0] a;
+        input [31:0] b;
+        input        carry;
+        reg   [31:0] g;
+        reg   [31:0] p;
+        reg   [31:0] h;
+        reg   [31:0] t;
+        integer level;
+        integer bit_index;
+        begin
+            g = a & b;
+            p = a ^ b;
+            g[0] = g[0] | (p[0] & carry);
+            h = g;
+            t = p;
+            for (level = 1; level < 32; level = level * 2) begin
+                for (bit_index = 31; bit_index >= level; bit_index = bit_index - 1) begin
+                    h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
+                    t[bit_index] = t[bit_index] & t[bit_index - level];
+                end
+            end
+            prefix_add32 = p ^ {h[30:0], carry};
+        end
+    endfunction
+
+    // parallel-prefix (Kogge-Stone) sum of two 37-bit words and a carry in
+    function [36:0] prefix_add37;
+        input [36:0] a;
+        input [36:0] b;
+        input        carry;
+        reg   [36:0] g;
+        reg   [36:0] p;
+        reg   [36:0] h;
+        reg   [36:0] t;
+        integer level;
+        integer bit_index;
+        begin
+            g = a & b;
+            p = a ^ b;
+            g[0] = g[0] | (p[0] & carry);
+            h = g;
+            t = p;
+            for (level = 1; level < 37; level = level * 2) begin
+                for (bit_index = 36; bit_index >= level; bit_index = bit_index - 1) begin
+                    h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
+                    t[bit_index] = t[bit_index] & t[bit_index - level];
+                end
+            end
+            prefix_add37 = p ^ {h[35:0], carry};
+        end
+    endfunction
+
+    // carry out of the sum of two 8-bit words
+    function carry_out8;
+        input [7:0] a;
+        input [7:0] b;
+        reg         c;
+        integer bit_index;
+        begin
+            c = 1'b0;
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
+                c = (a[bit_index] & b[bit_index]) | ((a[bit_index] ^ b[bit_index]) & c);
+            end
+            carry_out8 = c;
+        end
+    endfunction
 
     // rounded to even and clamped; w is the plane value plus 128
     function [23:0] round_clamp;
@@ -69,95 +169,159 @@ module hz_refit #(
         end
     endfunction
 
-    // small multiples of a slope
-    function [36:0] times;
-        input [31:0] slope;
-        input [2:0]  factor;
-        reg   [36:0] wide;
+    // carry-save row: sum and carry of three words
+    function [79:0] csa40;
+        input [39:0] a;
+        input [39:0] b;
+        input [39:0] c;
+        reg   [39:0] s;
+        reg   [38:0] m;
         begin
-            wide = {{5{slope[31]}}, slope};
-            times = (factor[0] ? wide : 37'd0)
-                    + (factor[1] ? {wide[35:0], 1'b0} : 37'd0)
-                    + (factor[2] ? {wide[34:0], 2'b0} : 37'd0);
+            s = a ^ b ^ c;
+            m = (a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]);
+            csa40 = {m[38:0], 1'b0, s};
         end
     endfunction
 
-    // plane from corner depths 0, 7 and 56
-    function [95:0] corner_fit;
-        input [23:0] d0;
-        input [23:0] d7;
-        input [23:0] d56;
-        reg   [39:0] dx;
-        reg   [39:0] dy;
-        reg   [31:0] px;
-        reg   [31:0] py;
+    function [73:0] csa37;
+        input [36:0] a;
+        input [36:0] b;
+        input [36:0] c;
+        reg   [36:0] s;
+        reg   [35:0] m;
         begin
-            dx = {16'd0, d7} - {16'd0, d0};
-            dy = {16'd0, d56} - {16'd0, d0};
-            px = 32'(((dx << 13) + (dx << 10) + (dx << 7) + (dx << 4) + (dx << 1) + 40'd128) >> 8);
-            py = 32'(((dy << 13) + (dy << 10) + (dy << 7) + (dy << 4) + (dy << 1) + 40'd128) >> 8);
-            corner_fit = {py, px, ~d0[23], d0[22:0], 8'd0};
+            s = a ^ b ^ c;
+            m = (a[35:0] & b[35:0]) | (a[35:0] & c[35:0]) | (b[35:0] & c[35:0]);
+            csa37 = {m[35:0], 1'b0, s};
         end
     endfunction
 
-    // corner depths after the quad
-    wire [23:0] old_d0 = old_corner[23:0] + {{19{old_corner_residual[4]}}, old_corner_residual[4:0]};
-    wire [23:0] old_d7 = old_corner[47:24] + {{19{old_corner_residual[9]}}, old_corner_residual[9:5]};
-    wire [23:0] old_d56 = old_corner[71:48] + {{19{old_corner_residual[14]}}, old_corner_residual[14:10]};
-    wire [23:0] keep_d0 = old_corner_written[0] ? old_d0 : quad_corner[23:0];
-    wire [23:0] keep_d7 = old_corner_written[1] ? old_d7 : quad_corner[47:24];
-    wire [23:0] keep_d56 = old_corner_written[2] ? old_d56 : quad_corner[71:48];
-    wire        cover_c0 = quad_pos == 4'd0;
-    wire        cover_c7 = quad_pos == 4'd3;
-    wire        cover_c56 = quad_pos == 4'd12;
-    wire [23:0] write_d0 = cover_c0 ? quad_depth[23:0] : keep_d0;
-    wire [23:0] write_d7 = cover_c7 ? quad_depth[47:24] : keep_d7;
-    wire [23:0] write_d56 = cover_c56 ? quad_depth[71:48] : keep_d56;
+    // (dx*9362 + 128) >>> 8 with dx = b - a; 9362 = 2^13 + 2^10 + 2^7 + 2^4 + 2^1;
+    // -a*9362 is ~a*9362 + 9362, so the constant term is 9362 + 128
+    function [31:0] slope;
+        input [23:0] a;
+        input [23:0] b;
+        reg   [39:0] pb;
+        reg   [39:0] na;
+        reg   [79:0] r1;
+        reg   [79:0] r2;
+        reg   [79:0] r3;
+        reg   [79:0] r5;
+        reg   [79:0] r6;
+        reg   [79:0] r7;
+        reg   [79:0] r8;
+        reg   [79:0] r9;
+        reg   [79:0] r4;
+        begin
+            pb = {16'd0, b};
+            na = ~{16'd0, a};
+            r1 = csa40(pb << 13, pb << 10, pb << 7);
+            r2 = csa40(pb << 4, pb << 1, na << 13);
+            r3 = csa40(na << 10, na << 7, na << 4);
+            r5 = csa40(na << 1, 40'd9490, r1[39:0]);
+            r6 = csa40(r1[79:40], r2[39:0], r2[79:40]);
+            r7 = csa40(r3[39:0], r3[79:40], r5[39:0]);
+            r8 = csa40(r5[79:40], r6[39:0], r6[79:40]);
+            r9 = csa40(r7[39:0], r7[79:40], r8[39:0]);
+            r4 = csa40(r9[39:0], r9[79:40], r8[79:40]);
+            slope = prefix_add32(r4[39:8], r4[79:48], carry_out8(r4[7:0], r4[47:40]));
+        end
+    endfunction
 
-    // both fits are made before the pass bits settle
-    wire [95:0] fit_keep = corner_fit(keep_d0, keep_d7, keep_d56);
-    wire [95:0] fit_write = corner_fit(write_d0, write_d7, write_d56);
-    wire        corner_written = (cover_c0 && quad_write[0]) || (cover_c7 && quad_write[1])
-                                 || (cover_c56 && quad_write[2]);
-    wire [95:0] fit_next = corner_written ? fit_write : fit_keep;
+    // plane value plus offset at (x, y): one carry-save tree and one adder
+    function [36:0] plane_point;
+        input [95:0] plane;
+        input [2:0]  x;
+        input        y;
+        reg   [36:0] b;
+        reg   [36:0] dx;
+        reg   [36:0] dy;
+        reg   [73:0] r1;
+        reg   [73:0] r2;
+        reg   [73:0] r3;
+        reg   [73:0] r4;
+        begin
+            b = {{5{plane[31]}}, plane[31:0]};
+            dx = {{5{plane[63]}}, plane[63:32]};
+            dy = {{5{plane[95]}}, plane[95:64]};
+            r1 = csa37(b, PLANE_OFFSET, x[0] ? dx : 37'd0);
+            r2 = csa37(x[1] ? {dx[35:0], 1'b0} : 37'd0, x[2] ? {dx[34:0], 2'b0} : 37'd0, y ? dy : 37'd0);
+            r3 = csa37(r1[36:0], r1[73:37], r2[36:0]);
+            r4 = csa37(r3[36:0], r3[73:37], r2[73:37]);
+            plane_point = prefix_add37(r4[36:0], r4[73:37], 1'b0);
+        end
+    endfunction
+
+    // speculative fits, with and without the quad's corner sample
+    wire [23:0] old_d0 = spec_corner[23:0] + {{19{spec_corner_residual[4]}}, spec_corner_residual[4:0]};
+    wire [23:0] old_d7 = spec_corner[47:24] + {{19{spec_corner_residual[9]}}, spec_corner_residual[9:5]};
+    wire [23:0] old_d56 = spec_corner[71:48] + {{19{spec_corner_residual[14]}}, spec_corner_residual[14:10]};
+    reg  [71:0] slot_depth;
+    reg  [2:0]  slot_written;
+    always @(posedge clk) begin
+        slot_depth <= {old_d56, old_d7, old_d0};
+        slot_written <= spec_corner_written;
+    end
+    wire [23:0] keep_d0 = slot_written[0] ? slot_depth[23:0] : spec_quad_corner[23:0];
+    wire [23:0] keep_d7 = slot_written[1] ? slot_depth[47:24] : spec_quad_corner[47:24];
+    wire [23:0] keep_d56 = slot_written[2] ? slot_depth[71:48] : spec_quad_corner[71:48];
+    wire        cover_c0 = spec_quad_pos == 4'd0;
+    wire        cover_c7 = spec_quad_pos == 4'd3;
+    wire        cover_c56 = spec_quad_pos == 4'd12;
+    wire [23:0] write_d0 = cover_c0 ? spec_quad_depth[23:0] : keep_d0;
+    wire [23:0] write_d7 = cover_c7 ? spec_quad_depth[47:24] : keep_d7;
+    wire [23:0] write_d56 = cover_c56 ? spec_quad_depth[71:48] : keep_d56;
+
+    reg  [95:0] spec_keep;
+    reg  [95:0] spec_write;
+    reg  [2:0]  spec_cover;
+    always @(posedge clk) begin
+        spec_keep <= {slope(keep_d0, keep_d56), slope(keep_d0, keep_d7), ~keep_d0[23], keep_d0[22:0], 8'd0};
+        spec_write <= {slope(write_d0, write_d56), slope(write_d0, write_d7), ~write_d0[23], write_d0[22:0], 8'd0};
+        spec_cover <= {cover_c56, cover_c7, cover_c0};
+    end
+
+    // fit selected by the pass bits of the corner sample
+    wire        corner_written = (spec_cover[0] && quad_write[0]) || (spec_cover[1] && quad_write[1])
+                                 || (spec_cover[2] && quad_write[2]);
+    wire [95:0] fit_next = corner_written ? spec_write : spec_keep;
 
     reg  [4:0]    batch;
     reg  [3:0]    patch_pos;
     reg  [3:0]    patch_write;
     reg  [95:0]   patch_depth;
-    reg  [63:0]   mask_after;
-    reg  [319:0]  residual;
-    reg  [4:0]    rmin;
-    reg  [4:0]    rmax;
-    reg           fail;
-    reg  [36:0]   row_old;
-    reg  [36:0]   row_new;
-    reg  [71:0]   corner_low;
-
     wire          running = busy || spill_busy;
     wire          first = batch == 5'd0;
 
-    // row values of the batch: old plane plus offset, new plane plus 128
-    wire [36:0] base_wide = {{5{slot_base[31]}}, slot_base};
-    wire [36:0] old_row = first ? base_wide + OLD_OFFSET : row_old;
-    wire [36:0] new_row = first ? {5'd0, ~fit_base[31], fit_base[30:8], 8'h80} : row_new;
-
-    // row step to the next batch
-    wire [36:0] old_step_y = times(slot_dzdy, LANES == 16 ? 3'd2 : 3'd1);
-    wire [36:0] new_step_y = times(fit_dzdy, LANES == 16 ? 3'd2 : 3'd1);
+    // row steps of both planes
     wire [36:0] old_step;
     wire [36:0] new_step;
     generate
         if (LANES == 4) begin : g_step_half
-            wire [36:0] old_step_x = times(slot_dzdx, 3'd4);
-            wire [36:0] new_step_x = times(fit_dzdx, 3'd4);
-            assign old_step = batch[0] ? old_step_y - old_step_x : old_step_x;
-            assign new_step = batch[0] ? new_step_y - new_step_x : new_step_x;
+            wire [36:0] old_dx4 = {{3{slot_plane[63]}}, slot_plane[63:32], 2'b00};
+            wire [36:0] new_dx4 = {{3{fit_dzdx[31]}}, fit_dzdx, 2'b00};
+            wire [36:0] old_back = {{5{slot_plane[95]}}, slot_plane[95:64]} - old_dx4;
+            wire [36:0] new_back = {{5{fit_dzdy[31]}}, fit_dzdy} - new_dx4;
+            assign old_step = batch[0] ? old_back : old_dx4;
+            assign new_step = batch[0] ? new_back : new_dx4;
+        end else if (LANES == 16) begin : g_step_two
+            assign old_step = {{4{slot_plane[95]}}, slot_plane[95:64], 1'b0};
+            assign new_step = {{4{fit_dzdy[31]}}, fit_dzdy, 1'b0};
         end else begin : g_step_row
-            assign old_step = old_step_y;
-            assign new_step = new_step_y;
+            assign old_step = {{5{slot_plane[95]}}, slot_plane[95:64]};
+            assign new_step = {{5{fit_dzdy[31]}}, fit_dzdy};
         end
     endgenerate
+
+    reg  [LANES-1:0]   fold_written;
+    reg  [LANES-1:0]   fold_fits;
+    reg  [4:0]         fold_residual [0:LANES-1];
+    reg                fold_valid;
+
+    // fit and overflowing quad are held from the overflow until the refit or its spill ends
+    reg         hold;
+    wire        fold_first_cycle = fold_valid && !busy;
+    wire        capture = !hold || (fold_first_cycle && fit_ok);
 
     // lanes
     reg  [LANES-1:0]   lane_written;
@@ -165,73 +329,112 @@ module hz_refit #(
     reg  [4:0]         lane_residual [0:LANES-1];
     reg  [23:0]        lane_old_depth [0:LANES-1];
     reg  [23:0]        lane_new_plane [0:LANES-1];
-    reg  [36:0]        lane_old_w;
-    reg  [36:0]        lane_new_w;
-    reg  [23:0]        old_plane;
-    reg  [23:0]        known_depth;
-    reg  [4:0]         known_residual;
-    reg  [25:0]        difference;
-    reg  [5:0]         index;
-    reg                patched;
-    reg  [23:0]        patched_depth;
-    integer lane;
-    integer s;
-    always @(*) begin
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            index = batch[3:0] * LANES[5:0] + lane[5:0];
-            lane_old_w = old_row + times(slot_dzdx, lane[2:0]) + times(slot_dzdy, {2'd0, lane[3]});
-            lane_new_w = new_row + times(fit_dzdx, lane[2:0]) + times(fit_dzdy, {2'd0, lane[3]});
-            old_plane = round_clamp(lane_old_w);
-            lane_new_plane[lane] = round_clamp(lane_new_w);
-            patched = 1'b0;
-            patched_depth = 24'd0;
-            for (s = 0; s < 4; s = s + 1) begin
-                if (patch_write[s] && ({patch_pos[3:2], s[1], patch_pos[1:0], s[0]} == index)) begin
-                    patched = 1'b1;
-                    patched_depth = patch_depth[24*s +: 24];
+
+    genvar g;
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : g_lane
+            localparam integer X0 = g % 8;
+            localparam integer Y0 = g / 8;
+            localparam [2:0] LANE_X = X0[2:0];
+            localparam LANE_Y = (Y0 == 1);
+
+            // first batch from the registered planes, then row accumulators
+            reg  [36:0] value_old;
+            reg  [36:0] value_new;
+            wire [36:0] lane_old_w = first ? plane_point(slot_plane, LANE_X, LANE_Y) : value_old;
+            wire [36:0] lane_new_w = first ? plane_point({fit_dzdy, fit_dzdx, fit_base}, LANE_X, LANE_Y) : value_new;
+            always @(posedge clk) begin
+                if (running) begin
+                    value_old <= prefix_add37(lane_old_w, old_step, 1'b0);
+                end
+                if (busy) begin
+                    value_new <= prefix_add37(lane_new_w, new_step, 1'b0);
                 end
             end
-            known_depth = patched ? patched_depth : old_plane;
-            known_residual = patched ? 5'd0 : slot_residual[5*index +: 5];
-            difference = {2'b00, known_depth} + {{21{known_residual[4]}}, known_residual}
-                          - {2'b00, lane_new_plane[lane]};
-            lane_written[lane] = slot_mask[index] || patched;
-            lane_fits[lane] = ($signed(difference) >= -26'sd16) && ($signed(difference) <= 26'sd15);
-            lane_residual[lane] = difference[4:0];
-            lane_old_depth[lane] = lane_written[lane]
-                                   ? known_depth + {{19{known_residual[4]}}, known_residual}
-                                   : clear_depth;
+
+            wire [5:0]  index = batch[3:0] * LANES[5:0] + g[5:0];
+            wire [23:0] old_plane = round_clamp(lane_old_w);
+            wire [23:0] new_plane = round_clamp(lane_new_w);
+            wire [3:0]  patch_hit;
+            assign patch_hit[0] = patch_write[0] && ({patch_pos[3:2], 1'b0, patch_pos[1:0], 1'b0} == index);
+            assign patch_hit[1] = patch_write[1] && ({patch_pos[3:2], 1'b0, patch_pos[1:0], 1'b1} == index);
+            assign patch_hit[2] = patch_write[2] && ({patch_pos[3:2], 1'b1, patch_pos[1:0], 1'b0} == index);
+            assign patch_hit[3] = patch_write[3] && ({patch_pos[3:2], 1'b1, patch_pos[1:0], 1'b1} == index);
+            wire        patched = |patch_hit;
+            wire [23:0] patched_depth = ({24{patch_hit[0]}} & patch_depth[23:0])
+                                        | ({24{patch_hit[1]}} & patch_depth[47:24])
+                                        | ({24{patch_hit[2]}} & patch_depth[71:48])
+                                        | ({24{patch_hit[3]}} & patch_depth[95:72]);
+
+            // r' = known + r - new plane, as one carry-save row and one adder
+            wire [23:0] known_depth = patched ? patched_depth : old_plane;
+            wire [4:0]  known_residual = patched ? 5'd0 : slot_residual[5*index +: 5];
+            wire [25:0] term_a = {2'b00, known_depth};
+            wire [25:0] term_b = {{21{known_residual[4]}}, known_residual};
+            wire [25:0] term_c = ~{2'b00, new_plane};
+            wire [25:0] row_sum = term_a ^ term_b ^ term_c;
+            wire [24:0] row_carry = (term_a[24:0] & term_b[24:0]) | (term_a[24:0] & term_c[24:0])
+                                    | (term_b[24:0] & term_c[24:0]);
+            wire [25:0] difference = prefix_add26(row_sum, {row_carry, 1'b0}, 1'b1);
+
+            always @(*) begin
+                lane_new_plane[g] = new_plane;
+                lane_written[g] = slot_mask[index] || patched;
+                lane_fits[g] = (difference[25:4] == 22'd0) || (difference[25:4] == 22'h3fffff);
+                lane_residual[g] = difference[4:0];
+                lane_old_depth[g] = lane_written[g]
+                                    ? known_depth + {{19{known_residual[4]}}, known_residual}
+                                    : clear_depth;
+            end
+
+            always @(posedge clk) begin
+                fold_written[g] <= lane_written[g];
+                fold_fits[g] <= lane_fits[g];
+                fold_residual[g] <= lane_residual[g];
+            end
+        end
+    endgenerate
+
+    // residual image, written one batch a cycle; unwritten samples get zero
+    integer lane_first;
+    integer lane_second;
+    always @(posedge clk) begin
+        if (busy) begin
+            for (lane_first = 0; lane_first < LANES; lane_first = lane_first + 1) begin
+                new_residual[5*(batch[3:0] * LANES[5:0] + lane_first[5:0]) +: 5] <= lane_written[lane_first] ? lane_residual[lane_first] : 5'd0;
+            end
         end
     end
 
-    // residual image, range and fit check
-    reg [319:0] residual_next;
-    reg [4:0]   rmin_next;
-    reg [4:0]   rmax_next;
-    reg         fail_next;
-    reg [4:0]   lane_min [0:LANES-1];
-    reg [4:0]   lane_max [0:LANES-1];
-    reg [5:0]   new_index;
+    // range and fit check, folded one cycle after the lanes
+    reg  [4:0] rmin;
+    reg  [4:0] rmax;
+    reg        fail;
+    reg  [4:0] lane_min [0:LANES-1];
+    reg  [4:0] lane_max [0:LANES-1];
+    reg        lane_fail;
+    reg  [4:0] rmin_next;
+    reg  [4:0] rmax_next;
+    reg  [4:0] rmin_held;
+    reg  [4:0] rmax_held;
+    reg        fold_first;
     integer step;
     integer pair;
     always @(*) begin
-        residual_next = residual;
-        fail_next = fail;
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            new_index = batch[3:0] * LANES[5:0] + lane[5:0];
-            lane_min[lane] = 5'd15;
-            lane_max[lane] = 5'd16;
-            if (lane_written[lane]) begin
-                residual_next[5*new_index +: 5] = lane_residual[lane];
-                lane_min[lane] = lane_residual[lane];
-                lane_max[lane] = lane_residual[lane];
-                if (!lane_fits[lane]) begin
-                    fail_next = 1'b1;
+        lane_fail = 1'b0;
+        for (lane_second = 0; lane_second < LANES; lane_second = lane_second + 1) begin
+            lane_min[lane_second] = 5'd15;
+            lane_max[lane_second] = 5'd16;
+            if (fold_valid && fold_written[lane_second]) begin
+                lane_min[lane_second] = fold_residual[lane_second];
+                lane_max[lane_second] = fold_residual[lane_second];
+                if (!fold_fits[lane_second]) begin
+                    lane_fail = 1'b1;
                 end
             end
         end
 
-        // lane minimum and maximum as a tree
+        // lane_second minimum and maximum as a tree
         for (step = 1; step < LANES; step = step * 2) begin
             for (pair = 0; pair + step < LANES; pair = pair + 2 * step) begin
                 if ($signed(lane_min[pair + step]) < $signed(lane_min[pair])) begin
@@ -242,21 +445,18 @@ module hz_refit #(
                 end
             end
         end
-        rmin_next = ($signed(lane_min[0]) < $signed(rmin)) ? lane_min[0] : rmin;
-        rmax_next = ($signed(lane_max[0]) > $signed(rmax)) ? lane_max[0] : rmax;
+        rmin_held = fold_first ? 5'd15 : rmin;
+        rmax_held = fold_first ? 5'd16 : rmax;
+        rmin_next = ($signed(lane_min[0]) < $signed(rmin_held)) ? lane_min[0] : rmin_held;
+        rmax_next = ($signed(lane_max[0]) > $signed(rmax_held)) ? lane_max[0] : rmax_held;
     end
 
     assign last = busy && (batch == LAST_BATCH);
-    assign fit_ok = !fail_next;
-    assign new_residual = residual_next;
-    assign new_mask = mask_after;
+    assign fit_ok = !((fail && !fold_first) || lane_fail);
     assign new_rmin = rmin_next;
     assign new_rmax = rmax_next;
     assign spill_last = spill_busy && (batch == LAST_BATCH);
     assign spill_batch = batch;
-
-    // corners of the new plane: 0, 7 and 56 taken on the way, 63 in the last batch
-    assign fit_corner = {lane_new_plane[(63 % LANES)], corner_low};
 
     genvar spill_lane;
     generate
@@ -271,45 +471,49 @@ module hz_refit #(
             busy <= 1'b0;
             spill_busy <= 1'b0;
             batch <= 5'd0;
-        end else if (start) begin
-            busy <= 1'b1;
-            batch <= 5'd0;
-        end else if (spill_start) begin
-            spill_busy <= 1'b1;
-            batch <= 5'd0;
-        end else if (last) begin
-            busy <= 1'b0;
-            batch <= 5'd0;
-        end else if (spill_last) begin
-            spill_busy <= 1'b0;
-            batch <= 5'd0;
-        end else if (running) begin
-            batch <= batch + 5'd1;
+            fold_valid <= 1'b0;
+            fold_first <= 1'b0;
+            hold <= 1'b0;
+        end else begin
+            fold_valid <= busy;
+            fold_first <= busy && first;
+            if (start) begin
+                hold <= 1'b1;
+            end else if ((fold_first_cycle && fit_ok) || spill_last) begin
+                hold <= 1'b0;
+            end
+            if (start) begin
+                busy <= 1'b1;
+                batch <= 5'd0;
+            end else if (spill_start) begin
+                spill_busy <= 1'b1;
+                batch <= 5'd0;
+            end else if (last) begin
+                busy <= 1'b0;
+                batch <= 5'd0;
+            end else if (spill_last) begin
+                spill_busy <= 1'b0;
+                batch <= 5'd0;
+            end else if (running) begin
+                batch <= batch + 5'd1;
+            end
         end
     end
 
-    // row accumulators
-    always @(posedge clk) begin
-        if (running) begin
-            row_old <= old_row + old_step;
-            row_new <= new_row + new_step;
-        end
-    end
-
-    // start state
+    // samples written by the overflowing quad
     reg [63:0] write_mask;
     integer k;
     always @(*) begin
         write_mask = 64'd0;
         for (k = 0; k < 4; k = k + 1) begin
-            if (quad_write[k]) begin
-                write_mask[{quad_pos[3:2], k[1], quad_pos[1:0], k[0]}] = 1'b1;
+            if (patch_write[k]) begin
+                write_mask[{patch_pos[3:2], k[1], patch_pos[1:0], k[0]}] = 1'b1;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (start) begin
+        if (capture) begin
             fit_base <= fit_next[31:0];
             fit_dzdx <= fit_next[63:32];
             fit_dzdy <= fit_next[95:64];
@@ -320,38 +524,33 @@ module hz_refit #(
     end
 
     always @(posedge clk) begin
-        if (start) begin
-            mask_after <= write_mask;
-        end else if (busy && first) begin
-            mask_after <= mask_after | slot_mask;
+        if (busy && first) begin
+            new_mask <= write_mask | slot_mask;
         end
     end
 
-    // corner capture
+    // corners of the new plane, taken on the way
     always @(posedge clk) begin
         if (busy && (batch == 5'd0)) begin
-            corner_low[23:0] <= lane_new_plane[0];
+            fit_corner[23:0] <= lane_new_plane[0];
         end
         if (busy && (batch == BATCH_C7)) begin
-            corner_low[47:24] <= lane_new_plane[(7 % LANES)];
+            fit_corner[47:24] <= lane_new_plane[(7 % LANES)];
         end
         if (busy && (batch == BATCH_C56)) begin
-            corner_low[71:48] <= lane_new_plane[(56 % LANES)];
+            fit_corner[71:48] <= lane_new_plane[(56 % LANES)];
+        end
+        if (busy && (batch == BATCH_C63)) begin
+            fit_corner[95:72] <= lane_new_plane[(63 % LANES)];
         end
     end
 
-    // accumulated result
+    // range accumulated over the batches
     always @(posedge clk) begin
-        if (start) begin
-            residual <= 320'd0;
-            rmin <= 5'd15;
-            rmax <= 5'd16;
-            fail <= 1'b0;
-        end else if (busy) begin
-            residual <= residual_next;
+        if (fold_valid) begin
             rmin <= rmin_next;
             rmax <= rmax_next;
-            fail <= fail_next;
+            fail <= (fail && !fold_first) || lane_fail;
         end
     end
 

@@ -1,5 +1,5 @@
 module seabed_hz #(
-  parameter REFIT_LANES = 8
+  parameter REFIT_LANES = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -5,4 +5,14 @@ Runs
 run                   stage       WNS (SS)     TNS (SS)    hold        overflow  DRC    cell area
 ====================  ==========  ===========  ==========  ==========  ========  =====  ============
 placement_first_rtl   3_6 place   -1,134.7 ps  -3,472 ns   -0.2 ps FF  n/a       n/a    14,514 um2
+global_place_checks   3_3 place   n/a          n/a         n/a         n/a       n/a    14,150 um2
+cts_sram_leaves       4_1 cts     n/a          n/a         n/a         n/a       n/a    n/a
 ====================  ==========  ===========  ==========  ==========  ========  =====  ============
+
+Runs after placement_first_rtl:
+
+- global_place_checks: ``make global_place`` in FLOW_VARIANT = gp, RTL of
+  19:47; every rule of check_place.tcl and check_floorplan.tcl passes.
+- cts_sram_leaves: clock tree trials on base/3_6; SRAM clock pins on leaf
+  nets arrive 63 to 95 ps after the register mean at SS, so
+  SRAM_CLOCK_ON_LEAVES stays 0.

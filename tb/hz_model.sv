@@ -317,8 +317,9 @@ package hz_model_pkg;
     int clear_depth;
     tile_state tiles[int];
 
-    // expected L2 expanded areas, by tile
+    // expected L2 expanded areas, by tile, and tiles whose depths changed since their write-out
     int expanded_area[int][64];
+    bit expanded_dirty[int];
 
     // record array
     bit record_valid[1024];
@@ -366,7 +367,9 @@ package hz_model_pkg;
         if (tiles[t].format == FORMAT_EXPANDED)
           expanded_tiles.push_back(t);
       foreach (expanded_tiles[n])
-        expanded_area.delete(expanded_tiles[n]);
+        if (expanded_dirty.exists(expanded_tiles[n]))
+          expanded_area.delete(expanded_tiles[n]);
+      expanded_dirty.delete();
       tiles.delete();
     endfunction
 
@@ -409,10 +412,11 @@ package hz_model_pkg;
     // a command writes out the expanded buffer first
     function void command_start();
       resolve_pending(1);
-      foreach (tiles[t])
-        if (tiles[t].format == FORMAT_EXPANDED)
+      foreach (expanded_dirty[t])
+        if (tiles.exists(t) && tiles[t].format == FORMAT_EXPANDED)
           for (int i = 0; i < 64; i++)
             expanded_area[t][i] = tiles[t].expanded[i];
+      expanded_dirty.delete();
     endfunction
 
     function void clear(bit [23:0] first, int count);
@@ -553,6 +557,7 @@ package hz_model_pkg;
           state.residual[i] = new_residual[i];
       end else begin
         expansions++;
+        expanded_dirty[int'(state.tile)] = 1;
         state.make_clear();
         state.format = FORMAT_EXPANDED;
         for (int i = 0; i < 64; i++)
@@ -577,6 +582,7 @@ package hz_model_pkg;
         return mask;
 
       if (state.format == FORMAT_EXPANDED) begin
+        expanded_dirty[int'(q.tile)] = 1;
         for (int k = 0; k < 4; k++)
           if (mask[k])
             state.expanded[8 * quad_sample_y(q.pos, k) + quad_sample_x(q.pos, k)] = quad_depth(q, k);

@@ -170,6 +170,7 @@ module seabed_hz_tb;
 
   hz_model model;
   rng_t rng;
+  bit trace = 0;
 
   // configuration: registers on pclk and their copies on clk
   bit [31:0] pclk_ctrl;
@@ -591,8 +592,25 @@ module seabed_hz_tb;
         if (!model.known(entry.q.tile)) begin
           fail($sformatf("bench error: quad %0d draws tile %06h, which is not cleared", entry.serial, entry.q.tile));
         end else begin
+          if (trace)
+            trace_record("before", entry.q.tile);
           model.process(entry.q, entry.func, entry.write_enable, verdict, entry.settled, expected, true_mask,
                         merged_mask);
+          if (trace) begin
+            note($sformatf("quad %0d tile %06h pos %0d cov %b depths %06h %06h %06h %06h func %0d wen %0d settled %0d: verdict %0d expected %0d mask %b format %s",
+                           entry.serial, entry.q.tile, entry.q.pos, entry.q.cov, entry.q.depth[23:0], entry.q.depth[47:24],
+                           entry.q.depth[71:48], entry.q.depth[95:72], entry.func, entry.write_enable, entry.settled,
+                           verdict, expected, merged_mask, format_name(model.tile_format(entry.q.tile))));
+            trace_record("after", entry.q.tile);
+            begin
+              tile_state state;
+              state = model.tiles[int'(entry.q.tile)];
+              if (state.format == FORMAT_PLANE)
+                note($sformatf("  plane %08h %08h %08h corners %06h %06h %06h %06h residuals %0d to %0d mask %016h",
+                               state.base, state.dzdx, state.dzdy, state.plane_at(0), state.plane_at(7),
+                               state.plane_at(56), state.plane_at(63), state.rmin, state.rmax, state.mask));
+            end
+          end
           if (expected >= 0) begin
             exact_verdicts++;
             if (verdict != expected)
@@ -643,6 +661,15 @@ module seabed_hz_tb;
       fatal($sformatf("no pass mask for quad %0d after %0d cycles", mask_q[0].serial, RESULT_TIMEOUT));
     if (accepted_q.size() > 0 && !accepted_q[0].marker && cycle - accepted_q[0].accept_cycle > RESULT_TIMEOUT)
       fatal($sformatf("no verdict for quad %0d", accepted_q[0].serial));
+  endfunction
+
+  function automatic void trace_record(string when, bit [23:0] tile);
+    int index;
+    index = tile[9:0];
+    note($sformatf("  record %s: valid %0d tile %06h min %04h max %04h sequence %0d exact %0d, counter %0d, pending %0d",
+                   when, model.record_valid[index], model.record_tile[index], model.record_min[index],
+                   model.record_max[index], model.record_sequence[index], model.record_exact[index],
+                   model.sequence_counter, model.pending_valid));
   endfunction
 
   function automatic bit results_pending();
@@ -762,11 +789,14 @@ module seabed_hz_tb;
     end
     if (l2_quiet_check && q_ready === 1'b1 && !sweep_window)
       l2_quiet_check = 0;
-    if (in_reset && rst_sampled_1 && q_ready === 1'b1)
+    if (cycle > 2 && in_reset && q_ready === 1'b1)
       fail("q_ready high during reset");
 
-    monitor_step();
-    l2_step();
+    // outputs mean nothing until the reset has reached the registers
+    if (cycle > 2) begin
+      monitor_step();
+      l2_step();
+    end
     driver_step();
 
     if (reset_request_cycles > 0) begin
@@ -1306,7 +1336,7 @@ module seabed_hz_tb;
     // settled quads: exact verdicts, some forcing refits
     foreach (order[f]) begin
       set_ctrl(order[f], 1);
-      for (int n = 0; n < 4; n++)
+      for (int n = 0; n < 10; n++)
         void'(send(make_quad(tile, rng.range(0, 15), random_coverage(5), plane, -30, 30), 0, 1));
     end
     wait_results();
@@ -1755,7 +1785,7 @@ module seabed_hz_tb;
 
     // zero depth
     apb_write(ADDRESS_CLEAR_DEPTH, 0);
-    clear_tiles(first_tile + 8, 5);
+    clear_tiles(first_tile + 8, 6);
     tiles = '{first_tile + 8, first_tile + 9, first_tile + 10, first_tile + 11};
     depths = '{0, 1, 24'hFF, 24'h100, 24'h80, 24'hFFFFFF, 24'h7FFFFF};
     bounds_quads(tiles, depths);
@@ -1767,11 +1797,21 @@ module seabed_hz_tb;
     void'(send(flat_quad(first_tile + 12, 4'h5, 4'hF, 24'h800000), 0, 1));
     void'(send(flat_quad(first_tile + 12, 4'h6, 4'hF, 24'hFFFFFF), 0, 1));
     wait_results();
+    // a refit from a steep plane to a flat one narrows the record
+    set_ctrl(FUNC_ALWAYS, 1);
+    void'(send(make_quad(first_tile + 13, 4'h0, 4'h1, make_plane(24'h400000, 32'h0100_0000, 32'h0100_0000)), 0, 1));
+    void'(send(flat_quad(first_tile + 13, 4'h5, 4'hF, 24'h400000), 0, 1));
+    set_ctrl(FUNC_LESS, 1);
+    void'(send(flat_quad(first_tile + 13, 4'hA, 4'hF, 24'h450000), 0, 1));
+    wait_results();
+    if (model.tile_format(first_tile + 13) != FORMAT_PLANE)
+      fail("bench error: the narrowing refit did not leave a plane in the model");
     note($sformatf("bounds: %0d exact verdicts", exact_verdicts - exact_before));
     flush_and_check("bounds zero");
     foreach (tiles[t])
       model.forget(tiles[t]);
     model.forget(first_tile + 12);
+    model.forget(first_tile + 13);
     apb_write(ADDRESS_CLEAR_DEPTH, 24'hFFFFFF);
   endtask
 
@@ -1835,6 +1875,8 @@ module seabed_hz_tb;
     // a command while another one runs is refused
     apb_write(ADDRESS_CMD_FIRST, first_tile + 16);
     apb_write(ADDRESS_CMD_COUNT, 700);
+    // slow acknowledges with fast credits: the unit must hold its writes at 16 outstanding
+    set_l2(2, 25, 0, 1, 2, 60, 120);
     wait_sent();
     quad_hold = 1;
     begin
@@ -1856,6 +1898,8 @@ module seabed_hz_tb;
     while (writes.size() > 0)
       @(posedge clk);
     quad_hold = 0;
+
+    set_l2(2, 25, 0, 1, 5, 1, 15);
 
     // registers: read back, unmapped addresses
     apb_check(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE);
@@ -2002,6 +2046,14 @@ module seabed_hz_tb;
     set_ctrl(FUNC_ALWAYS, 1);
     void'(send(make_quad(e2, 7, 4'hF, random_plane(0, 24'hFFFFFF, 100 * 256), 0, 0)));
     flush_and_check("expanded pair");
+
+    // compute writes to the tile held clean in the expanded buffer, then its rebuild
+    preload_expanded(e2, 24'h200000, 24'h900000);
+    command(COMMAND_REBUILD, e2, 1);
+    set_ctrl(FUNC_LEQUAL, 1);
+    for (int n = 0; n < 16; n++)
+      void'(send(make_quad(e2, n, 4'hF, random_plane(24'h200000, 24'h900000, 10 * 256), -3000, 3000)));
+    wait_results();
   endtask
 
   task automatic directed_clear_dirty();
@@ -2045,6 +2097,30 @@ module seabed_hz_tb;
       fail($sformatf("a LESS quad behind tile %06h was not culled", t));
   endtask
 
+  // a tightening that arrives after a later widening of the same tile must be dropped;
+  // the probe reopens the tile at several distances behind the widening
+  task automatic directed_pending_widening();
+    bit [23:0] first_tile;
+    bit [23:0] a;
+    first_tile = random_tile() & 24'hFFFFC0;
+    note($sformatf("directed: tightening behind a widening, tiles %06h to %06h", first_tile, first_tile + 31));
+    clear_tiles(first_tile, 32);
+    set_ctrl(FUNC_LESS, 1);
+    for (int round = 0; round < 16; round++) begin
+      a = first_tile + 2 * round;
+      void'(send(flat_quad(a, 4'hF, 4'hF, 24'h800000), 0, 1));
+      void'(send(flat_quad(a + 1, 4'hF, 4'hF, 24'h800000), 0, 1));
+      wait_settled();
+      void'(send(flat_quad(a, 4'h0, 4'hF, 24'h800000)));
+      void'(send(flat_quad(a, 4'h5, 4'hF, 24'h7FFFF1)));
+      void'(send(flat_quad(a + 1, 4'h3, 4'hF, 24'h600000), round < 8 ? round : 0));
+      void'(send(flat_quad(a, 4'h5, 4'hF, 24'h7FFFF8), round < 8 ? 0 : round - 8));
+      wait_results();
+      void'(send(flat_quad(a, 4'h5, 4'hF, 24'h7FFFF8), 0, 1));
+      wait_results();
+    end
+  endtask
+
   task automatic phase_directed();
     set_l2(2, 30, 0, 1, 6, 1, 25);
     directed_same_slot();
@@ -2053,6 +2129,7 @@ module seabed_hz_tb;
     directed_expanded_pair();
     directed_clear_dirty();
     directed_cull_behind();
+    directed_pending_widening();
     flush_and_check("directed");
   endtask
 
@@ -2231,16 +2308,27 @@ module seabed_hz_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     rng = new(seed * 1000003 + test_name.len() * 7919 + test_name.getc(0));
     model = new();
     pclk_registers_reset();
     copies_reset();
+    // crossbar buffer depths, as credits after each reset
+    if (test_name == "random") begin
+      l2_read_depth = rng.range(1, 16);
+      l2_write_depth = rng.range(1, 16);
+    end
+    if (test_name == "rebuild") begin
+      l2_read_depth = 16;
+      l2_write_depth = 16;
+    end
     l2_reset();
     run_comp_base = random_comp_base();
     run_exp_base = random_exp_base();
     if (test_name == "reset")
       run_comp_base = 0;
-    note($sformatf("test %s seed %0d: COMP_BASE %08h EXP_BASE %08h", test_name, seed, run_comp_base, run_exp_base));
+    note($sformatf("test %s seed %0d: COMP_BASE %08h EXP_BASE %08h, L2 depths %0d read, %0d write", test_name, seed,
+                   run_comp_base, run_exp_base, l2_read_depth, l2_write_depth));
     start_run(run_comp_base, run_exp_base, test_name == "refit" ? 24'hFFFF00 : 24'hFFFFFF);
     case (test_name)
       "hit": phase_hit();

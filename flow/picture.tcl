@@ -1,0 +1,32 @@
+# a picture of a placed database (PICTURE_DB) as PNG (PICTURE_PNG), drawn
+# by the OpenROAD GUI; the session runs without a display
+# (QT_QPA_PLATFORM=offscreen) and opens the GUI only for the drawing
+read_db $::env(PICTURE_DB)
+
+proc draw_picture {} {
+    gui::clear_highlights -1
+    gui::clear_selections
+    gui::fit
+
+    # cells, macros, blockages and pins; no wires or supply straps
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Shape Types/Pins" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Shape Types/Special Routing/*" visible false
+    gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible true
+    gui::set_display_controls "Misc/Instances/Blockages" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+
+    # about 1,400 pixels across the die
+    set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+    set resolution [expr {$width / 1400.0}]
+    file mkdir [file dirname $::env(PICTURE_PNG)]
+    save_image -resolution $resolution $::env(PICTURE_PNG)
+}
+
+gui::show "draw_picture" false
+puts "picture: $::env(PICTURE_PNG)"
