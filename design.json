@@ -55,13 +55,16 @@
       "+test=change",
       "+test=refit",
       "+test=rebuild",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=commands",
       "+test=reset",
       "+test=bounds",
       "+test=workload",
       "+test=directed"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/hz_model.sv",

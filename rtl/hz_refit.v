@@ -396,15 +396,21 @@ module hz_refit #(
     endgenerate
 
     // residual image, written one batch a cycle; unwritten samples get zero
-    integer lane_first;
+    // each sample has a constant lane and batch, so every write is a fixed slice
     integer lane_second;
-    always @(posedge clk) begin
-        if (busy) begin
-            for (lane_first = 0; lane_first < LANES; lane_first = lane_first + 1) begin
-                new_residual[5*(batch[3:0] * LANES[5:0] + lane_first[5:0]) +: 5] <= lane_written[lane_first] ? lane_residual[lane_first] : 5'd0;
+    genvar sample;
+    generate
+        for (sample = 0; sample < 64; sample = sample + 1) begin : g_image
+            localparam integer SAMPLE_LANE = sample % LANES;
+            localparam integer SAMPLE_BATCH = sample / LANES;
+            localparam [4:0] SAMPLE_BATCH_INDEX = SAMPLE_BATCH[4:0];
+            always @(posedge clk) begin
+                if (busy && (batch == SAMPLE_BATCH_INDEX)) begin
+                    new_residual[5*sample +: 5] <= lane_written[SAMPLE_LANE] ? lane_residual[SAMPLE_LANE] : 5'd0;
+                end
             end
         end
-    end
+    endgenerate
 
     // range and fit check, folded one cycle after the lanes
     reg  [4:0] rmin;
