@@ -26,7 +26,7 @@ First round
      - Next slot read ahead from the merge queue; banks alternate the read
        and the write-back (Merge, Slots).
      - bench run ``change``: ``change_cycles_per_kquad``, A, B, A
-     - open
+     - passes
    * - DR-2
      - Differences computed against plane P0 are used after a refit to P1,
        a tile change, or a first write to a CLEAR tile.
@@ -34,7 +34,7 @@ First round
      - Differences carry a plane version and are evaluated again when the
        plane changes (Merge, Refit).
      - bench runs ``refit``, ``change``, directed first write after clear
-     - open
+     - passes
    * - DR-3
      - Quads already accepted when the merge queue fills lose their pass
        mask or their verdict timing.
@@ -43,28 +43,28 @@ First round
        the merge against 8 entries (Hierarchical-Z pipeline).
      - bench runs ``refit`` and ``random`` (one verdict and one pass mask
        per quad, in order); queue overflow assertion in ``hz_mq``
-     - open
+     - passes
    * - DR-4
      - A command runs over the open record, the open slot and quads in
        flight.
      - high
      - Drain, close the open record and slots, then run (Commands).
      - bench run ``commands``
-     - open
+     - passes
    * - DR-5
      - A rebuild leaves the header beat in memory stale, so a later fill
        reads the old format.
      - high
      - Rebuild writes the header beat as EXPANDED (Commands).
      - bench run ``rebuild``: 64 tiles, then quads to rebuilt tiles
-     - open
+     - passes
    * - DR-6
      - Record bounds wrap at 0xFFFFFF and at 0, so quads are culled wrongly.
      - high
      - Bounds clamped; max stored as bits 23:8 and decoded with 255 added
        (Formats, Records).
      - bench run ``bounds``: far plane and zero depth, all eight functions
-     - open
+     - passes
    * - DR-7
      - Bank valid and dirty bits are undefined after reset.
      - high
@@ -72,7 +72,7 @@ First round
        (Reset).
      - bench run ``reset``; gate-level runs from random and all-ones
        memories (sign-off gatesim)
-     - open
+     - bench ``reset`` passes; gatesim not run
    * - DR-8
      - A tightening drops a pending write inside the bounds because the
        sequence number moved only on widening.
@@ -80,20 +80,21 @@ First round
      - The sequence number advances for every quad that may write
        (Records).
      - bench run ``random`` (interleaved LESS and ALWAYS quads)
-     - open
+     - passes
    * - DR-9
      - The data-bank half of the floorplan holds most of the logic in the
        least area.
      - medium
      - ``hz_xbuf`` and ``hz_rebuild`` in the south centre.
      - first placement: density by region and layout picture
-     - open
+     - run ``placement_first_rtl``: west and centre 49 to 63%, east strip
+       40 to 46%; no region over 63%
    * - DR-10
      - The first outline is at 56.6% utilization, not 53%.
      - medium
      - Core sized from the first synthesis at 53%.
      - floorplan utilization report
-     - open
+     - run ``global_place_checks``: 52.45% at floorplan, check passes
    * - DR-11
      - Output budgets seemed to lose the clock insertion delay.
      - medium
@@ -106,7 +107,7 @@ First round
      - medium
      - Corner fit in the cycle that finds the overflow (Refit).
      - bench run ``refit``: ``refit_cycles`` times ``refit_lanes``
-     - open
+     - passes
 
 Second round
 ------------
@@ -128,25 +129,25 @@ Second round
      - high
      - No read-ahead on equal index and other tag; the open slot is the
        victim and is evicted itself (Merge, Same index, other tile).
-     - bench directed case in run ``change``
-     - open
+     - bench run ``directed``: same slot index, tiles t, t + 256, t + 1024
+     - passes
    * - SR-2
      - A tightening is applied to another tile with the same sequence
        number, or a restarting number drops a pending write.
      - high
      - One global counter that never restarts; tightening needs tile and
        number to match (Records).
-     - bench directed case in run ``bounds``
-     - open
+     - bench run ``directed``: tightenings and equal sequence numbers
+     - passes
    * - SR-3
      - A cleared tile cannot stay compressed after its first quad, since
        unwritten samples would need large residuals.
      - high
      - Written mask in the slot; unwritten samples read as the clear depth
        and are left out of fit and overflow (Formats, Slot; Merge, Refit).
-     - bench directed case in run ``hit``: 16 quads of one plane after a
-       clear stay PLANE at one quad per cycle
-     - open
+     - bench run ``directed``: flat primitive after a clear stays PLANE at
+       one quad per cycle
+     - passes
    * - SR-4
      - Merged depths of an EXPANDED tile are lost when the single expanded
        buffer is reused.
@@ -154,16 +155,16 @@ Second round
      - Buffer with tile, valid and dirty; written out before reuse and
        before commands; refilled on a hit to another tile (Merge, Expanded
        buffer).
-     - bench directed case in run ``refit``: two EXPANDED tiles used
-       alternately, FLUSH with a dirty buffer
-     - open
+     - bench run ``directed``: two EXPANDED tiles used alternately, FLUSH
+       with a dirty buffer
+     - passes
    * - SR-5
      - Clear leaves old depths valid in the data slots.
      - high
      - Clear invalidates a slot and the expanded buffer holding the tile,
        without write-back (Commands).
-     - bench directed case in run ``commands``
-     - open
+     - bench run ``directed``: clear of a dirty tile, then a LESS quad
+     - passes
    * - SR-6
      - At full rate no record is ever tightened, so drawn surfaces do not
        cull.
@@ -171,6 +172,6 @@ Second round
      - The record keeps the last writer's sequence number; a late
        tightening is applied by read-modify-write in a free bank cycle
        (Records).
-     - bench directed case in run ``bounds``: 16 full-rate quads, then a
-       LESS quad behind them is culled
-     - open
+     - bench run ``directed``: cull behind a drawn tile (16 full-rate quads,
+       then a LESS quad, settled)
+     - passes

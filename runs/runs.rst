@@ -7,6 +7,7 @@ run                   stage       WNS (SS)     TNS (SS)    hold        overflow 
 placement_first_rtl   3_6 place   -1,134.7 ps  -3,472 ns   -0.2 ps FF  n/a       n/a    14,514 um2
 global_place_checks   3_3 place   n/a          n/a         n/a         n/a       n/a    14,150 um2
 cts_sram_leaves       4_1 cts     n/a          n/a         n/a         n/a       n/a    n/a
+placement_n4          3_6 place   -615.3 ps    -1,608 ns   -0.1 ps FF  n/a       n/a    12,878 um2
 ====================  ==========  ===========  ==========  ==========  ========  =====  ============
 
 Runs after placement_first_rtl:
@@ -16,3 +17,5 @@ Runs after placement_first_rtl:
 - cts_sram_leaves: clock tree trials on base/3_6; SRAM clock pins on leaf
   nets arrive 63 to 95 ps after the register mean at SS, so
   SRAM_CLOCK_ON_LEAVES stays 0.
+- placement_n4: REFIT_LANES = 4, merge path of the third RTL attempt, RTL
+  of commit 22c3ebc; 98,361 placed cells; see ``runs/placement_n4.rst``.

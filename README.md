@@ -11,50 +11,63 @@ has no hardened partition.
 
 ![placement](doc/images/placement.png)
 
-The picture is the placed design of run `placement_first_rtl`
-(`runs/placement_first_rtl.rst`).
+The picture is the placed design of run `placement_n4`
+(`runs/placement_n4.rst`, RTL of commit 22c3ebc).
 
 ## Status
 
-The design is not signed off. It has no routed layout yet. The RTL is not
-frozen.
+The design is not signed off. It has no clock tree in the main flow, no
+routed layout and no GDS. The RTL is not frozen. The merge path misses the
+core clock after three RTL attempts.
 
 | target (requirements) | measured | run and commit |
 |---|---|---|
-| core clock 889 ps at SS 0.63 V 100 C | worst setup slack -1,134.7 ps after placement and repair | `placement_first_rtl`, RTL of commit 02f25ae |
-| one quad per cycle within a tile | 1,000 cycles per 1,000 quads | signoff bench, commit 675e175 |
-| two cycles per quad at a tile change | 2,000 cycles per 1,000 quads | signoff bench, commit 675e175 |
-| verdict at most 5 cycles after acceptance | 3 cycles | signoff bench, commit 675e175 |
-| refit 64/N cycles | 8 cycles at N = 8 (product 64) | signoff bench, commit 675e175 |
-| rebuild 6 cycles per tile | 6 cycles | signoff bench, commit 675e175 |
-| about 50,000 placed cells | 117,693 | `placement_first_rtl` |
-| utilization 53% at floorplan, aspect 1.6:1 | 52.5%, 248.832 x 155.520 um core | `placement_first_rtl` |
-| SLVT at most 32% of cells | 19.4% after placement repair | `placement_first_rtl` |
+| core clock 889 ps at SS 0.63 V 100 C | worst setup slack -615.3 ps after placement and repair (ideal clocks) | `placement_n4`, commit 22c3ebc |
+| hold at SS and FF | +11.1 ps SS, -0.1 ps FF after placement (ideal clocks) | `placement_n4`, commit 22c3ebc |
+| one quad per cycle within a tile | 1,000 cycles per 1,000 quads | sign-off bench, commit 0af596a |
+| two cycles per quad at a tile change | 2,000 cycles per 1,000 quads | sign-off bench, commit 0af596a |
+| verdict at most 5 cycles after acceptance | 3 cycles | sign-off bench, commit 0af596a |
+| refit 64/N cycles | 16 cycles at N = 4 (product 64) | sign-off bench, commit 0af596a |
+| rebuild 6 cycles per tile | 6 cycles | sign-off bench, commit 0af596a |
+| about 50,000 placed cells | 98,361 at N = 4 (the smallest legal N) | `placement_n4`, commit 22c3ebc |
+| utilization 53% at floorplan, aspect 1.6:1 | 52.6%, core 245.376 x 153.360 um | `placement_n4`, commit 22c3ebc |
+| SLVT at most 32% of cells | 18.2% after placement repair | `placement_n4`, commit 22c3ebc |
 | static IR drop within 3% | not run | |
 | signal routing M2 to M7, power on M8 and M9 | set in the flow; not routed | |
+
+The SRAM timing in every figure rests on the SRAMs' typical-only view with a
+10% derate, so SRAM paths are estimates.
 
 ### Closed
 
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), unit
   interfaces (`doc/units.rst`) and the review table
   (`doc/design_review.rst`).
-- RTL of every unit; the testbench and reference model; all ten bench runs
-  pass in sign-off (`signoff run ... --only lock,design,bench`).
-- Coverage: 90% of lines and branches reached (sign-off coverage check).
+- RTL of every unit; the testbench and reference model; all twelve bench
+  runs pass in sign-off (`signoff run ... --only lock,design,bench`,
+  commit 0af596a).
+- Coverage: 90% of lines and branches reached (sign-off coverage check,
+  commit 0af596a).
 - Constraints for modes `func` and `shift`; `signoff run --early` on the
-  placed database passes lock, placement taps, sdc, constrained and
-  exceptions.
+  global-placement database passes lock, placement taps, sdc, constrained
+  and exceptions (`runs/global_place_checks.rst`).
+- The flow's own checks after global placement (unconstrained endpoints,
+  SDC objects that match nothing, macros, supply connections) and the
+  floorplan and scan check, each seen to fail on a damaged input.
 
 ### Open
 
 - Timing: the merge path (`hz_merge`, `hz_refit`, `hz_xbuf`) misses 889 ps
-  by about 1.1 ns after placement.
-- Size: 117,693 placed cells against about 50,000 planned.
-- Mutants: the bench fails on the RTL as Yosys reads it (hit run, pass mask
-  mismatch), so the mutant check cannot start. The same difference will
-  show in gate-level simulation.
-- Clock tree, routing, GDS, power, IR drop, DRC, LVS and the whole sign-off
-  run.
+  by 615 ps after placement. Three RTL attempts are recorded in
+  `runs/placement_n4.rst`; the target stays pending.
+- Size: 98,361 placed cells against about 50,000 planned; `REFIT_LANES` is
+  at its smallest legal value, 4.
+- Mutants: 25 of 30 caught over all modules (83.3% against 85%); the
+  control-logic bar is met. Survivors need better tests.
+- Clock tree in the main flow, routing, GDS, power, IR drop, DRC, LVS,
+  gate-level simulation, equivalence, crossings and the whole sign-off run.
+- The review finding DR-11 (port flops near the mean clock arrival) has no
+  run yet.
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -68,9 +81,10 @@ Test command (CI runs it through `.ci/run`):
 
     make ci
 
-It runs the lock check, the design and bench checks of sign-off, the flow
-through global placement with its own checks, the early sign-off check on
-that database, and the floorplan and scan check.
+It runs the lock check, the design, bench, coverage and mutant checks of
+sign-off, the flow through global placement with its own checks, the early
+sign-off check on that database, and the floorplan and scan check. It prints
+one line per step and closes with 'N passed, N failed'.
 
 Other targets:
 
@@ -79,7 +93,7 @@ Other targets:
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | sign-off design and bench checks |
 | `make function` | bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `place_repair`, `cts`, `route`, `finish` | flow stages; each saves its database under `build/flow` |
+| `make synth`, `floorplan`, `place`, `place_repair`, `cts`, `route`, `finish` | flow stages; each saves its database under `build/flow` (`make -f flow/Makefile global_place`, `floorplan_check`, `picture` and `report` also exist) |
 | `make early` | sign-off early check on the placed database |
 | `make signoff` | the flow to the final database, then the whole sign-off |
 
