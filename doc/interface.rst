@@ -330,8 +330,9 @@ Reset of one clock domain
   registers in the ``pclk`` domain keep their values; an APB access in
   flight completes after the core reset ends. The ``clk`` copies of the
   configuration registers are reloaded from the ``pclk`` registers by the
-  first access after the reset. Software must therefore write ``CTRL``
-  after a core reset; until then the ``clk`` copies hold their reset values.
+  first access after the reset. Software must therefore make an APB access
+  after a core reset and before any quad traffic; until then the ``clk``
+  copies hold their reset values (``COMP_BASE`` and ``EXP_BASE`` 0).
 - ``apb_presetn`` alone: the APB registers return to their reset values and
   an access in flight is abandoned. The ``clk`` side finishes any handshake
   that it has started. A command already running completes.

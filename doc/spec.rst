@@ -124,7 +124,9 @@ The record of the tile being tested is held in an open record register.
   max widen to cover the quad's ``zmin`` and ``zmax`` (top 16 bits), and the
   record's sequence number becomes the quad's.
 - A quad that cannot write carries the counter's current value and changes
-  nothing.
+  nothing. A writer takes the counter plus one, and the counter advances to
+  it.
+- A culled quad that misses the record still makes the new record.
 - The open record and the write-back register are looked up by record
   index. When either holds the quad's index it is the quad's record, and a
   different tag there is a miss, as for a bank row.
@@ -137,8 +139,9 @@ The record of the tile being tested is held in an open record register.
   read-modify-write in a cycle in which that bank is free, only when both
   the full tile address and the sequence number are equal. Every tightening
   passes through a one-entry register; a newer one replaces a waiting one.
-  A tightening for a tile whose record is being written by a command is
-  dropped. A tightening is never applied to a record whose sequence number has
+  A tightening still waiting when a command writes a record of the same
+  index is dropped, since the new record may carry the same sequence
+  number. A tightening is never applied to a record whose sequence number has
   moved, so it never drops a pending widening.
 - Slot bounds: ``lo = min(P at the four corners) + rmin`` and
   ``hi = max(P at the four corners) + rmax``, each clamped to 0 to
@@ -221,7 +224,8 @@ Refit
   within 1 in 40,000). Every written sample is then re-encoded against the
   new plane, N = ``REFIT_LANES`` samples a cycle, so the refit stops the
   merge for 64/N cycles. rmin and rmax are recomputed over the written
-  samples. If any written sample does not fit, the tile becomes EXPANDED:
+  samples, and unwritten samples get residual 0. If any written sample does
+  not fit, the tile becomes EXPANDED:
   its 64 depths (clear depth for unwritten samples) go to the expanded
   buffer, which is marked dirty, and the slot becomes EXPANDED. Filling
   the buffer takes a second pass of 64/N cycles, after a dirty buffer of

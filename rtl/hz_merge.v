@@ -101,57 +101,27 @@ module hz_merge #(
     localparam [36:0] PLANE_OFFSET = 37'h0080000080;
     localparam [36:0] POINT_OFFSET = 37'h008000007f;
 
-    // parallel-prefix (Kogge-Stone) sum of two 33-bit words and a carry in
+    // low bits of the widest sum
     function [32:0] prefix_add33;
         input [32:0] a;
         input [32:0] b;
         input        carry;
-        reg   [32:0] g;
-        reg   [32:0] p;
-        reg   [32:0] h;
-        reg   [32:0] t;
-        integer level;
-        integer bit_index;
+        reg   [38:0] sum;
         begin
-            g = a & b;
-            p = a ^ b;
-            g[0] = g[0] | (p[0] & carry);
-            h = g;
-            t = p;
-            for (level = 1; level < 33; level = level * 2) begin
-                for (bit_index = 32; bit_index >= level; bit_index = bit_index - 1) begin
-                    h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
-                    t[bit_index] = t[bit_index] & t[bit_index - level];
-                end
-            end
-            prefix_add33 = p ^ {h[31:0], carry};
+            sum = prefix_add39({6'd0, a}, {6'd0, b}, carry);
+            prefix_add33 = sum[32:0];
         end
     endfunction
 
-    // parallel-prefix (Kogge-Stone) sum of two 37-bit words and a carry in
+    // low bits of the widest sum
     function [36:0] prefix_add37;
         input [36:0] a;
         input [36:0] b;
         input        carry;
-        reg   [36:0] g;
-        reg   [36:0] p;
-        reg   [36:0] h;
-        reg   [36:0] t;
-        integer level;
-        integer bit_index;
+        reg   [38:0] sum;
         begin
-            g = a & b;
-            p = a ^ b;
-            g[0] = g[0] | (p[0] & carry);
-            h = g;
-            t = p;
-            for (level = 1; level < 37; level = level * 2) begin
-                for (bit_index = 36; bit_index >= level; bit_index = bit_index - 1) begin
-                    h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
-                    t[bit_index] = t[bit_index] & t[bit_index - level];
-                end
-            end
-            prefix_add37 = p ^ {h[35:0], carry};
+            sum = prefix_add39({2'd0, a}, {2'd0, b}, carry);
+            prefix_add37 = sum[36:0];
         end
     endfunction
 

@@ -57,57 +57,27 @@ module hz_refit #(
     localparam [4:0] BATCH_C63 = CORNER_BATCH_63[4:0];
     localparam [36:0] PLANE_OFFSET = 37'h0080000080;
 
-    // parallel-prefix (Kogge-Stone) sum of two 26-bit words and a carry in
+    // low bits of the widest sum
     function [25:0] prefix_add26;
         input [25:0] a;
         input [25:0] b;
         input        carry;
-        reg   [25:0] g;
-        reg   [25:0] p;
-        reg   [25:0] h;
-        reg   [25:0] t;
-        integer level;
-        integer bit_index;
+        reg   [36:0] sum;
         begin
-            g = a & b;
-            p = a ^ b;
-            g[0] = g[0] | (p[0] & carry);
-            h = g;
-            t = p;
-            for (level = 1; level < 26; level = level * 2) begin
-                for (bit_index = 25; bit_index >= level; bit_index = bit_index - 1) begin
-                    h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
-                    t[bit_index] = t[bit_index] & t[bit_index - level];
-                end
-            end
-            prefix_add26 = p ^ {h[24:0], carry};
+            sum = prefix_add37({11'd0, a}, {11'd0, b}, carry);
+            prefix_add26 = sum[25:0];
         end
     endfunction
 
-    // parallel-prefix (Kogge-Stone) sum of two 32-bit words and a carry in
+    // low bits of the widest sum
     function [31:0] prefix_add32;
         input [31:0] a;
         input [31:0] b;
         input        carry;
-        reg   [31:0] g;
-        reg   [31:0] p;
-        reg   [31:0] h;
-        reg   [31:0] t;
-        integer level;
-        integer bit_index;
+        reg   [36:0] sum;
         begin
-            g = a & b;
-            p = a ^ b;
-            g[0] = g[0] | (p[0] & carry);
-            h = g;
-            t = p;
-            for (level = 1; level < 32; level = level * 2) begin
-                for (bit_index = 31; bit_index >= level; bit_index = bit_index - 1) begin
-                    h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
-                    t[bit_index] = t[bit_index] & t[bit_index - level];
-                end
-            end
-            prefix_add32 = p ^ {h[30:0], carry};
+            sum = prefix_add37({5'd0, a}, {5'd0, b}, carry);
+            prefix_add32 = sum[31:0];
         end
     endfunction
 
