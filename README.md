@@ -24,11 +24,11 @@ core clock after three RTL attempts.
 |---|---|---|
 | core clock 889 ps at SS 0.63 V 100 C | worst setup slack -615.3 ps after placement and repair (ideal clocks) | `placement_n4`, commit 22c3ebc |
 | hold at SS and FF | +11.1 ps SS, -0.1 ps FF after placement (ideal clocks) | `placement_n4`, commit 22c3ebc |
-| one quad per cycle within a tile | 1,000 cycles per 1,000 quads | sign-off bench, commit 0af596a |
-| two cycles per quad at a tile change | 2,000 cycles per 1,000 quads | sign-off bench, commit 0af596a |
-| verdict at most 5 cycles after acceptance | 3 cycles | sign-off bench, commit 0af596a |
-| refit 64/N cycles | 16 cycles at N = 4 (product 64) | sign-off bench, commit 0af596a |
-| rebuild 6 cycles per tile | 6 cycles | sign-off bench, commit 0af596a |
+| one quad per cycle within a tile | 1,000 cycles per 1,000 quads | sign-off bench, commit c47b82a |
+| two cycles per quad at a tile change | 2,000 cycles per 1,000 quads | sign-off bench, commit c47b82a |
+| verdict at most 5 cycles after acceptance | 3 cycles | sign-off bench, commit c47b82a |
+| refit 64/N cycles | 16 cycles at N = 4 (product 64) | sign-off bench, commit c47b82a |
+| rebuild 6 cycles per tile | 6 cycles | sign-off bench, commit c47b82a |
 | about 50,000 placed cells | 98,361 at N = 4 (the smallest legal N) | `placement_n4`, commit 22c3ebc |
 | utilization 53% at floorplan, aspect 1.6:1 | 52.6%, core 245.376 x 153.360 um | `placement_n4`, commit 22c3ebc |
 | SLVT at most 32% of cells | 18.2% after placement repair | `placement_n4`, commit 22c3ebc |
