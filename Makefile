@@ -5,7 +5,7 @@ CONFIG = signoff/seabed_hz.toml
 OUT = build/signoff
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: lint bench function synth floorplan place place_repair cts route finish early ci signoff lock
+.PHONY: xcheck xcheck_selftest lint bench function synth floorplan place place_repair cts route finish early ci signoff lock
 
 lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module seabed_hz rtl/*.v tb/models/*.v
@@ -27,6 +27,10 @@ synth floorplan place place_repair cts route finish:
 # constraints and taps on the placed database
 early:
 	$(FLOW) early EARLY_OUT=$(CURDIR)/$(OUT)/early
+
+# four-state simulation of the RTL after reset (Icarus), and its self-test
+xcheck xcheck_selftest:
+	$(MAKE) --no-print-directory -f tb/xcheck/Makefile -j3 $@
 
 # what CI runs on every landing
 ci:

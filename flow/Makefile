@@ -80,7 +80,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb $(TCL)/cts.tcl $(TC
 	$(ORFS) run RUN_SCRIPT=$(TCL)/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 	$(ORFS) do-4_cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(TCL)/global_route_pre.tcl
 	$(ORFS) do-route
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(TCL)/final_report.tcl

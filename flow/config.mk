@@ -64,12 +64,18 @@ export PRE_CTS_TCL = $(FLOW_TCL_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_TCL_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export SRAM_CLOCK_ON_LEAVES ?= 0
+export SRAM_CLOCK_ON_LEAVES ?= 1
 export POST_CTS_REPAIR ?= 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 export SKIP_REPORT_METRICS ?= 0
+
+# routing: signals on M2 to M7 (MIN_ROUTING_LAYER, MAX_ROUTING_LAYER above);
+# the global route's repair is limited to the worst endpoints
+# (global_route_pre.tcl); ASAP7 has no antenna rules
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL_DIR)/global_route_pre.tcl
+export GRT_TNS_END_PERCENT ?= 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_TCL_DIR)/final_report.tcl

@@ -2,10 +2,16 @@ include = "signoff/seabed_hz.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow variant and the final stage; -D final=7_eco judges an ECO round's
+# database, -D final=3_3_place_gp an early look at the stitched netlist
+[vars]
+variant = "base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/seabed_hz/base/1_synth.v"
-odb = "build/flow/results/asap7/seabed_hz/base/6_final.odb"
-gds = "build/flow/results/asap7/seabed_hz/base/6_final.gds"
+synth = "build/flow/results/asap7/seabed_hz/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/seabed_hz/$variant/$final.odb"
+gds = "build/flow/results/asap7/seabed_hz/$variant/$final.gds"
 
 # functional mode, scan shift held off
 [[mode]]
