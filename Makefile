@@ -5,7 +5,7 @@ CONFIG = signoff/seabed_hz.toml
 OUT = build/signoff
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: xcheck xcheck_selftest lint bench function synth floorplan place place_repair cts route finish early ci signoff lock
+.PHONY: scan_flush scan_flush_selftest xcheck xcheck_selftest lint bench function synth floorplan place place_repair cts route finish early ci signoff lock
 
 lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module seabed_hz rtl/*.v tb/models/*.v
@@ -31,6 +31,11 @@ early:
 # four-state simulation of the RTL after reset (Icarus), and its self-test
 xcheck xcheck_selftest:
 	$(MAKE) --no-print-directory -f tb/xcheck/Makefile -j3 $@
+
+# scan chain flush on the final netlist (NETLIST=... for another), and its
+# self-test on a broken chain
+scan_flush scan_flush_selftest:
+	$(MAKE) --no-print-directory -f tb/scan/Makefile $@
 
 # what CI runs on every landing
 ci:
