@@ -114,10 +114,20 @@ proc report_sram_clock_latency {} {
     }
 }
 
+# port flops near the mean arrival (port_flops.tcl)
+# done before the SDC is read again: the SDC's port delays take a
+# reference register near the mean, which OpenSTA cannot change later.
+set ::clock_tree_built 1
+if {![info exists ::env(PORT_FLOP_BALANCE)] || $::env(PORT_FLOP_BALANCE)} {
+    source /opt/signoff/sdc.tcl
+    source $::env(FLOW_TCL_DIR)/port_flops.tcl
+    set_wire_rc -clock -layer M5
+    balance_port_flops
+}
+
 # constraints with the built tree
 # port delays count from the registers' mean clock arrival, which exists
 # only now, so the SDC is read again before timing repair.
-set ::clock_tree_built 1
 source $::env(SEABED_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

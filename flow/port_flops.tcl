@@ -1,0 +1,189 @@
+# port flops near the mean clock arrival (architecture, Clocks and ports)
+# port budgets count from the registers' mean clock arrival, so a register
+# that captures from an input port or launches to an output port must be
+# clocked near that mean. after the tree, each such register of clk that
+# arrives early at the slow corner gets a clock buffer of its own between
+# its leaf net and its clock pin; one that arrives late moves to the net
+# ahead of its leaf buffer, where that is a plain buffer (never across a
+# clock gate). rounds repeat until every port flop is within the tolerance
+# or nothing more can be done.
+#
+# needs: the SDC read with ::clock_tree_built 1 and parasitics estimated.
+
+# tolerance in seconds (the clocks check of sign-off allows 30 ps on ASAP7)
+set ::port_flop_tolerance 20e-12
+set ::port_flop_buffer BUFx2_ASAP7_75t_L
+set ::port_flop_rounds 10
+
+# register instances (odb) on port paths of the functional ports: the
+# registers that an input port reaches, and those that reach an output
+# port, through combinational logic only. clocks and scan ports are left
+# out: scan_en reaches every scan flop, and scan paths are timed at the
+# 10 ns shift period.
+proc port_flop_insts {} {
+    set block [ord::get_db_block]
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in {clk pclk scan_en} || [string match "scan_in*" $name]} continue
+        lappend inputs $port
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {[string match "scan_out*" [get_full_name $port]]} continue
+        lappend outputs $port
+    }
+    set names {}
+    # one port at a time: with a list of ports, get_fanout returned only
+    # part of the endpoints
+    foreach port $inputs {
+        foreach pin [get_fanout -from $port -endpoints_only -flat -trace_arcs timing] {
+            if {[$pin is_top_level_port]} continue
+            dict set names [sta::sta_to_db_inst [$pin instance]] 1
+        }
+    }
+    foreach port $outputs {
+        foreach pin [get_fanin -to $port -startpoints_only -flat -trace_arcs timing] {
+            if {[$pin is_top_level_port]} continue
+            dict set names [sta::sta_to_db_inst [$pin instance]] 1
+        }
+    }
+    set insts {}
+    foreach inst [dict keys $names] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} continue
+        if {[$inst findITerm CLK] eq "NULL"} continue
+        lappend insts $inst
+    }
+    return $insts
+}
+
+# {inst {corner offset}}: each port flop's clock arrival of clk against the
+# registers' mean, in seconds, and the means themselves
+proc port_flop_offsets {insts} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set offsets {}
+    foreach inst $insts {
+        set pin [sta::find_pin "[$inst getName]/CLK"]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $arrivals clk]} continue
+        dict for {corner time} [dict get $arrivals clk] {
+            dict set offsets $inst $corner [expr {$time - [dict get $means $corner]}]
+        }
+    }
+    return [list $means $offsets]
+}
+
+# the corner name of the slow corner in this session
+proc port_flop_slow_corner {means} {
+    foreach corner [dict keys $means] {
+        if {[string match -nocase "*slow*" $corner] || [string match -nocase "*ss*" $corner]} {
+            return $corner
+        }
+    }
+    return [lindex [dict keys $means] 0]
+}
+
+# the buffer that drives a net, or "" for a port or a clock gate
+proc port_flop_leaf_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match "BUF*" [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        return ""
+    }
+    return ""
+}
+
+proc balance_port_flops {} {
+    set block [ord::get_db_block]
+    set insts [port_flop_insts]
+    puts "port flops: [llength $insts] registers of clk and pclk on port paths"
+    set added 0
+    set moved 0
+    set count 0
+    # a flop moved up is never buffered, and a buffered one never moved,
+    # so that rounds cannot undo each other
+    set buffered {}
+    set lifted {}
+    for {set round 1} {$round <= $::port_flop_rounds} {incr round} {
+        estimate_parasitics -placement
+        lassign [port_flop_offsets $insts] means offsets
+        set slow [port_flop_slow_corner $means]
+        set early {}
+        set late {}
+        dict for {inst corners} $offsets {
+            set offset [dict get $corners $slow]
+            if {$offset < -$::port_flop_tolerance} {
+                lappend early $inst
+            } elseif {$offset > $::port_flop_tolerance} {
+                lappend late $inst
+            }
+        }
+        puts [format "port flops: round %d, %d of %d clk port flops within %.0f ps at %s, %d early, %d late" \
+            $round [expr {[dict size $offsets] - [llength $early] - [llength $late]}] [dict size $offsets] \
+            [expr {$::port_flop_tolerance * 1e12}] $slow [llength $early] [llength $late]]
+        set changed 0
+        # early: one new buffer for the early port flops of each clock net,
+        # at their centre
+        set groups {}
+        foreach inst $early {
+            if {[dict exists $lifted $inst]} continue
+            dict set buffered $inst 1
+            set net [[$inst findITerm CLK] getNet]
+            dict lappend groups [$net getName] $inst
+        }
+        dict for {net_name members} $groups {
+            set pins {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach inst $members {
+                lassign [[$inst findITerm CLK] getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend pins [sta::find_pin "[$inst getName]/CLK"]
+            }
+            set x [ord::dbu_to_microns [expr {round($sum_x / [llength $members])}]]
+            set y [ord::dbu_to_microns [expr {round($sum_y / [llength $members])}]]
+            incr count
+            insert_buffer -buffer_cell $::port_flop_buffer -load_pins $pins \
+                -location [list $x $y] \
+                -buffer_name "port_flop_clkbuf_$count" -net_name "port_flop_clk_$count"
+            incr added
+            incr changed
+        }
+        # late: onto the net ahead of the leaf buffer, if that buffer is plain
+        foreach inst $late {
+            if {[dict exists $buffered $inst]} continue
+            set clock_pin [$inst findITerm CLK]
+            set buffer [port_flop_leaf_buffer [$clock_pin getNet]]
+            if {$buffer eq ""} continue
+            set parent [[$buffer findITerm A] getNet]
+            if {$parent eq "NULL"} continue
+            $clock_pin disconnect
+            $clock_pin connect $parent
+            dict set lifted $inst 1
+            incr moved
+            incr changed
+        }
+        if {$changed == 0} break
+    }
+    puts "port flops: $added clock buffers added, $moved clock pins moved up one level"
+    # the final offsets at every corner
+    estimate_parasitics -placement
+    lassign [port_flop_offsets $insts] means offsets
+    dict for {corner mean} $means {
+        set worst 0
+        set outside 0
+        dict for {inst corners} $offsets {
+            set offset [dict get $corners $corner]
+            if {abs($offset) > abs($worst)} { set worst $offset }
+            if {abs($offset) > 30e-12} { incr outside }
+        }
+        puts [format "port flops: %s mean %.1f ps, worst offset %+.1f ps, %d of %d beyond 30 ps" \
+            $corner [expr {$mean * 1e12}] [expr {$worst * 1e12}] $outside [dict size $offsets]]
+    }
+}
