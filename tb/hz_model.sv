@@ -409,6 +409,17 @@ package hz_model_pkg;
       end
     endfunction
 
+    // true when a quad leaves the waiting tightening's outcome unchanged: the unit culled it
+    // (no merge, no new tightening, no sequence number), and it either has another record
+    // index or is an uncovered quad of the same tile (a record hit that changes nothing)
+    function bit keeps_pending(quad_t q, int unit_verdict);
+      if (!pending_valid || unit_verdict != VERDICT_CULL)
+        return 0;
+      if (q.tile[9:0] != pending_tile[9:0])
+        return 1;
+      return q.tile == pending_tile && q.cov == 0;
+    endfunction
+
     // a command writes out the expanded buffer first
     function void command_start();
       resolve_pending(1);
@@ -656,7 +667,10 @@ package hz_model_pkg;
       bit [15:0] high16;
       tile_state state;
 
-      resolve_pending(settled);
+      // a culled quad neither merges nor writes, so a waiting tightening keeps waiting
+      // past it, unless the quad reaches the tightening's record index with coverage
+      if (settled || !keeps_pending(q, unit_verdict))
+        resolve_pending(settled);
       index = q.tile[9:0];
       hit = record_hit(q.tile);
       zmin = DEPTH_MAX;

@@ -24,6 +24,13 @@ module seabed_hz_tb;
   localparam int RESULT_TIMEOUT = 20000;
   localparam int MAX_ERRORS = 8;
 
+  // bounds of the specification, section "Throughput and latency"
+  localparam int HIT_CYCLES_PER_KQUAD_MAX = 1000;
+  localparam int CHANGE_CYCLES_PER_KQUAD_MAX = 2000;
+  localparam int VERDICT_LATENCY_MAX = 5;
+  localparam int REFIT_CYCLES_TIMES_LANES_MAX = 64;
+  localparam int REBUILD_CYCLES_PER_TILE_MAX = 6;
+
   // clocks
   logic clk = 0;
   logic pclk = 0;
@@ -1294,6 +1301,14 @@ module seabed_hz_tb;
           maximum = verdict_cycle_of[s] - accept_cycle_of[s];
   endtask
 
+  // a figure that is missing (negative) or above its bound fails
+  function automatic void check_bound(string figure, int value, int bound);
+    if (value < 0)
+      fail($sformatf("%s was not measured", figure));
+    else if (value > bound)
+      fail($sformatf("%s is %0d, above the bound of %0d", figure, value, bound));
+  endfunction
+
   task automatic phase_hit();
     bit [23:0] tile;
     plane_t plane;
@@ -1321,6 +1336,8 @@ module seabed_hz_tb;
     figure_latency = latency;
     $display("FIGURE hit_cycles_per_kquad %0d", figure_hit);
     $display("FIGURE verdict_latency_cycles %0d", figure_latency);
+    check_bound("hit_cycles_per_kquad", figure_hit, HIT_CYCLES_PER_KQUAD_MAX);
+    check_bound("verdict_latency_cycles", figure_latency, VERDICT_LATENCY_MAX);
 
     // every function, full rate and with gaps
     order = '{0, 1, 2, 3, 4, 5, 6, 7};
@@ -1405,6 +1422,9 @@ module seabed_hz_tb;
     dirty = accept_cycle_of[first + 1000] - accept_cycle_of[first];
     note($sformatf("change: clean %0d, dirty %0d cycles per 1000 quads", clean, dirty));
     $display("FIGURE change_cycles_per_kquad %0d", clean > dirty ? clean : dirty);
+    check_bound("change_cycles_per_kquad", clean > dirty ? clean : dirty, CHANGE_CYCLES_PER_KQUAD_MAX);
+
+    change_runs();
 
     // tile changes with slot conflicts and gaps, bit-exact
     set_ctrl(FUNC_LEQUAL, 1);
@@ -1415,6 +1435,117 @@ module seabed_hz_tb;
     end
     wait_results();
     flush_and_check("change");
+  endtask
+
+  // Streams of clean hits in runs of r quads per tile, over 8 tiles whose numbers have bits
+  // 4:0 from 0 to 7 (so bit 4 is clear in every look-ahead tile). One cycle a quad within a
+  // tile and two cycles a tile change (specification, sections "Merge" and "Throughput and
+  // latency") give r + 1 cycles a run. The patterns: runs of 2, 3, 4 and 8; runs of 2 and 1
+  // in turn (5 cycles for 3 quads); runs of 2, each followed by an uncovered quad of another
+  // tile, which is culled and costs its own tile change (5 cycles for 3 quads).
+  task automatic change_runs();
+    bit [23:0] base_tile;
+    plane_t planes[8];
+    int lengths[6];
+    int pick;
+    int previous;
+    int first;
+    int span;
+    int bound;
+    int length;
+    int count;
+    int picks[$];
+    int spans[2];
+    bit [31:0] config_value;
+    base_tile = random_tile() & 24'hFFFFE0;
+    note($sformatf("change: runs of quads on tiles %06h to %06h", base_tile, base_tile + 7));
+    clear_tiles(base_tile, 9);
+    set_ctrl(FUNC_LEQUAL, 1);
+    foreach (planes[t]) begin
+      planes[t] = random_plane(24'h100000, 24'hE00000, 20 * 256);
+      for (int p = 0; p < 16; p++)
+        void'(send(make_quad(base_tile + t, p, 4'hF, planes[t])));
+    end
+    wait_settled();
+    set_ctrl(FUNC_LESS, 0);
+    lengths = '{2, 3, 4, 8, 0, -1};
+    foreach (lengths[pattern]) begin
+      previous = 0;
+      first = next_serial;
+      count = 0;
+      length = 0;
+      while (count < 1010) begin
+        pick = rng.range(0, 6);
+        if (pick >= previous)
+          pick++;
+        previous = pick;
+        if (lengths[pattern] > 0)
+          length = lengths[pattern];
+        else if (lengths[pattern] == 0)
+          length = length == 2 ? 1 : 2;
+        else
+          length = 2;
+        for (int n = 0; n < length; n++) begin
+          void'(send(make_quad(base_tile + pick, rng.range(0, 15), 4'hF, planes[pick], -10, -1)));
+          count++;
+        end
+        if (lengths[pattern] < 0) begin
+          pick = (pick + 1 + rng.range(0, 6)) % 8;
+          if (pick == previous)
+            pick = (pick + 1) % 8;
+          previous = pick;
+          void'(send(make_quad(base_tile + pick, rng.range(0, 15), 4'h0, planes[pick])));
+          count++;
+        end
+      end
+      wait_results();
+      span = accept_cycle_of[first + 1000] - accept_cycle_of[first];
+      if (lengths[pattern] > 0)
+        bound = (1000 * (lengths[pattern] + 1) + lengths[pattern] - 1) / lengths[pattern];
+      else
+        bound = (5000 + 2) / 3;
+      note($sformatf("change: pattern %0d (run length %0d), %0d cycles per 1000 quads, bound %0d", pattern,
+                     lengths[pattern], span, bound));
+      check_bound($sformatf("cycles per 1000 quads, run pattern %0d", pattern), span, bound);
+    end
+
+    // the same stream of runs of 8 quads twice, behind a quad of tile base + 8 that fits its
+    // slot plane, then behind one that overflows it and refits; the merge queue is full when
+    // the refit ends, so the look-ahead reads come from the queue. The refit adds 64/N cycles
+    // to the mask stream (specification, "Throughput and latency").
+    apb_read(ADDRESS_CONFIG, config_value);
+    set_ctrl(FUNC_LESS, 1);
+    picks.delete();
+    previous = 0;
+    for (int n = 0; n < 130; n++) begin
+      pick = rng.range(0, 6);
+      if (pick >= previous)
+        pick++;
+      previous = pick;
+      picks.push_back(pick);
+    end
+    for (int refit = 0; refit < 2; refit++) begin
+      clear_tiles(base_tile + 8, 1);
+      void'(send(flat_quad(base_tile + 8, 4'h0, 4'hF, 24'h500000), 0, 1));
+      wait_settled();
+      if (refit == 0)
+        first = send(flat_quad(base_tile + 8, 4'h1, 4'hF, 24'h4FFFFF));
+      else
+        first = send(make_quad(base_tile + 8, 4'h1, 4'hF, make_plane(24'h500000, -8 * 256, 0)));
+      // fits both planes; it is merged when the refit folds
+      void'(send(flat_quad(base_tile + 8, 4'h4, 4'hF, 24'h4FFFFC)));
+      foreach (picks[r])
+        for (int n = 0; n < 8; n++)
+          void'(send(make_quad(base_tile + picks[r], rng.range(0, 15), 4'hF, planes[picks[r]], -10, -1)));
+      wait_results();
+      spans[refit] = mask_cycle_of[first + 1000] - mask_cycle_of[first];
+    end
+    note($sformatf("change: runs of 8 behind a refit: mask stream %0d cycles, %0d without the refit", spans[1],
+                   spans[0]));
+    if (config_value[4:0] == 0)
+      fail("CONFIG reports no refit lanes");
+    else
+      check_bound("cycles a refit adds to a stream of runs of 8", spans[1] - spans[0], 64 / config_value[4:0]);
   endtask
 
   task automatic refit_stream(bit [23:0] tile, plane_t first_plane, plane_t plane, output int span);
@@ -1524,6 +1655,11 @@ module seabed_hz_tb;
     $display("FIGURE refit_lanes %0d", config_value[4:0]);
     if (config_value[4:0] < 4 || config_value[4:0] > 16)
       fail($sformatf("CONFIG reports %0d refit lanes", config_value[4:0]));
+    if (span_plain <= 0)
+      fail("the mask stream without a refit was not measured");
+    else
+      check_bound("refit_cycles times refit_lanes", (span_refit - span_plain) * config_value[4:0],
+                  REFIT_CYCLES_TIMES_LANES_MAX);
     if (model.tile_format(tiles[0]) != FORMAT_PLANE || model.refits == 0)
       fail("bench error: the refit stream did not refit to a plane");
 
@@ -1546,7 +1682,98 @@ module seabed_hz_tb;
     end
     wait_results();
     note($sformatf("refit: %0d refits, %0d expansions in the model", model.refits, model.expansions));
+    refit_carry_scenarios(tiles[0] + 32);
+    refit_version_scenarios(tiles[0] + 64);
     flush_and_check("refit");
+  endtask
+
+  // Refits whose re-encode has a carry that starts high in the residual difference.
+  // For each bit j from 4 to 23, one tile: the first plane is flat at 2^j + 2, the fitted
+  // plane is flat at 2^j - 4. Sample 1 (refit lane 1 at every lane count) holds 2^j + 5, so
+  // its residual is 3 on the first plane and 9 on the fitted plane, and the sum crosses 2^j.
+  // Sample 9 (lane 1 at 4 and 8 lanes) holds 2^j: residual -2, then 4, which carries out of
+  // residual bits 2 and 3.
+  // A third quad of the same tile follows the overflowing one, so that the merge has a quad
+  // of the open tile when the refit result is folded into the slot.
+  task automatic refit_carry_scenarios(bit [23:0] first_tile);
+    bit [23:0] t;
+    int boundary;
+    int above;
+    int below;
+    quad_t q;
+    int refits_before;
+    refits_before = model.refits;
+    note($sformatf("refit: carry scenarios on tiles %06h to %06h", first_tile, first_tile + 19));
+    clear_tiles(first_tile, 20);
+    set_ctrl(FUNC_ALWAYS, 1);
+    for (int j = 4; j < 24; j++) begin
+      t = first_tile + j - 4;
+      boundary = 1 << j;
+      above = boundary + 2;
+      below = boundary - 4;
+      // samples 0, 1, 8 and 9: residuals -6, 3, -1 and -2 on the first plane
+      q = flat_quad(t, 4'h0, 4'hF, above);
+      q.depth[23:0] = below;
+      q.depth[47:24] = boundary + 5;
+      q.depth[71:48] = boundary + 1;
+      q.depth[95:72] = boundary;
+      void'(send(q));
+      // samples 2, 3, 10 and 11 on the fitted plane; sample 2 is 18 below the first plane
+      // and overflows; corners 7 and 56 take this quad's plane, so the fit is flat at 'below'
+      q = flat_quad(t, 4'h1, 4'hF, below);
+      q.depth[23:0] = below - 12;
+      void'(send(q));
+      // samples 4, 5, 12 and 13 on the fitted plane, merged in the cycle the refit folds
+      void'(send(flat_quad(t, 4'h2, 4'hF, below)));
+    end
+    wait_results();
+    for (int j = 4; j < 24; j++)
+      if (model.tile_format(first_tile + j - 4) != FORMAT_PLANE)
+        fail($sformatf("bench error: carry scenario tile %06h is not a plane in the model", first_tile + j - 4));
+    note($sformatf("refit: carry scenarios, %0d refits", model.refits - refits_before));
+  endtask
+
+  // Two refits of one tile in one stream at full rate. The second refit starts in the cycle
+  // its quad reaches the merge (no corner quad merges in the two cycles before it), and the
+  // quad behind it fits the first fitted plane but is re-encoded against the second.
+  // Planes: A flat; first fit A + 8x; second fit A + 8x + 8y (depth units per sample).
+  task automatic refit_version_scenarios(bit [23:0] first_tile);
+    bit [23:0] t;
+    int depth_a;
+    plane_t flat_a;
+    plane_t first_fit;
+    plane_t second_fit;
+    plane_t raised;
+    int refits_before;
+    refits_before = model.refits;
+    note($sformatf("refit: two refits in one stream, tiles %06h to %06h", first_tile, first_tile + 5));
+    clear_tiles(first_tile, 6);
+    set_ctrl(FUNC_ALWAYS, 1);
+    for (int n = 0; n < 6; n++) begin
+      t = first_tile + n;
+      depth_a = 24'h400000 + n * 24'h10000;
+      flat_a = make_plane(depth_a, 0, 0);
+      first_fit = make_plane(depth_a, 8 * 256, 0);
+      second_fit = make_plane(depth_a, 8 * 256, 8 * 256);
+      raised = make_plane(depth_a + 2, 8 * 256, 0);
+      // first write: the slot plane is flat
+      void'(send(make_quad(t, 4'h0, 4'hF, flat_a)));
+      // 16 and 24 above the flat plane: the first refit, to first_fit
+      void'(send(make_quad(t, 4'h1, 4'hF, first_fit)));
+      // quads on first_fit at positions 1 and 2, which hold no corner sample
+      for (int k = 0; k <= n; k++)
+        void'(send(make_quad(t, k % 2 == 0 ? 4'h2 : 4'h1, 4'hF, first_fit)));
+      // rows 2 and 3, 16 and 24 above first_fit: the second refit, to second_fit
+      void'(send(make_quad(t, 4'h6, 4'hF, second_fit)));
+      // 2 above first_fit: residual 2 in row 0 and -6 in row 1 against second_fit
+      void'(send(make_quad(t, 4'h1, 4'hF, raised)));
+      void'(send(make_quad(t, 4'h2, 4'hF, second_fit)));
+    end
+    wait_results();
+    for (int n = 0; n < 6; n++)
+      if (model.tile_format(first_tile + n) != FORMAT_PLANE)
+        fail($sformatf("bench error: two-refit tile %06h is not a plane in the model", first_tile + n));
+    note($sformatf("refit: two refits in one stream, %0d refits", model.refits - refits_before));
   endtask
 
   task automatic preload_expanded(bit [23:0] tile, int low, int high);
@@ -1591,6 +1818,8 @@ module seabed_hz_tb;
     per_tile = (header_last_cycle - header_first_cycle + 62) / 63;
     note($sformatf("rebuild: header writes from cycle %0d to %0d", header_first_cycle, header_last_cycle));
     $display("FIGURE rebuild_cycles_per_tile %0d", per_tile);
+    if (header_writes_measured == 64)
+      check_bound("rebuild_cycles_per_tile", per_tile, REBUILD_CYCLES_PER_TILE_MAX);
 
     // quads on expanded tiles, settled and at full rate, with random L2
     set_l2(2, 30, 0, 1, 5, 1, 20);
@@ -1623,6 +1852,47 @@ module seabed_hz_tb;
     end
     wait_results();
     flush_and_check("rebuild");
+    rebuild_long_count();
+  endtask
+
+  // A rebuild whose tile count has bit 14 set (16,392 tiles). Its first 64 tiles must be
+  // rebuilt at the rate of any rebuild; the whole range takes about 98,000 cycles, so a core
+  // reset then ends the command, and the run ends after the reset sweep.
+  task automatic rebuild_long_count();
+    bit [23:0] first_tile;
+    longint start;
+    int per_tile;
+    first_tile = random_tile() & 24'hFFFFC0;
+    note($sformatf("phase rebuild: 16392 tiles from %06h, ended by a core reset after 64", first_tile));
+    wait_results();
+    set_l2(8, 8, 1, 1, 1, 4, 4);
+    quad_hold = 1;
+    apb_write(ADDRESS_CMD_FIRST, first_tile);
+    apb_write(ADDRESS_CMD_COUNT, 16392);
+    measure_first_tile = first_tile;
+    measure_tile_count = 64;
+    header_first_cycle = -1;
+    header_writes_measured = 0;
+    measure_headers = 1;
+    apb_write(ADDRESS_CMD, COMMAND_REBUILD);
+    start = cycle;
+    // 64 tiles at 6 cycles, with room for the drain and the first reads
+    while (header_writes_measured < 64 && cycle - start < 1000)
+      @(posedge clk);
+    measure_headers = 0;
+    if (header_writes_measured < 64) begin
+      fail($sformatf("rebuild of 16392 tiles wrote %0d of the first 64 header beats in %0d cycles",
+                     header_writes_measured, cycle - start));
+    end else begin
+      per_tile = (header_last_cycle - header_first_cycle + 62) / 63;
+      note($sformatf("rebuild of 16392 tiles: first 64 header writes from cycle %0d to %0d", header_first_cycle,
+                     header_last_cycle));
+      check_bound("cycles per tile of the first 64 tiles of 16392", per_tile, REBUILD_CYCLES_PER_TILE_MAX);
+    end
+    core_reset(4);
+    wait_cycles(300);
+    apb_check(ADDRESS_STATUS, 32'h3, 32'h2);
+    quad_hold = 0;
   endtask
 
   // mixed traffic over a working set with slot and record conflicts
@@ -2026,10 +2296,19 @@ module seabed_hz_tb;
   task automatic directed_expanded_pair();
     bit [23:0] e1;
     bit [23:0] e2;
-    e1 = random_tile();
+    bit [23:0] row_tile;
+    e1 = random_tile() & 24'hFFFF7F;
     e2 = e1 + 3;
-    note($sformatf("directed: expanded tiles %06h and %06h", e1, e2));
+    // row_tile shares bits 23:8 with the pair and sits at slot row 255: its slot and its L2
+    // header are checked, so a write-back of the pair's slot to row 255 shows
+    row_tile = {e1[23:8], 8'hFF};
+    note($sformatf("directed: expanded tiles %06h and %06h, drawn tile %06h", e1, e2, row_tile));
     clear_tiles(e1, 4);
+    clear_tiles(row_tile, 1);
+    set_ctrl(FUNC_LESS, 1);
+    for (int p = 0; p < 16; p++)
+      void'(send(make_quad(row_tile, p, 4'hF, make_plane(24'h600000, 256, 512), -4, 4)));
+    wait_results();
     set_ctrl(FUNC_ALWAYS, 1);
     for (int p = 0; p < 16; p++) begin
       void'(send(make_quad(e1, p, 4'hF, random_plane(0, 24'hFFFFFF, 100 * 256), -3000, 3000)));
@@ -2130,7 +2409,85 @@ module seabed_hz_tb;
     directed_clear_dirty();
     directed_cull_behind();
     directed_pending_widening();
+    directed_writeback_tightening();
+    directed_sequence_wrap();
     flush_and_check("directed");
+  endtask
+
+  // A tightening that reaches its record while the record waits in the write-back register.
+  // Tile t is first written in full at 0x400000, so its slot bounds are 0x4000 to 0x4000.
+  // Each round: another tile of the same record index takes the record; a writer W of t
+  // misses it, so the new record is 0 to 0xFFFF until W's tightening applies; k uncovered
+  // quads of t keep the record open; an uncovered quad of the next tile moves it to the
+  // write-back register. k runs from 0 to 12, so one round meets the tightening there.
+  // Culled quads leave the tightening waiting, so the settled probe has an exact verdict:
+  // cull, since it lies behind the slot bounds.
+  task automatic directed_writeback_tightening();
+    bit [23:0] t;
+    int serial;
+    t = random_tile() & 24'hFFF3FC;
+    note($sformatf("directed: tightening at the write-back register, tiles %06h, %06h and %06h", t, t + 1,
+                   t + 1024));
+    clear_tiles(t, 2);
+    clear_tiles(t + 1024, 1);
+    set_ctrl(FUNC_LESS, 1);
+    for (int p = 0; p < 16; p++)
+      void'(send(flat_quad(t, p, 4'hF, 24'h400000)));
+    wait_results();
+    for (int k = 0; k <= 12; k++) begin
+      void'(send(flat_quad(t + 1024, 4'h0, 4'h0, 24'h400000), 0, 1));
+      // equal depths: W passes nowhere, but it is a full test with write enable set
+      void'(send(flat_quad(t, k, 4'hF, 24'h400000), 0, 1));
+      for (int n = 0; n < k; n++)
+        void'(send(flat_quad(t, 4'h2, 4'h0, 24'h400000)));
+      void'(send(flat_quad(t + 1, 4'h2, 4'h0, 24'h400000)));
+      wait_results();
+      serial = send(flat_quad(t, 4'h5, 4'hF, 24'h500000), 0, 1);
+      wait_results();
+      if (verdict_of[serial] != VERDICT_CULL)
+        fail($sformatf("round %0d: probe of tile %06h behind its slot bounds: verdict %s, not cull", k, t,
+                       verdict_name(verdict_of[serial])));
+    end
+  endtask
+
+  // Sequence numbers 16,384 writers apart. A culled quad that misses makes the record of
+  // tile t (0 to 0xFFFF) with the counter's value S. After 16,384 writers to another tile, a
+  // quad of t that cannot write is merged and sends a tightening with S + 16,384, which
+  // differs from S in bit 14 and must not apply. The probe then stays a full test.
+  task automatic directed_sequence_wrap();
+    bit [23:0] t;
+    int serial;
+    int first;
+    longint start;
+    t = random_tile() & 24'hFFF3FC;
+    note($sformatf("directed: 16384 writers between a record and its tightening, tiles %06h, %06h, %06h", t,
+                   t + 2, t + 1024));
+    clear_tiles(t, 3);
+    clear_tiles(t + 1024, 1);
+    set_ctrl(FUNC_LESS, 1);
+    void'(send(flat_quad(t + 1024, 4'h0, 4'h0, 24'h500000), 0, 1));
+    void'(send(flat_quad(t, 4'h0, 4'h0, 24'h500000), 0, 1));
+    wait_results();
+    // writers: the first 16 write depth 0x500000, the rest are equal and pass nowhere,
+    // but each is a full test with write enable set and takes a sequence number
+    start = cycle;
+    first = next_serial;
+    for (int n = 0; n < 16384; n++)
+      void'(send(flat_quad(t + 2, n % 16, 4'hF, 24'h500000)));
+    wait_results();
+    for (int s = first; s < first + 16384; s++)
+      if (verdict_of[s] == VERDICT_CULL) begin
+        fail($sformatf("bench error: writer %0d was culled", s));
+        break;
+      end
+    note($sformatf("directed: 16384 writers in %0d cycles", cycle - start));
+    set_ctrl(FUNC_LESS, 0);
+    void'(send(flat_quad(t, 4'h5, 4'hF, 24'h500000), 0, 1));
+    serial = send(flat_quad(t, 4'h6, 4'hF, 24'h500000), 0, 1);
+    wait_results();
+    if (verdict_of[serial] != VERDICT_FULL)
+      fail($sformatf("probe of tile %06h after 16384 writers: verdict %s, not full test", t,
+                     verdict_name(verdict_of[serial])));
   endtask
 
   // resets
