@@ -144,7 +144,16 @@ if {[info exists ::env(POST_CTS_REPAIR)] && !$::env(POST_CTS_REPAIR)} {
     puts "clock: repair skipped (POST_CTS_REPAIR = 0)"
     return
 }
-repair_timing_helper
+# setup repair after the tree runs only with CTS_SETUP_REPAIR = 1: on the
+# first full pass (run first_full_pass) it took 150 iterations in 20 min
+# for -615 to -592 ps over 9,779 failing endpoints, since the miss lies in
+# the RTL's merge path. hold is repaired at both corners either way.
+if {[info exists ::env(CTS_SETUP_REPAIR)] && $::env(CTS_SETUP_REPAIR)} {
+    repair_timing_helper
+} else {
+    puts "clock: hold repair only (CTS_SETUP_REPAIR = 0)"
+    repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
