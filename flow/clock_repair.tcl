@@ -71,6 +71,8 @@ proc nearest_leaf_net {pin sinks taken} {
     return [list $best $best_distance]
 }
 
+source $::env(FLOW_TCL_DIR)/port_flops.tcl
+
 # one SRAM a leaf net at most, so no leaf buffer drives two SRAM clock pins
 if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
     set sinks [ungated_leaf_sinks]
@@ -82,9 +84,23 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
             utl::error FLW 930 "no free clock leaf net for [[$pin getInst] getName]"
         }
         dict set taken $name 1
-        $pin connect [[ord::get_db_block] findNet $name]
-        puts [format "clock: %s on %s, nearest register %.1f um away" \
-            [[$pin getInst] getName] $name [microns $distance]]
+        # one level above the leaf: the leaf buffer's own delay and load
+        # would clock the SRAM after the registers (run first_full_pass:
+        # +69 to +97 ps at SS on the leaf nets, and hold misses of up to
+        # 83 ps at the SRAM inputs)
+        set net [[ord::get_db_block] findNet $name]
+        set level leaf
+        set leaf_buffer [port_flop_leaf_buffer $net]
+        if {$leaf_buffer ne ""} {
+            set parent [[$leaf_buffer findITerm A] getNet]
+            if {$parent ne "NULL"} {
+                set net $parent
+                set level "leaf parent"
+            }
+        }
+        $pin connect $net
+        puts [format "clock: %s on %s (%s), nearest register %.1f um away" \
+            [[$pin getInst] getName] [$net getName] $level [microns $distance]]
     }
 }
 
@@ -120,8 +136,8 @@ proc report_sram_clock_latency {} {
 set ::clock_tree_built 1
 if {![info exists ::env(PORT_FLOP_BALANCE)] || $::env(PORT_FLOP_BALANCE)} {
     source /opt/signoff/sdc.tcl
-    source $::env(FLOW_TCL_DIR)/port_flops.tcl
     set_wire_rc -clock -layer M5
+    balance_leaf_nets
     balance_port_flops
 }
 

@@ -187,3 +187,67 @@ proc balance_port_flops {} {
             $corner [expr {$mean * 1e12}] [expr {$worst * 1e12}] $outside [dict size $offsets]]
     }
 }
+
+# leaf nets of clk near the mean clock arrival
+# the tree builder balances the branches behind clock gates coarsely: on
+# the first full pass they arrived about 250 ps before the ungated leaves
+# at SS, which left 7,635 hold misses. each leaf net whose registers
+# arrive early on average gets a buffer ahead of all its register clock
+# pins, round by round, until it lies within the tolerance.
+set ::leaf_net_tolerance 25e-12
+set ::leaf_net_buffer BUFx4_ASAP7_75t_L
+set ::leaf_net_rounds 12
+
+proc balance_leaf_nets {} {
+    set added 0
+    for {set round 1} {$round <= $::leaf_net_rounds} {incr round} {
+        estimate_parasitics -placement
+        lassign [::clock_arrival::measure clk] name pins means
+        set slow [port_flop_slow_corner $means]
+        set mean [dict get $means $slow]
+        # register clock pins of each net, with their arrival at SS
+        set nets {}
+        dict for {pin corners} $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            dict lappend nets [$net getName] [list $iterm [dict get $corners $slow]]
+        }
+        set early 0
+        set spread {}
+        dict for {net_name members} $nets {
+            set sum 0.0
+            foreach member $members {
+                set sum [expr {$sum + [lindex $member 1]}]
+            }
+            set offset [expr {$sum / [llength $members] - $mean}]
+            lappend spread $offset
+            if {$offset >= -$::leaf_net_tolerance} continue
+            incr early
+            set load_pins {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $members {
+                set iterm [lindex $member 0]
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                set inst [$iterm getInst]
+                lappend load_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+            set x [ord::dbu_to_microns [expr {round($sum_x / [llength $members])}]]
+            set y [ord::dbu_to_microns [expr {round($sum_y / [llength $members])}]]
+            incr added
+            insert_buffer -buffer_cell $::leaf_net_buffer -load_pins $load_pins \
+                -location [list $x $y] \
+                -buffer_name "leaf_balance_buf_$added" -net_name "leaf_balance_clk_$added"
+        }
+        puts [format "leaf nets: round %d, mean %.1f ps at %s, %d of %d nets early by more than %.0f ps, offsets %.1f to %.1f ps" \
+            $round [expr {$mean * 1e12}] $slow $early [dict size $nets] \
+            [expr {$::leaf_net_tolerance * 1e12}] \
+            [expr {[tcl::mathfunc::min {*}$spread] * 1e12}] [expr {[tcl::mathfunc::max {*}$spread] * 1e12}]]
+        if {$early == 0} break
+    }
+    puts "leaf nets: $added clock buffers added"
+}
