@@ -121,10 +121,11 @@ floorplan_check_selftest:
 
 # layout picture of a database, offscreen
 PICTURE_DB ?= $(RESULTS)/3_6_place_repair_timing.odb
-PICTURE_PNG ?= $(PROJECT_DIR)/build/picture/$(FLOW_VARIANT)_$(basename $(notdir $(PICTURE_DB))).png
+PICTURE_KIND ?= placement
+PICTURE_PNG ?= $(PROJECT_DIR)/build/picture/$(FLOW_VARIANT)_$(basename $(notdir $(PICTURE_DB)))_$(PICTURE_KIND).png
 picture:
 	test -f $(PICTURE_DB)
-	$(ORFS) run RUN_SCRIPT=$(TCL)/picture.tcl PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PICTURE_PNG) \
+	$(ORFS) run RUN_SCRIPT=$(TCL)/picture.tcl PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_KIND=$(PICTURE_KIND) \
 		QT_QPA_PLATFORM=offscreen RUN_LOG_NAME_STEM=picture
 
 # sign-off's early check of the constraints on the global placement database

@@ -137,7 +137,12 @@ set ::clock_tree_built 1
 if {![info exists ::env(PORT_FLOP_BALANCE)] || $::env(PORT_FLOP_BALANCE)} {
     source /opt/signoff/sdc.tcl
     set_wire_rc -clock -layer M5
-    balance_leaf_nets
+    # leaf-net balancing (LEAF_NET_BALANCE = 1) moved the leaf nets from
+    # -39 to +116 ps to -25 to +109 ps about the mean on the first full
+    # pass, with 253 buffers in 12 rounds (8 min); it is off by default
+    if {[info exists ::env(LEAF_NET_BALANCE)] && $::env(LEAF_NET_BALANCE)} {
+        balance_leaf_nets
+    }
     balance_port_flops
 }
 
@@ -167,8 +172,14 @@ if {[info exists ::env(POST_CTS_REPAIR)] && !$::env(POST_CTS_REPAIR)} {
 if {[info exists ::env(CTS_SETUP_REPAIR)] && $::env(CTS_SETUP_REPAIR)} {
     repair_timing_helper
 } else {
-    puts "clock: hold repair only (CTS_SETUP_REPAIR = 0)"
-    repair_timing_helper -hold
+    # HOLD_MAX_ITERATIONS bounds the hold repair's run time: about 7,600
+    # endpoints fail hold before it, most of them scan links
+    set limit {}
+    if {[info exists ::env(HOLD_MAX_ITERATIONS)]} {
+        set limit [list -max_iterations $::env(HOLD_MAX_ITERATIONS)]
+    }
+    puts "clock: hold repair only (CTS_SETUP_REPAIR = 0) $limit"
+    repair_timing_helper -hold {*}$limit
 }
 detailed_placement
 check_placement -verbose
