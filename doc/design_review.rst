@@ -101,7 +101,10 @@ First round
      - Port budgets count from the mean clock arrival; every port flop sits
        at its pin and near the mean arrival.
      - sign-off clocks check; the project's port-flop arrival report
-     - open
+     - run ``first_full_pass``: after the tree, 857 of 857 clk port
+       flops within 20 ps of the register mean at SS and FF
+       (``flow/port_flops.tcl``); sign-off clocks check: see
+       ``runs/signoff.csv``
    * - DR-12
      - A corner fit in its own cycle makes a refit 9 cycles at N = 8.
      - medium

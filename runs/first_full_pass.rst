@@ -1,0 +1,81 @@
+First full pass
+===============
+
+The RTL of commit c47b82a (REFIT_LANES = 4) was taken from synthesis to
+GDS in FLOW_VARIANT = base, with ``make -f flow/Makefile finish
+FLOW_VARIANT=base NUM_CORES=8``, and the whole sign-off ran on the result.
+Flow scripts are those of the commits named in each section. Figures are at
+SS 0.63 V 100 C unless stated; FF is the fast corner. SRAM paths rest on the
+typical-only SRAM view with a 10% derate and are estimates.
+
+Placement
+---------
+
+Synthesis, floorplan, global placement with the scan stitch, resizing,
+detailed placement and timing repair ran as in run placement_n4, on the
+same RTL as commit c47b82a. Report: ``make -f flow/Makefile report
+STAGE=3_6_place_repair_timing``.
+
+=====================================  ==================
+figure                                 value
+=====================================  ==================
+synthesized cells                      83,466
+placed cells (no taps, fill, decap)    98,062
+utilization at floorplan               53.09% (own check)
+core                                   245.376 x 153.360 um
+die                                    249.696 x 157.680 um
+worst setup slack, SS                  -567.2 ps
+setup TNS, SS                          -1,309.0 ns
+worst hold slack, SS / FF              +11.1 / -0.2 ps
+SLVT share of cells                    18.0%
+=====================================  ==================
+
+Repair took 1,669 s at 8 threads and ended at -563.0 ps by its own count.
+Failing endpoints by unit are in ``first_full_pass/failing_by_unit.txt``:
+the merge path (``u_merge``, ``u_refit``, ``u_xbuf``) holds 4,008 of
+them.
+
+Scan
+----
+
+The stitch made 16 chains: chains 0 to 14 hold the 11,216 clk scan flops
+(747 or 748 each), chain 15 the 190 pclk flops. The chain-flush test
+(``make -f tb/scan/Makefile scan_flush``) passes on the stitched
+placement netlist; each chain's measured delay equals its traced length.
+
+Clock tree: three tries
+-----------------------
+
+Each try builds the tree from the repaired placement
+(``3_6_place_repair_timing.odb``) and runs ``flow/clock_repair.tcl``.
+
+Try 1 (SRAM clock pins on the nearest ungated leaf net; setup and hold
+repair over every endpoint). The port-flop step (``flow/port_flops.tcl``)
+brought 857 of 857 clk port flops within 20 ps of the register mean at SS
+and FF, with 22 buffers and 26 moves. The SRAMs arrived -43 to +97 ps
+about the mean of 433.7 ps at SS. Setup repair ran 150 iterations in
+20 min and moved the worst slack from -615 to -592 ps over 9,779 failing
+endpoints. The miss lies in the RTL's merge path, so the run was stopped,
+and setup repair after the tree is now off (``CTS_SETUP_REPAIR``).
+
+Try 2 (hold repair only). The tree was the same. Hold repair found 7,635
+failing endpoints (TNS -73.3 ns, worst -83.0 ps at an SRAM write-data
+pin) and stalled at -69.8 ps on ``u_merge/g_bank[0].u_bank/u_ram/wd_in[30]``
+while it added about 1.4 buffers an iteration. The run was stopped to move
+the SRAM clock pins one level above the leaf and to balance the leaf nets
+(``balance_leaf_nets``). The leaf nets lay -39 to +116 ps about the mean;
+12 rounds and 253 buffers brought them to -25 to +109 ps. One level above
+the leaf, the SRAMs arrived +100 to +140 ps after the mean at SS (the
+parent nets run farther from them), and hold failed by up to 161 ps at
+their inputs over 7,981 endpoints. That run was stopped as well.
+
+Try 3 (this run: SRAMs on the tree builder's macro tree,
+``SRAM_CLOCK_ON_LEAVES=0``; no leaf balancing; hold repair bounded at 1,500
+iterations, ``HOLD_MAX_ITERATIONS``). The register mean is 525.1 ps at SS
+and 304.6 ps at FF. The port-flop step brought 857 of 857 clk port flops
+within 20 ps (worst +17.4 ps SS, -10.0 ps FF), with 41 buffers and 38
+moves. The SRAMs arrive -63.8 to +18.3 ps about the mean at SS and -23.6
+to +29.2 ps at FF. Hold repair started from 7,499 failing endpoints (TNS
+-93.0 ns, worst -133.3 ps on the scan input of
+``u_merge/f_corner[94]``): most failing endpoints are scan links between
+registers of different clock branches.

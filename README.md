@@ -16,27 +16,39 @@ The picture is the placed design of run `placement_n4`
 
 ## Status
 
-The design is not signed off. It has no clock tree in the main flow, no
-routed layout and no GDS. The RTL is not frozen. The merge path misses the
-core clock after three RTL attempts.
+The design is not signed off. The merge path misses the core clock after
+three RTL attempts, and the size is about twice the plan at the smallest
+legal `REFIT_LANES`. Run `first_full_pass` (`runs/first_full_pass.rst`)
+takes the RTL of commit c47b82a from synthesis through the clock tree to
+routing and GDS in flow variant `base`.
 
 | target (requirements) | measured | run and commit |
 |---|---|---|
-| core clock 889 ps at SS 0.63 V 100 C | worst setup slack -615.3 ps after placement and repair (ideal clocks) | `placement_n4`, commit 22c3ebc |
-| hold at SS and FF | +11.1 ps SS, -0.1 ps FF after placement (ideal clocks) | `placement_n4`, commit 22c3ebc |
-| one quad per cycle within a tile | 1,000 cycles per 1,000 quads | sign-off bench, commit c47b82a |
-| two cycles per quad at a tile change | 2,000 cycles per 1,000 quads | sign-off bench, commit c47b82a |
-| verdict at most 5 cycles after acceptance | 3 cycles | sign-off bench, commit c47b82a |
-| refit 64/N cycles | 16 cycles at N = 4 (product 64) | sign-off bench, commit c47b82a |
-| rebuild 6 cycles per tile | 6 cycles | sign-off bench, commit c47b82a |
-| about 50,000 placed cells | 98,361 at N = 4 (the smallest legal N) | `placement_n4`, commit 22c3ebc |
-| utilization 53% at floorplan, aspect 1.6:1 | 52.6%, core 245.376 x 153.360 um | `placement_n4`, commit 22c3ebc |
-| SLVT at most 32% of cells | 18.2% after placement repair | `placement_n4`, commit 22c3ebc |
-| static IR drop within 3% | not run | |
-| signal routing M2 to M7, power on M8 and M9 | set in the flow; not routed | |
+| core clock 889 ps at SS 0.63 V 100 C | worst setup slack -567.2 ps after placement and repair (ideal clocks) | `first_full_pass` placement, RTL c47b82a |
+| hold at SS and FF | +11.1 ps SS, -0.2 ps FF after placement (ideal clocks) | `first_full_pass` placement, RTL c47b82a |
+| port flops near the mean clock arrival | 857 of 857 clk port flops within 20 ps of the mean at SS and FF after the tree | `first_full_pass` clock tree, flow commit eb349ab |
+| one quad per cycle within a tile | 1,000 cycles per 1,000 quads | sign-off bench, commit f915add |
+| two cycles per quad at a tile change | 2,000 cycles per 1,000 quads | sign-off bench, commit f915add |
+| verdict at most 5 cycles after acceptance | 3 cycles | sign-off bench, commit f915add |
+| refit 64/N cycles | 16 cycles at N = 4 (product 64) | sign-off bench, commit f915add |
+| rebuild 6 cycles per tile | 6 cycles | sign-off bench, commit f915add |
+| about 50,000 placed cells | 98,062 at N = 4 (the smallest legal N) | `first_full_pass` placement, RTL c47b82a |
+| utilization 53% at floorplan, aspect 1.6:1 | 53.09% (cells, taps and macros over the core), core 245.376 x 153.360 um | `first_full_pass` floorplan, own check |
+| SLVT at most 32% of cells | 18.0% after placement repair | `first_full_pass` placement, own check |
+| static IR drop within 3% | not run yet | |
+| signal routing M2 to M7, power on M8 and M9 | set in the flow | |
 
 The SRAM timing in every figure rests on the SRAMs' typical-only view with a
 10% derate, so SRAM paths are estimates.
+
+### RTL freeze
+
+The RTL is frozen at commit c47b82a (the content of `rtl/` there). It fixes
+the outline: die 249.696 x 157.680 um, core 245.376 x 153.360 um (aspect
+1.60), utilization at floorplan 53.09% (cells, taps and macros over the
+core; `flow/core_size.tcl` sizes the core from the synthesized area at 53%).
+A later RTL change names the report, review or failing test that calls
+for it.
 
 ### Closed
 
@@ -44,30 +56,42 @@ The SRAM timing in every figure rests on the SRAMs' typical-only view with a
   interfaces (`doc/units.rst`) and the review table
   (`doc/design_review.rst`).
 - RTL of every unit; the testbench and reference model; all twelve bench
-  runs pass in sign-off (`signoff run ... --only lock,design,bench`,
-  commit 0af596a).
-- Coverage: 90% of lines and branches reached (sign-off coverage check,
-  commit 0af596a).
+  runs pass in sign-off, with throughput limits checked per run.
+- Coverage 99.4% of lines and 99.0% of branches; mutants 29 of 30 over all
+  modules (bar 26) and 20 of 20 in control logic (bar 14)
+  (`runs/function_checks.rst`, commit f915add).
+- Gate-level simulation and size pass on the synthesized netlist; the
+  clock-domain crossings are listed and pass on the floorplan netlist.
 - Constraints for modes `func` and `shift`; `signoff run --early` on the
-  global-placement database passes lock, placement taps, sdc, constrained
-  and exceptions (`runs/global_place_checks.rst`).
-- The flow's own checks after global placement (unconstrained endpoints,
-  SDC objects that match nothing, macros, supply connections) and the
-  floorplan and scan check, each seen to fail on a damaged input.
+  global-placement database.
+- Scan: 16 chains by placement (15 on `clk` of 747 or 748 flops, one on
+  `pclk` of 190); the chain-flush test passes on the stitched netlist and
+  fails on a cut chain (`tb/scan/`).
+- Four-state simulation (Icarus): no control output is unknown after reset;
+  the check fails on RTL with a reset removed (`tb/xcheck/`).
+- Port flops within 20 ps of the mean clock arrival after the tree
+  (`flow/port_flops.tcl`, review finding DR-11).
+- The flow's own checks after global placement, the floorplan and scan
+  check, and the own checks of utilization, SLVT share and cells by unit
+  (`flow/checks/`), each seen to fail on a bad input.
 
 ### Open
 
 - Timing: the merge path (`hz_merge`, `hz_refit`, `hz_xbuf`) misses 889 ps
-  by 615 ps after placement. Three RTL attempts are recorded in
+  by 567 ps after placement. Three RTL attempts are recorded in
   `runs/placement_n4.rst`; the target stays pending.
-- Size: 98,361 placed cells against about 50,000 planned; `REFIT_LANES` is
+- Size: 98,062 placed cells against about 50,000 planned; `REFIT_LANES` is
   at its smallest legal value, 4.
-- Mutants: 25 of 30 caught over all modules (83.3% against 85%); the
-  control-logic bar is met. Survivors need better tests.
-- Clock tree in the main flow, routing, GDS, power, IR drop, DRC, LVS,
-  gate-level simulation, equivalence, crossings and the whole sign-off run.
-- The review finding DR-11 (port flops near the mean clock arrival) has no
-  run yet.
+- Hold after the tree: about 7,500 endpoints failed hold before repair,
+  most of them scan links between registers of different clock branches
+  (`runs/first_full_pass.rst`).
+- RTL defect found by the bench: a refit folded while the merge stage holds
+  no quad of the open tile writes stale residuals (`runs/function_checks.rst`).
+  The fix and its test are not in `rtl/` yet; the layout of this run has the
+  defect.
+- Mutants: one survivor (`hz_merge` look-ahead valid stuck at 1): it only
+  changes pass-mask latency, which the specification does not bound.
+- Routing, GDS, power, IR drop, DRC, LVS and the whole sign-off run.
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -82,9 +106,11 @@ Test command (CI runs it through `.ci/run`):
     make ci
 
 It runs the lock check, the design, bench, coverage and mutant checks of
-sign-off, the flow through global placement with its own checks, the early
-sign-off check on that database, and the floorplan and scan check. It prints
-one line per step and closes with 'N passed, N failed'.
+sign-off, the four-state X-check and its self-test, the flow through global
+placement with its own checks, the early sign-off check on that database,
+the floorplan and scan check, and the scan chain-flush test with its
+self-test on the stitched placement. It prints one line per step and closes
+with 'N passed, N failed'.
 
 Other targets:
 
@@ -95,6 +121,8 @@ Other targets:
 | `make function` | bench, coverage and mutants |
 | `make synth`, `floorplan`, `place`, `place_repair`, `cts`, `route`, `finish` | flow stages; each saves its database under `build/flow` (`make -f flow/Makefile global_place`, `floorplan_check`, `picture` and `report` also exist) |
 | `make early` | sign-off early check on the placed database |
+| `make xcheck`, `make xcheck_selftest` | four-state simulation of the RTL after reset (Icarus), and its self-test |
+| `make scan_flush`, `make scan_flush_selftest` | scan chain-flush test on the final netlist (`NETLIST=` for another), and its self-test |
 | `make signoff` | the flow to the final database, then the whole sign-off |
 
 `build/` is a link to a folder outside the checkout and is not committed.
