@@ -163,6 +163,9 @@ report_sram_clock_latency
 # POST_CTS_REPAIR = 0
 if {[info exists ::env(POST_CTS_REPAIR)] && !$::env(POST_CTS_REPAIR)} {
     puts "clock: repair skipped (POST_CTS_REPAIR = 0)"
+    # the port-flop buffers still need legal places
+    detailed_placement
+    check_placement -verbose
     return
 }
 # setup repair after the tree runs only with CTS_SETUP_REPAIR = 1: on the
