@@ -1536,7 +1536,10 @@ module hz_merge #(
                         if (!refit_start) begin
                             state <= S_RUN;
                         end
-                        open_slot <= merged_slot;
+                        // the quad writes of merged_slot are not qualified by the quad in D:
+                        // they count only when that quad merges in this cycle, else the
+                        // stale registers of D would overwrite re-encoded residuals
+                        open_slot <= merge_fire ? merged_slot : refit_image;
                         open_version <= refit_version;
                         open_corner <= fit_corner;
                     end else begin

@@ -69,7 +69,7 @@ the leaf, the SRAMs arrived +100 to +140 ps after the mean at SS (the
 parent nets run farther from them), and hold failed by up to 161 ps at
 their inputs over 7,981 endpoints. That run was stopped as well.
 
-Try 3 (this run: SRAMs on the tree builder's macro tree,
+Try 3 (SRAMs on the tree builder's macro tree,
 ``SRAM_CLOCK_ON_LEAVES=0``; no leaf balancing; hold repair bounded at 1,500
 iterations, ``HOLD_MAX_ITERATIONS``). The register mean is 525.1 ps at SS
 and 304.6 ps at FF. The port-flop step brought 857 of 857 clk port flops
@@ -79,3 +79,14 @@ to +29.2 ps at FF. Hold repair started from 7,499 failing endpoints (TNS
 -93.0 ns, worst -133.3 ps on the scan input of
 ``u_merge/f_corner[94]``): most failing endpoints are scan links between
 registers of different clock branches.
+The hold repair ran 60 min: 5,300 iterations and 6,231 buffers (+2.1% of
+cell area) took the hold TNS from -93.0 to -30.2 ns, and the worst hold
+slack stayed at -104.1 ps on the scan input of
+``u_merge/u_refit/new_residual[163]``. The rate fell to 0.4 ns a minute.
+``-max_iterations 1500`` did not bound it. The run was stopped: the
+session's time did not allow it to end and still route.
+
+Try 4 (this run: as try 3, with post-tree repair off,
+``POST_CTS_REPAIR=0``, 12 threads from the tree on). Hold is left to an
+ECO round on the routed database. The tree, port-flop step and SRAM
+hookup are as in try 3.

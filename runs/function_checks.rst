@@ -112,7 +112,8 @@ Carry scenarios (run refit)
   sample 3: residual -6 instead of 0, depth 0x7FFFF6 instead of 0x7FFFFC,
   run refit, seed 1). That is an RTL defect against section "Merge",
   Refit ("every written sample is then re-encoded against the new
-  plane"); the fix and a test that shows the defect land after the sign-off run of this layout (see the README).
+  plane"). The fix and the test that shows the defect are in section
+  "Refit fold with an empty merge stage" below.
 
 Two refits in one stream (run refit)
   6 tiles at full rate: a flat first write; a quad 16 and 24 above it
@@ -199,3 +200,107 @@ Survivor
   14,444 instead of 14,297) and every check passes; the other 10 runs end
   in the same cycle. The throughput bounds hold. The specification bounds
   no pass-mask latency, so no check of the bench follows from it.
+
+Refit fold with an empty merge stage
+------------------------------------
+
+Defect
+  When a refit result is folded into the open slot and the merge stage
+  holds no quad of the open tile, the fold writes the residuals of the
+  stale quad registers of D over the re-encoded ones. This contradicts the
+  specification, section "Merge", Refit: "every written sample is then
+  re-encoded against the new plane".
+
+Cause
+  In ``hz_merge``, ``merged_slot`` is the merge base with the quad writes
+  of D applied. Those writes (``write``, ``write_fit``) are not qualified
+  by D's valid bit, its tile match or its merge. In state ``S_RUN`` the
+  open slot takes ``merged_slot`` only when the quad merges
+  (``merge_fire``). In state ``S_FOLD`` the merge base is the refit image,
+  and the open slot took ``merged_slot`` whenever the fit succeeded
+  (``refit_ok``). With D empty, D still holds the overflowing quad; its
+  samples that fit the old plane were written again with their residuals
+  against the old plane.
+
+Fix
+  In state ``S_FOLD`` the open slot takes ``merged_slot`` when the quad in
+  D merges in that cycle (``merge_fire``), else the refit image alone.
+  ``merge_fire`` already covers D's valid bit, the tile match and the
+  version check. The change is one 2:1 select on the open slot's register
+  input. It adds no logic to the path from the tile compare to the
+  base-point sum (``f_tile`` to ``d_point``): ``merge_fire`` and the open
+  slot's register input are outside that path. No synthesis or timing run
+  was made for this change.
+
+Test (run refit)
+  8 tiles, then a closing tile, at ``FUNC_ALWAYS`` with depth writes on.
+  Tile n: a first write at quad position 0, flat at D, with residuals 0,
+  3, -1 and 2; then one quad at position 1 (n even) or 2 (n odd), flat at
+  D - 20, whose samples 0 and 2 overflow (residual -20) and whose samples
+  1 and 3 fit the first plane with residual -6. That quad is the last
+  quad of its tile. Corners 7 and 56 take its plane, so the fitted plane
+  slopes by -731/256 per sample in x and y, and every residual but
+  sample 0's changes (sample 3 at position 1: -6 on the first plane, 3 on
+  the fitted one). The first quad of the next tile follows at full rate
+  (n of 0, 1, 4 and 5) or settled, more than 20 cycles after the last
+  result (n of 2, 3, 6 and 7). The refit starts in the cycle that gives
+  the overflowing quad's pass mask and takes 64/N cycles, 16 at N = 4, so
+  the merge stage is empty at the fold. The L2 image of every tile is
+  checked against the model after a flush. The bench keeps its 12 runs;
+  the carry scenarios keep their third quad.
+
+  RTL of commit bf2a1e3 with this test, ``signoff run
+  signoff/seabed_hz.toml -j 4 --only lock,design,bench``: bench 15 of 16
+  items passed; run refit fails with::
+
+      BENCH FAIL cycle 16593: refit: tile 5ca14d PLANE image bit 207 is 0, model 1 (header 1125ca15, model 1125ca15)
+      BENCH FAIL cycle 16593: refit: tile 5ca14d sample 3 depth in L2 301ff1, model 301ffa
+      BENCH FAIL cycle 16593: refit: tile 5ca14e PLANE image bit 218 is 1, model 0 (header 1775ca15, model 1775ca15)
+      BENCH FAIL cycle 16593: refit: tile 5ca14e sample 5 depth in L2 302fec, model 302ffa
+
+  Sample 3 of tile 5ca14d holds residual -6 against the fitted plane
+  (depth 0x301FF1) instead of 3 (depth 0x301FFA). The image check stops
+  after four mismatches, so tiles 5ca151 and 5ca152 are not reported. A
+  second run of the final bench on a private copy with the same RTL
+  (``--only design,bench``) gives the same four lines. The
+  full-rate cases pass on that RTL: the quad of the next tile in D had
+  differences out of range at the fold (seen with a debug print in a
+  private copy of the RTL), so its writes were not folded.
+
+  With the fix, run refit passes. With the select stuck at the refit
+  image (a private copy of the RTL, ``--only design,bench``), the writes
+  of a quad that merges in the fold cycle are lost, and runs change and
+  refit fail (run refit: tile 5ca0fb, written mask bit 6; run change: tile
+  dd2f88, rmin).
+
+Results
+  ``signoff run signoff/seabed_hz.toml -j 4 --only
+  lock,design,bench,coverage,mutants``, RTL of commit bf2a1e3 with the fix
+  and the bench above:
+
+  ===================================  ===========================
+  check                                result
+  ===================================  ===========================
+  lock                                 pass, 2 of 2 items
+  design                               pass, 14 of 14 items
+  bench (12 runs)                      pass; 21.5 s of run time
+  coverage, lines                      99.37 % (1,723 of 1,734)
+  coverage, branches                   98.98 % (775 of 783)
+  mutants, all modules                 29 of 30 caught (bar 26)
+  mutants, control logic               20 of 20 caught (bar 14)
+  ===================================  ===========================
+
+  The run time is the sum of the 12 runs' Verilator wall times in that
+  run, on a machine shared with a place-and-route run. The new select adds
+  two branches; both are reached. The mutant draw is the same as before
+  (numbers 0 to 31 and 90 to 111), and the survivor is the same:
+  look-ahead valid stuck at 1 (section "Survivor"). The mutant check ran
+  every run on the RTL as Yosys reads it, with no mutant on, and every run
+  passed. Every figure of the bench is unchanged: ``hit_cycles_per_kquad``
+  1,000, ``verdict_latency_cycles`` 3, ``change_cycles_per_kquad`` 2,000,
+  ``refit_cycles`` 16 at ``refit_lanes`` 4, ``rebuild_cycles_per_tile`` 6,
+  ``cycles`` 14,297.
+
+  The X-check (``make -f tb/xcheck/Makefile -j3 xcheck``, Icarus Verilog,
+  four-state) passes in its three variants (clocked, clocked with payload
+  inputs unknown, stopped clocks), 3,000 clk cycles each at 0.889 ns.

@@ -1684,7 +1684,59 @@ module seabed_hz_tb;
     note($sformatf("refit: %0d refits, %0d expansions in the model", model.refits, model.expansions));
     refit_carry_scenarios(tiles[0] + 32);
     refit_version_scenarios(tiles[0] + 64);
+    refit_last_quad_scenarios(tiles[0] + 80);
     flush_and_check("refit");
+  endtask
+
+  // Refits whose overflowing quad is the last quad of its tile. No quad of the open tile is
+  // in the merge stage when the refit result is folded into the slot (specification, section
+  // "Merge", Refit: every written sample is re-encoded against the new plane).
+  // 8 tiles, then a closing tile. Tile n: a first write at position 0, flat at D with
+  // residuals 0, 3, -1 and 2; then one quad at position 1 (n even) or 2 (n odd), flat at
+  // D - 20, whose samples at D - 20 overflow and whose samples at D - 6 fit the first plane
+  // with residual -6. Corners 7 and 56 take that quad's plane, so the fit slopes by
+  // -2.86 per sample in x and y, and every residual but sample 0's changes.
+  // The first quad of the next tile follows at full rate (n % 4 of 0 or 1: the merge stage
+  // holds a quad of the next tile at the fold) or settled, over 20 cycles after the last
+  // result (n % 4 of 2 or 3: the refit of 64/N cycles starts with the overflowing quad's
+  // pass mask, so the merge stage is empty at the fold).
+  task automatic refit_last_quad_scenarios(bit [23:0] first_tile);
+    bit [23:0] t;
+    int depth_d;
+    bit settle;
+    quad_t q;
+    int refits_before;
+    refits_before = model.refits;
+    note($sformatf("refit: overflowing quad last in its tile, tiles %06h to %06h", first_tile, first_tile + 8));
+    clear_tiles(first_tile, 9);
+    set_ctrl(FUNC_ALWAYS, 1);
+    settle = 0;
+    for (int n = 0; n < 9; n++) begin
+      t = first_tile + n;
+      depth_d = 24'h300000 + n * 24'h1000;
+      // samples 0, 1, 8 and 9: residuals 0, 3, -1 and 2 on the flat first plane
+      q = flat_quad(t, 4'h0, 4'hF, depth_d);
+      q.depth[47:24] = depth_d + 3;
+      q.depth[71:48] = depth_d - 1;
+      q.depth[95:72] = depth_d + 2;
+      void'(send(q, 0, settle));
+      // the closing tile has only its first write
+      if (n == 8)
+        break;
+      // samples k = 0 and 2 at D - 20 (residual -20: overflow), k = 1 and 3 at D - 6
+      q = flat_quad(t, n % 2 == 0 ? 4'h1 : 4'h2, 4'hF, depth_d - 20);
+      q.depth[47:24] = depth_d - 6;
+      q.depth[95:72] = depth_d - 6;
+      void'(send(q));
+      settle = n % 4 >= 2;
+    end
+    wait_results();
+    for (int n = 0; n < 8; n++)
+      if (model.tile_format(first_tile + n) != FORMAT_PLANE)
+        fail($sformatf("bench error: last-quad refit tile %06h is not a plane in the model", first_tile + n));
+    if (model.refits - refits_before != 8)
+      fail($sformatf("bench error: %0d last-quad refits in the model, 8 expected", model.refits - refits_before));
+    note($sformatf("refit: overflowing quad last in its tile, %0d refits", model.refits - refits_before));
   endtask
 
   // Refits whose re-encode has a carry that starts high in the residual difference.
