@@ -90,3 +90,11 @@ Try 4 (this run: as try 3, with post-tree repair off,
 ``POST_CTS_REPAIR=0``, 12 threads from the tree on). Hold is left to an
 ECO round on the routed database. The tree, port-flop step and SRAM
 hookup are as in try 3.
+
+Global route
+------------
+
+The stage's own repair is off (``GRT_REPAIR`` unset, ``flow/global_route_pre.tcl``).
+Global routing ends with no overflow on any layer: M2 45.1%, M3 40.9%,
+M4 37.1%, M5 19.3%, M6 19.7% and M7 2.1% of the resources used, and
+992,551 um of wire on 101,145 nets (``first_full_pass/congestion.txt``).
