@@ -5,7 +5,7 @@ CONFIG = signoff/seabed_hz.toml
 OUT = build/signoff
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: scan_flush scan_flush_selftest xcheck xcheck_selftest lint bench function synth floorplan place place_repair cts route finish early ci signoff lock
+.PHONY: checks checks_selftest scan_flush scan_flush_selftest xcheck xcheck_selftest lint bench function synth floorplan place place_repair cts route finish early ci signoff lock
 
 lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module seabed_hz rtl/*.v tb/models/*.v
@@ -37,6 +37,12 @@ xcheck xcheck_selftest:
 scan_flush scan_flush_selftest:
 	$(MAKE) --no-print-directory -f tb/scan/Makefile $@
 
+# own checks of the layout: utilization, clock, SLVT share, cells by unit
+checks:
+	$(MAKE) --no-print-directory -f flow/checks/Makefile all summary
+checks_selftest:
+	$(MAKE) --no-print-directory -f flow/checks/Makefile selftest
+
 # what CI runs on every landing
 ci:
 	bash .ci/checks
@@ -44,3 +50,4 @@ ci:
 # the whole sign-off from a clean checkout
 signoff: finish
 	signoff run $(CONFIG) --out $(OUT)/full
+	$(MAKE) --no-print-directory checks
