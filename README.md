@@ -11,8 +11,9 @@ has no hardened partition.
 
 ![placement](doc/images/placement.png)
 
-The picture is the placed design of run `placement_n4`
-(`runs/placement_n4.rst`, RTL of commit 22c3ebc).
+The picture is the placed design with its clock tree, run
+`first_full_pass` (`runs/first_full_pass.rst`, RTL of commit c47b82a);
+`doc/images/congestion_estimate.png` shows the estimated routing demand.
 
 ## Status
 
