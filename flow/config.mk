@@ -64,15 +64,17 @@ export PRE_CTS_TCL = $(FLOW_TCL_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_TCL_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export SRAM_CLOCK_ON_LEAVES ?= 1
-export POST_CTS_REPAIR ?= 1
+# run first_full_pass: SRAMs on the tree builder's macro tree (-64 to +18 ps
+# about the register mean at SS); post-tree repair off, hold left to the ECO
+export SRAM_CLOCK_ON_LEAVES ?= 0
+export POST_CTS_REPAIR ?= 0
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-export SKIP_REPORT_METRICS ?= 0
+export SKIP_REPORT_METRICS ?= 1
 
 # routing: signals on M2 to M7 (MIN_ROUTING_LAYER, MAX_ROUTING_LAYER above);
-# the global route's repair is limited to the worst endpoints
+# the global route stage repairs only with GRT_REPAIR = 1
 # (global_route_pre.tcl); ASAP7 has no antenna rules
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL_DIR)/global_route_pre.tcl
 export GRT_TNS_END_PERCENT ?= 10

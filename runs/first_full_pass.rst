@@ -98,3 +98,38 @@ The stage's own repair is off (``GRT_REPAIR`` unset, ``flow/global_route_pre.tcl
 Global routing ends with no overflow on any layer: M2 45.1%, M3 40.9%,
 M4 37.1%, M5 19.3%, M6 19.7% and M7 2.1% of the resources used, and
 992,551 um of wire on 101,145 nets (``first_full_pass/congestion.txt``).
+
+Settings
+--------
+
+Synthesis to placement repair ran at 8 threads, the clock tree and routing
+at 12 threads (``NUM_CORES=12``). The clock-stage settings of try 4
+(``SRAM_CLOCK_ON_LEAVES=0``, ``POST_CTS_REPAIR=0``,
+``SKIP_REPORT_METRICS=1``) are the defaults of ``flow/config.mk`` from the
+commit after this run on, so that ``make signoff`` repeats it.
+
+Netlist checks on the tree's database
+-------------------------------------
+
+``signoff run signoff/seabed_hz.toml -j 3 --only
+structure,crossings,equiv,rtl,gatesim -D final=4_cts`` (RTL of commit
+ced57f4 in the working tree):
+
+- structure, crossings and equiv pass (equiv compares with
+  ``scan_en`` = 0; the 16 ``scan_out`` ports are not compared).
+- rtl: 4,967 of 11,227 registers' next states and 552 of 856 SRAM inputs
+  differ from the RTL; 7 RTL registers and 255 netlist registers have no
+  partner (``u_mq.ring``, ``u_merge.next_state``). The layout predates the
+  refit-fold fix of commit ced57f4; how much of the rest comes from
+  register matching is not yet diagnosed. 1,453 s.
+- gatesim: run refit fails on the synthesized and on the tree's netlist,
+  from every start, at the new refit-fold test (the netlists predate the
+  fix); every other run passes. 966 s.
+
+Detailed route
+--------------
+
+Detailed routing started at 02:48 UTC at 12 threads and 24 to 28 GB. At
+18 min its first pass stood at 60% with 21,887 violations; it had not
+ended when the session closed, so no routed database, GDS or whole
+sign-off run exists from this run.

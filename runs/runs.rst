@@ -8,6 +8,7 @@ placement_first_rtl   3_6 place   -1,134.7 ps  -3,472 ns   -0.2 ps FF  n/a      
 global_place_checks   3_3 place   n/a          n/a         n/a         n/a       n/a    14,150 um2
 cts_sram_leaves       4_1 cts     n/a          n/a         n/a         n/a       n/a    n/a
 placement_n4          3_6 place   -615.3 ps    -1,608 ns   -0.1 ps FF  n/a       n/a    12,878 um2
+first_full_pass       5_1 grt     -567.2 ps    -1,309 ns   see below   0         n/a    12,876 um2
 ====================  ==========  ===========  ==========  ==========  ========  =====  ============
 
 Runs after placement_first_rtl:
@@ -19,3 +20,9 @@ Runs after placement_first_rtl:
   SRAM_CLOCK_ON_LEAVES stays 0.
 - placement_n4: REFIT_LANES = 4, merge path of the third RTL attempt, RTL
   of commit 22c3ebc; 98,361 placed cells; see ``runs/placement_n4.rst``.
+- first_full_pass: RTL of commit c47b82a from synthesis to routing in
+  FLOW_VARIANT = base; WNS and TNS after placement repair (ideal clocks);
+  four clock-tree tries; hold after the tree fails on about 7,500
+  endpoints (hold TNS -93.0 ns before repair) and is left to an ECO round;
+  global route without overflow; detailed routing had not ended when this
+  session closed. See ``runs/first_full_pass.rst``.
