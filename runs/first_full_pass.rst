@@ -120,8 +120,13 @@ ced57f4 in the working tree):
 - rtl: 4,967 of 11,227 registers' next states and 552 of 856 SRAM inputs
   differ from the RTL; 7 RTL registers and 255 netlist registers have no
   partner (``u_mq.ring``, ``u_merge.next_state``). The layout predates the
-  refit-fold fix of commit ced57f4; how much of the rest comes from
-  register matching is not yet diagnosed. 1,453 s.
+  refit-fold fix of commit ced57f4. By register group (``rtl/points.txt``):
+  ``u_mq.ring`` 1,771 and ``u_mq.head_word`` 253 differ, and the netlist
+  holds a ``u_mq.ring[7]`` that the seven-entry RTL ring (entries 0 to 6)
+  has no partner for, so the ring's registers are matched to the wrong
+  entries; ``u_merge.next_slot`` 512 and ``u_merge.open_slot`` 511 differ,
+  which the refit-fold fix touches. Both netlists pass every bench run in
+  gatesim but refit, and equiv passes. 1,453 s.
 - gatesim: run refit fails on the synthesized and on the tree's netlist,
   from every start, at the new refit-fold test (the netlists predate the
   fix); every other run passes. 966 s.
