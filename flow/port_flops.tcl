@@ -98,6 +98,25 @@ proc port_flop_leaf_buffer {net} {
     return ""
 }
 
+# one new clock buffer ahead of the given clock pins (odb iterms of one
+# net), placed at their centre
+proc buffer_clock_pins {iterms buffer_cell buffer_name net_name} {
+    set load_pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set inst [$iterm getInst]
+        lappend load_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [ord::dbu_to_microns [expr {round($sum_x / [llength $iterms])}]]
+    set y [ord::dbu_to_microns [expr {round($sum_y / [llength $iterms])}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
+        -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
+}
+
 proc balance_port_flops {} {
     set block [ord::get_db_block]
     set insts [port_flop_insts]
@@ -137,21 +156,13 @@ proc balance_port_flops {} {
             dict lappend groups [$net getName] $inst
         }
         dict for {net_name members} $groups {
-            set pins {}
-            set sum_x 0.0
-            set sum_y 0.0
+            set iterms {}
             foreach inst $members {
-                lassign [[$inst findITerm CLK] getAvgXY] found x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                lappend pins [sta::find_pin "[$inst getName]/CLK"]
+                lappend iterms [$inst findITerm CLK]
             }
-            set x [ord::dbu_to_microns [expr {round($sum_x / [llength $members])}]]
-            set y [ord::dbu_to_microns [expr {round($sum_y / [llength $members])}]]
             incr count
-            insert_buffer -buffer_cell $::port_flop_buffer -load_pins $pins \
-                -location [list $x $y] \
-                -buffer_name "port_flop_clkbuf_$count" -net_name "port_flop_clk_$count"
+            buffer_clock_pins $iterms $::port_flop_buffer \
+                "port_flop_clkbuf_$count" "port_flop_clk_$count"
             incr added
             incr changed
         }
@@ -225,23 +236,13 @@ proc balance_leaf_nets {} {
             lappend spread $offset
             if {$offset >= -$::leaf_net_tolerance} continue
             incr early
-            set load_pins {}
-            set sum_x 0.0
-            set sum_y 0.0
+            set iterms {}
             foreach member $members {
-                set iterm [lindex $member 0]
-                lassign [$iterm getAvgXY] found x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                set inst [$iterm getInst]
-                lappend load_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+                lappend iterms [lindex $member 0]
             }
-            set x [ord::dbu_to_microns [expr {round($sum_x / [llength $members])}]]
-            set y [ord::dbu_to_microns [expr {round($sum_y / [llength $members])}]]
             incr added
-            insert_buffer -buffer_cell $::leaf_net_buffer -load_pins $load_pins \
-                -location [list $x $y] \
-                -buffer_name "leaf_balance_buf_$added" -net_name "leaf_balance_clk_$added"
+            buffer_clock_pins $iterms $::leaf_net_buffer \
+                "leaf_balance_buf_$added" "leaf_balance_clk_$added"
         }
         puts [format "leaf nets: round %d, mean %.1f ps at %s, %d of %d nets early by more than %.0f ps, offsets %.1f to %.1f ps" \
             $round [expr {$mean * 1e12}] $slow $early [dict size $nets] \

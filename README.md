@@ -114,7 +114,7 @@ for it.
   changes pass-mask latency, which the specification does not bound.
 - Known weaknesses: the X-check drives no traffic; the scan flush has no
   delays; the own port-flop window (60 ps) is looser than sign-off's
-  clocks check; the centroid code repeats in `flow/port_flops.tcl`.
+  clocks check.
 
 Open items stand in `signoff/pending` with their figures.
 
