@@ -134,7 +134,16 @@ ced57f4 in the working tree):
 Detailed route
 --------------
 
-Detailed routing started at 02:48 UTC at 12 threads and 24 to 28 GB. At
-18 min its first pass stood at 60% with 21,887 violations; it had not
+Detailed routing started at 02:48 UTC at 12 threads. Its first pass took
+51 min 52 s (peak 35.2 GB) and ended with 46,858 violations and 822,548 um
+of wire; M2 holds most of them (eolKeepOut 15,087, Recheck 4,847, Short
+4,807, EOL 3,061 and spacing 1,384 on M2; 3,298 Recheck and 2,470
+eolKeepOut on M3). The second pass started at 03:50 UTC. Routing had not
 ended when the session closed, so no routed database, GDS or whole
 sign-off run exists from this run.
+
+Diagnosis: global routing put 45% of M2's resources in use, and M2 is the
+pin layer, so detailed routing crowds it at the pins. The next run raises
+the global-route adjustment on M2 and M3 (PRE_GLOBAL_ROUTE_TCL), as
+``signoff help closing`` advises for crowded lower layers, and is judged at
+global route before detailed routing starts.
