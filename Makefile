@@ -47,9 +47,11 @@ checks_selftest:
 ci:
 	bash .ci/checks
 
-# the whole sign-off from a clean checkout
+# the whole sign-off from a clean checkout: the flow to the final database,
+# the ECO round on it (7_eco), sign-off on the round's database, own checks
 signoff: finish
-	signoff run $(CONFIG) --out $(OUT)/full
+	$(FLOW) eco
+	signoff run $(CONFIG) -D final=7_eco --out $(OUT)/full
 	$(MAKE) --no-print-directory checks
 
 # handoff

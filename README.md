@@ -166,7 +166,7 @@ Other targets:
 | `make early` | sign-off early check on the placed database |
 | `make xcheck`, `make xcheck_selftest` | four-state simulation of the RTL after reset (Icarus), and its self-test |
 | `make scan_flush`, `make scan_flush_selftest` | scan chain-flush test on the final netlist (`NETLIST=` for another), and its self-test |
-| `make signoff` | the flow to the final database, then the whole sign-off |
+| `make signoff` | the flow to the final database, the ECO round on it (`flow/eco.tcl`, into 7_eco), then the whole sign-off on the round's database and the own checks |
 
 `build/` is a link to a folder outside the checkout and is not committed.
 
