@@ -93,28 +93,52 @@ proc group_centroid {flops} {
     return [list [expr {$sx / $count}] [expr {$sy / $count}]]
 }
 
-# split groups into chains of near-equal flop count, south to north by
-# group centroid; a group is never split
+# split groups into chains of equal flop count (within one), south to north
+# by group centroid. a group that straddles the end of a chain is cut there,
+# south part first: an even share keeps every chain under 900 flops, and
+# the cut adds no link between clock nets. a point is {name x y flops}
 proc groups_to_chains {groups count} {
     set points {}
     set total 0
     dict for {name flops} $groups {
         lassign [group_centroid $flops] x y
-        lappend points [list $name $x $y [llength $flops]]
+        lappend points [list $name $x $y $flops]
         incr total [llength $flops]
     }
     set points [lsort -integer -index 2 $points]
     set chains {}
-    for {set chain 0} {$chain < $count} {incr chain} {
-        lappend chains {}
-    }
-    set placed 0
+    set chain {}
+    set room [expr {$total / $count + (0 < $total % $count)}]
     foreach point $points {
-        # the chain whose share of the total holds this group's middle flop
-        set middle [expr {$placed + [lindex $point 3] / 2}]
-        set chain [expr {min($count - 1, $middle * $count / $total)}]
-        lset chains $chain [concat [lindex $chains $chain] [list $point]]
-        incr placed [lindex $point 3]
+        lassign $point name x y flops
+        set members {}
+        foreach inst $flops {
+            lassign [instance_center $inst] fx fy
+            lappend members [list $inst $fy]
+        }
+        set flops {}
+        foreach member [lsort -integer -index 1 $members] {
+            lappend flops [lindex $member 0]
+        }
+        set part 0
+        while {[llength $flops] > $room} {
+            if {$room > 0} {
+                set cut [lrange $flops 0 [expr {$room - 1}]]
+                lappend chain [list $name/$part {*}[group_centroid $cut] $cut]
+                set flops [lrange $flops $room end]
+                incr part
+            }
+            lappend chains $chain
+            set chain {}
+            set index [llength $chains]
+            set room [expr {$total / $count + ($index < $total % $count)}]
+        }
+        lappend chain [list $name/$part {*}[group_centroid $flops] $flops]
+        incr room -[llength $flops]
+    }
+    lappend chains $chain
+    while {[llength $chains] < $count} {
+        lappend chains {}
     }
     return $chains
 }
@@ -122,7 +146,7 @@ proc groups_to_chains {groups count} {
 # order a chain's groups as chain_order orders flops: east along the north
 # half and back west along the south half; each group's flops run in the
 # same direction as the chain there
-proc chain_flops_by_group {points groups} {
+proc chain_flops_by_group {points} {
     set points [lsort -integer -index 2 $points]
     set half [expr {[llength $points] / 2}]
     set south [lsort -integer -decreasing -index 1 [lrange $points 0 [expr {$half - 1}]]]
@@ -131,7 +155,7 @@ proc chain_flops_by_group {points groups} {
     foreach {part direction} [list $north -increasing $south -decreasing] {
         foreach point $part {
             set members {}
-            foreach inst [dict get $groups [lindex $point 0]] {
+            foreach inst [lindex $point 3] {
                 lassign [instance_center $inst] x y
                 lappend members [list $inst $x]
             }
@@ -219,10 +243,10 @@ proc scan_restitch {} {
     set chains {}
     set groups [leaf_groups $clk_flops]
     foreach points [groups_to_chains $groups $::scan_clk_chains] {
-        lappend chains [list clk [chain_flops_by_group $points $groups]]
+        lappend chains [list clk [chain_flops_by_group $points]]
     }
     set groups [leaf_groups $pclk_flops]
-    lappend chains [list pclk [chain_flops_by_group [lindex [groups_to_chains $groups 1] 0] $groups]]
+    lappend chains [list pclk [chain_flops_by_group [lindex [groups_to_chains $groups 1] 0]]]
 
     set index 0
     set longest 0
