@@ -166,3 +166,55 @@ Open
 A routed run must route the clock nets on the layers that the estimate
 assumes (M5), judge skew, slew and port skew again on extracted
 parasitics, repair hold at FF again, and run sign-off's clocks check.
+
+Tree on the placement of timing attempt 2 (run rev5_cts)
+--------------------------------------------------------
+
+The same tree was built on the repaired placement of run ``rev5`` (RTL of
+commit cd9b7da, flow scripts of commit 1d251ee), with
+``make -f flow/Makefile cts FLOW_VARIANT=rev5_cts`` on a copy of rev5's
+results, then global routing (``do-5_1_grt``). Excerpts are in
+``runs/rev5_cts/``.
+
+The first attempt stopped in the scan restitch after the tree::
+
+    scan restitch: chain 11 (clk) 909 flops, 60 links between clock nets
+    [ERROR FLW-0943] scan restitch: a chain of 909 flops exceeds 900
+
+The restitch kept every leaf group whole and cut the chains between
+groups, so with 13,350 flops on clk (890 a chain) the chains ranged from
+867 to 909. It now cuts the group that straddles a chain's end, south part
+first (commit 1d251ee). Both parts hang on the same leaf net, so the cut
+adds no link between clock nets. Every clk chain then held 890 flops, with
+989 links between clock nets in all.
+
+=====================================  ==============  ==============
+figure (SS unless named)               rev5 placement  rev5_cts tree
+=====================================  ==============  ==============
+clk insertion delay, min / mean / max  ideal           310.9 / 343.7 / 365.4 ps
+register arrival spread (own check)    n/a             54.6 ps (bar 88.9)
+port flops against the mean            n/a             -22.0 to +18.8 ps
+worst setup slack                      -551.9 ps       -605.5 ps
+setup TNS                              -1,225 ns       -1,752 ns
+worst hold slack, SS / FF              11.1 / -0.3 ps  12.0 / -14.2 ps
+hold buffers of the tree step          n/a             2,607
+cells                                  106,699         110,693
+SLVT share                             15.9%           15.4%
+=====================================  ==============  ==============
+
+The tree meets the project's spread bar. Setup lost 53.6 ps, more than the
+5% of the period (44.45 ps) that the plan allows before routing. The
+failing endpoints grew in ``u_mq`` (-326.2 ps) and ``u_sum`` (-333.9 ps).
+The first is the 3-bit ring read index of ``hz_mq``, which drives about
+1,800 mux loads through seven BUFx5 in series (the path reads 1,511.7 ps
+against 1,189.6 ps required). The second runs from ``u_in/in_tile``
+through the summary tile compares into the summary bank's write data,
+behind the bank's clock buffer. Both are RTL structure, and attempt 3
+takes them on. The 191 failing ``u_apb`` endpoints are scan enable pins
+(-279.0 ps), timed only in the flow's mode with scan_en free.
+
+Global routing ended without overflow (M2 54.3%, M3 50.4%, M4 44.6%, M7
+10.0% of the derated resources). Its parasitics read -768.7 ps before the
+stage's repair, which reached -596.3 ps in 100 iterations and then held
+that figure for 1,170 more. The run was stopped there, so it wrote no
+database. Detailed routing was not started, since setup is far from met.

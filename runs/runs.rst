@@ -1,23 +1,25 @@
 Runs
 ====
 
-====================  ==========  ===========  ==========  ==========  ========  =====  ============
-run                   stage       WNS (SS)     TNS (SS)    hold        overflow  DRC    cell area
-====================  ==========  ===========  ==========  ==========  ========  =====  ============
-placement_first_rtl   3_6 place   -1,134.7 ps  -3,472 ns   -0.2 ps FF  n/a       n/a    14,514 um2
-global_place_checks   3_3 place   n/a          n/a         n/a         n/a       n/a    14,150 um2
-cts_sram_leaves       4_1 cts     n/a          n/a         n/a         n/a       n/a    n/a
-placement_n4          3_6 place   -615.3 ps    -1,608 ns   -0.1 ps FF  n/a       n/a    12,878 um2
-first_full_pass       5_1 grt     -567.2 ps    -1,309 ns   see below   0         n/a    12,876 um2
-second_full_pass      3_6 place   -578.6 ps    -1,505 ns   -0.2 ps FF  0         n/a    12,928 um2
-second_full_pass      sign-off    -843.3 ps    -2,334 ns   -174.5 ps   0         3      13,827 um2
-rev2                  3_6 place   -579.5 ps    -1,193 ns   -0.2 ps FF  n/a       n/a    13,180 um2
-rev2_pad              4 cts       -642.0 ps    -1,551 ns   +9.3 ps     n/a       n/a    n/a
-rev2_cts              4 cts       -613.2 ps    -1,619 ns   -9.4 ps FF  n/a       n/a    13,661 um2
-rev3                  3_6 place   -422.4 ps    -1,120 ns   -0.2 ps FF  n/a       n/a    16,632 um2
-rev4                  3_6 place   -473.7 ps    -1,172 ns   -0.2 ps FF  n/a       n/a    15,203 um2
-rev5                  3_6 place   -551.9 ps    -1,225 ns   -0.3 ps FF  n/a       n/a    14,298 um2
-====================  ==========  ===========  ==========  ==========  ========  =====  ============
+====================  ==========  ===========  ==========  ===========  ========  =====  ============
+run                   stage       WNS (SS)     TNS (SS)    hold         overflow  DRC    cell area
+====================  ==========  ===========  ==========  ===========  ========  =====  ============
+placement_first_rtl   3_6 place   -1,134.7 ps  -3,472 ns   -0.2 ps FF   n/a       n/a    14,514 um2
+global_place_checks   3_3 place   n/a          n/a         n/a          n/a       n/a    14,150 um2
+cts_sram_leaves       4_1 cts     n/a          n/a         n/a          n/a       n/a    n/a
+placement_n4          3_6 place   -615.3 ps    -1,608 ns   -0.1 ps FF   n/a       n/a    12,878 um2
+first_full_pass       5_1 grt     -567.2 ps    -1,309 ns   see below    0         n/a    12,876 um2
+second_full_pass      3_6 place   -578.6 ps    -1,505 ns   -0.2 ps FF   0         n/a    12,928 um2
+second_full_pass      sign-off    -843.3 ps    -2,334 ns   -174.5 ps    0         3      13,827 um2
+rev2                  3_6 place   -579.5 ps    -1,193 ns   -0.2 ps FF   n/a       n/a    13,180 um2
+rev2_pad              4 cts       -642.0 ps    -1,551 ns   +9.3 ps      n/a       n/a    n/a
+rev2_cts              4 cts       -613.2 ps    -1,619 ns   -9.4 ps FF   n/a       n/a    13,661 um2
+rev3                  3_6 place   -422.4 ps    -1,120 ns   -0.2 ps FF   n/a       n/a    16,632 um2
+rev4                  3_6 place   -473.7 ps    -1,172 ns   -0.2 ps FF   n/a       n/a    15,203 um2
+rev5                  3_6 place   -551.9 ps    -1,225 ns   -0.3 ps FF   n/a       n/a    14,298 um2
+rev5_cts              4 cts       -605.5 ps    -1,752 ns   -14.2 ps FF  n/a       n/a    n/a
+rev5_cts              5_1 grt     -596.3 ps    n/a         n/a          0         n/a    n/a
+====================  ==========  ===========  ==========  ===========  ========  =====  ============
 
 Runs after placement_first_rtl:
 
@@ -60,3 +62,7 @@ Runs after placement_first_rtl:
 - rev5: the tree of commit cd9b7da (timing attempt 2, speculative
   refit), 56.5% at floorplan, 106,699 cells after placement repair. See
   ``runs/merge_timing2.rst``.
+- rev5_cts: the tree of run rev5's placement (flow scripts of commit
+  1d251ee), then global routing without overflow; its setup repair was
+  stopped after 1,270 iterations at -596.3 ps. See ``runs/clock_tree.rst``
+  and ``runs/rev5_cts/``.
