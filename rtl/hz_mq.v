@@ -41,67 +41,118 @@ module hz_mq (
   localparam W = 8 + 24 + 4 + 4 + 96 + 32 + 32 + 32 + 3 + 1 + 2 + 15;
   localparam TILE_LSB = 8;
   localparam VERDICT_LSB = W - 17;
+  localparam SLICE = 32;
+  localparam SLICES = (W + SLICE - 1) / SLICE;
 
   // the head is a register of its own so that the merge reads it without a mux;
-  // the other seven entries form a ring
-  reg [W-1:0] head_word;
-  reg         head_full;
-  reg [W-1:0] ring [0:RING-1];
-  reg [2:0]   read_index;
-  reg [2:0]   write_index;
-  reg [2:0]   ring_count;
+  // the other seven entries form a ring with one-hot pointers
+  reg [W-1:0]    head_word;
+  reg            head_full;
+  reg [RING-1:0] read_slot;
+  reg [RING-1:0] write_slot;
+  reg [RING-1:0] live;
+  reg [2:0]      ring_count;
+
+  // head source for each 32-bit slice: bit k a ring entry, bit RING the
+  // incoming entry (ring empty)
+  wire [SLICES*(RING+1)-1:0] head_source;
 
   wire [W-1:0] enq_word = {enq_seq, enq_verdict, enq_wen, enq_func, enq_dzdy, enq_dzdx,
                            enq_base, enq_depth, enq_cov, enq_pos, enq_tile, enq_id};
 
-  wire do_pop = pop & head_full;
-  wire head_free = ~head_full | do_pop;
+  // ring entries
+  // Every incoming entry is written at the write slot, also one that goes
+  // straight to the head. That slot is free, and only the pointer and the live
+  // bit depend on the head, so pop never reaches the entry enables.
+  wire [W-1:0] entry [0:RING-1];
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < RING; slot = slot + 1) begin : g_entry
+      reg [W-1:0] word;
+
+      always @(posedge clk) begin
+        if (enq_valid && write_slot[slot]) begin
+          word <= enq_word;
+        end
+      end
+
+      assign entry[slot] = word;
+    end
+  endgenerate
+
   wire ring_empty = (ring_count == 3'd0);
+  wire ring_single = (ring_count == 3'd1);
+  wire head_free = ~head_full | pop;
   wire head_from_ring = head_free & ~ring_empty;
   wire head_from_enq = head_free & ring_empty & enq_valid;
+  wire head_load = head_from_ring | head_from_enq;
   wire ring_write = enq_valid & ~head_from_enq;
 
-  wire [2:0] read_next = (read_index == RING - 1) ? 3'd0 : read_index + 3'd1;
-  wire [2:0] write_next = (write_index == RING - 1) ? 3'd0 : write_index + 3'd1;
+  wire [RING-1:0] read_slot_next = head_from_ring ? {read_slot[RING-2:0], read_slot[RING-1]} : read_slot;
+  wire [RING-1:0] write_slot_next = ring_write ? {write_slot[RING-2:0], write_slot[RING-1]} : write_slot;
+  wire ring_empty_next = ring_empty ? (head_free | ~enq_valid) : (ring_single & head_free & ~enq_valid);
 
   // counts and pointers
   always @(posedge clk) begin
     if (rst) begin
       head_full <= 1'b0;
-      read_index <= 3'd0;
-      write_index <= 3'd0;
+      read_slot <= {{(RING-1){1'b0}}, 1'b1};
+      write_slot <= {{(RING-1){1'b0}}, 1'b1};
+      live <= {RING{1'b0}};
       ring_count <= 3'd0;
     end else begin
-      head_full <= ~head_free | head_from_ring | head_from_enq;
-      if (head_from_ring) begin
-        read_index <= read_next;
-      end
-      if (ring_write) begin
-        write_index <= write_next;
-      end
+      head_full <= ~head_free | head_load;
+      read_slot <= read_slot_next;
+      write_slot <= write_slot_next;
+      live <= (live & ~({RING{head_from_ring}} & read_slot)) | ({RING{ring_write}} & write_slot);
       ring_count <= ring_count + {2'd0, ring_write} - {2'd0, head_from_ring};
     end
   end
 
+  // head source copies; each is a kept register of its own, because synthesis
+  // merges equal registers
+  genvar slice;
+  generate
+    for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_head_source
+      reg [RING:0] source;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (rst) begin
+          source <= {1'b1, {RING{1'b0}}};
+        end else begin
+          source <= {ring_empty_next, {RING{~ring_empty_next}} & read_slot_next};
+        end
+      end
+
+      assign head_source[slice*(RING+1) +: RING+1] = source;
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!(enq_valid && head_full && !do_pop && ring_count == RING));
+      assert (!(enq_valid && head_full && !pop && ring_count == RING));
     end
   end
 
   // head register
-  always @(posedge clk) begin
-    if (head_from_ring) begin
-      head_word <= ring[read_index];
-    end else if (head_from_enq) begin
-      head_word <= enq_word;
+  reg [W-1:0] head_next;
+  integer head_bit;
+  integer head_slot;
+  always @(*) begin
+    for (head_bit = 0; head_bit < W; head_bit = head_bit + 1) begin
+      head_next[head_bit] = head_source[(head_bit / SLICE) * (RING + 1) + RING] & enq_word[head_bit];
+      for (head_slot = 0; head_slot < RING; head_slot = head_slot + 1) begin
+        head_next[head_bit] = head_next[head_bit]
+                              | (head_source[(head_bit / SLICE) * (RING + 1) + head_slot] & entry[head_slot][head_bit]);
+      end
     end
   end
 
-  // ring entries
   always @(posedge clk) begin
-    if (ring_write) begin
-      ring[write_index] <= enq_word;
+    if (head_load) begin
+      head_word <= head_next;
     end
   end
 
@@ -110,45 +161,75 @@ module hz_mq (
           head_base, head_depth, head_cov, head_pos, head_tile, head_id} = head_word;
   assign mq_empty = ~head_full;
 
-  // look-ahead: first ring entry in queue order with another tile and no cull
-  reg [RING-1:0] differs;
-  reg [RING-1:0] live;
-  reg [2:0]      slot;
-  reg [2:0]      age;
-  integer k_first;
-  integer k_second;
-  integer k_third;
+  // look-ahead register: the first ring entry in queue order after the head of
+  // the next cycle whose tile differs from that head's and whose verdict is
+  // not cull. When the head pops, the entry at the read slot becomes the head.
+  // An entry that arrives in this cycle joins the look-ahead a cycle later,
+  // because its verdict comes late from the summary read.
+  wire [23:0] held_tile = head_word[TILE_LSB +: 24];
+  wire [23:0] rising_tile = head_next[TILE_LSB +: 24];
 
+  reg [RING-1:0] held_candidate;
+  reg [RING-1:0] rising_candidate;
+  integer candidate_slot;
   always @(*) begin
-    for (k_first = 0; k_first < RING; k_first = k_first + 1) begin
-      differs[k_first] = (ring[k_first][TILE_LSB+23:TILE_LSB] != head_word[TILE_LSB+23:TILE_LSB])
-                && (ring[k_first][VERDICT_LSB+1:VERDICT_LSB] != 2'd0);
+    for (candidate_slot = 0; candidate_slot < RING; candidate_slot = candidate_slot + 1) begin
+      held_candidate[candidate_slot] = live[candidate_slot]
+          && (entry[candidate_slot][VERDICT_LSB +: 2] != 2'd0)
+          && (entry[candidate_slot][TILE_LSB +: 24] != held_tile);
+      rising_candidate[candidate_slot] = live[candidate_slot] && !read_slot[candidate_slot]
+          && (entry[candidate_slot][VERDICT_LSB +: 2] != 2'd0)
+          && (entry[candidate_slot][TILE_LSB +: 24] != rising_tile);
     end
   end
 
-  // an entry is live when its age behind the read index is below the count
+  // slot j comes before slot k when the read slot lies in k+1 to j, going round;
+  // the read slot itself is never a rising candidate, so one order serves both
+  reg [RING-1:0] held_first;
+  reg [RING-1:0] rising_first;
+  reg            earlier;
+  integer first_slot;
+  integer other_slot;
+  integer start_slot;
   always @(*) begin
-    for (k_second = 0; k_second < RING; k_second = k_second + 1) begin
-      if (k_second[2:0] >= read_index) begin
-        age = k_second[2:0] - read_index;
-      end else begin
-        age = k_second[2:0] + 3'd7 - read_index;
+    for (first_slot = 0; first_slot < RING; first_slot = first_slot + 1) begin
+      held_first[first_slot] = held_candidate[first_slot];
+      rising_first[first_slot] = rising_candidate[first_slot];
+      for (other_slot = 0; other_slot < RING; other_slot = other_slot + 1) begin
+        if (other_slot != first_slot) begin
+          earlier = 1'b0;
+          for (start_slot = first_slot + 1; start_slot <= other_slot + (other_slot < first_slot ? RING : 0);
+               start_slot = start_slot + 1) begin
+            earlier = earlier | read_slot[start_slot % RING];
+          end
+          held_first[first_slot] = held_first[first_slot] & ~(earlier & held_candidate[other_slot]);
+          rising_first[first_slot] = rising_first[first_slot] & ~(earlier & rising_candidate[other_slot]);
+        end
       end
-      live[k_second] = (age < ring_count);
     end
   end
 
+  wire [RING-1:0] look_pick = head_from_ring ? rising_first : held_first;
+
+  reg [23:0] look_tile;
+  integer look_slot;
   always @(*) begin
-    la_valid = 1'b0;
-    la_tile = 24'd0;
-    slot = read_index;
-    for (k_third = 0; k_third < RING; k_third = k_third + 1) begin
-      if (!la_valid && live[slot] && differs[slot]) begin
-        la_valid = 1'b1;
-        la_tile = ring[slot][TILE_LSB+23:TILE_LSB];
-      end
-      slot = (slot == RING - 1) ? 3'd0 : slot + 3'd1;
+    look_tile = 24'd0;
+    for (look_slot = 0; look_slot < RING; look_slot = look_slot + 1) begin
+      look_tile = look_tile | ({24{look_pick[look_slot]}} & entry[look_slot][TILE_LSB +: 24]);
     end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      la_valid <= 1'b0;
+    end else begin
+      la_valid <= |look_pick;
+    end
+  end
+
+  always @(posedge clk) begin
+    la_tile <= look_tile;
   end
 
 endmodule

@@ -12,11 +12,11 @@ module hz_rebuild (
   input  wire [24:0]  count,
   output reg          done,
 
-  output wire         rd_valid,
+  output reg          rd_valid,
   input  wire         rd_ready,
   output wire [31:0]  rd_addr,
   output wire [23:0]  rd_tile,
-  output wire [5:0]   rd_tag,
+  output reg  [5:0]   rd_tag,
 
   output wire         wr_valid,
   input  wire         wr_ready,
@@ -50,8 +50,10 @@ module hz_rebuild (
   integer sample;
   integer pair;
   integer stage1_index;
-  integer level2_index;
   integer busy_slot;
+  integer next_slot;
+  integer hit_slot;
+  integer held_slot;
   integer data_slot;
   integer half_slot;
 
@@ -70,11 +72,12 @@ module hz_rebuild (
   reg [2:0]  issue_beat;
   reg [3:0]  issue_slot;
   reg [31:0] issue_addr;
+  reg        issue_tile_last;
 
   // per-slot state
   reg [SLOTS-1:0] slot_busy;
   reg [SLOTS-1:0] slot_complete;
-  reg [5:0]       slot_received [0:SLOTS-1];
+  reg [1:0]       slot_half_seen [0:SLOTS-1];
   reg [7:0]       slot_half_10 [0:SLOTS-1];
   reg [7:0]       slot_half_42 [0:SLOTS-1];
   reg [2:0]       slot_count [0:SLOTS-1];
@@ -86,6 +89,7 @@ module hz_rebuild (
   reg        emit_more;
   reg [23:0] emit_next_tile;
   reg [31:0] emit_next_addr;
+  reg        emit_tile_last;
   reg [3:0]  retire_slot;
   reg        emit_wr_pending;
   reg        emit_rec_pending;
@@ -96,17 +100,14 @@ module hz_rebuild (
   reg [15:0] emit_min;
   reg [15:0] emit_max;
 
-  // read requests
-  wire issue_slot_busy = slot_busy[issue_slot];
-
-  assign rd_valid = active & ~setup & rebuilding & issue_more & ((issue_beat != 3'd0) | ~issue_slot_busy);
+  // read requests; valid and tag are made a cycle ahead
   assign rd_addr = issue_addr;
   assign rd_tile = issue_tile;
-  assign rd_tag = issue_slot[3] ? {3'b111, issue_beat} : {issue_beat + 3'd1, issue_slot[2:0]};
 
   wire rd_fire = rd_valid & rd_ready;
   wire issue_tile_end = (issue_beat == 3'd5);
-  wire [23:0] issue_tile_next = issue_tile + 24'd1;
+  wire issue_start = rd_fire & (issue_beat == 3'd0);
+  wire issue_step = rd_fire & issue_tile_end;
 
   // emit outputs
   assign wr_valid = emit_wr_pending;
@@ -131,7 +132,7 @@ module hz_rebuild (
   wire emit_idle = ~emit_wr_pending & ~emit_rec_pending & ~emit_inv_pending;
   wire emit_source = rebuilding ? slot_complete[retire_slot] : 1'b1;
   wire emit_load = active & ~setup & emit_more & emit_source & emit_free;
-  wire [23:0] emit_next_tile_next = emit_next_tile + 24'd1;
+  wire retire = emit_load & rebuilding;
 
   // return decode
   wire       ret_last_slot = (ret_tag[5:3] == 3'b111);
@@ -146,9 +147,8 @@ module hz_rebuild (
   wire layout_first = (ret_beat == 3'd0) | (ret_beat == 3'd3);
   wire layout_second = (ret_beat == 3'd1) | (ret_beat == 3'd4);
   wire straddle_pair = (ret_beat >= 3'd3);
-  wire [2:0] partner_beat = layout_first ? ret_beat + 3'd1 : ret_beat - 3'd1;
-  wire [5:0] ret_received = slot_received[ret_slot];
-  wire partner_received = ret_received[partner_beat];
+  wire [1:0] ret_half_seen = slot_half_seen[ret_slot];
+  wire partner_received = ret_half_seen[straddle_pair];
   wire [7:0] stored_half_10 = slot_half_10[ret_slot];
   wire [7:0] stored_half_42 = slot_half_42[ret_slot];
   wire [7:0] stored_byte = straddle_pair ? stored_half_42 : stored_half_10;
@@ -215,66 +215,85 @@ module hz_rebuild (
     end
   end
 
-  // reduction levels 2 and 3
-  reg [15:0] level2_min [0:2];
-  reg [15:0] level2_max [0:2];
-  reg [15:0] level3_min [0:1];
-  reg [15:0] level3_max [0:1];
+  // reduction level 2: each half of the six, three-way in one compare level
+  function [15:0] least_of_three(input [15:0] a, input [15:0] b, input [15:0] c);
+    begin
+      if ((a < b) && (a < c)) begin
+        least_of_three = a;
+      end else if (b < c) begin
+        least_of_three = b;
+      end else begin
+        least_of_three = c;
+      end
+    end
+  endfunction
+
+  function [15:0] greatest_of_three(input [15:0] a, input [15:0] b, input [15:0] c);
+    begin
+      if ((a > b) && (a > c)) begin
+        greatest_of_three = a;
+      end else if (b > c) begin
+        greatest_of_three = b;
+      end else begin
+        greatest_of_three = c;
+      end
+    end
+  endfunction
+
+  // stage 2 registers; the slot goes one-hot for the accumulation, in a copy
+  // for the slot read and one for the slot writes. Each copy is a kept
+  // register of its own, because synthesis merges equal registers.
+  wire [2*SLOTS-1:0] stage2_copies;
+  wire [SLOTS-1:0] stage2_read = stage2_copies[SLOTS-1:0];
+  wire [SLOTS-1:0] stage2_hit = stage2_copies[2*SLOTS-1:SLOTS];
+  reg  [15:0]      stage2_min [0:1];
+  reg  [15:0]      stage2_max [0:1];
+  reg  [SLOTS-1:0] stage1_hit;
+
   always @(*) begin
-    for (level2_index = 0; level2_index < 3; level2_index = level2_index + 1) begin
-      if (stage1_min[2*level2_index] < stage1_min[2*level2_index+1]) begin
-        level2_min[level2_index] = stage1_min[2*level2_index];
-      end else begin
-        level2_min[level2_index] = stage1_min[2*level2_index+1];
-      end
-      if (stage1_max[2*level2_index] > stage1_max[2*level2_index+1]) begin
-        level2_max[level2_index] = stage1_max[2*level2_index];
-      end else begin
-        level2_max[level2_index] = stage1_max[2*level2_index+1];
-      end
-    end
-    if (level2_min[0] < level2_min[1]) begin
-      level3_min[0] = level2_min[0];
-    end else begin
-      level3_min[0] = level2_min[1];
-    end
-    if (level2_max[0] > level2_max[1]) begin
-      level3_max[0] = level2_max[0];
-    end else begin
-      level3_max[0] = level2_max[1];
-    end
-    level3_min[1] = level2_min[2];
-    level3_max[1] = level2_max[2];
-  end
-
-  // stage 2 registers
-  reg        stage2_valid;
-  reg [3:0]  stage2_slot;
-  reg [15:0] stage2_min [0:1];
-  reg [15:0] stage2_max [0:1];
-
-  always @(posedge clk) begin
-    if (rst) begin
-      stage2_valid <= 1'b0;
-    end else begin
-      stage2_valid <= stage1_valid;
+    for (hit_slot = 0; hit_slot < SLOTS; hit_slot = hit_slot + 1) begin
+      stage1_hit[hit_slot] = stage1_valid & (stage1_slot == hit_slot[3:0]);
     end
   end
+
+  genvar copy;
+  generate
+    for (copy = 0; copy < 2; copy = copy + 1) begin : g_stage2_hit
+      reg [SLOTS-1:0] hit;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (rst) begin
+          hit <= {SLOTS{1'b0}};
+        end else begin
+          hit <= stage1_hit;
+        end
+      end
+
+      assign stage2_copies[copy*SLOTS +: SLOTS] = hit;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (stage1_valid) begin
-      stage2_slot <= stage1_slot;
-      stage2_min[0] <= level3_min[0];
-      stage2_min[1] <= level3_min[1];
-      stage2_max[0] <= level3_max[0];
-      stage2_max[1] <= level3_max[1];
+      stage2_min[0] <= least_of_three(stage1_min[0], stage1_min[1], stage1_min[2]);
+      stage2_min[1] <= least_of_three(stage1_min[3], stage1_min[4], stage1_min[5]);
+      stage2_max[0] <= greatest_of_three(stage1_max[0], stage1_max[1], stage1_max[2]);
+      stage2_max[1] <= greatest_of_three(stage1_max[3], stage1_max[4], stage1_max[5]);
     end
   end
 
   // accumulate into the slot: three-way min and max in one compare level
-  wire [15:0] held_min = slot_min[stage2_slot];
-  wire [15:0] held_max = slot_max[stage2_slot];
-  wire [2:0]  held_count = slot_count[stage2_slot];
+  reg [15:0] held_min;
+  reg [15:0] held_max;
+  always @(*) begin
+    held_min = 16'd0;
+    held_max = 16'd0;
+    for (held_slot = 0; held_slot < SLOTS; held_slot = held_slot + 1) begin
+      held_min = held_min | ({16{stage2_read[held_slot]}} & slot_min[held_slot]);
+      held_max = held_max | ({16{stage2_read[held_slot]}} & slot_max[held_slot]);
+    end
+  end
 
   wire min_keep = (held_min < stage2_min[0]) & (held_min < stage2_min[1]);
   wire min_first = stage2_min[0] < stage2_min[1];
@@ -283,8 +302,6 @@ module hz_rebuild (
   wire max_keep = (held_max > stage2_max[0]) & (held_max > stage2_max[1]);
   wire max_first = stage2_max[0] > stage2_max[1];
   wire [15:0] new_max = max_keep ? held_max : (max_first ? stage2_max[0] : stage2_max[1]);
-
-  wire tile_complete = stage2_valid & (held_count == 3'd5);
 
   // command state
   always @(posedge clk) begin
@@ -314,6 +331,17 @@ module hz_rebuild (
     end
   end
 
+  // the request of the next cycle; the slot of a new tile must be free, or be
+  // retired in this cycle
+  wire       start_now = start & ~active;
+  wire [3:0] issue_slot_next = (issue_slot == SLOTS - 1) ? 4'd0 : issue_slot + 4'd1;
+  wire [2:0] beat_after = (start_now | issue_step) ? 3'd0 : (rd_fire ? issue_beat + 3'd1 : issue_beat);
+  wire [3:0] slot_after = start_now ? 4'd0 : (issue_step ? issue_slot_next : issue_slot);
+  wire       slot_free = ~slot_busy[issue_slot] | (retire & (retire_slot == issue_slot));
+  wire       slot_free_next = ~slot_busy[issue_slot_next] | (retire & (retire_slot == issue_slot_next));
+  wire       request_next = rd_fire ? (~issue_tile_end | ((issue_left != 25'd1) & slot_free_next))
+                                    : (issue_more & ((issue_beat != 3'd0) | slot_free));
+
   // read issue
   always @(posedge clk) begin
     if (rst) begin
@@ -331,34 +359,75 @@ module hz_rebuild (
         issue_beat <= 3'd0;
         issue_left <= issue_left - 25'd1;
         issue_more <= (issue_left != 25'd1);
-        if (issue_slot == SLOTS - 1) begin
-          issue_slot <= 4'd0;
-        end else begin
-          issue_slot <= issue_slot + 4'd1;
-        end
+        issue_slot <= issue_slot_next;
       end else begin
         issue_beat <= issue_beat + 3'd1;
       end
     end
   end
 
+  // address sums in two halves, the upper one picked by the lower carry, so
+  // that no carry runs the full 32 bits
+  function [31:0] address_sum(input [31:0] a, input [31:0] b);
+    reg [16:0] low;
+    reg [15:0] high;
+    reg [15:0] high_carry;
+    begin
+      low = {1'b0, a[15:0]} + {1'b0, b[15:0]};
+      high = a[31:16] + b[31:16];
+      high_carry = a[31:16] + b[31:16] + 16'd1;
+      address_sum = {low[16] ? high_carry : high, low[15:0]};
+    end
+  endfunction
+
   // addresses follow the tile, and restart at the base when the tile number wraps;
-  // the first address is formed in the setup cycle from registered values
+  // the first address takes the tile offset in the start cycle and the base in
+  // the setup cycle, and a flag marks the last tile number ahead of the wrap
   always @(posedge clk) begin
     if (start && !active) begin
       issue_tile <= first;
+      issue_tile_last <= (first == 24'hFFFFFF);
+      issue_addr <= {6'd0, first, 2'b00} + {7'd0, first, 1'b0};
     end else if (setup) begin
-      issue_addr <= exp_base + {6'd0, issue_tile, 2'b00} + {7'd0, issue_tile, 1'b0};
+      issue_addr <= address_sum(issue_addr, exp_base);
     end else if (rd_fire) begin
       if (issue_tile_end) begin
-        issue_tile <= issue_tile_next;
+        issue_tile <= issue_tile + 24'd1;
+        issue_tile_last <= (issue_tile == 24'hFFFFFE);
       end
-      if (issue_tile_end && issue_tile_next == 24'd0) begin
+      if (issue_tile_end && issue_tile_last) begin
         issue_addr <= exp_base;
       end else begin
-        issue_addr <= issue_addr + 32'd1;
+        issue_addr <= address_sum(issue_addr, 32'd1);
       end
     end
+  end
+
+  // slot busy bits of the next cycle
+  reg [SLOTS-1:0] busy_next;
+
+  always @(*) begin
+    for (next_slot = 0; next_slot < SLOTS; next_slot = next_slot + 1) begin
+      if (issue_start && issue_slot == next_slot[3:0]) begin
+        busy_next[next_slot] = 1'b1;
+      end else if (retire && retire_slot == next_slot[3:0]) begin
+        busy_next[next_slot] = 1'b0;
+      end else begin
+        busy_next[next_slot] = slot_busy[next_slot];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= ~start_now & active & rebuilding & request_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    rd_tag <= slot_after[3] ? {3'b111, beat_after} : {beat_after + 3'd1, slot_after[2:0]};
   end
 
   // slot state
@@ -367,14 +436,13 @@ module hz_rebuild (
       slot_busy <= {SLOTS{1'b0}};
       slot_complete <= {SLOTS{1'b0}};
     end else begin
+      slot_busy <= busy_next;
       for (busy_slot = 0; busy_slot < SLOTS; busy_slot = busy_slot + 1) begin
-        if (rd_fire && issue_beat == 3'd0 && issue_slot == busy_slot[3:0]) begin
-          slot_busy[busy_slot] <= 1'b1;
+        if (issue_start && issue_slot == busy_slot[3:0]) begin
           slot_complete[busy_slot] <= 1'b0;
-        end else if (emit_load && rebuilding && retire_slot == busy_slot[3:0]) begin
-          slot_busy[busy_slot] <= 1'b0;
+        end else if (retire && retire_slot == busy_slot[3:0]) begin
           slot_complete[busy_slot] <= 1'b0;
-        end else if (tile_complete && stage2_slot == busy_slot[3:0]) begin
+        end else if (stage2_hit[busy_slot] && slot_count[busy_slot] == 3'd5) begin
           slot_complete[busy_slot] <= 1'b1;
         end
       end
@@ -383,17 +451,17 @@ module hz_rebuild (
 
   always @(posedge clk) begin
     for (data_slot = 0; data_slot < SLOTS; data_slot = data_slot + 1) begin
-      if (rd_fire && issue_beat == 3'd0 && issue_slot == data_slot[3:0]) begin
-        slot_received[data_slot] <= 6'd0;
+      if (issue_start && issue_slot == data_slot[3:0]) begin
+        slot_half_seen[data_slot] <= 2'd0;
         slot_count[data_slot] <= 3'd0;
         slot_min[data_slot] <= 16'hFFFF;
         slot_max[data_slot] <= 16'h0000;
       end else begin
-        if (ret_take && ret_slot == data_slot[3:0]) begin
-          slot_received[data_slot][ret_beat] <= 1'b1;
+        if (ret_take && (layout_first || layout_second) && ret_slot == data_slot[3:0]) begin
+          slot_half_seen[data_slot][straddle_pair] <= 1'b1;
         end
-        if (stage2_valid && stage2_slot == data_slot[3:0]) begin
-          slot_count[data_slot] <= held_count + 3'd1;
+        if (stage2_hit[data_slot]) begin
+          slot_count[data_slot] <= slot_count[data_slot] + 3'd1;
           slot_min[data_slot] <= new_min;
           slot_max[data_slot] <= new_max;
         end
@@ -458,16 +526,19 @@ module hz_rebuild (
   always @(posedge clk) begin
     if (start && !active) begin
       emit_next_tile <= first;
+      emit_tile_last <= (first == 24'hFFFFFF);
+      emit_next_addr <= {7'd0, first, 1'b0};
     end else if (setup) begin
-      emit_next_addr <= comp_base + {7'd0, emit_next_tile, 1'b0};
+      emit_next_addr <= address_sum(emit_next_addr, comp_base);
     end else if (emit_load) begin
       emit_tile <= emit_next_tile;
       emit_addr <= emit_next_addr;
-      emit_next_tile <= emit_next_tile_next;
-      if (emit_next_tile_next == 24'd0) begin
+      emit_next_tile <= emit_next_tile + 24'd1;
+      emit_tile_last <= (emit_next_tile == 24'hFFFFFE);
+      if (emit_tile_last) begin
         emit_next_addr <= comp_base;
       end else begin
-        emit_next_addr <= emit_next_addr + 32'd2;
+        emit_next_addr <= address_sum(emit_next_addr, 32'd2);
       end
       if (rebuilding) begin
         emit_fmt <= FORMAT_EXPANDED;

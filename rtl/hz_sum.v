@@ -466,18 +466,29 @@ module hz_sum (
       always @(*) begin
         if (sweep) begin
           addr = sweep_row;
-          wd = 64'd0;
         end else if (bank_h1_read[b]) begin
           addr = in_tile[9:2];
-          wd = 64'd0;
         end else if (bank_wb_write[b]) begin
           addr = wb_tile[9:2];
-          wd = wb_now;
         end else if (bank_rec_write[b]) begin
           addr = rec_tile[9:2];
-          wd = rec_word;
         end else begin
           addr = tl_tile[9:2];
+        end
+      end
+
+      // write data without the H1 read: a read writes nothing, and a waiting
+      // write-back keeps the record and tightening writes off its bank
+      wire wb_here = wb_valid & (wb_tile[1:0] == b);
+
+      always @(*) begin
+        if (sweep) begin
+          wd = 64'd0;
+        end else if (wb_here) begin
+          wd = wb_now;
+        end else if (bank_rec_write[b]) begin
+          wd = rec_word;
+        end else begin
           wd = rmw_word;
         end
       end
