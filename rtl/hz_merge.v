@@ -325,21 +325,29 @@ module hz_merge #(
         end
     endfunction
 
+    // compressed area, two beats a tile
     function [31:0] comp_address;
         input [31:0] comp_base;
         input [23:0] tile;
-        input        beat;
         begin
-            comp_address = comp_base + {7'd0, tile, beat};
+            comp_address = comp_base + {7'd0, tile, 1'b0};
         end
     endfunction
 
+    // expanded area, six beats a tile, as one carry-save row and one adder
     function [31:0] exp_address;
         input [31:0] exp_base;
         input [23:0] tile;
-        input [2:0]  beat;
+        reg   [31:0] four;
+        reg   [31:0] two;
+        reg   [31:0] row_sum;
+        reg   [31:0] row_carry;
         begin
-            exp_address = exp_base + {6'd0, tile, 2'd0} + {7'd0, tile, 1'b0} + {29'd0, beat};
+            four = {6'd0, tile, 2'd0};
+            two = {7'd0, tile, 1'b0};
+            row_sum = exp_base ^ four ^ two;
+            row_carry = {(exp_base[30:0] & four[30:0]) | (exp_base[30:0] & two[30:0]) | (four[30:0] & two[30:0]), 1'b0};
+            exp_address = row_sum + row_carry;
         end
     endfunction
 
@@ -576,6 +584,8 @@ module hz_merge #(
     wire [23:0]   xbuf_tile;
     wire          xbuf_valid;
     wire          xbuf_dirty;
+    wire [31:0]   xbuf_comp_addr;
+    wire [31:0]   xbuf_exp_addr;
     wire [1535:0] xbuf_data;
     reg           xbuf_head_we;
     reg  [23:0]   xbuf_head_tile;
@@ -589,9 +599,18 @@ module hz_merge #(
     wire [4:0]    spill_batch;
     wire [24*REFIT_LANES-1:0] spill_depth;
 
+    // The quad writes reach hz_xbuf from W, a cycle after their merge, so a merge
+    // at the same quad position in that cycle reads W's depths instead.
+    wire [15:0]   w_place = 16'd1 << w_pos;
+    reg           w_same_place;
+    wire [3:0]    xbuf_forward = xbuf_sample_we & {4{w_same_place}};
+
     wire xbuf_ready = xbuf_valid && (xbuf_tile == open_tile);
     wire xbuf_holds_victim = xbuf_valid && xbuf_dirty && (xbuf_tile == evict_tile);
-    wire xbuf_other_dirty = xbuf_valid && xbuf_dirty && (xbuf_tile != open_tile);
+    // registered, as it is only read in S_XLOAD and the cycle before that changes
+    // neither tile
+    reg  xbuf_on_open;
+    wire xbuf_other_dirty = xbuf_valid && xbuf_dirty && !xbuf_on_open;
 
     hz_xbuf #(
         .LANES(REFIT_LANES)
@@ -605,6 +624,10 @@ module hz_merge #(
         .tile        (xbuf_tile),
         .valid       (xbuf_valid),
         .dirty       (xbuf_dirty),
+        .comp_base   (cfg_comp_base),
+        .exp_base    (cfg_exp_base),
+        .comp_addr   (xbuf_comp_addr),
+        .exp_addr    (xbuf_exp_addr),
         .beat_we     (xbuf_beat_we),
         .beat_index  (xbuf_beat_index),
         .beat_data   (ret_data),
@@ -612,8 +635,8 @@ module hz_merge #(
         .lane_batch  (spill_batch),
         .lane_depth  (spill_depth),
         .sample_we   (xbuf_sample_we),
-        .sample_place(d_place),
-        .sample_depth(d_depth),
+        .sample_place(w_place),
+        .sample_depth(w_depth),
         .data        (xbuf_data)
     );
 
@@ -715,7 +738,7 @@ module hz_merge #(
         for (k_first = 0; k_first < 4; k_first = k_first + 1) begin : g_sample
             wire [29:0] stored = sample_read(d_place, open_mask, open_residual, xbuf_data, k_first[1:0]);
             wire        stored_written = stored[29];
-            wire [23:0] stored_depth = stored[28:5];
+            wire [23:0] stored_depth = xbuf_forward[k_first] ? w_depth[24*k_first +: 24] : stored[28:5];
             wire [5:0]  stored_residual = {stored[4], stored[4:0]};
             wire [5:0]  difference = d_diff[6*k_first +: 6];
             wire        less = stored_written ? ($signed(difference) < $signed(stored_residual)) : d_clear_less[k_first];
@@ -732,43 +755,50 @@ module hz_merge #(
     wire [3:0] plane_write_fit = plane_write & fit;
     wire [3:0] expanded_write = expanded_pass & {4{d_wen}};
     wire       overflow = plane_fire && (|(plane_write & ~fit));
-    assign xbuf_sample_we = expanded_write & {4{expanded_fire}};
+    assign xbuf_sample_we = w_write & {4{w_expanded_merge}};
 
     // W: residual range, dirty, format and plane from the registered merge
 
-    reg  [4:0]   sample_min [0:3];
-    reg  [4:0]   sample_max [0:3];
-    reg  [4:0]   pair_min [0:1];
-    reg  [4:0]   pair_max [0:1];
-    reg  [4:0]   quad_min;
-    reg  [4:0]   quad_max;
-    reg  [4:0]   merged_rmin;
-    reg  [4:0]   merged_rmax;
-    reg  [127:0] merged_header;
-    integer k_second;
-    always @(*) begin
-        for (k_second = 0; k_second < 4; k_second = k_second + 1) begin
-            sample_min[k_second] = 5'd15;
-            sample_max[k_second] = 5'd16;
-            if (w_fit[k_second]) begin
-                sample_min[k_second] = w_diff[6*k_second +: 5];
-                sample_max[k_second] = w_diff[6*k_second +: 5];
+    // Lowest (high clear) or highest (high set) of the slot's bound and W's fitting
+    // residuals. Every value is compared with all others at once instead of in a
+    // tree, and equal values may be taken together.
+    function [4:0] range_bound;
+        input [19:0] residual;
+        input [3:0]  fitting;
+        input [4:0]  bound;
+        input        high;
+        reg   [24:0] value;
+        reg   [4:0]  present;
+        reg   [4:0]  take;
+        reg   [4:0]  key_entry;
+        reg   [4:0]  key_other;
+        integer entry;
+        integer other;
+        begin
+            value = {bound, residual};
+            present = {1'b1, fitting};
+            for (entry = 0; entry < 5; entry = entry + 1) begin
+                take[entry] = present[entry];
+                key_entry = {~value[5*entry+4], value[5*entry +: 4]};
+                for (other = 0; other < 5; other = other + 1) begin
+                    key_other = {~value[5*other+4], value[5*other +: 4]};
+                    if ((other != entry) && present[other]) begin
+                        take[entry] = take[entry] && (high ? (key_entry >= key_other) : (key_entry <= key_other));
+                    end
+                end
+            end
+            range_bound = 5'd0;
+            for (entry = 0; entry < 5; entry = entry + 1) begin
+                range_bound = range_bound | ({5{take[entry]}} & value[5*entry +: 5]);
             end
         end
-        pair_min[0] = ($signed(sample_min[1]) < $signed(sample_min[0])) ? sample_min[1] : sample_min[0];
-        pair_min[1] = ($signed(sample_min[3]) < $signed(sample_min[2])) ? sample_min[3] : sample_min[2];
-        pair_max[0] = ($signed(sample_max[1]) > $signed(sample_max[0])) ? sample_max[1] : sample_max[0];
-        pair_max[1] = ($signed(sample_max[3]) > $signed(sample_max[2])) ? sample_max[3] : sample_max[2];
-        quad_min = ($signed(pair_min[1]) < $signed(pair_min[0])) ? pair_min[1] : pair_min[0];
-        quad_max = ($signed(pair_max[1]) > $signed(pair_max[0])) ? pair_max[1] : pair_max[0];
-        merged_rmin = (open_fmt == FMT_CLEAR) ? 5'd15 : open_rmin;
-        merged_rmax = (open_fmt == FMT_CLEAR) ? 5'd16 : open_rmax;
-        if ($signed(quad_min) < $signed(merged_rmin)) begin
-            merged_rmin = quad_min;
-        end
-        if ($signed(quad_max) > $signed(merged_rmax)) begin
-            merged_rmax = quad_max;
-        end
+    endfunction
+
+    wire [19:0]  w_residual = {w_diff[22:18], w_diff[16:12], w_diff[10:6], w_diff[4:0]};
+    wire [4:0]   merged_rmin = range_bound(w_residual, w_fit, (open_fmt == FMT_CLEAR) ? 5'd15 : open_rmin, 1'b0);
+    wire [4:0]   merged_rmax = range_bound(w_residual, w_fit, (open_fmt == FMT_CLEAR) ? 5'd16 : open_rmax, 1'b1);
+    reg  [127:0] merged_header;
+    always @(*) begin
         merged_header = open_slot[127:0];
         if (w_plane_merge && (|w_write)) begin
             merged_header[1] = 1'b1;
@@ -1341,48 +1371,82 @@ module hz_merge #(
 
     // bank port
 
+    // The bank reads ahead speculatively. In every cycle in which a read ahead may
+    // be due and no state holds the port, it reads the row of the oldest quad of
+    // the stream (D, F, E, queue head, look-ahead) whose row is neither the open
+    // nor the next slot's. That is the row swap_read and plain_read want whenever
+    // they are set, so the sequencer takes the data as before, and a read it does
+    // not take is harmless.
+    function row_free;
+        input       candidate;
+        input [7:0] row;
+        input       open_taken;
+        input [7:0] open_index;
+        input       next_taken;
+        input [7:0] next_index;
+        begin
+            row_free = candidate && !(open_taken && (row == open_index)) && !(next_taken && (row == next_index));
+        end
+    endfunction
+
+    // rows of the open and next slots, loaded where open_tile and next_tile are,
+    // so that the compares below do not wait on the wide fanout of those tiles.
+    // A tile change to the same row (same_index) keeps the open row.
+    reg [7:0] open_row;
+    reg [7:0] next_row;
+    always @(posedge clk) begin
+        if (!rst && swap) begin
+            open_row <= next_tile[7:0];
+        end
+        if (!rst && (swap ? ((next_ahead == AHEAD_READ) || (next_ahead == AHEAD_FORWARD)) : (next_state == NS_READ))) begin
+            next_row <= next_read_tile[7:0];
+        end
+    end
+
+    wire d_row_free = row_free(d_candidate, d_tile[7:0], open_live, open_row, next_full, next_row);
+    wire f_row_free = row_free(f_candidate, f_tile[7:0], open_live, open_row, next_full, next_row);
+    wire e_row_free = row_free(e_candidate, e_tile[7:0], open_live, open_row, next_full, next_row);
+    wire h_row_free = row_free(h_candidate, head_tile[7:0], open_live, open_row, next_full, next_row);
+    wire la_row_free = row_free(la_valid, la_tile[7:0], open_live, open_row, next_full, next_row);
+    wire read_found = d_row_free || f_row_free || e_row_free || h_row_free || la_row_free;
+
+    wire [4:0] read_take = {la_row_free && !h_row_free && !e_row_free && !f_row_free && !d_row_free,
+                            h_row_free && !e_row_free && !f_row_free && !d_row_free,
+                            e_row_free && !f_row_free && !d_row_free,
+                            f_row_free && !d_row_free,
+                            d_row_free};
+    wire [7:0] read_row = ({8{read_take[0]}} & d_tile[7:0]) | ({8{read_take[1]}} & f_tile[7:0])
+                          | ({8{read_take[2]}} & e_tile[7:0]) | ({8{read_take[3]}} & head_tile[7:0])
+                          | ({8{read_take[4]}} & la_tile[7:0]);
+
+    // every cycle of swap_read and plain_read and a few more, without their tile compares
+    wire swap_read_due = next_full && (state == S_RUN) && !refit_pending && !swap_ready && !close_pending
+                         && ((d_candidate && (d_tile[7:0] == next_row)) || (f_candidate && (f_tile[7:0] == next_row)));
+    wire plain_read_due = run_mode && (next_state == NS_EMPTY) && !swap_ready && !close_pending && !flush_pending;
+    wire read_ahead = read_found && (swap_read_due || plain_read_due);
+
     wire inv_match = open_valid && (open_tag == inv_target[23:8]);
 
+    // the states that use the port are exclusive, and the read ahead takes it when
+    // none of them does
+    wire sweep_write = state == S_SWEEP;
+    wire open_write = (swap || (state == S_CLOSE)) && open_live;
+    wire flush_write = state == S_FLUSH_WRITE;
+    wire flush_access = flush_write || (state == S_FLUSH_READ);
+    wire inv_write = (state == S_INV_CHECK) && inv_match;
+    wire inv_access = inv_write || (state == S_INV_READ);
+    wire port_taken = sweep_write || open_write || flush_access || inv_access;
+
     always @(*) begin
-        bank_enable = 1'b0;
-        bank_write = 1'b0;
-        bank_row = 8'd0;
+        bank_enable = port_taken || read_ahead;
+        bank_write = sweep_write || open_write || flush_write || inv_write;
+        bank_row = ({8{sweep_write}} & sweep_row) | ({8{open_write}} & open_row) | ({8{flush_access}} & flush_row)
+                   | ({8{inv_access}} & inv_target[7:0]) | ({8{!port_taken}} & read_row);
         bank_wdata = open_image;
-        if (state == S_SWEEP) begin
-            bank_enable = 1'b1;
-            bank_write = 1'b1;
-            bank_row = sweep_row;
+        if (sweep_write || inv_write) begin
             bank_wdata = 512'd0;
-        end else if (swap && open_live) begin
-            bank_enable = 1'b1;
-            bank_write = 1'b1;
-            bank_row = open_tile[7:0];
-        end else if ((state == S_CLOSE) && open_live) begin
-            bank_enable = 1'b1;
-            bank_write = 1'b1;
-            bank_row = open_tile[7:0];
-        end else if (state == S_FLUSH_WRITE) begin
-            bank_enable = 1'b1;
-            bank_write = 1'b1;
-            bank_row = flush_row;
+        end else if (flush_write) begin
             bank_wdata = {open_slot[511:2], 1'b0, open_slot[0]};
-        end else if (state == S_FLUSH_READ) begin
-            bank_enable = 1'b1;
-            bank_row = flush_row;
-        end else if (state == S_INV_READ) begin
-            bank_enable = 1'b1;
-            bank_row = inv_target[7:0];
-        end else if ((state == S_INV_CHECK) && inv_match) begin
-            bank_enable = 1'b1;
-            bank_write = 1'b1;
-            bank_row = inv_target[7:0];
-            bank_wdata = 512'd0;
-        end else if (swap_read) begin
-            bank_enable = 1'b1;
-            bank_row = swap_ahead_tile[7:0];
-        end else if (plain_read) begin
-            bank_enable = 1'b1;
-            bank_row = ahead_tile[7:0];
         end
     end
 
@@ -1429,16 +1493,13 @@ module hz_merge #(
     // starts in the cycle after its tile changes
     reg  [31:0] open_comp_addr;
     reg  [31:0] open_exp_addr;
-    reg  [31:0] xbuf_comp_addr;
-    reg  [31:0] xbuf_exp_addr;
     reg  [31:0] evict_comp_addr;
     always @(posedge clk) begin
-        open_comp_addr <= comp_address(cfg_comp_base, open_tile, 1'b0);
-        open_exp_addr <= exp_address(cfg_exp_base, open_tile, 3'd0);
-        xbuf_comp_addr <= comp_address(cfg_comp_base, xbuf_tile, 1'b0);
-        xbuf_exp_addr <= exp_address(cfg_exp_base, xbuf_tile, 3'd0);
+        open_comp_addr <= comp_address(cfg_comp_base, open_tile);
+        open_exp_addr <= exp_address(cfg_exp_base, open_tile);
     end
 
+    // each beat after the first is one address above the beat before it
     always @(posedge clk) begin
         if (rst) begin
             rd_request <= 1'b0;
@@ -1456,20 +1517,21 @@ module hz_merge #(
             end
         end
         if (fill_issue) begin
-            rd_request_addr <= open_comp_addr + {31'd0, beat[0]};
+            rd_request_addr <= beat[0] ? rd_request_addr + 32'd1 : open_comp_addr;
             rd_request_tag <= {5'd0, beat[0]};
             rd_request_tile <= open_tile;
         end else if (xfill_issue) begin
-            rd_request_addr <= open_exp_addr + {29'd0, beat};
+            rd_request_addr <= (beat == 3'd0) ? open_exp_addr : rd_request_addr + 32'd1;
             rd_request_tag <= {3'd0, beat} + 6'd2;
             rd_request_tile <= open_tile;
         end
         if (evict_issue) begin
-            wr_request_addr <= evict_comp_addr + {31'd0, beat[0]};
+            wr_request_addr <= beat[0] ? wr_request_addr + 32'd1 : evict_comp_addr;
             wr_request_tile <= evict_tile;
             wr_request_data <= write_beat;
         end else if (xout_issue) begin
-            wr_request_addr <= (beat == 3'd6) ? xbuf_comp_addr : xbuf_exp_addr + {29'd0, beat};
+            wr_request_addr <= (beat == 3'd6) ? xbuf_comp_addr
+                               : ((beat == 3'd0) ? xbuf_exp_addr : wr_request_addr + 32'd1);
             wr_request_tile <= xbuf_tile;
             wr_request_data <= write_beat;
         end
@@ -1492,44 +1554,48 @@ module hz_merge #(
 
     // expanded buffer control
 
+    // The expanded fill ends with every beat back, or with the return of the one
+    // beat it still waits for. Both are registered in the cycle before, which is a
+    // fill cycle too, where every return of tags 2 to 7 is the fill's own.
+    reg        xfill_all;
+    reg        xfill_one_left;
+    reg  [2:0] xfill_last_tag;
+    wire [5:0] xfill_returned = returned
+                                | ((ret_valid && (ret_tag >= 6'd2) && (ret_tag <= 6'd7)) ? (6'b000001 << xfill_index) : 6'd0);
+
+    // an invalidation drops the buffer in S_INV_CAPTURE, by the compare of S_INV_READ
+    reg        xbuf_on_target;
+
+    // every head write comes from its own state, so the writes are exclusive
+    wire xbuf_fill_start = (state == S_XFILL) && (beat == 3'd0);
+    wire xbuf_fill_end = (state == S_XFILL_WAIT)
+                         && (xfill_all || (xfill_one_left && xfill_return && (ret_tag[2:0] == xfill_last_tag)));
+    wire xbuf_take = xbuf_fill_start || xbuf_fill_end || spill_start || spill_last;
+    wire xbuf_drop = (state == S_INV_CAPTURE) && xbuf_on_target;
+
     always @(*) begin
-        xbuf_head_we = 1'b0;
-        xbuf_head_tile = xbuf_tile;
-        xbuf_head_valid = xbuf_valid;
-        xbuf_head_dirty = xbuf_dirty;
-        if (xout_done) begin
-            xbuf_head_we = 1'b1;
-            xbuf_head_dirty = 1'b0;
-        end
-        if ((state == S_XFILL) && (beat == 3'd0)) begin
-            xbuf_head_we = 1'b1;
-            xbuf_head_tile = open_tile;
-            xbuf_head_valid = 1'b0;
-            xbuf_head_dirty = 1'b0;
-        end
-        if ((state == S_XFILL_WAIT) && (returned_next == 6'b111111)) begin
-            xbuf_head_we = 1'b1;
-            xbuf_head_tile = open_tile;
-            xbuf_head_valid = 1'b1;
-            xbuf_head_dirty = 1'b0;
-        end
-        if (spill_start) begin
-            xbuf_head_we = 1'b1;
-            xbuf_head_tile = open_tile;
-            xbuf_head_valid = 1'b0;
-            xbuf_head_dirty = 1'b0;
-        end
-        if (spill_last) begin
-            xbuf_head_we = 1'b1;
-            xbuf_head_tile = open_tile;
-            xbuf_head_valid = 1'b1;
-            xbuf_head_dirty = 1'b1;
-        end
-        if (inv_take && (xbuf_tile == inv_tile)) begin
-            xbuf_head_we = 1'b1;
-            xbuf_head_valid = 1'b0;
-            xbuf_head_dirty = 1'b0;
-        end
+        xbuf_head_we = xbuf_take || xout_done || xbuf_drop;
+        xbuf_head_tile = xbuf_take ? open_tile : xbuf_tile;
+        xbuf_head_valid = !xbuf_drop && (xbuf_take ? (xbuf_fill_end || spill_last) : xbuf_valid);
+        xbuf_head_dirty = !xbuf_drop && !xout_done && (xbuf_take ? spill_last : xbuf_dirty);
+    end
+
+    // registered compares of the buffer control
+    always @(posedge clk) begin
+        w_same_place <= f_pos == d_pos;
+        xbuf_on_open <= xbuf_tile == open_tile;
+        xbuf_on_target <= xbuf_tile == inv_target;
+        xfill_all <= &xfill_returned;
+        xfill_one_left <= 1'b1;
+        case (xfill_returned)
+            6'b111110: xfill_last_tag <= 3'd2;
+            6'b111101: xfill_last_tag <= 3'd3;
+            6'b111011: xfill_last_tag <= 3'd4;
+            6'b110111: xfill_last_tag <= 3'd5;
+            6'b101111: xfill_last_tag <= 3'd6;
+            6'b011111: xfill_last_tag <= 3'd7;
+            default: xfill_one_left <= 1'b0;
+        endcase
     end
 
     // open slot, next slot and sequencer
@@ -1669,7 +1735,7 @@ module hz_merge #(
                         open_tile <= d_tile;
                     end else if (open_miss) begin
                         evict_tile <= {open_tag, open_tile[7:0]};
-                        evict_comp_addr <= comp_address(cfg_comp_base, {open_tag, open_tile[7:0]}, 1'b0);
+                        evict_comp_addr <= comp_address(cfg_comp_base, {open_tag, open_tile[7:0]});
                         evict_return <= S_FILL;
                         beat <= 3'd0;
                         returned <= 6'd0;
@@ -1822,7 +1888,7 @@ module hz_merge #(
 
                 S_FLUSH_CHECK: begin
                     evict_tile <= {open_tag, flush_row};
-                    evict_comp_addr <= comp_address(cfg_comp_base, {open_tag, flush_row}, 1'b0);
+                    evict_comp_addr <= comp_address(cfg_comp_base, {open_tag, flush_row});
                     evict_return <= S_FLUSH_WRITE;
                     beat <= 3'd0;
                     if (open_valid && open_dirty) begin

@@ -13,6 +13,12 @@ module hz_xbuf #(
     output reg           valid,
     output reg           dirty,
 
+    // L2 addresses of the tile, a cycle after it
+    input  wire [31:0]   comp_base,
+    input  wire [31:0]   exp_base,
+    output reg  [31:0]   comp_addr,
+    output reg  [31:0]   exp_addr,
+
     // one L2 beat
     input  wire          beat_we,
     input  wire [2:0]    beat_index,
@@ -72,6 +78,18 @@ module hz_xbuf #(
             assign data[24 * i +: 24] = value;
         end
     endgenerate
+
+    // expanded area, six beats a tile, as one carry-save row and one adder
+    wire [31:0] exp_four = {6'd0, tile, 2'd0};
+    wire [31:0] exp_two = {7'd0, tile, 1'b0};
+    wire [31:0] exp_sum = exp_base ^ exp_four ^ exp_two;
+    wire [31:0] exp_carry = {(exp_base[30:0] & exp_four[30:0]) | (exp_base[30:0] & exp_two[30:0])
+                             | (exp_four[30:0] & exp_two[30:0]), 1'b0};
+
+    always @(posedge clk) begin
+        comp_addr <= comp_base + {7'd0, tile, 1'b0};
+        exp_addr <= exp_sum + exp_carry;
+    end
 
     // state
     always @(posedge clk) begin
