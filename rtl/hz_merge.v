@@ -479,7 +479,7 @@ module hz_merge #(
     reg          change_older;
     reg          refit_delayed;
     reg          refit_resumed;
-    (* keep *) reg [3:0] refit_start_copy;
+    reg          refit_start;
 
     // quad after the merge (W)
     reg          w_plane_merge;
@@ -638,11 +638,7 @@ module hz_merge #(
     // a corner changed in one of the two cycles before the overflowing merge and
     // the fits are behind
     wire refit_stale = touch_older || touch_oldest;
-    wire [2:0] recent_corner_write = {w_plane_merge && w_write[2] && (w_pos == 4'd12),
-                                      w_plane_merge && w_write[1] && (w_pos == 4'd3),
-                                      w_plane_merge && w_write[0] && (w_pos == 4'd0)};
     wire refit_wait = overflow_hold[1] && refit_stale;
-    wire refit_start = refit_start_copy[0];
     wire refit_pending = overflow_hold[3] || refit_delayed || refit_resumed;
     wire refit_hold_quad = refit_wait || refit_delayed;
     wire stop_merge = overflow_hold[0] || (settle && refit_fail_last);
@@ -1018,24 +1014,108 @@ module hz_merge #(
 
     wire spill_start = (state == S_XLOAD) && !xbuf_other_dirty;
 
+    // the lane start a cycle ahead, from the overflow and the corner history
+    // that refit_stale reads in the next cycle
+    wire refit_start_next = (overflow && !touch_late && !change_older) || refit_delayed;
+
+    // fit corners 0, 7 and 56 are samples 0, 1 and 2 of quads 0, 3 and 12;
+    // the quads in F, D and W that cover one, and W's place for the first batch
+    reg  [2:0] fit_f_cover;
+    reg  [2:0] fit_d_cover;
+    reg  [2:0] fit_w_cover;
+    reg  [3:0] refit_place;
+    always @(posedge clk) begin
+        if (e_move) begin
+            fit_f_cover <= {e_pos == 4'd12, e_pos == 4'd3, e_pos == 4'd0};
+        end
+        if (f_move) begin
+            fit_d_cover <= fit_f_cover;
+        end
+        if (d_fire) begin
+            fit_w_cover <= fit_d_cover;
+            refit_place <= d_place[3:0];
+        end
+    end
+
+    // corner samples written by the overflowing quad: by the merge in D for a
+    // start in the next cycle, by W for a start after a wait
+    wire refit_corner_write = |((refit_delayed ? w_write[2:0] : plane_write[2:0])
+                                & (refit_delayed ? fit_w_cover : fit_d_cover));
+
+    // quad of the fit: W while an overflow holds it, else F when it moves into
+    // D, else D, from registers of the cycle before. A stop of D by an
+    // overflow or a failed last batch, an expanded merge or a culled quad
+    // that stays makes a fit that no refit reads
+    wire       next_f_valid = e_move || (f_valid && !f_move);
+    reg        fit_move_open;
+    reg        fit_move_ready;
+    always @(posedge clk) begin
+        if (rst) begin
+            fit_move_open <= 1'b0;
+            fit_move_ready <= 1'b0;
+        end else begin
+            fit_move_open <= next_f_valid && (!next_d_valid || next_d_culled);
+            fit_move_ready <= next_f_valid;
+        end
+    end
+
+    // copies for the fit's slices, one always block each so that synthesis
+    // keeps them apart; the merge enable of the quad in D has its own register
+    // beside enable_plane. After a merge into a CLEAR slot other than W's
+    // first write, the slot corners and plane of the next cycle are W's when
+    // that merge writes, and unread when it does not
+    wire [5:0] fit_hold;
+    wire [5:0] refit_first_copy;
+    reg        fit_enable;
+    (* keep *) always @(posedge clk) begin
+        fit_enable <= !rst && next_enable_plane;
+    end
+    genvar fit_copy;
+    generate
+        for (fit_copy = 0; fit_copy < 6; fit_copy = fit_copy + 1) begin : g_fit_copy
+            reg hold;
+            reg first;
+            (* keep *) always @(posedge clk) begin
+                hold <= !rst && (overflow || refit_wait);
+            end
+            (* keep *) always @(posedge clk) begin
+                first <= !rst && plane_fire && (open_fmt == FMT_CLEAR) && !w_first;
+            end
+            assign fit_hold[fit_copy] = hold;
+            assign refit_first_copy[fit_copy] = first;
+        end
+    endgenerate
+
     hz_refit #(
         .LANES(REFIT_LANES)
     ) u_refit (
         .clk                (clk),
         .rst                (rst),
-        .spec_corner        (w_first ? w_corner[71:0] : open_corner[71:0]),
-        .spec_corner_residual({open_residual[284:280], open_residual[39:35], open_residual[4:0]}),
-        .spec_corner_written({open_mask[56], open_mask[7], open_mask[0]}),
-        .recent_corner_write(recent_corner_write),
-        .recent_corner_depth(w_depth[71:0]),
-        .spec_quad_corner   (refit_hold_quad ? w_corner[71:0] : (f_move ? f_corner[71:0] : d_corner[71:0])),
-        .spec_quad_pos      (refit_hold_quad ? w_pos : (f_move ? f_pos : d_pos)),
-        .spec_quad_depth    (refit_hold_quad ? w_depth[71:0] : (f_move ? f_depth[71:0] : d_depth[71:0])),
-        .start              (refit_start_copy),
+        .open_corner        (open_corner[71:0]),
+        .open_plane         (open_plane),
+        .corner_residual    ({open_residual[284:280], open_residual[39:35], open_residual[4:0]}),
+        .corner_written     ({open_mask[56], open_mask[7], open_mask[0]}),
+        .first_write        (refit_first_copy),
+        .fit_hold           (fit_hold),
+        .fit_enable         (fit_enable),
+        .fit_move_open      (fit_move_open),
+        .fit_move_ready     (fit_move_ready),
+        .f_corner           (f_corner[71:0]),
+        .f_depth            (f_depth[71:0]),
+        .f_cover            (fit_f_cover),
+        .d_corner           (d_corner[71:0]),
+        .d_depth            (d_depth[71:0]),
+        .d_cover            (fit_d_cover),
+        .w_cover            (fit_w_cover),
+        .start_next         (refit_start_next),
+        .start_corner_write (refit_corner_write),
+        .quad_merge         (w_plane_merge),
         .quad_pos           (w_pos),
+        .quad_place         (refit_place),
         .quad_write         (w_write),
         .quad_depth         (w_depth),
-        .slot_plane         (w_first ? w_plane : open_plane),
+        .quad_corner        (w_corner[71:0]),
+        .quad_plane         (w_plane),
         .slot_residual      (open_residual),
         .slot_mask          (open_mask),
         .clear_depth        (cfg_clear_depth),
@@ -1190,7 +1270,7 @@ module hz_merge #(
             change_older <= 1'b0;
             refit_delayed <= 1'b0;
             refit_resumed <= 1'b0;
-            refit_start_copy <= 4'd0;
+            refit_start <= 1'b0;
         end else begin
             enable_plane <= {8{next_enable_plane}};
             enable_expanded <= next_enable_expanded;
@@ -1202,9 +1282,7 @@ module hz_merge #(
             touch_oldest <= change_older;
             refit_delayed <= refit_wait;
             refit_resumed <= refit_delayed;
-            // the lane start a cycle ahead, in copies, from the overflow and
-            // the corner history that refit_stale reads in the next cycle
-            refit_start_copy <= {4{(overflow && !touch_late && !change_older) || refit_delayed}};
+            refit_start <= refit_start_next;
         end
     end
 

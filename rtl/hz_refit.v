@@ -4,26 +4,41 @@ module hz_refit #(
     input  wire          clk,
     input  wire          rst,
 
-    // speculative fits, every cycle: slot corners now, the quad in D next cycle
-    input  wire [71:0]   spec_corner,
-    input  wire [14:0]   spec_corner_residual,
-    input  wire [2:0]    spec_corner_written,
-    input  wire [2:0]    recent_corner_write,
-    input  wire [71:0]   recent_corner_depth,
-    input  wire [71:0]   spec_quad_corner,
-    input  wire [3:0]    spec_quad_pos,
-    input  wire [71:0]   spec_quad_depth,
+    // slot corners and plane; after a merge into a CLEAR slot they are W's,
+    // by registered copies of that condition
+    input  wire [71:0]   open_corner,
+    input  wire [95:0]   open_plane,
+    input  wire [14:0]   corner_residual,
+    input  wire [2:0]    corner_written,
+    input  wire [5:0]    first_write,
 
-    // cycle after the overflow: the lanes run batch 0; the quad's
-    // registered write bits and depths stay until the refit ends
-    input  wire [3:0]    start,
+    // quad of the fit: the quad in D next cycle, or W while an overflow holds
+    // it. Registers of the cycle before, in copies for the slices of the fit
+    input  wire [5:0]    fit_hold,
+    input  wire          fit_enable,
+    input  wire          fit_move_open,
+    input  wire          fit_move_ready,
+    input  wire [71:0]   f_corner,
+    input  wire [71:0]   f_depth,
+    input  wire [2:0]    f_cover,
+    input  wire [71:0]   d_corner,
+    input  wire [71:0]   d_depth,
+    input  wire [2:0]    d_cover,
+    input  wire [2:0]    w_cover,
+
+    // start and corner write, decided in the merge cycle for the lanes of the
+    // next cycle; W's registers hold the quad until the refit ends
+    input  wire          start_next,
+    input  wire          start_corner_write,
+    input  wire          quad_merge,
     input  wire [3:0]    quad_pos,
+    input  wire [3:0]    quad_place,
     input  wire [3:0]    quad_write,
     input  wire [95:0]   quad_depth,
+    input  wire [71:0]   quad_corner,
+    input  wire [95:0]   quad_plane,
 
-    // slot after the merge, stable while the lanes run; the plane is also
-    // read every cycle for the first batch of the next refit or spill
-    input  wire [95:0]   slot_plane,
+    // slot after the merge, stable while the lanes run
     input  wire [319:0]  slot_residual,
     input  wire [63:0]   slot_mask,
     input  wire [23:0]   clear_depth,
@@ -36,7 +51,7 @@ module hz_refit #(
 
     // lanes end in the last cycle, which loads the slot when every earlier
     // batch fitted; range and the last batch's verdict follow a cycle later
-    output wire          last,
+    output reg           last,
     output reg           load_ok,
     output reg           fail_last,
     output reg           loaded,
@@ -65,39 +80,34 @@ module hz_refit #(
     localparam [4:0] BATCH_C63 = CORNER_BATCH_63[4:0];
     localparam [36:0] PLANE_OFFSET = 37'h0080000080;
 
-    // low bits of the widest sum
-    function [25:0] prefix_add26;
-        input [25:0] a;
-        input [25:0] b;
-        input        carry;
-        reg   [36:0] sum;
-        begin
-            sum = prefix_add37({11'd0, a}, {11'd0, b}, carry);
-            prefix_add26 = sum[25:0];
-        end
-    endfunction
+    // a fit sums 9362*b + 9362*(2^24 - 1 - a) + 18, which is never negative and
+    // stays below 2^39, so its carry-save words need no sign; the slope is that
+    // sum shifted down by 8, less FIT_STEP_BIAS = (9362*(2^24 - 1) - 110) / 256
+    localparam [36:0] FIT_STEP_BIAS = 37'd613547995;
+    localparam [31:0] FIT_STEP_NEGATED = 32'hdb6e0025;
 
-    // low bits of the widest sum
-    function [31:0] prefix_add32;
-        input [31:0] a;
-        input [31:0] b;
-        input        carry;
-        reg   [36:0] sum;
-        begin
-            sum = prefix_add37({5'd0, a}, {5'd0, b}, carry);
-            prefix_add32 = sum[31:0];
-        end
-    endfunction
+    // register copies: the running lanes, one for each lane's old plane and
+    // one for the shared reads and steps; the start, also one for each lane's
+    // new plane; the start with and without the corner write, one for each
+    // lane and for the fit fields
+    localparam RUN_COPIES = LANES + 1;
+    localparam SHARED_RUN = LANES;
+    localparam START_COPIES = RUN_COPIES + LANES + 2;
+    localparam START_NEW = RUN_COPIES;
+    localparam START_CONTROL = RUN_COPIES + LANES;
+    localparam START_STEP = RUN_COPIES + LANES + 1;
+    localparam WRITE_COPIES = LANES + 3;
+    localparam KEEP_COPIES = LANES;
 
-    // parallel-prefix (Kogge-Stone) sum of two 37-bit words and a carry in
-    function [36:0] prefix_add37;
-        input [36:0] a;
-        input [36:0] b;
+    // parallel-prefix (Kogge-Stone) sum of two 39-bit words and a carry in
+    function [38:0] prefix_add39;
+        input [38:0] a;
+        input [38:0] b;
         input        carry;
-        reg   [36:0] g;
-        reg   [36:0] p;
-        reg   [36:0] h;
-        reg   [36:0] t;
+        reg   [38:0] g;
+        reg   [38:0] p;
+        reg   [38:0] h;
+        reg   [38:0] t;
         integer level;
         integer bit_index;
         begin
@@ -106,13 +116,36 @@ module hz_refit #(
             g[0] = g[0] | (p[0] & carry);
             h = g;
             t = p;
-            for (level = 1; level < 37; level = level * 2) begin
-                for (bit_index = 36; bit_index >= level; bit_index = bit_index - 1) begin
+            for (level = 1; level < 39; level = level * 2) begin
+                for (bit_index = 38; bit_index >= level; bit_index = bit_index - 1) begin
                     h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
                     t[bit_index] = t[bit_index] & t[bit_index - level];
                 end
             end
-            prefix_add37 = p ^ {h[35:0], carry};
+            prefix_add39 = p ^ {h[37:0], carry};
+        end
+    endfunction
+
+    // low bits of the widest sum
+    function [36:0] prefix_add37;
+        input [36:0] a;
+        input [36:0] b;
+        input        carry;
+        reg   [38:0] sum;
+        begin
+            sum = prefix_add39({2'd0, a}, {2'd0, b}, carry);
+            prefix_add37 = sum[36:0];
+        end
+    endfunction
+
+    function [25:0] prefix_add26;
+        input [25:0] a;
+        input [25:0] b;
+        input        carry;
+        reg   [38:0] sum;
+        begin
+            sum = prefix_add39({13'd0, a}, {13'd0, b}, carry);
+            prefix_add26 = sum[25:0];
         end
     endfunction
 
@@ -120,14 +153,10 @@ module hz_refit #(
     function carry_out8;
         input [7:0] a;
         input [7:0] b;
-        reg         c;
-        integer bit_index;
+        reg   [38:0] sum;
         begin
-            c = 1'b0;
-            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
-                c = (a[bit_index] & b[bit_index]) | ((a[bit_index] ^ b[bit_index]) & c);
-            end
-            carry_out8 = c;
+            sum = prefix_add39({31'd0, a}, {31'd0, b}, 1'b0);
+            carry_out8 = sum[8];
         end
     endfunction
 
@@ -147,17 +176,18 @@ module hz_refit #(
         end
     endfunction
 
-    // carry-save row: sum and carry of three words
-    function [79:0] csa40;
-        input [39:0] a;
-        input [39:0] b;
-        input [39:0] c;
-        reg   [39:0] s;
-        reg   [38:0] m;
+    // carry-save rows: sum and carry of three words, the carry out of the top
+    // bit dropped (the fit sums never make one, the plane sums wrap)
+    function [77:0] csa39;
+        input [38:0] a;
+        input [38:0] b;
+        input [38:0] c;
+        reg   [38:0] s;
+        reg   [37:0] m;
         begin
             s = a ^ b ^ c;
-            m = (a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]);
-            csa40 = {m[38:0], 1'b0, s};
+            m = (a[37:0] & b[37:0]) | (a[37:0] & c[37:0]) | (b[37:0] & c[37:0]);
+            csa39 = {m, 1'b0, s};
         end
     endfunction
 
@@ -170,39 +200,107 @@ module hz_refit #(
         begin
             s = a ^ b ^ c;
             m = (a[35:0] & b[35:0]) | (a[35:0] & c[35:0]) | (b[35:0] & c[35:0]);
-            csa37 = {m[35:0], 1'b0, s};
+            csa37 = {m, 1'b0, s};
         end
     endfunction
 
-    // (dx*9362 + 128) >>> 8 with dx = b - a; 9362 = 2^13 + 2^10 + 2^7 + 2^4 + 2^1;
-    // -a*9362 is ~a*9362 + 9362, so the constant term is 9362 + 128
-    function [31:0] slope;
+    // fit of corners a and b as {carry, C, S}: S and C the carry-save words
+    // above bit 8 and carry the one out of the words below it;
+    // 9362 = 2^13 + 2^10 + 2^7 + 2^4 + 2^1
+    function [62:0] fit_pair;
         input [23:0] a;
         input [23:0] b;
-        reg   [39:0] pb;
-        reg   [39:0] na;
-        reg   [79:0] r1;
-        reg   [79:0] r2;
-        reg   [79:0] r3;
-        reg   [79:0] r5;
-        reg   [79:0] r6;
-        reg   [79:0] r7;
-        reg   [79:0] r8;
-        reg   [79:0] r9;
-        reg   [79:0] r4;
+        reg   [38:0] pb;
+        reg   [38:0] na;
+        reg   [77:0] r1;
+        reg   [77:0] r2;
+        reg   [77:0] r3;
+        reg   [77:0] r4;
+        reg   [77:0] r5;
+        reg   [77:0] r6;
+        reg   [77:0] r7;
+        reg   [77:0] r8;
         begin
-            pb = {16'd0, b};
-            na = ~{16'd0, a};
-            r1 = csa40(pb << 13, pb << 10, pb << 7);
-            r2 = csa40(pb << 4, pb << 1, na << 13);
-            r3 = csa40(na << 10, na << 7, na << 4);
-            r5 = csa40(na << 1, 40'd9490, r1[39:0]);
-            r6 = csa40(r1[79:40], r2[39:0], r2[79:40]);
-            r7 = csa40(r3[39:0], r3[79:40], r5[39:0]);
-            r8 = csa40(r5[79:40], r6[39:0], r6[79:40]);
-            r9 = csa40(r7[39:0], r7[79:40], r8[39:0]);
-            r4 = csa40(r9[39:0], r9[79:40], r8[79:40]);
-            slope = prefix_add32(r4[39:8], r4[79:48], carry_out8(r4[7:0], r4[47:40]));
+            pb = {15'd0, b};
+            na = {15'd0, ~a};
+            r1 = csa39((pb << 13) | 39'd18, pb << 10, pb << 7);
+            r2 = csa39(pb << 4, pb << 1, na << 13);
+            r3 = csa39(na << 10, na << 7, na << 4);
+            r4 = csa39(r1[38:0], r1[77:39], r2[38:0]);
+            r5 = csa39(r2[77:39], r3[38:0], r3[77:39]);
+            r6 = csa39(r4[38:0], r4[77:39], r5[38:0]);
+            r7 = csa39(r6[38:0], r6[77:39], r5[77:39]);
+            r8 = csa39(r7[38:0], r7[77:39], na << 1);
+            fit_pair = {carry_out8(r8[7:0], r8[46:39]), r8[77:47], r8[38:8]};
+        end
+    endfunction
+
+    // slope of a fit, S + C + carry - FIT_STEP_BIAS, which is (dx*9362 + 128) >>> 8
+    function [31:0] pair_slope;
+        input [62:0] pair;
+        reg   [77:0] r;
+        reg   [38:0] v;
+        begin
+            r = csa39({8'd0, pair[30:0]}, {8'd0, pair[61:31]}, {7'd0, FIT_STEP_NEGATED});
+            v = prefix_add39(r[38:0], r[77:39], pair[62]);
+            pair_slope = v[31:0];
+        end
+    endfunction
+
+    // plane value plus offset at (x, y) of a fit held as its corner 0 and its
+    // slopes {carry, C, S}; x times the carry of dzdx takes the empty low byte
+    // of the base, the carry of dzdy the adder's carry in
+    function [36:0] pair_point;
+        input [23:0] d0;
+        input [62:0] pair_x;
+        input [62:0] pair_y;
+        input [2:0]  x;
+        input        y;
+        reg          carry_x;
+        reg          carry_y;
+        reg   [36:0] sx;
+        reg   [36:0] cx;
+        reg   [36:0] sy;
+        reg   [36:0] cy;
+        reg   [369:0] q;
+        reg   [73:0] r;
+        integer count;
+        integer bit_index;
+        integer step;
+        begin
+            carry_x = pair_x[62];
+            carry_y = pair_y[62];
+            sx = {6'd0, pair_x[30:0]};
+            cx = {6'd0, pair_x[61:31]};
+            sy = {6'd0, pair_y[30:0]};
+            cy = {6'd0, pair_y[61:31]};
+            q = 370'd0;
+            q[36:0] = {{5{~d0[23]}}, ~d0[23], d0[22:0], 5'd0, x & {3{carry_x}}};
+            q[73:37] = PLANE_OFFSET - {34'd0, x} * FIT_STEP_BIAS - {36'd0, y} * FIT_STEP_BIAS;
+            count = 2;
+            for (bit_index = 0; bit_index < 3; bit_index = bit_index + 1) begin
+                if (x[bit_index]) begin
+                    q[37*count +: 37] = sx << bit_index;
+                    q[37*(count+1) +: 37] = cx << bit_index;
+                    count = count + 2;
+                end
+            end
+            if (y) begin
+                q[37*count +: 37] = sy;
+                q[37*(count+1) +: 37] = cy;
+                count = count + 2;
+            end
+            // three words into two, oldest first, which keeps the tree balanced
+            for (step = 0; step < 8; step = step + 1) begin
+                if (count > 2) begin
+                    r = csa37(q[36:0], q[73:37], q[110:74]);
+                    q = q >> 111;
+                    q[37*(count-3) +: 37] = r[36:0];
+                    q[37*(count-2) +: 37] = r[73:37];
+                    count = count - 1;
+                end
+            end
+            pair_point = prefix_add37(q[36:0], q[73:37], y && carry_y);
         end
     endfunction
 
@@ -258,127 +356,231 @@ module hz_refit #(
         end
     endfunction
 
+    // control registers and copies
+
+    reg  [4:0]    batch;
+    reg           spill_busy;
+    reg  [4:0]    batch_next;
+    reg           busy_next;
+    reg           spill_busy_next;
+    wire [START_COPIES-1:0] start_copy;
+    wire [RUN_COPIES-1:0]   active_copy;
+    wire [WRITE_COPIES-1:0] take_write;
+    wire [KEEP_COPIES-1:0]  take_keep;
+    wire [LANES-1:0]        patch_upper;
+    wire [1:0]              step_odd;
+
+    // one always block for each copy, which synthesis keeps apart
+    genvar copy;
+    generate
+        for (copy = 0; copy < START_COPIES; copy = copy + 1) begin : g_start_copy
+            reg held;
+            (* keep *) always @(posedge clk) begin
+                held <= !rst && start_next;
+            end
+            assign start_copy[copy] = held;
+        end
+        for (copy = 0; copy < RUN_COPIES; copy = copy + 1) begin : g_active_copy
+            reg held;
+            (* keep *) always @(posedge clk) begin
+                held <= !rst && (busy_next || spill_busy_next);
+            end
+            assign active_copy[copy] = held;
+        end
+        for (copy = 0; copy < WRITE_COPIES; copy = copy + 1) begin : g_write_copy
+            reg held;
+            (* keep *) always @(posedge clk) begin
+                held <= !rst && start_next && start_corner_write;
+            end
+            assign take_write[copy] = held;
+        end
+        for (copy = 0; copy < KEEP_COPIES; copy = copy + 1) begin : g_keep_copy
+            reg held;
+            (* keep *) always @(posedge clk) begin
+                held <= !rst && start_next && !start_corner_write;
+            end
+            assign take_keep[copy] = held;
+        end
+        for (copy = 0; copy < LANES; copy = copy + 1) begin : g_patch_copy
+            reg held;
+            (* keep *) always @(posedge clk) begin
+                held <= (LANES == 4) ? batch_next[1] : batch_next[0];
+            end
+            assign patch_upper[copy] = held;
+        end
+        for (copy = 0; copy < 2; copy = copy + 1) begin : g_step_copy
+            reg held;
+            (* keep *) always @(posedge clk) begin
+                held <= batch_next[0];
+            end
+            assign step_odd[copy] = held;
+        end
+    endgenerate
+
+    wire          start = start_copy[START_CONTROL];
+    wire          lanes_on = start || busy;
+    wire          running = lanes_on || spill_busy;
+    reg           first;
+    reg           patch_enable;
+    wire [RUN_COPIES-1:0] run = start_copy[RUN_COPIES-1:0] | active_copy;
+    wire [4:0]    read_batch = run[SHARED_RUN] ? batch + 5'd1 : 5'd0;
+    wire          spill_end = spill_busy && (batch == LAST_BATCH);
+
     // slot corner depths, two cycles ahead of the merge
-    wire [23:0] old_d0 = spec_corner[23:0] + {{19{spec_corner_residual[4]}}, spec_corner_residual[4:0]};
-    wire [23:0] old_d7 = spec_corner[47:24] + {{19{spec_corner_residual[9]}}, spec_corner_residual[9:5]};
-    wire [23:0] old_d56 = spec_corner[71:48] + {{19{spec_corner_residual[14]}}, spec_corner_residual[14:10]};
+    wire [23:0] corner_d0 = first_write[0] ? quad_corner[23:0] : open_corner[23:0];
+    wire [23:0] corner_d7 = first_write[1] ? quad_corner[47:24] : open_corner[47:24];
+    wire [23:0] corner_d56 = first_write[2] ? quad_corner[71:48] : open_corner[71:48];
+    wire [25:0] old_d0 = prefix_add26({2'b00, corner_d0}, {{21{corner_residual[4]}}, corner_residual[4:0]}, 1'b0);
+    wire [25:0] old_d7 = prefix_add26({2'b00, corner_d7}, {{21{corner_residual[9]}}, corner_residual[9:5]}, 1'b0);
+    wire [25:0] old_d56 = prefix_add26({2'b00, corner_d56}, {{21{corner_residual[14]}}, corner_residual[14:10]}, 1'b0);
     reg  [71:0] slot_depth;
     reg  [2:0]  slot_written;
     always @(posedge clk) begin
-        slot_depth <= {old_d56, old_d7, old_d0};
-        slot_written <= spec_corner_written;
+        slot_depth <= {old_d56[23:0], old_d7[23:0], old_d0[23:0]};
+        slot_written <= corner_written;
     end
 
-    // fits with and without the quad's corner samples, a cycle ahead of the
-    // merge; the corner depths take the writes of the merge a cycle earlier,
-    // which the registered slot depths do not hold yet
-    wire [23:0] slot_d0 = recent_corner_write[0] ? recent_corner_depth[23:0] : slot_depth[23:0];
-    wire [23:0] slot_d7 = recent_corner_write[1] ? recent_corner_depth[47:24] : slot_depth[47:24];
-    wire [23:0] slot_d56 = recent_corner_write[2] ? recent_corner_depth[71:48] : slot_depth[71:48];
-    wire [2:0]  slot_known = slot_written | recent_corner_write;
-    wire [23:0] keep_d0 = slot_known[0] ? slot_d0 : spec_quad_corner[23:0];
-    wire [23:0] keep_d7 = slot_known[1] ? slot_d7 : spec_quad_corner[47:24];
-    wire [23:0] keep_d56 = slot_known[2] ? slot_d56 : spec_quad_corner[71:48];
-    wire        cover_c0 = spec_quad_pos == 4'd0;
-    wire        cover_c7 = spec_quad_pos == 4'd3;
-    wire        cover_c56 = spec_quad_pos == 4'd12;
-    wire [23:0] write_d0 = cover_c0 ? spec_quad_depth[23:0] : keep_d0;
-    wire [23:0] write_d7 = cover_c7 ? spec_quad_depth[47:24] : keep_d7;
-    wire [23:0] write_d56 = cover_c56 ? spec_quad_depth[71:48] : keep_d56;
+    // quad of the fit, one-hot by copies: 0 to 2 select corner planes, 3 to
+    // 5 corner depths
+    wire [5:0]  fit_move = {6{fit_move_open || (fit_move_ready && fit_enable)}};
+    wire [5:0]  from_w = fit_hold;
+    wire [5:0]  from_f = ~fit_hold & fit_move;
+    wire [5:0]  from_d = ~fit_hold & ~fit_move;
 
-    reg  [95:0] spec_keep;
-    reg  [95:0] spec_write;
-    reg  [2:0]  spec_cover;
+    // fits with and without the quad's corner samples, a cycle ahead of the
+    // merge. A corner is the slot's when written, taking the merge of a cycle
+    // earlier from W, which the registered slot depths do not hold yet, else
+    // the quad's plane at the corner; the fit with the corner samples takes
+    // the quad's depth where the quad covers the corner
+    wire [71:0] keep_corner;
+    wire [71:0] write_corner;
+    genvar corner;
+    generate
+        for (corner = 0; corner < 3; corner = corner + 1) begin : g_corner
+            localparam PLANE_COPY = corner;
+            localparam DEPTH_COPY = corner + 3;
+            wire [23:0] w_depth_value = quad_depth[24*corner +: 24];
+            wire [23:0] slot_value = slot_depth[24*corner +: 24];
+            wire [23:0] w_plane_value = quad_corner[24*corner +: 24];
+            wire [23:0] f_plane_value = f_corner[24*corner +: 24];
+            wire [23:0] d_plane_value = d_corner[24*corner +: 24];
+            wire [23:0] f_depth_value = f_depth[24*corner +: 24];
+            wire [23:0] d_depth_value = d_depth[24*corner +: 24];
+            wire        recent = quad_merge && quad_write[corner] && w_cover[corner];
+            wire        from_slot = !recent && slot_written[corner];
+            wire        unknown = !recent && !slot_written[corner];
+            wire        covered = (from_w[DEPTH_COPY] && w_cover[corner]) || (from_f[DEPTH_COPY] && f_cover[corner])
+                                  || (from_d[DEPTH_COPY] && d_cover[corner]);
+            assign keep_corner[24*corner +: 24] = ({24{recent}} & w_depth_value) | ({24{from_slot}} & slot_value)
+                                                  | ({24{unknown && from_w[PLANE_COPY]}} & w_plane_value)
+                                                  | ({24{unknown && from_f[PLANE_COPY]}} & f_plane_value)
+                                                  | ({24{unknown && from_d[PLANE_COPY]}} & d_plane_value);
+            assign write_corner[24*corner +: 24] =
+                ({24{(covered && from_w[DEPTH_COPY]) || (!covered && recent)}} & w_depth_value)
+                | ({24{covered && from_f[DEPTH_COPY]}} & f_depth_value)
+                | ({24{covered && from_d[DEPTH_COPY]}} & d_depth_value)
+                | ({24{!covered && from_slot}} & slot_value)
+                | ({24{!covered && unknown && from_w[PLANE_COPY]}} & w_plane_value)
+                | ({24{!covered && unknown && from_f[PLANE_COPY]}} & f_plane_value)
+                | ({24{!covered && unknown && from_d[PLANE_COPY]}} & d_plane_value);
+        end
+    endgenerate
+    wire [23:0] keep_d0 = keep_corner[23:0];
+    wire [23:0] keep_d7 = keep_corner[47:24];
+    wire [23:0] keep_d56 = keep_corner[71:48];
+    wire [23:0] write_d0 = write_corner[23:0];
+    wire [23:0] write_d7 = write_corner[47:24];
+    wire [23:0] write_d56 = write_corner[71:48];
+
+    // the fits leave this cycle as carry-save pairs
+    reg  [23:0] keep_base;
+    reg  [62:0] keep_pair_x;
+    reg  [62:0] keep_pair_y;
+    reg  [23:0] write_base;
+    reg  [62:0] write_pair_x;
+    reg  [62:0] write_pair_y;
     always @(posedge clk) begin
-        spec_keep <= {slope(keep_d0, keep_d56), slope(keep_d0, keep_d7), ~keep_d0[23], keep_d0[22:0], 8'd0};
-        spec_write <= {slope(write_d0, write_d56), slope(write_d0, write_d7), ~write_d0[23], write_d0[22:0], 8'd0};
-        spec_cover <= {cover_c56, cover_c7, cover_c0};
+        keep_base <= keep_d0;
+        keep_pair_x <= fit_pair(keep_d0, keep_d7);
+        keep_pair_y <= fit_pair(keep_d0, keep_d56);
+        write_base <= write_d0;
+        write_pair_x <= fit_pair(write_d0, write_d7);
+        write_pair_y <= fit_pair(write_d0, write_d56);
     end
 
     // both fits again in the merge cycle, beside their first batch
     reg  [95:0] ahead_keep;
     reg  [95:0] ahead_write;
-    reg  [2:0]  ahead_cover;
     always @(posedge clk) begin
-        ahead_keep <= spec_keep;
-        ahead_write <= spec_write;
-        ahead_cover <= spec_cover;
+        ahead_keep <= {pair_slope(keep_pair_y), pair_slope(keep_pair_x), ~keep_base[23], keep_base[22:0], 8'd0};
+        ahead_write <= {pair_slope(write_pair_y), pair_slope(write_pair_x), ~write_base[23], write_base[22:0], 8'd0};
     end
 
-    // fit selected by the registered write bits of the corner sample
-    wire        corner_written = (ahead_cover[0] && quad_write[0]) || (ahead_cover[1] && quad_write[1])
-                                 || (ahead_cover[2] && quad_write[2]);
-    wire [95:0] fit_next = corner_written ? ahead_write : ahead_keep;
-    wire [95:0] fit_plane = start[3] ? fit_next : {fit_dzdy, fit_dzdx, fit_base};
+    // fit selected by the registered corner write, for the start cycle
+    wire [95:0] fit_next = ({{32{take_write[LANES+2]}}, {32{take_write[LANES+1]}}, {32{take_write[LANES]}}}
+                            & ahead_write)
+                           | ({{32{!take_write[LANES+2]}}, {32{!take_write[LANES+1]}}, {32{!take_write[LANES]}}}
+                              & ahead_keep);
 
-    reg  [4:0]    batch;
-    reg           spill_busy;
-    wire [3:0]    patch_pos = quad_pos;
-    wire [3:0]    patch_write = spill_busy && loaded ? 4'd0 : quad_write;
-    wire          lanes_on = start[0] || busy;
-    wire          running = lanes_on || spill_busy;
-    reg           spill_first;
-    wire          first = start[2] || spill_first;
-    wire [4:0]    lane_batch = start[0] ? 5'd0 : batch;
-    wire [4:0]    next_batch = lane_batch + 5'd1;
+    // slot plane for the first batch of the old plane
+    wire [95:0] slot_plane = {first_write[5] ? quad_plane[95:64] : open_plane[95:64],
+                              first_write[4] ? quad_plane[63:32] : open_plane[63:32],
+                              first_write[3] ? quad_plane[31:0] : open_plane[31:0]};
+
+    // slopes of the slot plane a cycle later, beside the first batch made from
+    // that plane, for the steps of the old plane's lanes
+    reg  [63:0] old_slopes;
+    always @(posedge clk) begin
+        old_slopes <= slot_plane[95:32];
+    end
 
     // samples written by the overflowing quad
-    reg [63:0] write_mask;
+    wire [3:0]  patch_write = spill_busy && loaded ? 4'd0 : quad_write;
+    reg  [63:0] write_mask;
     integer k;
     always @(*) begin
         write_mask = 64'd0;
         for (k = 0; k < 4; k = k + 1) begin
             if (patch_write[k]) begin
-                write_mask[{patch_pos[3:2], k[1], patch_pos[1:0], k[0]}] = 1'b1;
+                write_mask[{quad_pos[3:2], k[1], quad_pos[1:0], k[0]}] = 1'b1;
             end
         end
     end
 
-    // plane steps from one batch to the next (step), from the first batch to
-    // the second (first_step) and to the third (double_step); the row step
-    // back of the new plane is registered, since the lanes need it from the
-    // third batch on
+    // plane steps. The old plane's lanes hold the raw value of the next batch,
+    // loaded from the slot plane while idle, so they step from the batch after
+    // theirs; the new plane's lanes hold the raw value of their own batch and
+    // take the first step from the start cycle's fit. The row step back of the
+    // new plane is registered in the start cycle, for the second batch
     wire [36:0] old_step;
     wire [36:0] new_step;
-    wire [36:0] old_first_step;
-    wire [36:0] new_first_step;
-    wire [36:0] old_double_step;
-    wire [36:0] new_double_step;
     generate
         if (LANES == 4) begin : g_step_half
-            wire [36:0] old_dx4 = {{3{slot_plane[63]}}, slot_plane[63:32], 2'b00};
-            wire [36:0] new_dx4 = {{3{fit_plane[63]}}, fit_plane[63:32], 2'b00};
+            wire [36:0] old_dx4 = {{3{old_slopes[31]}}, old_slopes[31:0], 2'b00};
+            wire [36:0] new_dx4 = {{3{fit_dzdx[31]}}, fit_dzdx, 2'b00};
+            wire [36:0] next_dx4 = {{3{fit_next[63]}}, fit_next[63:32], 2'b00};
             reg  [36:0] old_back;
             reg  [36:0] new_back;
             always @(posedge clk) begin
-                old_back <= {{5{slot_plane[95]}}, slot_plane[95:64]} - old_dx4;
-                new_back <= {{5{fit_dzdy[31]}}, fit_dzdy} - {{3{fit_dzdx[31]}}, fit_dzdx, 2'b00};
+                old_back <= prefix_add37({{5{old_slopes[63]}}, old_slopes[63:32]}, ~old_dx4, 1'b1);
+                if (start) begin
+                    new_back <= prefix_add37({{5{fit_next[95]}}, fit_next[95:64]}, ~next_dx4, 1'b1);
+                end
             end
-            assign old_step = lane_batch[0] ? old_dx4 : old_back;
-            assign new_step = lane_batch[0] ? new_dx4 : new_back;
-            assign old_first_step = old_dx4;
-            assign new_first_step = new_dx4;
-            assign old_double_step = {{5{slot_plane[95]}}, slot_plane[95:64]};
-            assign new_double_step = {{5{fit_plane[95]}}, fit_plane[95:64]};
+            assign old_step = (run[SHARED_RUN] && !step_odd[0]) ? old_back : old_dx4;
+            assign new_step = start_copy[START_STEP] ? next_dx4 : (step_odd[1] ? new_back : new_dx4);
         end else if (LANES == 16) begin : g_step_two
-            assign old_step = {{4{slot_plane[95]}}, slot_plane[95:64], 1'b0};
-            assign new_step = {{4{fit_plane[95]}}, fit_plane[95:64], 1'b0};
-            assign old_first_step = old_step;
-            assign new_first_step = new_step;
-            assign old_double_step = {{3{slot_plane[95]}}, slot_plane[95:64], 2'b00};
-            assign new_double_step = {{3{fit_plane[95]}}, fit_plane[95:64], 2'b00};
+            assign old_step = {{4{old_slopes[63]}}, old_slopes[63:32], 1'b0};
+            assign new_step = start_copy[START_STEP] ? {{4{fit_next[95]}}, fit_next[95:64], 1'b0}
+                                                    : {{4{fit_dzdy[31]}}, fit_dzdy, 1'b0};
         end else begin : g_step_row
-            assign old_step = {{5{slot_plane[95]}}, slot_plane[95:64]};
-            assign new_step = {{5{fit_plane[95]}}, fit_plane[95:64]};
-            assign old_first_step = old_step;
-            assign new_first_step = new_step;
-            assign old_double_step = {{4{slot_plane[95]}}, slot_plane[95:64], 1'b0};
-            assign new_double_step = {{4{fit_plane[95]}}, fit_plane[95:64], 1'b0};
+            assign old_step = {{5{old_slopes[63]}}, old_slopes[63:32]};
+            assign new_step = start_copy[START_STEP] ? {{5{fit_next[95]}}, fit_next[95:64]}
+                                                    : {{5{fit_dzdy[31]}}, fit_dzdy};
         end
     endgenerate
 
     reg  [LANES-1:0]   fold_written;
-    reg  [LANES-1:0]   fold_fits;
     reg  [4:0]         fold_residual [0:LANES-1];
     reg                fold_valid;
 
@@ -396,93 +598,97 @@ module hz_refit #(
             localparam integer Y0 = g / 8;
             localparam [2:0] LANE_X = X0[2:0];
             localparam LANE_Y = (Y0 == 1);
+            localparam [5:0] LANE_INDEX = g;
 
-            // first batch of both fits and of the slot plane, one cycle ahead.
-            // the slot plane holds for two cycles before the lanes start, so the
-            // raw point beside its rounded copy is of the same plane
-            wire [36:0] keep_point = plane_point(spec_keep, LANE_X, LANE_Y);
-            wire [36:0] write_point = plane_point(spec_write, LANE_X, LANE_Y);
+            // first batch of both fits and of the slot plane, one cycle ahead
             reg  [36:0] keep_value;
             reg  [36:0] write_value;
-            reg  [23:0] keep_round;
-            reg  [23:0] write_round;
             reg  [36:0] slot_point;
-            reg  [23:0] slot_round;
             always @(posedge clk) begin
-                keep_value <= keep_point;
-                write_value <= write_point;
-                keep_round <= round_clamp(keep_point);
-                write_round <= round_clamp(write_point);
+                keep_value <= pair_point(keep_base, keep_pair_x, keep_pair_y, LANE_X, LANE_Y);
+                write_value <= pair_point(write_base, write_pair_x, write_pair_y, LANE_X, LANE_Y);
                 slot_point <= plane_point(slot_plane, LANE_X, LANE_Y);
-                slot_round <= round_clamp(slot_point);
             end
 
-            // each plane as the rounded value of this batch and the raw value of
-            // the next; the first batch starts from the values made ahead
+            // old plane: rounded value of this batch and raw value of the next
             reg  [36:0] value_old;
-            reg  [36:0] value_new;
             reg  [23:0] round_old;
-            reg  [23:0] round_new;
-            wire [36:0] start_new = corner_written ? write_value : keep_value;
-            wire [23:0] start_round_new = corner_written ? write_round : keep_round;
-            wire [23:0] old_plane = first ? slot_round : round_old;
-            wire [23:0] new_plane = start[1] ? start_round_new : round_new;
-            wire [36:0] old_ahead = first ? prefix_add37(slot_point, old_first_step, 1'b0) : value_old;
-            wire [36:0] new_ahead = start[1] ? prefix_add37(start_new, new_first_step, 1'b0) : value_new;
-            wire [36:0] old_sum = first ? prefix_add37(slot_point, old_double_step, 1'b0)
-                                        : prefix_add37(value_old, old_step, 1'b0);
-            wire [36:0] new_sum = start[1] ? prefix_add37(start_new, new_double_step, 1'b0)
-                                        : prefix_add37(value_new, new_step, 1'b0);
+            wire [36:0] old_value = run[g] ? value_old : slot_point;
             always @(posedge clk) begin
-                if (running) begin
-                    value_old <= old_sum;
-                    round_old <= round_clamp(old_ahead);
-                end
-                if (lanes_on) begin
-                    value_new <= new_sum;
-                    round_new <= round_clamp(new_ahead);
-                end
+                round_old <= round_clamp(old_value);
+                value_old <= prefix_add37(old_value, old_step, 1'b0);
             end
 
-            // slot residual, written bit and patch of the next batch, read ahead
-            wire [5:0]  index = lane_batch[3:0] * LANES[5:0] + g[5:0];
-            wire [5:0]  next_index = next_batch[3:0] * LANES[5:0] + g[5:0];
+            // new plane: raw value of this batch, the first batch from the fit
+            // that the corner write selects
+            reg  [36:0] value_new;
+            wire [36:0] new_value = ({37{take_write[g]}} & write_value) | ({37{take_keep[g]}} & keep_value)
+                                    | ({37{!start_copy[START_NEW+g]}} & value_new);
+            always @(posedge clk) begin
+                value_new <= prefix_add37(new_value, new_step, 1'b0);
+            end
+
+            // slot residual and written bit of this batch, read a batch ahead
+            // and for the first batch while idle; the patch bit of the first
+            // batch comes from W in its own cycle
+            wire [5:0]  read_index = read_batch[3:0] * LANES[5:0] + LANE_INDEX;
             reg  [4:0]  residual_ahead;
             reg         written_ahead;
             reg         patched_ahead;
             always @(posedge clk) begin
-                if (running) begin
-                    residual_ahead <= slot_residual[5*next_index +: 5];
-                    written_ahead <= slot_mask[next_index];
-                    patched_ahead <= write_mask[next_index];
-                end
+                residual_ahead <= slot_residual[5*read_index +: 5];
+                written_ahead <= slot_mask[read_index];
+                patched_ahead <= write_mask[read_index];
             end
-            wire [4:0]  slot_value_residual = first ? slot_residual[5*g +: 5] : residual_ahead;
-            wire        slot_written_bit = first ? slot_mask[g] : written_ahead;
-            wire        patched = first ? write_mask[g] : patched_ahead;
-            wire [1:0]  patch_sample = {index[3], index[0]};
+            wire        patch_first = quad_place[LANE_INDEX[2:1]] && quad_write[{LANE_INDEX[3], LANE_INDEX[0]}]
+                                      && patch_enable;
+            wire        patched = first ? patch_first : patched_ahead;
+            wire [1:0]  patch_sample = {(LANES == 16) ? LANE_INDEX[3] : patch_upper[g], LANE_INDEX[0]};
             wire [23:0] patched_depth = quad_depth[24*patch_sample +: 24];
 
-            // r' = known + r - new plane as one carry-save row; the fit check
-            // tests the row's top bits for a sum of 0 or -1 with no carry chain
-            wire [23:0] known_depth = patched ? patched_depth : old_plane;
-            wire [4:0]  known_residual = patched ? 5'd0 : slot_value_residual;
-            wire [25:0] term_a = {2'b00, known_depth};
-            wire [25:0] term_b = {{21{known_residual[4]}}, known_residual};
-            wire [25:0] term_c = ~{2'b00, new_plane};
-            wire [25:0] row_sum = term_a ^ term_b ^ term_c;
-            wire [24:0] row_carry = (term_a[24:0] & term_b[24:0]) | (term_a[24:0] & term_c[24:0])
-                                    | (term_b[24:0] & term_c[24:0]);
-            wire [4:0]  low_sum = {1'b0, row_sum[3:0]} + {1'b0, row_carry[2:0], 1'b0} + 5'd1;
+            // known depth: old plane plus residual, or the quad's depth
+            wire [23:0] known_depth = patched ? patched_depth : round_old;
+            wire [4:0]  known_residual = patched ? 5'd0 : residual_ahead;
+
+            // r' = known + r - new plane. In range, the new plane is the raw
+            // value's bits 31:8 less the tie to even, as one carry-save row
+            // whose top bits are tested for 0 or -1 with no carry chain; the
+            // row is made for both known depths and selected after. A clamped
+            // plane (0 or the top depth) is tested on known + r alone
+            wire [23:0] whole = new_value[31:8];
+            wire        tie_odd = new_value[8] && (new_value[7:0] == 8'd0);
+            wire        clamp_low = new_value[36];
+            wire        clamp_high = !new_value[36] && (|new_value[35:32]);
+            wire [25:0] term_a = {2'b00, round_old};
+            wire [25:0] term_b = {{21{residual_ahead[4]}}, residual_ahead};
+            wire [25:0] term_c = ~{2'b00, whole};
+            wire [25:0] term_quad = {2'b00, patched_depth};
+            wire [25:0] row_sum = patched ? (term_quad ^ term_c) : (term_a ^ term_b ^ term_c);
+            wire [24:0] row_carry = patched ? (term_quad[24:0] & term_c[24:0])
+                                            : ((term_a[24:0] & term_b[24:0]) | (term_a[24:0] & term_c[24:0])
+                                               | (term_b[24:0] & term_c[24:0]));
+            wire [4:0]  low_sum = {1'b0, row_sum[3:0]} + {1'b0, row_carry[2:0], 1'b0} + {3'd0, tie_odd, !tie_odd};
             wire        carry_four = low_sum[4];
-            wire        fits = sum_is_zero22(row_sum[25:4], row_carry[24:3], carry_four)
-                               || sum_is_ones22(row_sum[25:4], row_carry[24:3], carry_four);
+            wire        fits_mid = sum_is_zero22(row_sum[25:4], row_carry[24:3], carry_four)
+                                   || sum_is_ones22(row_sum[25:4], row_carry[24:3], carry_four);
+            wire [4:0]  residual_mid = {row_sum[4] ^ row_carry[3] ^ carry_four, low_sum[3:0]};
+            wire [6:0]  known_low = {2'b00, known_depth[4:0]} + {{2{known_residual[4]}}, known_residual};
+            wire        fits_low = (known_depth[23:5] == 19'd0) && ($signed(known_low) < 7'sd16);
+            wire        fits_high = (&known_depth[23:5]) && ($signed(known_low) >= 7'sd15);
 
             always @(*) begin
-                lane_new_plane[g] = new_plane;
-                lane_written[g] = slot_written_bit || patched;
-                lane_fits[g] = fits;
-                lane_residual[g] = {row_sum[4] ^ row_carry[3] ^ carry_four, low_sum[3:0]};
+                lane_new_plane[g] = round_clamp(new_value);
+                lane_written[g] = written_ahead || patched;
+                if (clamp_low) begin
+                    lane_fits[g] = fits_low;
+                    lane_residual[g] = known_low[4:0];
+                end else if (clamp_high) begin
+                    lane_fits[g] = fits_high;
+                    lane_residual[g] = known_low[4:0] + 5'd1;
+                end else begin
+                    lane_fits[g] = fits_mid;
+                    lane_residual[g] = residual_mid;
+                end
                 lane_old_depth[g] = lane_written[g]
                                     ? known_depth + {{19{known_residual[4]}}, known_residual}
                                     : clear_depth;
@@ -490,7 +696,6 @@ module hz_refit #(
 
             always @(posedge clk) begin
                 fold_written[g] <= lane_written[g];
-                fold_fits[g] <= lane_fits[g];
                 fold_residual[g] <= lane_residual[g];
             end
         end
@@ -500,7 +705,6 @@ module hz_refit #(
     // each sample has a constant lane and batch, so every write is a fixed slice.
     // the last batch reaches the slot straight from the lanes, so the load
     // happens in the last lane cycle
-    integer lane_second;
     reg  [319:0] new_residual;
     genvar sample;
     generate
@@ -510,7 +714,7 @@ module hz_refit #(
             localparam [4:0] SAMPLE_BATCH_INDEX = SAMPLE_BATCH[4:0];
             wire [4:0] lane_value = lane_written[SAMPLE_LANE] ? lane_residual[SAMPLE_LANE] : 5'd0;
             always @(posedge clk) begin
-                if (lanes_on && (lane_batch == SAMPLE_BATCH_INDEX)) begin
+                if (lanes_on && (batch == SAMPLE_BATCH_INDEX)) begin
                     new_residual[5*sample +: 5] <= lane_value;
                 end
             end
@@ -521,55 +725,65 @@ module hz_refit #(
             end
         end
     endgenerate
-    // range and fit check, folded one cycle after the lanes
-    reg  [4:0] rmin;
-    reg  [4:0] rmax;
-    reg        fail;
-    reg  [4:0] lane_min [0:LANES-1];
-    reg  [4:0] lane_max [0:LANES-1];
-    reg        lane_fail;
-    reg  [4:0] rmin_next;
-    reg  [4:0] rmax_next;
-    reg  [4:0] rmin_held;
-    reg  [4:0] rmax_held;
-    reg        fold_first;
-    integer step;
-    integer pair;
+    // range, folded one cycle after the lanes, over the lanes and the range
+    // so far with every pair compared at once: a value is the minimum when it
+    // is below every value before it and not above any after it
+    localparam VALUES = LANES + 1;
+    reg  [4:0]         rmin;
+    reg  [4:0]         rmax;
+    reg                fold_first;
+    reg  [5*VALUES-1:0] low_value;
+    reg  [5*VALUES-1:0] high_value;
+    reg  [4:0]         rmin_next;
+    reg  [4:0]         rmax_next;
+    reg                low_first;
+    reg                high_first;
+    integer first_value;
+    integer second_value;
     always @(*) begin
-        lane_fail = 1'b0;
-        for (lane_second = 0; lane_second < LANES; lane_second = lane_second + 1) begin
-            lane_min[lane_second] = 5'd15;
-            lane_max[lane_second] = 5'd16;
-            if (fold_valid && fold_written[lane_second]) begin
-                lane_min[lane_second] = fold_residual[lane_second];
-                lane_max[lane_second] = fold_residual[lane_second];
-                if (!fold_fits[lane_second]) begin
-                    lane_fail = 1'b1;
-                end
+        for (first_value = 0; first_value < LANES; first_value = first_value + 1) begin
+            low_value[5*first_value +: 5] = 5'd15;
+            high_value[5*first_value +: 5] = 5'd16;
+            if (fold_valid && fold_written[first_value]) begin
+                low_value[5*first_value +: 5] = fold_residual[first_value];
+                high_value[5*first_value +: 5] = fold_residual[first_value];
             end
         end
-
-        // lane_second minimum and maximum as a tree
-        for (step = 1; step < LANES; step = step * 2) begin
-            for (pair = 0; pair + step < LANES; pair = pair + 2 * step) begin
-                if ($signed(lane_min[pair + step]) < $signed(lane_min[pair])) begin
-                    lane_min[pair] = lane_min[pair + step];
-                end
-                if ($signed(lane_max[pair + step]) > $signed(lane_max[pair])) begin
-                    lane_max[pair] = lane_max[pair + step];
+        low_value[5*LANES +: 5] = fold_first ? 5'd15 : rmin;
+        high_value[5*LANES +: 5] = fold_first ? 5'd16 : rmax;
+        rmin_next = 5'd0;
+        rmax_next = 5'd0;
+        for (first_value = 0; first_value < VALUES; first_value = first_value + 1) begin
+            low_first = 1'b1;
+            high_first = 1'b1;
+            for (second_value = 0; second_value < VALUES; second_value = second_value + 1) begin
+                if (second_value < first_value) begin
+                    if ($signed(low_value[5*first_value +: 5]) >= $signed(low_value[5*second_value +: 5])) begin
+                        low_first = 1'b0;
+                    end
+                    if ($signed(high_value[5*first_value +: 5]) <= $signed(high_value[5*second_value +: 5])) begin
+                        high_first = 1'b0;
+                    end
+                end else if (second_value > first_value) begin
+                    if ($signed(low_value[5*first_value +: 5]) > $signed(low_value[5*second_value +: 5])) begin
+                        low_first = 1'b0;
+                    end
+                    if ($signed(high_value[5*first_value +: 5]) < $signed(high_value[5*second_value +: 5])) begin
+                        high_first = 1'b0;
+                    end
                 end
             end
+            if (low_first) begin
+                rmin_next = rmin_next | low_value[5*first_value +: 5];
+            end
+            if (high_first) begin
+                rmax_next = rmax_next | high_value[5*first_value +: 5];
+            end
         end
-        rmin_held = fold_first ? 5'd15 : rmin;
-        rmax_held = fold_first ? 5'd16 : rmax;
-        rmin_next = ($signed(lane_min[0]) < $signed(rmin_held)) ? lane_min[0] : rmin_held;
-        rmax_next = ($signed(lane_max[0]) > $signed(rmax_held)) ? lane_max[0] : rmax_held;
     end
 
-    assign last = busy && (batch == LAST_BATCH);
     assign new_rmin = rmin_next;
     assign new_rmax = rmax_next;
-    wire   spill_end = spill_busy && (batch == LAST_BATCH);
 
     // a batch that fits every written sample
     reg batch_fits;
@@ -613,75 +827,80 @@ module hz_refit #(
         spill_batch <= batch;
     end
 
-    // control
+    // control; the batch counter is zero whenever the lanes are idle
+    always @(*) begin
+        batch_next = batch;
+        busy_next = busy;
+        spill_busy_next = spill_busy;
+        if (start) begin
+            busy_next = 1'b1;
+            batch_next = 5'd1;
+        end else if (spill_start) begin
+            spill_busy_next = 1'b1;
+            batch_next = 5'd0;
+        end else if (last) begin
+            busy_next = 1'b0;
+            batch_next = 5'd0;
+        end else if (spill_end) begin
+            spill_busy_next = 1'b0;
+            batch_next = 5'd0;
+        end else if (running) begin
+            batch_next = batch + 5'd1;
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             busy <= 1'b0;
             spill_busy <= 1'b0;
             batch <= 5'd0;
+            last <= 1'b0;
             fold_valid <= 1'b0;
             fold_first <= 1'b0;
-            spill_first <= 1'b0;
+            first <= 1'b0;
+            patch_enable <= 1'b1;
             load_ok <= 1'b0;
             fail_last <= 1'b0;
             loaded <= 1'b0;
         end else begin
+            busy <= busy_next;
+            spill_busy <= spill_busy_next;
+            batch <= batch_next;
+            last <= busy_next && (batch_next == LAST_BATCH);
             fold_valid <= lanes_on;
-            fold_first <= start[0];
-            spill_first <= spill_start;
+            fold_first <= start;
+            first <= start_next || spill_start;
+            patch_enable <= !(spill_busy_next && (last ? load_ok : loaded));
             fail_last <= last && !batch_fits;
-            if (start[0]) begin
-                load_ok <= batch_fits;
-            end else if (busy) begin
-                load_ok <= load_ok && batch_fits;
-            end
+            // read only in the last lane cycle, so left to run while idle
+            load_ok <= (start || load_ok) && batch_fits;
             if (last) begin
                 loaded <= load_ok;
             end
-            if (start[0]) begin
-                busy <= 1'b1;
-                batch <= 5'd1;
-            end else if (spill_start) begin
-                spill_busy <= 1'b1;
-                batch <= 5'd0;
-            end else if (last) begin
-                busy <= 1'b0;
-                batch <= 5'd0;
-            end else if (spill_end) begin
-                spill_busy <= 1'b0;
-                batch <= 5'd0;
-            end else if (running) begin
-                batch <= batch + 5'd1;
-            end
         end
     end
 
     always @(posedge clk) begin
-        if (start[3]) begin
+        if (start) begin
             fit_base <= fit_next[31:0];
             fit_dzdx <= fit_next[63:32];
             fit_dzdy <= fit_next[95:64];
-        end
-    end
-
-    always @(posedge clk) begin
-        if (start[3]) begin
             new_mask <= write_mask | slot_mask;
         end
     end
 
     // corners of the new plane, taken on the way
     always @(posedge clk) begin
-        if (lanes_on && (lane_batch == 5'd0)) begin
+        if (lanes_on && (batch == 5'd0)) begin
             fit_corner[23:0] <= lane_new_plane[0];
         end
-        if (lanes_on && (lane_batch == BATCH_C7)) begin
+        if (lanes_on && (batch == BATCH_C7)) begin
             fit_corner[47:24] <= lane_new_plane[(7 % LANES)];
         end
-        if (lanes_on && (lane_batch == BATCH_C56)) begin
+        if (lanes_on && (batch == BATCH_C56)) begin
             fit_corner[71:48] <= lane_new_plane[(56 % LANES)];
         end
-        if (lanes_on && (lane_batch == BATCH_C63)) begin
+        if (lanes_on && (batch == BATCH_C63)) begin
             fit_corner[95:72] <= lane_new_plane[(63 % LANES)];
         end
     end
@@ -691,7 +910,6 @@ module hz_refit #(
         if (fold_valid) begin
             rmin <= rmin_next;
             rmax <= rmax_next;
-            fail <= (fail && !fold_first) || lane_fail;
         end
     end
 
