@@ -96,42 +96,24 @@ module hz_merge #(
     localparam [1:0] NS_READ = 2'd1;
     localparam [1:0] NS_FULL = 2'd2;
 
-    localparam [36:0] PLANE_OFFSET = 37'h0080000080;
-    localparam [36:0] POINT_OFFSET = 37'h008000007f;
+    // plane sources of the base point unit, one-hot
+    localparam [6:0] SOURCE_OPEN = 7'b0000001;
+    localparam [6:0] SOURCE_FIT = 7'b0000010;
+    localparam [6:0] SOURCE_WRITER = 7'b0000100;
+    localparam [6:0] SOURCE_NEXT = 7'b0001000;
+    localparam [6:0] SOURCE_D = 7'b0010000;
+    localparam [6:0] SOURCE_F = 7'b0100000;
+    localparam [6:0] SOURCE_E = 7'b1000000;
 
-    // low bits of the widest sum
-    function [32:0] prefix_add33;
-        input [32:0] a;
-        input [32:0] b;
-        input        carry;
-        reg   [38:0] sum;
-        begin
-            sum = prefix_add39({6'd0, a}, {6'd0, b}, carry);
-            prefix_add33 = sum[32:0];
-        end
-    endfunction
-
-    // low bits of the widest sum
+    // parallel-prefix (Kogge-Stone) sum of two 37-bit words and a carry in
     function [36:0] prefix_add37;
         input [36:0] a;
         input [36:0] b;
         input        carry;
-        reg   [38:0] sum;
-        begin
-            sum = prefix_add39({2'd0, a}, {2'd0, b}, carry);
-            prefix_add37 = sum[36:0];
-        end
-    endfunction
-
-    // parallel-prefix (Kogge-Stone) sum of two 39-bit words and a carry in
-    function [38:0] prefix_add39;
-        input [38:0] a;
-        input [38:0] b;
-        input        carry;
-        reg   [38:0] g;
-        reg   [38:0] p;
-        reg   [38:0] h;
-        reg   [38:0] t;
+        reg   [36:0] g;
+        reg   [36:0] p;
+        reg   [36:0] h;
+        reg   [36:0] t;
         integer level;
         integer bit_index;
         begin
@@ -140,13 +122,27 @@ module hz_merge #(
             g[0] = g[0] | (p[0] & carry);
             h = g;
             t = p;
-            for (level = 1; level < 39; level = level * 2) begin
-                for (bit_index = 38; bit_index >= level; bit_index = bit_index - 1) begin
+            for (level = 1; level < 37; level = level * 2) begin
+                for (bit_index = 36; bit_index >= level; bit_index = bit_index - 1) begin
                     h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
                     t[bit_index] = t[bit_index] & t[bit_index - level];
                 end
             end
-            prefix_add39 = p ^ {h[37:0], carry};
+            prefix_add37 = p ^ {h[35:0], carry};
+        end
+    endfunction
+
+    // carry-save row: sum and carry of three words
+    function [73:0] csa37;
+        input [36:0] a;
+        input [36:0] b;
+        input [36:0] c;
+        reg   [36:0] s;
+        reg   [35:0] m;
+        begin
+            s = a ^ b ^ c;
+            m = (a[35:0] & b[35:0]) | (a[35:0] & c[35:0]) | (b[35:0] & c[35:0]);
+            csa37 = {m, 1'b0, s};
         end
     endfunction
 
@@ -166,135 +162,199 @@ module hz_merge #(
         end
     endfunction
 
-    // in_range multiples of a slope
-    function [36:0] times;
-        input [31:0] slope;
-        input [2:0]  factor;
-        reg   [36:0] wide;
-        begin
-            wide = {{5{slope[31]}}, slope};
-            times = (factor[0] ? wide : 37'd0)
-                    + (factor[1] ? {wide[35:0], 1'b0} : 37'd0)
-                    + (factor[2] ? {wide[34:0], 2'b0} : 37'd0);
-        end
-    endfunction
-
-    // corners 0, 7, 56 and 63
-    function [95:0] plane_corners;
-        input [95:0] plane;
-        reg   [36:0] w0;
-        reg   [36:0] w7;
-        reg   [36:0] w56;
-        reg   [36:0] w63;
-        begin
-            w0 = {{5{plane[31]}}, plane[31:0]} + PLANE_OFFSET;
-            w7 = w0 + times(plane[63:32], 3'd7);
-            w56 = w0 + times(plane[95:64], 3'd7);
-            w63 = w7 + times(plane[95:64], 3'd7);
-            plane_corners = {round_clamp(w63), round_clamp(w56), round_clamp(w7), round_clamp(w0)};
-        end
-    endfunction
-
-    // carry-save row: sum and carry of three words
-    function [73:0] csa37;
+    // round_clamp of a + b + carry. Bits 36 to 32 of the sum are zero exactly when
+    // each sees the carry that the bit below makes, so the clamp waits on bit 32 only
+    function [23:0] round_clamp_sum;
         input [36:0] a;
         input [36:0] b;
-        input [36:0] c;
-        reg   [36:0] s;
-        reg   [35:0] m;
+        input        carry;
+        reg   [36:0] w;
+        reg          in_range;
         begin
-            s = a ^ b ^ c;
-            m = (a[35:0] & b[35:0]) | (a[35:0] & c[35:0]) | (b[35:0] & c[35:0]);
-            csa37 = {m, 1'b0, s};
+            w = prefix_add37(a, b, carry);
+            in_range = (((a[36:33] ^ b[36:33]) ^ (a[35:32] | b[35:32])) == 4'd0) && !w[32];
+            if (in_range) begin
+                round_clamp_sum = {w[31:9], w[8] && (w[7:0] != 8'd0)};
+            end else if (w[36]) begin
+                round_clamp_sum = 24'd0;
+            end else begin
+                round_clamp_sum = 24'hffffff;
+            end
         end
     endfunction
 
-    // plane plus 127 at the quad's sample 0, one below the rounding offset so that
-    // the sample sums need no second increment
-    function [36:0] base_point;
+    // corners 0, 7, 56 and 63, each from one carry-save tree and one adder;
+    // seven slopes are eight less one
+    function [95:0] plane_corners;
         input [95:0] plane;
-        input [3:0]  pos;
-        reg   [36:0] b;
-        reg   [35:0] dx;
-        reg   [35:0] dy;
-        reg   [73:0] r1;
-        reg   [73:0] r2;
-        reg   [73:0] r3;
-        reg   [73:0] r4;
+        reg   [36:0] base;
+        reg   [36:0] dx_eight;
+        reg   [36:0] dx_less;
+        reg   [36:0] dy_eight;
+        reg   [36:0] dy_less;
+        reg   [73:0] row_x;
+        reg   [73:0] row_x_round;
+        reg   [73:0] row_y;
+        reg   [73:0] row_y_round;
+        reg   [73:0] row_y_alone;
+        reg   [73:0] row_xy;
+        reg   [73:0] row_xy_round;
         begin
-            b = {{5{plane[31]}}, plane[31:0]};
-            dx = {{4{plane[63]}}, plane[63:32]};
-            dy = {{4{plane[95]}}, plane[95:64]};
-            r1 = csa37(b, POINT_OFFSET, pos[0] ? {dx[35:0], 1'b0} : 37'd0);
-            r2 = csa37(pos[1] ? {dx[34:0], 2'b0} : 37'd0, pos[2] ? {dy[35:0], 1'b0} : 37'd0,
-                       pos[3] ? {dy[34:0], 2'b0} : 37'd0);
-            r3 = csa37(r1[36:0], r1[73:37], r2[36:0]);
-            r4 = csa37(r3[36:0], r3[73:37], r2[73:37]);
-            base_point = prefix_add37(r4[36:0], r4[73:37], 1'b0);
+            base = {5'd0, ~plane[31], plane[30:0]};
+            dx_eight = {{2{plane[63]}}, plane[63:32], 3'd0};
+            dx_less = ~{{5{plane[63]}}, plane[63:32]};
+            dy_eight = {{2{plane[95]}}, plane[95:64], 3'd0};
+            dy_less = ~{{5{plane[95]}}, plane[95:64]};
+            row_x = csa37(base, dx_eight, dx_less);
+            row_x_round = csa37(row_x[36:0], row_x[73:37], 37'd128);
+            row_y = csa37(base, dy_eight, dy_less);
+            row_y_round = csa37(row_y[36:0], row_y[73:37], 37'd128);
+            row_y_alone = csa37(dy_eight, dy_less, 37'd130);
+            row_xy = csa37(row_x[36:0], row_x[73:37], row_y_alone[36:0]);
+            row_xy_round = csa37(row_xy[36:0], row_xy[73:37], row_y_alone[73:37]);
+            plane_corners = {round_clamp_sum(row_xy_round[36:0], row_xy_round[73:37], 1'b0),
+                             round_clamp_sum(row_y_round[36:0], row_y_round[73:37], 1'b1),
+                             round_clamp_sum(row_x_round[36:0], row_x_round[73:37], 1'b1),
+                             round_clamp(base + 37'd128)};
         end
     endfunction
 
-    // depth minus the rounded and clamped plane, held to -17 (below -16) up to 16 (above 15);
-    // one carry chain gives the difference before rounding and clamping, which are
-    // resolved from its top bits and the low bits of the depth
+    // plane plus 2^31 at samples 0 and 2 of the quad, from the slope terms that the
+    // position selects; each point is a 32-bit sum, its carry out and the top five
+    // bits, and the difference adds the carry, so no carry chain crosses bit 31 here
+    function [75:0] base_points;
+        input [95:0] plane;
+        input [36:0] x_two;
+        input [36:0] x_four;
+        input [36:0] y_two;
+        input [36:0] y_four;
+        reg   [36:0] base;
+        reg   [36:0] y_one;
+        reg   [73:0] row_x;
+        reg   [73:0] row_y;
+        reg   [73:0] row_top;
+        reg   [73:0] row_top_last;
+        reg   [73:0] row_below;
+        reg   [73:0] row_below_last;
+        reg   [36:0] top_low;
+        reg   [36:0] below_low;
+        begin
+            base = {5'd0, ~plane[31], plane[30:0]};
+            y_one = {{5{plane[95]}}, plane[95:64]};
+            row_x = csa37(base, x_two, x_four);
+            row_top = csa37(row_x[36:0], row_x[73:37], y_two);
+            row_top_last = csa37(row_top[36:0], row_top[73:37], y_four);
+            row_y = csa37(y_two, y_four, y_one);
+            row_below = csa37(row_x[36:0], row_x[73:37], row_y[36:0]);
+            row_below_last = csa37(row_below[36:0], row_below[73:37], row_y[73:37]);
+            top_low = prefix_add37({5'd0, row_top_last[31:0]}, {5'd0, row_top_last[68:37]}, 1'b0);
+            below_low = prefix_add37({5'd0, row_below_last[31:0]}, {5'd0, row_below_last[68:37]}, 1'b0);
+            base_points = {below_low[32], row_below_last[36:32] + row_below_last[73:69], below_low[31:0],
+                           top_low[32], row_top_last[36:32] + row_top_last[73:69], top_low[31:0]};
+        end
+    endfunction
+
+    // depth minus the rounded and clamped plane, held to -17 (below -16) up to 16 (above 15).
+    // The point lacks the 127 below the rounding offset, which the low byte of the depth
+    // term adds, and step moves the sample one column right. The sum fits 37 bits, and its
+    // bits 36 to 13 are all equal exactly when each sees the carry that the bit below makes
+    // toward that sum, so the range test waits on bit 13 only
     function [5:0] sample_difference;
         input [36:0] point;
+        input        point_carry;
         input [31:0] dzdx;
-        input [31:0] dzdy;
-        input [32:0] dxy;
-        input [1:0]  k;
+        input        step;
         input [23:0] depth;
-        reg   [38:0] offset;
-        reg   [38:0] term_a;
-        reg   [38:0] term_b;
-        reg   [38:0] term_c;
-        reg   [38:0] row_sum;
-        reg   [37:0] row_carry;
-        reg   [38:0] s;
-        reg   [30:0] f;
-        reg          tie;
-        reg          adjust;
+        reg   [36:0] term_a;
+        reg   [36:0] row_a;
+        reg   [36:0] row_b;
+        reg   [36:0] s;
+        reg          zero_high;
+        reg          ones_high;
         reg          in_range;
-        reg          positive_large;
-        reg          negative_large;
+        reg          negative;
+        reg   [5:0]  f;
+        reg          adjust;
         reg          depth_low;
         reg          depth_high;
-        reg   [6:0]  r;
+        reg   [5:0]  low_value;
+        reg   [5:0]  high_value;
+        reg   [5:0]  plain;
+        reg   [5:0]  plain_up;
+        reg          take_low;
+        reg          take_high;
         begin
-            case (k)
-                2'd0: offset = 39'd0;
-                2'd1: offset = {{7{dzdx[31]}}, dzdx};
-                2'd2: offset = {{7{dzdy[31]}}, dzdy};
-                default: offset = {{6{dxy[32]}}, dxy};
-            endcase
-            // depth*256 + 255 - (point + 1) - offset + 1, as one carry-save row and one adder
-            term_a = {7'd0, depth, 8'hff};
-            term_b = ~{{2{point[36]}}, point};
-            term_c = ~offset;
-            row_sum = term_a ^ term_b ^ term_c;
-            row_carry = (term_a[37:0] & term_b[37:0]) | (term_a[37:0] & term_c[37:0]) | (term_b[37:0] & term_c[37:0]);
-            s = prefix_add39(row_sum, {row_carry, 1'b0}, 1'b1);
-            f = s[38:8];
-            tie = s[7:0] == 8'hff;
-            adjust = tie && (depth[0] ^ f[0]);
-            in_range = (f[30:5] == 26'd0) || (f[30:5] == 26'h3ffffff);
-            positive_large = !f[30] && !in_range;
-            negative_large = f[30] && !in_range;
+            term_a = {{5{point_carry}}, depth, step ? 8'h80 : 8'h7f};
+            if (step) begin
+                row_a = term_a ^ ~point ^ ~{{5{dzdx[31]}}, dzdx};
+                row_b = {(term_a[35:0] & ~point[35:0]) | (term_a[35:0] & ~{{4{dzdx[31]}}, dzdx}) | (~point[35:0] & ~{{4{dzdx[31]}}, dzdx}), 1'b1};
+                s = prefix_add37(row_a, row_b, 1'b0);
+            end else begin
+                row_a = term_a;
+                row_b = ~point;
+                s = prefix_add37(row_a, row_b, 1'b1);
+            end
+            zero_high = ((row_a[36:14] ^ row_b[36:14]) ^ (row_a[35:13] | row_b[35:13])) == 23'd0;
+            ones_high = ((row_a[36:14] ^ row_b[36:14]) ^ (row_a[35:13] & row_b[35:13])) == 23'h7fffff;
+            in_range = s[13] ? ones_high : zero_high;
+            negative = s[36];
+            f = s[13:8];
+            adjust = (s[7:0] == 8'hff) && (depth[0] ^ f[0]);
             depth_low = depth[23:5] == 19'd0;
             depth_high = depth[23:5] == 19'h7ffff;
-            if (positive_large || (in_range && depth_low && ($signed(f[5:0]) > $signed({1'b0, depth[4:0]})))) begin
-                r = depth_low ? {2'b00, depth[4:0]} : 7'd32;
-            end else if (negative_large || (in_range && depth_high && ($signed(f[5:0]) <= $signed({1'b1, depth[4:0]})))) begin
-                r = depth_high ? {2'b11, depth[4:0]} + 7'd1 : 7'b1000000;
+            low_value = (depth_low && (depth[4:0] <= 5'd16)) ? {1'b0, depth[4:0]} : 6'b010000;
+            high_value = (depth_high && (depth[4:0] >= 5'd14)) ? {1'b1, depth[4:0]} + 6'd1 : 6'b101111;
+            plain = ($signed(f) > 6'sd16) ? 6'b010000 : (($signed(f) < -6'sd17) ? 6'b101111 : f);
+            plain_up = ($signed(f) > 6'sd15) ? 6'b010000 : (($signed(f) < -6'sd18) ? 6'b101111 : f + 6'd1);
+            take_low = in_range ? (depth_low && ($signed(f) > $signed({1'b0, depth[4:0]}))) : !negative;
+            take_high = in_range ? (depth_high && ($signed(f) <= $signed({1'b1, depth[4:0]}))) : negative;
+            sample_difference = take_low ? low_value : (take_high ? high_value : (adjust ? plain_up : plain));
+        end
+    endfunction
+
+    // plane of a quad's base point: the open slot's, the refit's, that of the first
+    // write into a CLEAR open slot (in W), the next slot's, or for a CLEAR slot the
+    // plane of the first quad ahead on the same tile that writes it, else its own
+    function [6:0] plane_source;
+        input       on_open;
+        input       refit;
+        input       first_write;
+        input [1:0] open_format;
+        input [1:0] next_format;
+        input       quad_d;
+        input       quad_f;
+        input       d_writes;
+        input       f_writes;
+        input       d_with_f;
+        input       d_with_e;
+        input       f_with_e;
+        reg   [6:0] quad_plane;
+        begin
+            if (quad_d) begin
+                quad_plane = SOURCE_D;
+            end else if (quad_f) begin
+                quad_plane = (d_writes && d_with_f) ? SOURCE_D : SOURCE_F;
+            end else if (d_writes && d_with_e) begin
+                quad_plane = SOURCE_D;
+            end else if (f_writes && f_with_e) begin
+                quad_plane = SOURCE_F;
             end else begin
-                r = {f[5], f[5:0]} + {6'd0, adjust};
+                quad_plane = SOURCE_E;
             end
-            if ($signed(r) > 7'sd16) begin
-                sample_difference = 6'b010000;
-            end else if ($signed(r) < -7'sd17) begin
-                sample_difference = 6'b101111;
+            if (on_open) begin
+                if (refit) begin
+                    plane_source = SOURCE_FIT;
+                end else if (first_write) begin
+                    plane_source = SOURCE_WRITER;
+                end else if (open_format == FMT_CLEAR) begin
+                    plane_source = quad_plane;
+                end else begin
+                    plane_source = SOURCE_OPEN;
+                end
+            end else if (next_format == FMT_CLEAR) begin
+                plane_source = quad_plane;
             end else begin
-                sample_difference = r[5:0];
+                plane_source = SOURCE_NEXT;
             end
         end
     endfunction
@@ -427,7 +487,7 @@ module hz_merge #(
     reg  [1:0]   e_verdict;
     reg  [14:0]  e_seq;
 
-    // quad in F: payload and base point
+    // quad in F: payload and base points of samples 0 and 2
     reg          f_valid;
     reg  [7:0]   f_id;
     reg  [23:0]  f_tile;
@@ -445,11 +505,12 @@ module hz_merge #(
     reg          f_point_ok;
     reg  [3:0]   f_point_version;
     reg  [36:0]  f_point;
+    reg          f_point_carry;
+    reg  [36:0]  f_point_below;
+    reg          f_point_below_carry;
     reg  [31:0]  f_dzdx;
-    reg  [31:0]  f_dzdy;
-    reg  [32:0]  f_dxy;
 
-    // quad in D: payload, base point and sample differences
+    // quad in D: payload, base points and sample differences
     reg          d_valid;
     reg  [7:0]   d_id;
     reg  [23:0]  d_tile;
@@ -469,9 +530,10 @@ module hz_merge #(
     reg          d_point_ok;
     reg  [3:0]   d_point_version;
     reg  [36:0]  d_point;
+    reg          d_point_carry;
+    reg  [36:0]  d_point_below;
+    reg          d_point_below_carry;
     reg  [31:0]  d_dzdx;
-    reg  [31:0]  d_dzdy;
-    reg  [32:0]  d_dxy;
     reg          d_diff_ok;
     reg  [3:0]   d_diff_version;
     reg  [23:0]  d_diff;
@@ -679,29 +741,37 @@ module hz_merge #(
 
     // plane targets of the quads in E, F and D
 
+    // tiles of the quads against the open and next tiles and against the quads
+    // ahead, kept in registers that move with the quads
+    reg d_same_open;
+    reg d_same_next;
+    reg f_same_open;
+    reg f_same_next;
+    reg e_same_open;
+    reg e_same_next;
+    reg d_same_f;
+    reg d_same_e;
+    reg f_same_e;
+
     wire in_refit = refit_busy;
     wire open_usable = open_hit && (((state == S_RUN) && !refit_pending) || in_refit);
     wire [3:0]  open_target_version = in_refit ? refit_version : open_version;
-    // W's first write is seen by the point unit in its own cycle
-    wire [1:0]  open_target_fmt = in_refit ? FMT_PLANE : (w_first ? FMT_PLANE : open_fmt);
-    wire [95:0] open_target_plane = in_refit ? {fit_dzdy, fit_dzdx, fit_base} : (w_first ? w_plane : open_plane);
     wire next_full_hit = next_full && next_hit;
 
-    wire d_on_open = open_usable && (d_tile == open_tile);
-    wire d_on_next = next_full_hit && (d_tile == next_tile);
+    wire d_on_open = open_usable && d_same_open;
+    wire d_on_next = next_full_hit && d_same_next;
     wire d_known = d_on_open || d_on_next;
     wire [3:0] d_target_version = d_on_open ? open_target_version : next_version;
     wire d_point_current = d_point_ok && (d_point_version == d_target_version);
-    wire d_current = d_diff_ok && d_known && (d_diff_version == d_target_version);
 
-    wire f_on_open = open_usable && (f_tile == open_tile);
-    wire f_on_next = next_full_hit && (f_tile == next_tile);
+    wire f_on_open = open_usable && f_same_open;
+    wire f_on_next = next_full_hit && f_same_next;
     wire f_known = f_on_open || f_on_next;
     wire [3:0] f_target_version = f_on_open ? open_target_version : next_version;
     wire f_point_current = f_point_ok && (f_point_version == f_target_version);
 
-    wire e_on_open = open_usable && (e_tile == open_tile);
-    wire e_on_next = next_full_hit && (e_tile == next_tile);
+    wire e_on_open = open_usable && e_same_open;
+    wire e_on_next = next_full_hit && e_same_next;
     wire e_known = e_on_open || e_on_next;
 
     // merge cycle: reads, compares and writes of the quad in D
@@ -934,71 +1004,6 @@ module hz_merge #(
     wire [95:0] open_corner_value = plane_corners(open_plane);
     wire [95:0] next_corner_value = plane_corners(next_slot[127:32]);
 
-    // base point unit: the oldest quad whose point is stale and whose plane is known
-    wire point_d = d_valid && !d_culled && d_known && !d_point_current;
-    wire point_f = !point_d && f_valid && !f_culled && f_known && !f_point_current;
-    wire point_e = !point_d && !point_f && e_move && !e_culled && e_known;
-
-    // writes of the quad in F into a CLEAR slot
-    reg  [3:0]  clear_pass;
-    integer k_fifth;
-    always @(*) begin
-        for (k_fifth = 0; k_fifth < 4; k_fifth = k_fifth + 1) begin
-            clear_pass[k_fifth] = f_cov[k_fifth] && compare_pass(f_func, f_clear_less[k_fifth], f_clear_equal[k_fifth]);
-        end
-    end
-    wire f_clear_write = f_wen && (|clear_pass);
-
-    // a CLEAR slot takes the plane of its first writer. Whether a quad writes a
-    // CLEAR slot follows from its registered clear-depth compares, so the quads
-    // behind it make their points against the first writer's plane, ahead of the merge
-    wire d_writes_clear = d_valid && !d_culled && d_clear_write;
-    wire f_writes_clear = f_valid && !f_culled && f_clear_write;
-    wire [95:0] f_writer_plane = (d_writes_clear && (d_tile == f_tile)) ? d_plane : f_plane;
-    wire [95:0] e_writer_plane = (d_writes_clear && (d_tile == e_tile)) ? d_plane
-                                 : ((f_writes_clear && (f_tile == e_tile)) ? f_plane : e_plane);
-
-    reg         point_on_open;
-    reg  [95:0] point_quad_plane;
-    reg  [3:0]  point_pos;
-    always @(*) begin
-        point_on_open = e_on_open;
-        point_quad_plane = e_writer_plane;
-        point_pos = e_pos;
-        if (point_d) begin
-            point_on_open = d_on_open;
-            point_quad_plane = d_plane;
-            point_pos = d_pos;
-        end else if (point_f) begin
-            point_on_open = f_on_open;
-            point_quad_plane = f_writer_plane;
-            point_pos = f_pos;
-        end
-    end
-
-    wire [95:0] point_slot_plane = point_on_open ? open_target_plane : next_slot[127:32];
-    wire [1:0]  point_slot_fmt = point_on_open ? open_target_fmt : next_fmt;
-    wire [95:0] point_plane = (point_slot_fmt == FMT_CLEAR) ? point_quad_plane : point_slot_plane;
-    wire [3:0]  point_version = point_on_open ? open_target_version : next_version;
-    wire [36:0] point_value = base_point(point_plane, point_pos);
-    wire [32:0] point_dxy = prefix_add33({point_plane[63], point_plane[63:32]}, {point_plane[95], point_plane[95:64]}, 1'b0);
-
-    // difference unit: the quad moving into D, else the quad in D
-    wire        diff_own = d_valid && !d_culled && d_point_current && !d_current;
-    wire [36:0] diff_point = diff_own ? d_point : f_point;
-    wire [31:0] diff_dzdx = diff_own ? d_dzdx : f_dzdx;
-    wire [31:0] diff_dzdy = diff_own ? d_dzdy : f_dzdy;
-    wire [32:0] diff_dxy = diff_own ? d_dxy : f_dxy;
-    wire [95:0] diff_depth = diff_own ? d_depth : f_depth;
-    wire        diff_in_place = !f_move && diff_own;
-    reg  [23:0] diff_value;
-    integer k_third;
-    always @(*) begin
-        for (k_third = 0; k_third < 4; k_third = k_third + 1) begin
-            diff_value[6*k_third +: 6] = sample_difference(diff_point, diff_dzdx, diff_dzdy, diff_dxy, k_third[1:0], diff_depth[24*k_third +: 24]);
-        end
-    end
-
     // clear depth compare
     reg  [3:0]  clear_less;
     reg  [3:0]  clear_equal;
@@ -1010,11 +1015,185 @@ module hz_merge #(
         end
     end
 
+    // writes of the quads in F and E into a CLEAR slot
+    reg  [3:0]  clear_pass;
+    reg  [3:0]  e_clear_pass;
+    integer k_fifth;
+    always @(*) begin
+        for (k_fifth = 0; k_fifth < 4; k_fifth = k_fifth + 1) begin
+            clear_pass[k_fifth] = f_cov[k_fifth] && compare_pass(f_func, f_clear_less[k_fifth], f_clear_equal[k_fifth]);
+            e_clear_pass[k_fifth] = e_cov[k_fifth] && compare_pass(e_func, clear_less[k_fifth], clear_equal[k_fifth]);
+        end
+    end
+    wire f_clear_write = f_wen && (|clear_pass);
+    wire e_clear_write = e_wen && (|e_clear_pass);
+
+    // a CLEAR slot takes the plane of its first writer. Whether a quad writes a
+    // CLEAR slot follows from its registered clear-depth compares, so the quads
+    // behind it make their points against the first writer's plane, ahead of the merge
+    wire d_writes_clear = d_valid && !d_culled && d_clear_write;
+    wire f_writes_clear = f_valid && !f_culled && f_clear_write;
+
+    // base point unit: the oldest quad whose point is stale and whose plane is known
+    wire point_d = d_valid && !d_culled && d_known && !d_point_current;
+    wire point_f = !point_d && f_valid && !f_culled && f_known && !f_point_current;
+    wire e_wants_point = !point_d && !point_f && e_valid && !e_culled && e_known;
+    wire point_e = e_wants_point && e_move;
+    wire point_on_open = point_d ? d_on_open : (point_f ? f_on_open : e_on_open);
+    wire [3:0] point_version = point_on_open ? open_target_version : next_version;
+    wire [6:0] point_source = plane_source(point_on_open, in_refit, w_first, open_fmt, next_fmt, point_d, point_f,
+                                           d_writes_clear, f_writes_clear, d_same_f, d_same_e, f_same_e);
+
+    // the choice of quad, plane and position is made a cycle ahead (below); the
+    // point is written only when that choice is the one of this cycle
+    reg         pick_d;
+    reg         pick_f;
+    reg         pick_e;
+    reg         pick_open;
+    reg  [6:0]  pick_source [0:5];
+    reg  [3:0]  pick_pos [0:1];
+    wire point_match = (pick_d == point_d) && (pick_f == point_f) && (pick_e == e_wants_point)
+                       && (pick_open == point_on_open)
+                       && ((pick_source[0] == point_source)
+                           || (settle && (pick_source[0] == SOURCE_FIT) && (point_source == SOURCE_OPEN)));
+    wire point_into_d = point_match && (point_d || (point_f && f_move));
+    wire point_to_d = pick_d || (pick_f && f_move);
+    wire point_into_f = point_match && (point_e || (point_f && !f_move));
+
+    // plane of the chosen source, each 16-bit slice on its own copy of the choice
+    wire [671:0] plane_sources = {e_plane, f_plane, d_plane, next_slot[127:32], w_plane,
+                                  fit_dzdy, fit_dzdx, fit_base, open_plane};
+    reg  [95:0] point_plane;
+    integer plane_bit;
+    integer source;
+    always @(*) begin
+        for (plane_bit = 0; plane_bit < 96; plane_bit = plane_bit + 1) begin
+            point_plane[plane_bit] = 1'b0;
+            for (source = 0; source < 7; source = source + 1) begin
+                point_plane[plane_bit] = point_plane[plane_bit]
+                                         | (pick_source[plane_bit / 16][source] && plane_sources[96*source + plane_bit]);
+            end
+        end
+    end
+
+    // slope terms of the position, each half on its own copy of the position
+    wire [35:0] x_slope = {{4{point_plane[63]}}, point_plane[63:32]};
+    wire [35:0] y_slope = {{4{point_plane[95]}}, point_plane[95:64]};
+    reg  [36:0] x_two;
+    reg  [36:0] x_four;
+    reg  [36:0] y_two;
+    reg  [36:0] y_four;
+    integer term_bit;
+    always @(*) begin
+        x_two = {x_slope[35:0], 1'b0};
+        x_four = {x_slope[34:0], 2'b0};
+        y_two = {y_slope[35:0], 1'b0};
+        y_four = {y_slope[34:0], 2'b0};
+        for (term_bit = 0; term_bit < 37; term_bit = term_bit + 1) begin
+            x_two[term_bit] = x_two[term_bit] && pick_pos[term_bit / 19][0];
+            x_four[term_bit] = x_four[term_bit] && pick_pos[term_bit / 19][1];
+            y_two[term_bit] = y_two[term_bit] && pick_pos[term_bit / 19][2];
+            y_four[term_bit] = y_four[term_bit] && pick_pos[term_bit / 19][3];
+        end
+    end
+    wire [75:0] point_value = base_points(point_plane, x_two, x_four, y_two, y_four);
+
+    // difference unit: the quad moving into D, else the quad in D, on copies of
+    // the choice made a cycle ahead. A difference always belongs to the point and
+    // version it is made from, so a choice that proves wrong only costs a cycle
+    reg  [11:0] own_copy;
+    wire        diff_own = own_copy[0];
+    reg  [36:0] diff_point;
+    reg  [36:0] diff_point_below;
+    reg  [31:0] diff_dzdx;
+    reg  [95:0] diff_depth;
+    integer operand_bit;
+    always @(*) begin
+        for (operand_bit = 0; operand_bit < 37; operand_bit = operand_bit + 1) begin
+            diff_point[operand_bit] = own_copy[operand_bit / 19] ? d_point[operand_bit] : f_point[operand_bit];
+            diff_point_below[operand_bit] = own_copy[2 + operand_bit / 19] ? d_point_below[operand_bit]
+                                                                           : f_point_below[operand_bit];
+        end
+        for (operand_bit = 0; operand_bit < 32; operand_bit = operand_bit + 1) begin
+            diff_dzdx[operand_bit] = own_copy[4 + operand_bit / 16] ? d_dzdx[operand_bit] : f_dzdx[operand_bit];
+        end
+        for (operand_bit = 0; operand_bit < 96; operand_bit = operand_bit + 1) begin
+            diff_depth[operand_bit] = own_copy[6 + operand_bit / 16] ? d_depth[operand_bit] : f_depth[operand_bit];
+        end
+    end
+    wire diff_point_carry = own_copy[1] ? d_point_carry : f_point_carry;
+    wire diff_point_below_carry = own_copy[3] ? d_point_below_carry : f_point_below_carry;
+    wire [23:0] diff_value = {sample_difference(diff_point_below, diff_point_below_carry, diff_dzdx, 1'b1, diff_depth[95:72]),
+                              sample_difference(diff_point_below, diff_point_below_carry, diff_dzdx, 1'b0, diff_depth[71:48]),
+                              sample_difference(diff_point, diff_point_carry, diff_dzdx, 1'b1, diff_depth[47:24]),
+                              sample_difference(diff_point, diff_point_carry, diff_dzdx, 1'b0, diff_depth[23:0])};
+
     // next values of the difference registers of D
-    wire        point_into_d = point_d || (point_f && f_move);
+    wire        diff_in_place = !f_move && diff_own && d_point_ok;
     wire        next_diff_ok = f_move ? (f_point_ok && !diff_own) : (diff_in_place || d_diff_ok);
     wire [3:0]  next_diff_version = f_move ? f_point_version : (diff_in_place ? d_point_version : d_diff_version);
     wire [23:0] next_diff = (f_move || diff_in_place) ? diff_value : d_diff;
+
+    // choices for the next cycle, from the registers as this cycle leaves them.
+    // An overflow's refit and a dropped next slot are not foreseen; the point
+    // unit then holds its write and chooses again a cycle later
+
+    // quads and slots next cycle
+    wire        coming_f_valid = e_move || (f_valid && !f_move);
+    wire        coming_f_culled = e_move ? e_culled : f_culled;
+    wire        coming_e_valid = pop || (e_valid && !e_move);
+    wire        coming_e_culled = pop ? (head_verdict == 2'd0) : e_culled;
+    wire [3:0]  coming_d_pos = f_move ? f_pos : d_pos;
+    wire [3:0]  coming_f_pos = e_move ? e_pos : f_pos;
+    wire [3:0]  coming_e_pos = pop ? head_pos : e_pos;
+
+    wire run_branch = (state == S_RUN) && !(settle && refit_fail_last) && !refit_hold_quad && !refit_start && !settle;
+    wire open_swap = run_branch && swap;
+    wire open_to_d = run_branch && !swap && quiet && d_candidate && open_live && !d_same_open && !close_pending
+                     && (d_tile[7:0] == open_tile[7:0]);
+    wire next_read_done = swap ? (next_ahead == AHEAD_READ) : (next_state == NS_READ);
+    wire next_forward_done = swap && (next_ahead == AHEAD_FORWARD);
+    wire next_loads = next_read_done || next_forward_done;
+
+    // tile relations next cycle
+    wire head_open = head_tile == open_tile;
+    wire head_next = head_tile == next_tile;
+    wire head_read = head_tile == next_read_tile;
+    wire head_d = head_tile == d_tile;
+    wire head_f = head_tile == f_tile;
+    wire head_e = head_tile == e_tile;
+    wire d_read = d_tile == next_read_tile;
+    wire f_read = f_tile == next_read_tile;
+    wire e_read = e_tile == next_read_tile;
+    wire head_open_coming = open_swap ? head_next : (open_to_d ? head_d : head_open);
+    wire e_open_coming = open_swap ? e_same_next : (open_to_d ? d_same_e : e_same_open);
+    wire f_open_coming = open_swap ? f_same_next : (open_to_d ? d_same_f : f_same_open);
+    wire d_open_coming = open_swap ? d_same_next : (open_to_d || d_same_open);
+    wire head_next_coming = next_loads ? head_read : head_next;
+    wire e_next_coming = next_loads ? e_read : e_same_next;
+    wire f_next_coming = next_loads ? f_read : f_same_next;
+    wire d_next_coming = next_loads ? d_read : d_same_next;
+    wire coming_d_same_open = f_move ? f_open_coming : d_open_coming;
+    wire coming_d_same_next = f_move ? f_next_coming : d_next_coming;
+    wire coming_f_same_open = e_move ? e_open_coming : f_open_coming;
+    wire coming_f_same_next = e_move ? e_next_coming : f_next_coming;
+    wire coming_e_same_open = pop ? head_open_coming : e_open_coming;
+    wire coming_e_same_next = pop ? head_next_coming : e_next_coming;
+    wire coming_d_same_f = f_move ? (!e_move || f_same_e) : (e_move ? d_same_e : d_same_f);
+    wire coming_d_same_e = f_move ? (pop ? head_f : f_same_e) : (pop ? head_d : d_same_e);
+    wire coming_f_same_e = e_move ? (!pop || head_e) : (pop ? head_f : f_same_e);
+
+    always @(posedge clk) begin
+        d_same_open <= coming_d_same_open;
+        d_same_next <= coming_d_same_next;
+        f_same_open <= coming_f_same_open;
+        f_same_next <= coming_f_same_next;
+        e_same_open <= coming_e_same_open;
+        e_same_next <= coming_e_same_next;
+        d_same_f <= coming_d_same_f;
+        d_same_e <= coming_d_same_e;
+        f_same_e <= coming_f_same_e;
+    end
 
     // merge enables for the next cycle
     // a write to a corner sample, or to the corners of the plane, in this cycle
@@ -1218,17 +1397,18 @@ module hz_merge #(
         end
         if (rst) begin
             f_point_ok <= 1'b0;
-        end else if (point_e || (point_f && !f_move)) begin
+        end else if (point_into_f) begin
             f_point_ok <= 1'b1;
         end else if (e_move) begin
             f_point_ok <= 1'b0;
         end
-        if (point_e || (point_f && !f_move)) begin
+        if (point_into_f) begin
             f_point_version <= point_version;
-            f_point <= point_value;
+            f_point <= point_value[36:0];
+            f_point_carry <= point_value[37];
+            f_point_below <= point_value[74:38];
+            f_point_below_carry <= point_value[75];
             f_dzdx <= point_plane[63:32];
-            f_dzdy <= point_plane[95:64];
-            f_dxy <= point_dxy;
         end
     end
 
@@ -1258,25 +1438,29 @@ module hz_merge #(
             d_clear_equal <= f_clear_equal;
             d_clear_write <= f_clear_write;
         end
+        // the point's data follows the choice made a cycle ahead, and a choice that
+        // proves wrong leaves the point stale
         if (rst) begin
             d_point_ok <= 1'b0;
-        end else if (point_into_d) begin
-            d_point_ok <= 1'b1;
+        end else if (point_to_d) begin
+            d_point_ok <= point_into_d;
         end else if (f_move) begin
             d_point_ok <= f_point_ok;
         end
-        if (point_into_d) begin
+        if (point_to_d) begin
             d_point_version <= point_version;
-            d_point <= point_value;
+            d_point <= point_value[36:0];
+            d_point_carry <= point_value[37];
+            d_point_below <= point_value[74:38];
+            d_point_below_carry <= point_value[75];
             d_dzdx <= point_plane[63:32];
-            d_dzdy <= point_plane[95:64];
-            d_dxy <= point_dxy;
         end else if (f_move) begin
             d_point_version <= f_point_version;
             d_point <= f_point;
+            d_point_carry <= f_point_carry;
+            d_point_below <= f_point_below;
+            d_point_below_carry <= f_point_below_carry;
             d_dzdx <= f_dzdx;
-            d_dzdy <= f_dzdy;
-            d_dxy <= f_dxy;
         end
         if (rst) begin
             d_diff_ok <= 1'b0;
@@ -2044,5 +2228,165 @@ module hz_merge #(
     assign merge_idle = idle_quads && (state == S_RUN) && !refit_busy && !open_miss && next_settled && !close_pending
                         && !flush_pending && !swap_ready && !settle && !refit_start && !t1_valid && !t2_valid
                         && !tight_valid && !rd_request && !wr_request;
+
+
+    // plane unit choices for the next cycle (continued): the open and next slots
+    // as the sequencer leaves them, and the choices made from them
+
+    // a refit is taken to run on through the cycle after its last batch: a load
+    // leaves the open plane equal to the refit's and the version unchanged, and a
+    // failed load leaves the open slot unusable
+    wire coming_in_refit = refit_start || refit_busy;
+    wire refit_begins = (state == S_RUN) && !(settle && refit_fail_last) && !refit_hold_quad && refit_start;
+    wire spill_ends = (state == S_XSPILL) && spill_last;
+    wire [3:0] coming_refit_version = refit_begins ? new_open_version : refit_version;
+    wire [3:0] coming_open_version = open_swap ? next_version
+                                     : ((fill_done || spill_ends) ? new_open_version : open_version);
+    wire [3:0] coming_target_version = coming_in_refit ? coming_refit_version : coming_open_version;
+    wire [3:0] coming_next_version = next_loads ? {next_count, 1'b0} : next_version;
+
+    // the sequencer's other ways out of RUN leave the open slot unusable, and a
+    // choice made against it is then held
+    reg coming_run;
+    always @(*) begin
+        case (state)
+            S_SWEEP: coming_run = sweep_row == 8'd255;
+            S_RUN: coming_run = !(settle && refit_fail_last);
+            S_FILL_WAIT: coming_run = fill_done;
+            S_XFILL_WAIT: coming_run = returned_next == 6'b111111;
+            S_XSPILL: coming_run = spill_last;
+            S_FLUSH_CHECK: coming_run = !(open_valid && open_dirty) && (flush_row == 8'd255);
+            S_FLUSH_WRITE: coming_run = flush_row == 8'd255;
+            S_CLOSE_END, S_INV_CHECK: coming_run = 1'b1;
+            S_EVICT, S_FILL, S_XOUT, S_XFILL, S_XLOAD, S_CLOSE, S_FLUSH_READ, S_FLUSH_CAPTURE, S_INV_READ,
+            S_INV_CAPTURE, S_REFIT: coming_run = 1'b0;
+            default: coming_run = 1'b1;
+        endcase
+    end
+
+    reg coming_open_hit;
+    always @(*) begin
+        coming_open_hit = open_hit;
+        if (open_swap) begin
+            coming_open_hit = next_hit;
+        end else if (open_to_d) begin
+            coming_open_hit = open_valid && (open_tag == d_tile[23:8]);
+        end else if (fill_done) begin
+            coming_open_hit = open_live;
+        end else if (state == S_CLOSE) begin
+            coming_open_hit = 1'b0;
+        end else if (spill_ends) begin
+            coming_open_hit = open_live && (open_tag == open_tile[23:8]);
+        end
+    end
+    wire coming_open_usable = coming_open_hit && ((coming_run && !refit_wait && !refit_delayed) || coming_in_refit);
+
+    wire coming_next_full = swap ? (next_ahead != AHEAD_NONE) : (next_full || (next_state == NS_READ));
+    wire coming_next_hit = next_read_done ? (bank_rdata[0] && (bank_rdata[19:4] == next_read_tile[23:8]))
+                           : (next_forward_done ? (open_slot[0] && (open_tag == next_read_tile[23:8])) : next_hit);
+    wire coming_next_full_hit = coming_next_full && coming_next_hit;
+
+    reg  [1:0] coming_open_fmt;
+    always @(*) begin
+        coming_open_fmt = (w_active && !swap) ? merged_header[3:2] : open_fmt;
+        if (open_swap) begin
+            coming_open_fmt = next_fmt;
+        end
+        if (spill_ends) begin
+            coming_open_fmt = FMT_EXPANDED;
+        end
+        if ((state == S_FLUSH_CAPTURE) || (state == S_INV_CAPTURE)) begin
+            coming_open_fmt = bank_rdata[3:2];
+        end
+        if (fill_return && !ret_tag[0]) begin
+            coming_open_fmt = ret_data[3:2];
+        end
+    end
+    wire [1:0] coming_next_fmt = next_read_done ? bank_rdata[3:2] : (next_forward_done ? merged_header[3:2] : next_fmt);
+    // a first write into a CLEAR slot follows from the clear-depth compares of
+    // the quad in D, since the slot holds no written sample before it
+    wire coming_first_write = plane_fire && d_clear_write && (open_fmt == FMT_CLEAR) && (coming_open_fmt == FMT_CLEAR);
+    wire coming_d_writes_clear = next_d_valid && !next_d_culled && (f_move ? f_clear_write : d_clear_write);
+    wire coming_f_writes_clear = coming_f_valid && !coming_f_culled && (e_move ? e_clear_write : f_clear_write);
+
+    // points next cycle, with the write that this cycle's choice makes; the
+    // version compares are made ahead of the moves
+    wire       pick_into_f = (pick_f && !f_move) || (pick_e && e_move);
+    wire [3:0] pick_version = pick_open ? open_target_version : next_version;
+    wire       coming_d_point_ok = point_to_d || (f_move ? f_point_ok : d_point_ok);
+    wire       coming_f_point_ok = pick_into_f || (!e_move && f_point_ok);
+    wire pick_target_same = pick_version == coming_target_version;
+    wire pick_next_same = pick_version == coming_next_version;
+    wire f_target_same = f_point_version == coming_target_version;
+    wire f_next_same = f_point_version == coming_next_version;
+    wire d_target_same = d_point_version == coming_target_version;
+    wire d_next_same = d_point_version == coming_next_version;
+    wire diff_target_same = d_diff_version == coming_target_version;
+    wire diff_next_same = d_diff_version == coming_next_version;
+    wire coming_d_target_same = point_to_d ? pick_target_same : (f_move ? f_target_same : d_target_same);
+    wire coming_d_next_same = point_to_d ? pick_next_same : (f_move ? f_next_same : d_next_same);
+    wire coming_f_target_same = pick_into_f ? pick_target_same : f_target_same;
+    wire coming_f_next_same = pick_into_f ? pick_next_same : f_next_same;
+    wire coming_diff_target_same = f_move ? f_target_same : (diff_in_place ? d_target_same : diff_target_same);
+    wire coming_diff_next_same = f_move ? f_next_same : (diff_in_place ? d_next_same : diff_next_same);
+
+    // the choices
+    wire coming_d_on_open = coming_open_usable && coming_d_same_open;
+    wire coming_d_on_next = coming_next_full_hit && coming_d_same_next;
+    wire coming_f_on_open = coming_open_usable && coming_f_same_open;
+    wire coming_f_on_next = coming_next_full_hit && coming_f_same_next;
+    wire coming_e_on_open = coming_open_usable && coming_e_same_open;
+    wire coming_e_on_next = coming_next_full_hit && coming_e_same_next;
+    wire coming_d_current = coming_d_point_ok && (coming_d_on_open ? coming_d_target_same : coming_d_next_same);
+    wire coming_f_current = coming_f_point_ok && (coming_f_on_open ? coming_f_target_same : coming_f_next_same);
+    wire coming_d_wants = next_d_valid && !next_d_culled && (coming_d_on_open || coming_d_on_next) && !coming_d_current;
+    wire coming_f_wants = coming_f_valid && !coming_f_culled && (coming_f_on_open || coming_f_on_next)
+                          && !coming_f_current;
+    wire coming_e_wants = coming_e_valid && !coming_e_culled && (coming_e_on_open || coming_e_on_next);
+    wire coming_point_d = coming_d_wants;
+    wire coming_point_f = !coming_d_wants && coming_f_wants;
+    wire coming_point_e = !coming_d_wants && !coming_f_wants && coming_e_wants;
+    wire [6:0] d_source_coming = plane_source(coming_d_on_open, coming_in_refit, coming_first_write, coming_open_fmt,
+                                              coming_next_fmt, 1'b1, 1'b0, coming_d_writes_clear, coming_f_writes_clear,
+                                              coming_d_same_f, coming_d_same_e, coming_f_same_e);
+    wire [6:0] f_source_coming = plane_source(coming_f_on_open, coming_in_refit, coming_first_write, coming_open_fmt,
+                                              coming_next_fmt, 1'b0, 1'b1, coming_d_writes_clear, coming_f_writes_clear,
+                                              coming_d_same_f, coming_d_same_e, coming_f_same_e);
+    wire [6:0] e_source_coming = plane_source(coming_e_on_open, coming_in_refit, coming_first_write, coming_open_fmt,
+                                              coming_next_fmt, 1'b0, 1'b0, coming_d_writes_clear, coming_f_writes_clear,
+                                              coming_d_same_f, coming_d_same_e, coming_f_same_e);
+    wire [6:0] coming_source = coming_d_wants ? d_source_coming : (coming_f_wants ? f_source_coming : e_source_coming);
+    wire coming_on_open = coming_d_wants ? coming_d_on_open : (coming_f_wants ? coming_f_on_open : coming_e_on_open);
+    wire [3:0] coming_pos = coming_d_wants ? coming_d_pos : (coming_f_wants ? coming_f_pos : coming_e_pos);
+    wire coming_diff_current = next_diff_ok && (coming_d_on_open || coming_d_on_next)
+                               && (coming_d_on_open ? coming_diff_target_same : coming_diff_next_same);
+    wire coming_own = next_d_valid && !next_d_culled && coming_d_current && !coming_diff_current;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pick_d <= 1'b0;
+            pick_f <= 1'b0;
+            pick_e <= 1'b0;
+        end else begin
+            pick_d <= coming_point_d;
+            pick_f <= coming_point_f;
+            pick_e <= coming_point_e;
+        end
+        pick_open <= coming_on_open;
+    end
+
+    // copies of the wide selects, kept apart so that none drives more than 20 loads
+    genvar copy;
+    generate
+        for (copy = 0; copy < 6; copy = copy + 1) begin : g_pick_source
+            (* keep *) always @(posedge clk) pick_source[copy] <= coming_source;
+        end
+        for (copy = 0; copy < 2; copy = copy + 1) begin : g_pick_pos
+            (* keep *) always @(posedge clk) pick_pos[copy] <= coming_pos;
+        end
+        for (copy = 0; copy < 12; copy = copy + 1) begin : g_own_copy
+            (* keep *) always @(posedge clk) own_copy[copy] <= coming_own;
+        end
+    endgenerate
 
 endmodule
