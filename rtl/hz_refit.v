@@ -614,8 +614,9 @@ module hz_refit #(
             reg  [36:0] value_old;
             reg  [23:0] round_old;
             wire [36:0] old_value = run[g] ? value_old : slot_point;
+            wire [23:0] old_rounded = round_clamp(old_value);
             always @(posedge clk) begin
-                round_old <= round_clamp(old_value);
+                round_old <= old_rounded;
                 value_old <= prefix_add37(old_value, old_step, 1'b0);
             end
 
@@ -676,8 +677,10 @@ module hz_refit #(
             wire        fits_low = (known_depth[23:5] == 19'd0) && ($signed(known_low) < 7'sd16);
             wire        fits_high = (&known_depth[23:5]) && ($signed(known_low) >= 7'sd15);
 
+            wire [23:0] new_rounded = round_clamp(new_value);
+
             always @(*) begin
-                lane_new_plane[g] = round_clamp(new_value);
+                lane_new_plane[g] = new_rounded;
                 lane_written[g] = written_ahead || patched;
                 if (clamp_low) begin
                     lane_fits[g] = fits_low;
