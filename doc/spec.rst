@@ -304,24 +304,26 @@ before its plane is used.
 Units
 -----
 
-=============  ==============================================================
-unit           contents
-=============  ==============================================================
-``hz_in``      input register, ``CTRL`` snapshot, ``zmin``/``zmax``, ``q_ready``
-``hz_sum``     summary banks, open record, write-back register, test,
-               widening, tightening, reset sweep of the summary banks
-``hz_mq``      merge queue, 8 entries, next-tile look-ahead
-``hz_merge``   data banks, open and next slot, plane evaluation, compare,
-               encode, slot bounds, eviction and fill, flush, invalidation,
-               reset sweep of the data banks
-``hz_refit``   corner fit and N-lane re-encode
-``hz_xbuf``    expanded buffer, 1,536 bits, with tile, valid and dirty
-``hz_rebuild`` clear and rebuild tile loops, min and max of expanded beats
-``hz_l2``      read and write arbitration, credits, tags, write-ack tracking
-``hz_apb``     APB registers, clock crossing, command sequencer
-``hz_out``     result registers
-``seabed_hz``  top: reset register, SRAM wrappers, units
-=============  ==============================================================
+==============  ==============================================================
+unit            contents
+==============  ==============================================================
+``hz_in``       input register, ``CTRL`` snapshot, ``zmin``/``zmax``,
+                ``q_ready``
+``hz_sum``      summary banks, open record, write-back register, test,
+                widening, tightening, reset sweep of the summary banks
+``hz_mq``       merge queue, 8 entries, registered next-tile look-ahead
+``hz_merge``    data banks, open and next slot, plane evaluation, compare,
+                encode, slot bounds, eviction and fill, flush, invalidation,
+                reset sweep of the data banks
+``hz_refit``    corner fit and N-lane re-encode
+``hz_xbuf``     expanded buffer, 1,536 bits, with tile, valid and dirty, and
+                the tile's compressed and expanded L2 addresses
+``hz_rebuild``  clear and rebuild tile loops, min and max of expanded beats
+``hz_l2``       read and write arbitration, credits, tags, write-ack tracking
+``hz_apb``      APB registers, clock crossing, command sequencer
+``hz_out``      result registers
+``seabed_hz``   top: reset register, SRAM wrappers, units
+==============  ==============================================================
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``hz_sram_sum``
 (``fakeram_256x64``), ``hz_sram_data`` (``fakeram_256x128``), ``hz_icg``
@@ -512,10 +514,24 @@ it has been signed off.
 Port flops
 ~~~~~~~~~~
 
-Every input is captured by a register and every output is driven from a
-register. The port budgets count from the registers' mean clock arrival, so
-a port flop clocked away from that mean spends its offset out of the budget.
-No script places the port flops, which are left to timing-driven global
+Every input is captured by a register, and every output but the L2 write
+port is driven from a register. ``l2_wr_valid``, ``l2_wr_addr`` and
+``l2_wr_data`` are a select of the held request registers of ``hz_merge``
+and ``hz_rebuild``, so that a write leaves in the cycle of its handshake.
+Address and data pass an AND-OR under registered select copies, and the
+valid is each requester's valid ANDed with its registered grant. This
+departs from the rule of Revision 2 that every output is driven from a
+register, for the sake of the write rate. A registered valid would show a
+write a cycle after its handshake while address and data still come from
+the requester. The requester would then hold each beat a cycle longer and
+write only every other cycle, which halves the merge's write rate.
+Registers for address and data as well would add 288 flops to the scan
+chains. The port flops of these outputs are therefore the requesters'
+request registers, the grants and the select copies.
+
+The port budgets count from the registers' mean clock arrival, so a port
+flop clocked away from that mean spends its offset out of the budget. No
+script places the port flops, which are left to timing-driven global
 placement. ``flow/port_flops.tcl`` brings their clock arrival near the mean
 after the tree is built. In each round, at the slow corner, the early port
 flops of a leaf net share one new BUFx2 clock buffer at their centre, and a
