@@ -19,6 +19,8 @@ rev4                  3_6 place   -473.7 ps    -1,172 ns   -0.2 ps FF   n/a     
 rev5                  3_6 place   -551.9 ps    -1,225 ns   -0.3 ps FF   n/a       n/a    14,298 um2
 rev5_cts              4 cts       -605.5 ps    -1,752 ns   -14.2 ps FF  n/a       n/a    n/a
 rev5_cts              5_1 grt     -596.3 ps    n/a         n/a          0         n/a    n/a
+rev6                  3_5 place   -188.7 ps    -115 ns     -0.3 ps FF   n/a       n/a    13,214 um2
+rev6                  3_6 place   -65.6 ps     -11.1 ns    -0.2 ps FF   n/a       n/a    13,260 um2
 ====================  ==========  ===========  ==========  ===========  ========  =====  ============
 
 Runs after placement_first_rtl:
@@ -66,3 +68,7 @@ Runs after placement_first_rtl:
   1d251ee), then global routing without overflow; its setup repair was
   stopped after 1,270 iterations at -596.3 ps. See ``runs/clock_tree.rst``
   and ``runs/rev5_cts/``.
+- rev6: the RTL of timing attempt 3 (commit dc6ad2a), 55.1% at
+  floorplan, 94,906 cells and 13,097 flops after placement repair; rows
+  before (3_5) and after (3_6) the timing repair. See
+  ``runs/merge_timing3.rst``.

@@ -117,7 +117,7 @@ Detailed route
 Detailed routing ran at 14 threads with the iterations capped at 5
 (``DETAILED_ROUTE_END_ITERATION``), so that the session leaves time for
 the whole sign-off run; a design left with violations is taken on to GDS,
-as issue 3 allows.
+so that every later check has a database to read.
 
 =========  ==========  ============  ==============
 iteration  violations  elapsed       peak memory
