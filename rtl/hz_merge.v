@@ -96,42 +96,24 @@ module hz_merge #(
     localparam [1:0] NS_READ = 2'd1;
     localparam [1:0] NS_FULL = 2'd2;
 
-    localparam [36:0] PLANE_OFFSET = 37'h0080000080;
-    localparam [36:0] POINT_OFFSET = 37'h008000007f;
+    // plane sources of the base point unit, one-hot
+    localparam [6:0] SOURCE_OPEN = 7'b0000001;
+    localparam [6:0] SOURCE_FIT = 7'b0000010;
+    localparam [6:0] SOURCE_WRITER = 7'b0000100;
+    localparam [6:0] SOURCE_NEXT = 7'b0001000;
+    localparam [6:0] SOURCE_D = 7'b0010000;
+    localparam [6:0] SOURCE_F = 7'b0100000;
+    localparam [6:0] SOURCE_E = 7'b1000000;
 
-    // low bits of the widest sum
-    function [32:0] prefix_add33;
-        input [32:0] a;
-        input [32:0] b;
-        input        carry;
-        reg   [38:0] sum;
-        begin
-            sum = prefix_add39({6'd0, a}, {6'd0, b}, carry);
-            prefix_add33 = sum[32:0];
-        end
-    endfunction
-
-    // low bits of the widest sum
+    // parallel-prefix (Kogge-Stone) sum of two 37-bit words and a carry in
     function [36:0] prefix_add37;
         input [36:0] a;
         input [36:0] b;
         input        carry;
-        reg   [38:0] sum;
-        begin
-            sum = prefix_add39({2'd0, a}, {2'd0, b}, carry);
-            prefix_add37 = sum[36:0];
-        end
-    endfunction
-
-    // parallel-prefix (Kogge-Stone) sum of two 39-bit words and a carry in
-    function [38:0] prefix_add39;
-        input [38:0] a;
-        input [38:0] b;
-        input        carry;
-        reg   [38:0] g;
-        reg   [38:0] p;
-        reg   [38:0] h;
-        reg   [38:0] t;
+        reg   [36:0] g;
+        reg   [36:0] p;
+        reg   [36:0] h;
+        reg   [36:0] t;
         integer level;
         integer bit_index;
         begin
@@ -140,13 +122,27 @@ module hz_merge #(
             g[0] = g[0] | (p[0] & carry);
             h = g;
             t = p;
-            for (level = 1; level < 39; level = level * 2) begin
-                for (bit_index = 38; bit_index >= level; bit_index = bit_index - 1) begin
+            for (level = 1; level < 37; level = level * 2) begin
+                for (bit_index = 36; bit_index >= level; bit_index = bit_index - 1) begin
                     h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
                     t[bit_index] = t[bit_index] & t[bit_index - level];
                 end
             end
-            prefix_add39 = p ^ {h[37:0], carry};
+            prefix_add37 = p ^ {h[35:0], carry};
+        end
+    endfunction
+
+    // carry-save row: sum and carry of three words
+    function [73:0] csa37;
+        input [36:0] a;
+        input [36:0] b;
+        input [36:0] c;
+        reg   [36:0] s;
+        reg   [35:0] m;
+        begin
+            s = a ^ b ^ c;
+            m = (a[35:0] & b[35:0]) | (a[35:0] & c[35:0]) | (b[35:0] & c[35:0]);
+            csa37 = {m, 1'b0, s};
         end
     endfunction
 
@@ -166,135 +162,199 @@ module hz_merge #(
         end
     endfunction
 
-    // in_range multiples of a slope
-    function [36:0] times;
-        input [31:0] slope;
-        input [2:0]  factor;
-        reg   [36:0] wide;
-        begin
-            wide = {{5{slope[31]}}, slope};
-            times = (factor[0] ? wide : 37'd0)
-                    + (factor[1] ? {wide[35:0], 1'b0} : 37'd0)
-                    + (factor[2] ? {wide[34:0], 2'b0} : 37'd0);
-        end
-    endfunction
-
-    // corners 0, 7, 56 and 63
-    function [95:0] plane_corners;
-        input [95:0] plane;
-        reg   [36:0] w0;
-        reg   [36:0] w7;
-        reg   [36:0] w56;
-        reg   [36:0] w63;
-        begin
-            w0 = {{5{plane[31]}}, plane[31:0]} + PLANE_OFFSET;
-            w7 = w0 + times(plane[63:32], 3'd7);
-            w56 = w0 + times(plane[95:64], 3'd7);
-            w63 = w7 + times(plane[95:64], 3'd7);
-            plane_corners = {round_clamp(w63), round_clamp(w56), round_clamp(w7), round_clamp(w0)};
-        end
-    endfunction
-
-    // carry-save row: sum and carry of three words
-    function [73:0] csa37;
+    // round_clamp of a + b + carry. Bits 36 to 32 of the sum are zero exactly when
+    // each sees the carry that the bit below makes, so the clamp waits on bit 32 only
+    function [23:0] round_clamp_sum;
         input [36:0] a;
         input [36:0] b;
-        input [36:0] c;
-        reg   [36:0] s;
-        reg   [35:0] m;
+        input        carry;
+        reg   [36:0] w;
+        reg          in_range;
         begin
-            s = a ^ b ^ c;
-            m = (a[35:0] & b[35:0]) | (a[35:0] & c[35:0]) | (b[35:0] & c[35:0]);
-            csa37 = {m, 1'b0, s};
+            w = prefix_add37(a, b, carry);
+            in_range = (((a[36:33] ^ b[36:33]) ^ (a[35:32] | b[35:32])) == 4'd0) && !w[32];
+            if (in_range) begin
+                round_clamp_sum = {w[31:9], w[8] && (w[7:0] != 8'd0)};
+            end else if (w[36]) begin
+                round_clamp_sum = 24'd0;
+            end else begin
+                round_clamp_sum = 24'hffffff;
+            end
         end
     endfunction
 
-    // plane plus 127 at the quad's sample 0, one below the rounding offset so that
-    // the sample sums need no second increment
-    function [36:0] base_point;
+    // corners 0, 7, 56 and 63, each from one carry-save tree and one adder;
+    // seven slopes are eight less one
+    function [95:0] plane_corners;
         input [95:0] plane;
-        input [3:0]  pos;
-        reg   [36:0] b;
-        reg   [35:0] dx;
-        reg   [35:0] dy;
-        reg   [73:0] r1;
-        reg   [73:0] r2;
-        reg   [73:0] r3;
-        reg   [73:0] r4;
+        reg   [36:0] base;
+        reg   [36:0] dx_eight;
+        reg   [36:0] dx_less;
+        reg   [36:0] dy_eight;
+        reg   [36:0] dy_less;
+        reg   [73:0] row_x;
+        reg   [73:0] row_x_round;
+        reg   [73:0] row_y;
+        reg   [73:0] row_y_round;
+        reg   [73:0] row_y_alone;
+        reg   [73:0] row_xy;
+        reg   [73:0] row_xy_round;
         begin
-            b = {{5{plane[31]}}, plane[31:0]};
-            dx = {{4{plane[63]}}, plane[63:32]};
-            dy = {{4{plane[95]}}, plane[95:64]};
-            r1 = csa37(b, POINT_OFFSET, pos[0] ? {dx[35:0], 1'b0} : 37'd0);
-            r2 = csa37(pos[1] ? {dx[34:0], 2'b0} : 37'd0, pos[2] ? {dy[35:0], 1'b0} : 37'd0,
-                       pos[3] ? {dy[34:0], 2'b0} : 37'd0);
-            r3 = csa37(r1[36:0], r1[73:37], r2[36:0]);
-            r4 = csa37(r3[36:0], r3[73:37], r2[73:37]);
-            base_point = prefix_add37(r4[36:0], r4[73:37], 1'b0);
+            base = {5'd0, ~plane[31], plane[30:0]};
+            dx_eight = {{2{plane[63]}}, plane[63:32], 3'd0};
+            dx_less = ~{{5{plane[63]}}, plane[63:32]};
+            dy_eight = {{2{plane[95]}}, plane[95:64], 3'd0};
+            dy_less = ~{{5{plane[95]}}, plane[95:64]};
+            row_x = csa37(base, dx_eight, dx_less);
+            row_x_round = csa37(row_x[36:0], row_x[73:37], 37'd128);
+            row_y = csa37(base, dy_eight, dy_less);
+            row_y_round = csa37(row_y[36:0], row_y[73:37], 37'd128);
+            row_y_alone = csa37(dy_eight, dy_less, 37'd130);
+            row_xy = csa37(row_x[36:0], row_x[73:37], row_y_alone[36:0]);
+            row_xy_round = csa37(row_xy[36:0], row_xy[73:37], row_y_alone[73:37]);
+            plane_corners = {round_clamp_sum(row_xy_round[36:0], row_xy_round[73:37], 1'b0),
+                             round_clamp_sum(row_y_round[36:0], row_y_round[73:37], 1'b1),
+                             round_clamp_sum(row_x_round[36:0], row_x_round[73:37], 1'b1),
+                             round_clamp(base + 37'd128)};
         end
     endfunction
 
-    // depth minus the rounded and clamped plane, held to -17 (below -16) up to 16 (above 15);
-    // one carry chain gives the difference before rounding and clamping, which are
-    // resolved from its top bits and the low bits of the depth
+    // plane plus 2^31 at samples 0 and 2 of the quad, from the slope terms that the
+    // position selects; each point is a 32-bit sum, its carry out and the top five
+    // bits, and the difference adds the carry, so no carry chain crosses bit 31 here
+    function [75:0] base_points;
+        input [95:0] plane;
+        input [36:0] x_two;
+        input [36:0] x_four;
+        input [36:0] y_two;
+        input [36:0] y_four;
+        reg   [36:0] base;
+        reg   [36:0] y_one;
+        reg   [73:0] row_x;
+        reg   [73:0] row_y;
+        reg   [73:0] row_top;
+        reg   [73:0] row_top_last;
+        reg   [73:0] row_below;
+        reg   [73:0] row_below_last;
+        reg   [36:0] top_low;
+        reg   [36:0] below_low;
+        begin
+            base = {5'd0, ~plane[31], plane[30:0]};
+            y_one = {{5{plane[95]}}, plane[95:64]};
+            row_x = csa37(base, x_two, x_four);
+            row_top = csa37(row_x[36:0], row_x[73:37], y_two);
+            row_top_last = csa37(row_top[36:0], row_top[73:37], y_four);
+            row_y = csa37(y_two, y_four, y_one);
+            row_below = csa37(row_x[36:0], row_x[73:37], row_y[36:0]);
+            row_below_last = csa37(row_below[36:0], row_below[73:37], row_y[73:37]);
+            top_low = prefix_add37({5'd0, row_top_last[31:0]}, {5'd0, row_top_last[68:37]}, 1'b0);
+            below_low = prefix_add37({5'd0, row_below_last[31:0]}, {5'd0, row_below_last[68:37]}, 1'b0);
+            base_points = {below_low[32], row_below_last[36:32] + row_below_last[73:69], below_low[31:0],
+                           top_low[32], row_top_last[36:32] + row_top_last[73:69], top_low[31:0]};
+        end
+    endfunction
+
+    // depth minus the rounded and clamped plane, held to -17 (below -16) up to 16 (above 15).
+    // The point lacks the 127 below the rounding offset, which the low byte of the depth
+    // term adds, and step moves the sample one column right. The sum fits 37 bits, and its
+    // bits 36 to 13 are all equal exactly when each sees the carry that the bit below makes
+    // toward that sum, so the range test waits on bit 13 only
     function [5:0] sample_difference;
         input [36:0] point;
+        input        point_carry;
         input [31:0] dzdx;
-        input [31:0] dzdy;
-        input [32:0] dxy;
-        input [1:0]  k;
+        input        step;
         input [23:0] depth;
-        reg   [38:0] offset;
-        reg   [38:0] term_a;
-        reg   [38:0] term_b;
-        reg   [38:0] term_c;
-        reg   [38:0] row_sum;
-        reg   [37:0] row_carry;
-        reg   [38:0] s;
-        reg   [30:0] f;
-        reg          tie;
-        reg          adjust;
+        reg   [36:0] term_a;
+        reg   [36:0] row_a;
+        reg   [36:0] row_b;
+        reg   [36:0] s;
+        reg          zero_high;
+        reg          ones_high;
         reg          in_range;
-        reg          positive_large;
-        reg          negative_large;
+        reg          negative;
+        reg   [5:0]  f;
+        reg          adjust;
         reg          depth_low;
         reg          depth_high;
-        reg   [6:0]  r;
+        reg   [5:0]  low_value;
+        reg   [5:0]  high_value;
+        reg   [5:0]  plain;
+        reg   [5:0]  plain_up;
+        reg          take_low;
+        reg          take_high;
         begin
-            case (k)
-                2'd0: offset = 39'd0;
-                2'd1: offset = {{7{dzdx[31]}}, dzdx};
-                2'd2: offset = {{7{dzdy[31]}}, dzdy};
-                default: offset = {{6{dxy[32]}}, dxy};
-            endcase
-            // depth*256 + 255 - (point + 1) - offset + 1, as one carry-save row and one adder
-            term_a = {7'd0, depth, 8'hff};
-            term_b = ~{{2{point[36]}}, point};
-            term_c = ~offset;
-            row_sum = term_a ^ term_b ^ term_c;
-            row_carry = (term_a[37:0] & term_b[37:0]) | (term_a[37:0] & term_c[37:0]) | (term_b[37:0] & term_c[37:0]);
-            s = prefix_add39(row_sum, {row_carry, 1'b0}, 1'b1);
-            f = s[38:8];
-            tie = s[7:0] == 8'hff;
-            adjust = tie && (depth[0] ^ f[0]);
-            in_range = (f[30:5] == 26'd0) || (f[30:5] == 26'h3ffffff);
-            positive_large = !f[30] && !in_range;
-            negative_large = f[30] && !in_range;
+            term_a = {{5{point_carry}}, depth, step ? 8'h80 : 8'h7f};
+            if (step) begin
+                row_a = term_a ^ ~point ^ ~{{5{dzdx[31]}}, dzdx};
+                row_b = {(term_a[35:0] & ~point[35:0]) | (term_a[35:0] & ~{{4{dzdx[31]}}, dzdx}) | (~point[35:0] & ~{{4{dzdx[31]}}, dzdx}), 1'b1};
+                s = prefix_add37(row_a, row_b, 1'b0);
+            end else begin
+                row_a = term_a;
+                row_b = ~point;
+                s = prefix_add37(row_a, row_b, 1'b1);
+            end
+            zero_high = ((row_a[36:14] ^ row_b[36:14]) ^ (row_a[35:13] | row_b[35:13])) == 23'd0;
+            ones_high = ((row_a[36:14] ^ row_b[36:14]) ^ (row_a[35:13] & row_b[35:13])) == 23'h7fffff;
+            in_range = s[13] ? ones_high : zero_high;
+            negative = s[36];
+            f = s[13:8];
+            adjust = (s[7:0] == 8'hff) && (depth[0] ^ f[0]);
             depth_low = depth[23:5] == 19'd0;
             depth_high = depth[23:5] == 19'h7ffff;
-            if (positive_large || (in_range && depth_low && ($signed(f[5:0]) > $signed({1'b0, depth[4:0]})))) begin
-                r = depth_low ? {2'b00, depth[4:0]} : 7'd32;
-            end else if (negative_large || (in_range && depth_high && ($signed(f[5:0]) <= $signed({1'b1, depth[4:0]})))) begin
-                r = depth_high ? {2'b11, depth[4:0]} + 7'd1 : 7'b1000000;
+            low_value = (depth_low && (depth[4:0] <= 5'd16)) ? {1'b0, depth[4:0]} : 6'b010000;
+            high_value = (depth_high && (depth[4:0] >= 5'd14)) ? {1'b1, depth[4:0]} + 6'd1 : 6'b101111;
+            plain = ($signed(f) > 6'sd16) ? 6'b010000 : (($signed(f) < -6'sd17) ? 6'b101111 : f);
+            plain_up = ($signed(f) > 6'sd15) ? 6'b010000 : (($signed(f) < -6'sd18) ? 6'b101111 : f + 6'd1);
+            take_low = in_range ? (depth_low && ($signed(f) > $signed({1'b0, depth[4:0]}))) : !negative;
+            take_high = in_range ? (depth_high && ($signed(f) <= $signed({1'b1, depth[4:0]}))) : negative;
+            sample_difference = take_low ? low_value : (take_high ? high_value : (adjust ? plain_up : plain));
+        end
+    endfunction
+
+    // plane of a quad's base point: the open slot's, the refit's, that of the first
+    // write into a CLEAR open slot (in W), the next slot's, or for a CLEAR slot the
+    // plane of the first quad ahead on the same tile that writes it, else its own
+    function [6:0] plane_source;
+        input       on_open;
+        input       refit;
+        input       first_write;
+        input [1:0] open_format;
+        input [1:0] next_format;
+        input       quad_d;
+        input       quad_f;
+        input       d_writes;
+        input       f_writes;
+        input       d_with_f;
+        input       d_with_e;
+        input       f_with_e;
+        reg   [6:0] quad_plane;
+        begin
+            if (quad_d) begin
+                quad_plane = SOURCE_D;
+            end else if (quad_f) begin
+                quad_plane = (d_writes && d_with_f) ? SOURCE_D : SOURCE_F;
+            end else if (d_writes && d_with_e) begin
+                quad_plane = SOURCE_D;
+            end else if (f_writes && f_with_e) begin
+                quad_plane = SOURCE_F;
             end else begin
-                r = {f[5], f[5:0]} + {6'd0, adjust};
+                quad_plane = SOURCE_E;
             end
-            if ($signed(r) > 7'sd16) begin
-                sample_difference = 6'b010000;
-            end else if ($signed(r) < -7'sd17) begin
-                sample_difference = 6'b101111;
+            if (on_open) begin
+                if (refit) begin
+                    plane_source = SOURCE_FIT;
+                end else if (first_write) begin
+                    plane_source = SOURCE_WRITER;
+                end else if (open_format == FMT_CLEAR) begin
+                    plane_source = quad_plane;
+                end else begin
+                    plane_source = SOURCE_OPEN;
+                end
+            end else if (next_format == FMT_CLEAR) begin
+                plane_source = quad_plane;
             end else begin
-                sample_difference = r[5:0];
+                plane_source = SOURCE_NEXT;
             end
         end
     endfunction
@@ -325,21 +385,29 @@ module hz_merge #(
         end
     endfunction
 
+    // compressed area, two beats a tile
     function [31:0] comp_address;
         input [31:0] comp_base;
         input [23:0] tile;
-        input        beat;
         begin
-            comp_address = comp_base + {7'd0, tile, beat};
+            comp_address = comp_base + {7'd0, tile, 1'b0};
         end
     endfunction
 
+    // expanded area, six beats a tile, as one carry-save row and one adder
     function [31:0] exp_address;
         input [31:0] exp_base;
         input [23:0] tile;
-        input [2:0]  beat;
+        reg   [31:0] four;
+        reg   [31:0] two;
+        reg   [31:0] row_sum;
+        reg   [31:0] row_carry;
         begin
-            exp_address = exp_base + {6'd0, tile, 2'd0} + {7'd0, tile, 1'b0} + {29'd0, beat};
+            four = {6'd0, tile, 2'd0};
+            two = {7'd0, tile, 1'b0};
+            row_sum = exp_base ^ four ^ two;
+            row_carry = {(exp_base[30:0] & four[30:0]) | (exp_base[30:0] & two[30:0]) | (four[30:0] & two[30:0]), 1'b0};
+            exp_address = row_sum + row_carry;
         end
     endfunction
 
@@ -419,7 +487,7 @@ module hz_merge #(
     reg  [1:0]   e_verdict;
     reg  [14:0]  e_seq;
 
-    // quad in F: payload and base point
+    // quad in F: payload and base points of samples 0 and 2
     reg          f_valid;
     reg  [7:0]   f_id;
     reg  [23:0]  f_tile;
@@ -437,11 +505,12 @@ module hz_merge #(
     reg          f_point_ok;
     reg  [3:0]   f_point_version;
     reg  [36:0]  f_point;
+    reg          f_point_carry;
+    reg  [36:0]  f_point_below;
+    reg          f_point_below_carry;
     reg  [31:0]  f_dzdx;
-    reg  [31:0]  f_dzdy;
-    reg  [32:0]  f_dxy;
 
-    // quad in D: payload, base point and sample differences
+    // quad in D: payload, base points and sample differences
     reg          d_valid;
     reg  [7:0]   d_id;
     reg  [23:0]  d_tile;
@@ -461,9 +530,10 @@ module hz_merge #(
     reg          d_point_ok;
     reg  [3:0]   d_point_version;
     reg  [36:0]  d_point;
+    reg          d_point_carry;
+    reg  [36:0]  d_point_below;
+    reg          d_point_below_carry;
     reg  [31:0]  d_dzdx;
-    reg  [31:0]  d_dzdy;
-    reg  [32:0]  d_dxy;
     reg          d_diff_ok;
     reg  [3:0]   d_diff_version;
     reg  [23:0]  d_diff;
@@ -479,7 +549,7 @@ module hz_merge #(
     reg          change_older;
     reg          refit_delayed;
     reg          refit_resumed;
-    (* keep *) reg [3:0] refit_start_copy;
+    reg          refit_start;
 
     // quad after the merge (W)
     reg          w_plane_merge;
@@ -576,6 +646,8 @@ module hz_merge #(
     wire [23:0]   xbuf_tile;
     wire          xbuf_valid;
     wire          xbuf_dirty;
+    wire [31:0]   xbuf_comp_addr;
+    wire [31:0]   xbuf_exp_addr;
     wire [1535:0] xbuf_data;
     reg           xbuf_head_we;
     reg  [23:0]   xbuf_head_tile;
@@ -589,9 +661,18 @@ module hz_merge #(
     wire [4:0]    spill_batch;
     wire [24*REFIT_LANES-1:0] spill_depth;
 
+    // The quad writes reach hz_xbuf from W, a cycle after their merge, so a merge
+    // at the same quad position in that cycle reads W's depths instead.
+    wire [15:0]   w_place = 16'd1 << w_pos;
+    reg           w_same_place;
+    wire [3:0]    xbuf_forward = xbuf_sample_we & {4{w_same_place}};
+
     wire xbuf_ready = xbuf_valid && (xbuf_tile == open_tile);
     wire xbuf_holds_victim = xbuf_valid && xbuf_dirty && (xbuf_tile == evict_tile);
-    wire xbuf_other_dirty = xbuf_valid && xbuf_dirty && (xbuf_tile != open_tile);
+    // registered, as it is only read in S_XLOAD and the cycle before that changes
+    // neither tile
+    reg  xbuf_on_open;
+    wire xbuf_other_dirty = xbuf_valid && xbuf_dirty && !xbuf_on_open;
 
     hz_xbuf #(
         .LANES(REFIT_LANES)
@@ -605,6 +686,10 @@ module hz_merge #(
         .tile        (xbuf_tile),
         .valid       (xbuf_valid),
         .dirty       (xbuf_dirty),
+        .comp_base   (cfg_comp_base),
+        .exp_base    (cfg_exp_base),
+        .comp_addr   (xbuf_comp_addr),
+        .exp_addr    (xbuf_exp_addr),
         .beat_we     (xbuf_beat_we),
         .beat_index  (xbuf_beat_index),
         .beat_data   (ret_data),
@@ -612,8 +697,8 @@ module hz_merge #(
         .lane_batch  (spill_batch),
         .lane_depth  (spill_depth),
         .sample_we   (xbuf_sample_we),
-        .sample_place(d_place),
-        .sample_depth(d_depth),
+        .sample_place(w_place),
+        .sample_depth(w_depth),
         .data        (xbuf_data)
     );
 
@@ -638,11 +723,7 @@ module hz_merge #(
     // a corner changed in one of the two cycles before the overflowing merge and
     // the fits are behind
     wire refit_stale = touch_older || touch_oldest;
-    wire [2:0] recent_corner_write = {w_plane_merge && w_write[2] && (w_pos == 4'd12),
-                                      w_plane_merge && w_write[1] && (w_pos == 4'd3),
-                                      w_plane_merge && w_write[0] && (w_pos == 4'd0)};
     wire refit_wait = overflow_hold[1] && refit_stale;
-    wire refit_start = refit_start_copy[0];
     wire refit_pending = overflow_hold[3] || refit_delayed || refit_resumed;
     wire refit_hold_quad = refit_wait || refit_delayed;
     wire stop_merge = overflow_hold[0] || (settle && refit_fail_last);
@@ -660,29 +741,37 @@ module hz_merge #(
 
     // plane targets of the quads in E, F and D
 
+    // tiles of the quads against the open and next tiles and against the quads
+    // ahead, kept in registers that move with the quads
+    reg d_same_open;
+    reg d_same_next;
+    reg f_same_open;
+    reg f_same_next;
+    reg e_same_open;
+    reg e_same_next;
+    reg d_same_f;
+    reg d_same_e;
+    reg f_same_e;
+
     wire in_refit = refit_busy;
     wire open_usable = open_hit && (((state == S_RUN) && !refit_pending) || in_refit);
     wire [3:0]  open_target_version = in_refit ? refit_version : open_version;
-    // W's first write is seen by the point unit in its own cycle
-    wire [1:0]  open_target_fmt = in_refit ? FMT_PLANE : (w_first ? FMT_PLANE : open_fmt);
-    wire [95:0] open_target_plane = in_refit ? {fit_dzdy, fit_dzdx, fit_base} : (w_first ? w_plane : open_plane);
     wire next_full_hit = next_full && next_hit;
 
-    wire d_on_open = open_usable && (d_tile == open_tile);
-    wire d_on_next = next_full_hit && (d_tile == next_tile);
+    wire d_on_open = open_usable && d_same_open;
+    wire d_on_next = next_full_hit && d_same_next;
     wire d_known = d_on_open || d_on_next;
     wire [3:0] d_target_version = d_on_open ? open_target_version : next_version;
     wire d_point_current = d_point_ok && (d_point_version == d_target_version);
-    wire d_current = d_diff_ok && d_known && (d_diff_version == d_target_version);
 
-    wire f_on_open = open_usable && (f_tile == open_tile);
-    wire f_on_next = next_full_hit && (f_tile == next_tile);
+    wire f_on_open = open_usable && f_same_open;
+    wire f_on_next = next_full_hit && f_same_next;
     wire f_known = f_on_open || f_on_next;
     wire [3:0] f_target_version = f_on_open ? open_target_version : next_version;
     wire f_point_current = f_point_ok && (f_point_version == f_target_version);
 
-    wire e_on_open = open_usable && (e_tile == open_tile);
-    wire e_on_next = next_full_hit && (e_tile == next_tile);
+    wire e_on_open = open_usable && e_same_open;
+    wire e_on_next = next_full_hit && e_same_next;
     wire e_known = e_on_open || e_on_next;
 
     // merge cycle: reads, compares and writes of the quad in D
@@ -715,7 +804,7 @@ module hz_merge #(
         for (k_first = 0; k_first < 4; k_first = k_first + 1) begin : g_sample
             wire [29:0] stored = sample_read(d_place, open_mask, open_residual, xbuf_data, k_first[1:0]);
             wire        stored_written = stored[29];
-            wire [23:0] stored_depth = stored[28:5];
+            wire [23:0] stored_depth = xbuf_forward[k_first] ? w_depth[24*k_first +: 24] : stored[28:5];
             wire [5:0]  stored_residual = {stored[4], stored[4:0]};
             wire [5:0]  difference = d_diff[6*k_first +: 6];
             wire        less = stored_written ? ($signed(difference) < $signed(stored_residual)) : d_clear_less[k_first];
@@ -732,43 +821,50 @@ module hz_merge #(
     wire [3:0] plane_write_fit = plane_write & fit;
     wire [3:0] expanded_write = expanded_pass & {4{d_wen}};
     wire       overflow = plane_fire && (|(plane_write & ~fit));
-    assign xbuf_sample_we = expanded_write & {4{expanded_fire}};
+    assign xbuf_sample_we = w_write & {4{w_expanded_merge}};
 
     // W: residual range, dirty, format and plane from the registered merge
 
-    reg  [4:0]   sample_min [0:3];
-    reg  [4:0]   sample_max [0:3];
-    reg  [4:0]   pair_min [0:1];
-    reg  [4:0]   pair_max [0:1];
-    reg  [4:0]   quad_min;
-    reg  [4:0]   quad_max;
-    reg  [4:0]   merged_rmin;
-    reg  [4:0]   merged_rmax;
-    reg  [127:0] merged_header;
-    integer k_second;
-    always @(*) begin
-        for (k_second = 0; k_second < 4; k_second = k_second + 1) begin
-            sample_min[k_second] = 5'd15;
-            sample_max[k_second] = 5'd16;
-            if (w_fit[k_second]) begin
-                sample_min[k_second] = w_diff[6*k_second +: 5];
-                sample_max[k_second] = w_diff[6*k_second +: 5];
+    // Lowest (high clear) or highest (high set) of the slot's bound and W's fitting
+    // residuals. Every value is compared with all others at once instead of in a
+    // tree, and equal values may be taken together.
+    function [4:0] range_bound;
+        input [19:0] residual;
+        input [3:0]  fitting;
+        input [4:0]  bound;
+        input        high;
+        reg   [24:0] value;
+        reg   [4:0]  present;
+        reg   [4:0]  take;
+        reg   [4:0]  key_entry;
+        reg   [4:0]  key_other;
+        integer entry;
+        integer other;
+        begin
+            value = {bound, residual};
+            present = {1'b1, fitting};
+            for (entry = 0; entry < 5; entry = entry + 1) begin
+                take[entry] = present[entry];
+                key_entry = {~value[5*entry+4], value[5*entry +: 4]};
+                for (other = 0; other < 5; other = other + 1) begin
+                    key_other = {~value[5*other+4], value[5*other +: 4]};
+                    if ((other != entry) && present[other]) begin
+                        take[entry] = take[entry] && (high ? (key_entry >= key_other) : (key_entry <= key_other));
+                    end
+                end
+            end
+            range_bound = 5'd0;
+            for (entry = 0; entry < 5; entry = entry + 1) begin
+                range_bound = range_bound | ({5{take[entry]}} & value[5*entry +: 5]);
             end
         end
-        pair_min[0] = ($signed(sample_min[1]) < $signed(sample_min[0])) ? sample_min[1] : sample_min[0];
-        pair_min[1] = ($signed(sample_min[3]) < $signed(sample_min[2])) ? sample_min[3] : sample_min[2];
-        pair_max[0] = ($signed(sample_max[1]) > $signed(sample_max[0])) ? sample_max[1] : sample_max[0];
-        pair_max[1] = ($signed(sample_max[3]) > $signed(sample_max[2])) ? sample_max[3] : sample_max[2];
-        quad_min = ($signed(pair_min[1]) < $signed(pair_min[0])) ? pair_min[1] : pair_min[0];
-        quad_max = ($signed(pair_max[1]) > $signed(pair_max[0])) ? pair_max[1] : pair_max[0];
-        merged_rmin = (open_fmt == FMT_CLEAR) ? 5'd15 : open_rmin;
-        merged_rmax = (open_fmt == FMT_CLEAR) ? 5'd16 : open_rmax;
-        if ($signed(quad_min) < $signed(merged_rmin)) begin
-            merged_rmin = quad_min;
-        end
-        if ($signed(quad_max) > $signed(merged_rmax)) begin
-            merged_rmax = quad_max;
-        end
+    endfunction
+
+    wire [19:0]  w_residual = {w_diff[22:18], w_diff[16:12], w_diff[10:6], w_diff[4:0]};
+    wire [4:0]   merged_rmin = range_bound(w_residual, w_fit, (open_fmt == FMT_CLEAR) ? 5'd15 : open_rmin, 1'b0);
+    wire [4:0]   merged_rmax = range_bound(w_residual, w_fit, (open_fmt == FMT_CLEAR) ? 5'd16 : open_rmax, 1'b1);
+    reg  [127:0] merged_header;
+    always @(*) begin
         merged_header = open_slot[127:0];
         if (w_plane_merge && (|w_write)) begin
             merged_header[1] = 1'b1;
@@ -908,71 +1004,6 @@ module hz_merge #(
     wire [95:0] open_corner_value = plane_corners(open_plane);
     wire [95:0] next_corner_value = plane_corners(next_slot[127:32]);
 
-    // base point unit: the oldest quad whose point is stale and whose plane is known
-    wire point_d = d_valid && !d_culled && d_known && !d_point_current;
-    wire point_f = !point_d && f_valid && !f_culled && f_known && !f_point_current;
-    wire point_e = !point_d && !point_f && e_move && !e_culled && e_known;
-
-    // writes of the quad in F into a CLEAR slot
-    reg  [3:0]  clear_pass;
-    integer k_fifth;
-    always @(*) begin
-        for (k_fifth = 0; k_fifth < 4; k_fifth = k_fifth + 1) begin
-            clear_pass[k_fifth] = f_cov[k_fifth] && compare_pass(f_func, f_clear_less[k_fifth], f_clear_equal[k_fifth]);
-        end
-    end
-    wire f_clear_write = f_wen && (|clear_pass);
-
-    // a CLEAR slot takes the plane of its first writer. Whether a quad writes a
-    // CLEAR slot follows from its registered clear-depth compares, so the quads
-    // behind it make their points against the first writer's plane, ahead of the merge
-    wire d_writes_clear = d_valid && !d_culled && d_clear_write;
-    wire f_writes_clear = f_valid && !f_culled && f_clear_write;
-    wire [95:0] f_writer_plane = (d_writes_clear && (d_tile == f_tile)) ? d_plane : f_plane;
-    wire [95:0] e_writer_plane = (d_writes_clear && (d_tile == e_tile)) ? d_plane
-                                 : ((f_writes_clear && (f_tile == e_tile)) ? f_plane : e_plane);
-
-    reg         point_on_open;
-    reg  [95:0] point_quad_plane;
-    reg  [3:0]  point_pos;
-    always @(*) begin
-        point_on_open = e_on_open;
-        point_quad_plane = e_writer_plane;
-        point_pos = e_pos;
-        if (point_d) begin
-            point_on_open = d_on_open;
-            point_quad_plane = d_plane;
-            point_pos = d_pos;
-        end else if (point_f) begin
-            point_on_open = f_on_open;
-            point_quad_plane = f_writer_plane;
-            point_pos = f_pos;
-        end
-    end
-
-    wire [95:0] point_slot_plane = point_on_open ? open_target_plane : next_slot[127:32];
-    wire [1:0]  point_slot_fmt = point_on_open ? open_target_fmt : next_fmt;
-    wire [95:0] point_plane = (point_slot_fmt == FMT_CLEAR) ? point_quad_plane : point_slot_plane;
-    wire [3:0]  point_version = point_on_open ? open_target_version : next_version;
-    wire [36:0] point_value = base_point(point_plane, point_pos);
-    wire [32:0] point_dxy = prefix_add33({point_plane[63], point_plane[63:32]}, {point_plane[95], point_plane[95:64]}, 1'b0);
-
-    // difference unit: the quad moving into D, else the quad in D
-    wire        diff_own = d_valid && !d_culled && d_point_current && !d_current;
-    wire [36:0] diff_point = diff_own ? d_point : f_point;
-    wire [31:0] diff_dzdx = diff_own ? d_dzdx : f_dzdx;
-    wire [31:0] diff_dzdy = diff_own ? d_dzdy : f_dzdy;
-    wire [32:0] diff_dxy = diff_own ? d_dxy : f_dxy;
-    wire [95:0] diff_depth = diff_own ? d_depth : f_depth;
-    wire        diff_in_place = !f_move && diff_own;
-    reg  [23:0] diff_value;
-    integer k_third;
-    always @(*) begin
-        for (k_third = 0; k_third < 4; k_third = k_third + 1) begin
-            diff_value[6*k_third +: 6] = sample_difference(diff_point, diff_dzdx, diff_dzdy, diff_dxy, k_third[1:0], diff_depth[24*k_third +: 24]);
-        end
-    end
-
     // clear depth compare
     reg  [3:0]  clear_less;
     reg  [3:0]  clear_equal;
@@ -984,11 +1015,185 @@ module hz_merge #(
         end
     end
 
+    // writes of the quads in F and E into a CLEAR slot
+    reg  [3:0]  clear_pass;
+    reg  [3:0]  e_clear_pass;
+    integer k_fifth;
+    always @(*) begin
+        for (k_fifth = 0; k_fifth < 4; k_fifth = k_fifth + 1) begin
+            clear_pass[k_fifth] = f_cov[k_fifth] && compare_pass(f_func, f_clear_less[k_fifth], f_clear_equal[k_fifth]);
+            e_clear_pass[k_fifth] = e_cov[k_fifth] && compare_pass(e_func, clear_less[k_fifth], clear_equal[k_fifth]);
+        end
+    end
+    wire f_clear_write = f_wen && (|clear_pass);
+    wire e_clear_write = e_wen && (|e_clear_pass);
+
+    // a CLEAR slot takes the plane of its first writer. Whether a quad writes a
+    // CLEAR slot follows from its registered clear-depth compares, so the quads
+    // behind it make their points against the first writer's plane, ahead of the merge
+    wire d_writes_clear = d_valid && !d_culled && d_clear_write;
+    wire f_writes_clear = f_valid && !f_culled && f_clear_write;
+
+    // base point unit: the oldest quad whose point is stale and whose plane is known
+    wire point_d = d_valid && !d_culled && d_known && !d_point_current;
+    wire point_f = !point_d && f_valid && !f_culled && f_known && !f_point_current;
+    wire e_wants_point = !point_d && !point_f && e_valid && !e_culled && e_known;
+    wire point_e = e_wants_point && e_move;
+    wire point_on_open = point_d ? d_on_open : (point_f ? f_on_open : e_on_open);
+    wire [3:0] point_version = point_on_open ? open_target_version : next_version;
+    wire [6:0] point_source = plane_source(point_on_open, in_refit, w_first, open_fmt, next_fmt, point_d, point_f,
+                                           d_writes_clear, f_writes_clear, d_same_f, d_same_e, f_same_e);
+
+    // the choice of quad, plane and position is made a cycle ahead (below); the
+    // point is written only when that choice is the one of this cycle
+    reg         pick_d;
+    reg         pick_f;
+    reg         pick_e;
+    reg         pick_open;
+    reg  [6:0]  pick_source [0:5];
+    reg  [3:0]  pick_pos [0:1];
+    wire point_match = (pick_d == point_d) && (pick_f == point_f) && (pick_e == e_wants_point)
+                       && (pick_open == point_on_open)
+                       && ((pick_source[0] == point_source)
+                           || (settle && (pick_source[0] == SOURCE_FIT) && (point_source == SOURCE_OPEN)));
+    wire point_into_d = point_match && (point_d || (point_f && f_move));
+    wire point_to_d = pick_d || (pick_f && f_move);
+    wire point_into_f = point_match && (point_e || (point_f && !f_move));
+
+    // plane of the chosen source, each 16-bit slice on its own copy of the choice
+    wire [671:0] plane_sources = {e_plane, f_plane, d_plane, next_slot[127:32], w_plane,
+                                  fit_dzdy, fit_dzdx, fit_base, open_plane};
+    reg  [95:0] point_plane;
+    integer plane_bit;
+    integer source;
+    always @(*) begin
+        for (plane_bit = 0; plane_bit < 96; plane_bit = plane_bit + 1) begin
+            point_plane[plane_bit] = 1'b0;
+            for (source = 0; source < 7; source = source + 1) begin
+                point_plane[plane_bit] = point_plane[plane_bit]
+                                         | (pick_source[plane_bit / 16][source] && plane_sources[96*source + plane_bit]);
+            end
+        end
+    end
+
+    // slope terms of the position, each half on its own copy of the position
+    wire [35:0] x_slope = {{4{point_plane[63]}}, point_plane[63:32]};
+    wire [35:0] y_slope = {{4{point_plane[95]}}, point_plane[95:64]};
+    reg  [36:0] x_two;
+    reg  [36:0] x_four;
+    reg  [36:0] y_two;
+    reg  [36:0] y_four;
+    integer term_bit;
+    always @(*) begin
+        x_two = {x_slope[35:0], 1'b0};
+        x_four = {x_slope[34:0], 2'b0};
+        y_two = {y_slope[35:0], 1'b0};
+        y_four = {y_slope[34:0], 2'b0};
+        for (term_bit = 0; term_bit < 37; term_bit = term_bit + 1) begin
+            x_two[term_bit] = x_two[term_bit] && pick_pos[term_bit / 19][0];
+            x_four[term_bit] = x_four[term_bit] && pick_pos[term_bit / 19][1];
+            y_two[term_bit] = y_two[term_bit] && pick_pos[term_bit / 19][2];
+            y_four[term_bit] = y_four[term_bit] && pick_pos[term_bit / 19][3];
+        end
+    end
+    wire [75:0] point_value = base_points(point_plane, x_two, x_four, y_two, y_four);
+
+    // difference unit: the quad moving into D, else the quad in D, on copies of
+    // the choice made a cycle ahead. A difference always belongs to the point and
+    // version it is made from, so a choice that proves wrong only costs a cycle
+    reg  [11:0] own_copy;
+    wire        diff_own = own_copy[0];
+    reg  [36:0] diff_point;
+    reg  [36:0] diff_point_below;
+    reg  [31:0] diff_dzdx;
+    reg  [95:0] diff_depth;
+    integer operand_bit;
+    always @(*) begin
+        for (operand_bit = 0; operand_bit < 37; operand_bit = operand_bit + 1) begin
+            diff_point[operand_bit] = own_copy[operand_bit / 19] ? d_point[operand_bit] : f_point[operand_bit];
+            diff_point_below[operand_bit] = own_copy[2 + operand_bit / 19] ? d_point_below[operand_bit]
+                                                                           : f_point_below[operand_bit];
+        end
+        for (operand_bit = 0; operand_bit < 32; operand_bit = operand_bit + 1) begin
+            diff_dzdx[operand_bit] = own_copy[4 + operand_bit / 16] ? d_dzdx[operand_bit] : f_dzdx[operand_bit];
+        end
+        for (operand_bit = 0; operand_bit < 96; operand_bit = operand_bit + 1) begin
+            diff_depth[operand_bit] = own_copy[6 + operand_bit / 16] ? d_depth[operand_bit] : f_depth[operand_bit];
+        end
+    end
+    wire diff_point_carry = own_copy[1] ? d_point_carry : f_point_carry;
+    wire diff_point_below_carry = own_copy[3] ? d_point_below_carry : f_point_below_carry;
+    wire [23:0] diff_value = {sample_difference(diff_point_below, diff_point_below_carry, diff_dzdx, 1'b1, diff_depth[95:72]),
+                              sample_difference(diff_point_below, diff_point_below_carry, diff_dzdx, 1'b0, diff_depth[71:48]),
+                              sample_difference(diff_point, diff_point_carry, diff_dzdx, 1'b1, diff_depth[47:24]),
+                              sample_difference(diff_point, diff_point_carry, diff_dzdx, 1'b0, diff_depth[23:0])};
+
     // next values of the difference registers of D
-    wire        point_into_d = point_d || (point_f && f_move);
+    wire        diff_in_place = !f_move && diff_own && d_point_ok;
     wire        next_diff_ok = f_move ? (f_point_ok && !diff_own) : (diff_in_place || d_diff_ok);
     wire [3:0]  next_diff_version = f_move ? f_point_version : (diff_in_place ? d_point_version : d_diff_version);
     wire [23:0] next_diff = (f_move || diff_in_place) ? diff_value : d_diff;
+
+    // choices for the next cycle, from the registers as this cycle leaves them.
+    // An overflow's refit and a dropped next slot are not foreseen; the point
+    // unit then holds its write and chooses again a cycle later
+
+    // quads and slots next cycle
+    wire        coming_f_valid = e_move || (f_valid && !f_move);
+    wire        coming_f_culled = e_move ? e_culled : f_culled;
+    wire        coming_e_valid = pop || (e_valid && !e_move);
+    wire        coming_e_culled = pop ? (head_verdict == 2'd0) : e_culled;
+    wire [3:0]  coming_d_pos = f_move ? f_pos : d_pos;
+    wire [3:0]  coming_f_pos = e_move ? e_pos : f_pos;
+    wire [3:0]  coming_e_pos = pop ? head_pos : e_pos;
+
+    wire run_branch = (state == S_RUN) && !(settle && refit_fail_last) && !refit_hold_quad && !refit_start && !settle;
+    wire open_swap = run_branch && swap;
+    wire open_to_d = run_branch && !swap && quiet && d_candidate && open_live && !d_same_open && !close_pending
+                     && (d_tile[7:0] == open_tile[7:0]);
+    wire next_read_done = swap ? (next_ahead == AHEAD_READ) : (next_state == NS_READ);
+    wire next_forward_done = swap && (next_ahead == AHEAD_FORWARD);
+    wire next_loads = next_read_done || next_forward_done;
+
+    // tile relations next cycle
+    wire head_open = head_tile == open_tile;
+    wire head_next = head_tile == next_tile;
+    wire head_read = head_tile == next_read_tile;
+    wire head_d = head_tile == d_tile;
+    wire head_f = head_tile == f_tile;
+    wire head_e = head_tile == e_tile;
+    wire d_read = d_tile == next_read_tile;
+    wire f_read = f_tile == next_read_tile;
+    wire e_read = e_tile == next_read_tile;
+    wire head_open_coming = open_swap ? head_next : (open_to_d ? head_d : head_open);
+    wire e_open_coming = open_swap ? e_same_next : (open_to_d ? d_same_e : e_same_open);
+    wire f_open_coming = open_swap ? f_same_next : (open_to_d ? d_same_f : f_same_open);
+    wire d_open_coming = open_swap ? d_same_next : (open_to_d || d_same_open);
+    wire head_next_coming = next_loads ? head_read : head_next;
+    wire e_next_coming = next_loads ? e_read : e_same_next;
+    wire f_next_coming = next_loads ? f_read : f_same_next;
+    wire d_next_coming = next_loads ? d_read : d_same_next;
+    wire coming_d_same_open = f_move ? f_open_coming : d_open_coming;
+    wire coming_d_same_next = f_move ? f_next_coming : d_next_coming;
+    wire coming_f_same_open = e_move ? e_open_coming : f_open_coming;
+    wire coming_f_same_next = e_move ? e_next_coming : f_next_coming;
+    wire coming_e_same_open = pop ? head_open_coming : e_open_coming;
+    wire coming_e_same_next = pop ? head_next_coming : e_next_coming;
+    wire coming_d_same_f = f_move ? (!e_move || f_same_e) : (e_move ? d_same_e : d_same_f);
+    wire coming_d_same_e = f_move ? (pop ? head_f : f_same_e) : (pop ? head_d : d_same_e);
+    wire coming_f_same_e = e_move ? (!pop || head_e) : (pop ? head_f : f_same_e);
+
+    always @(posedge clk) begin
+        d_same_open <= coming_d_same_open;
+        d_same_next <= coming_d_same_next;
+        f_same_open <= coming_f_same_open;
+        f_same_next <= coming_f_same_next;
+        e_same_open <= coming_e_same_open;
+        e_same_next <= coming_e_same_next;
+        d_same_f <= coming_d_same_f;
+        d_same_e <= coming_d_same_e;
+        f_same_e <= coming_f_same_e;
+    end
 
     // merge enables for the next cycle
     // a write to a corner sample, or to the corners of the plane, in this cycle
@@ -1018,24 +1223,108 @@ module hz_merge #(
 
     wire spill_start = (state == S_XLOAD) && !xbuf_other_dirty;
 
+    // the lane start a cycle ahead, from the overflow and the corner history
+    // that refit_stale reads in the next cycle
+    wire refit_start_next = (overflow && !touch_late && !change_older) || refit_delayed;
+
+    // fit corners 0, 7 and 56 are samples 0, 1 and 2 of quads 0, 3 and 12;
+    // the quads in F, D and W that cover one, and W's place for the first batch
+    reg  [2:0] fit_f_cover;
+    reg  [2:0] fit_d_cover;
+    reg  [2:0] fit_w_cover;
+    reg  [3:0] refit_place;
+    always @(posedge clk) begin
+        if (e_move) begin
+            fit_f_cover <= {e_pos == 4'd12, e_pos == 4'd3, e_pos == 4'd0};
+        end
+        if (f_move) begin
+            fit_d_cover <= fit_f_cover;
+        end
+        if (d_fire) begin
+            fit_w_cover <= fit_d_cover;
+            refit_place <= d_place[3:0];
+        end
+    end
+
+    // corner samples written by the overflowing quad: by the merge in D for a
+    // start in the next cycle, by W for a start after a wait
+    wire refit_corner_write = |((refit_delayed ? w_write[2:0] : plane_write[2:0])
+                                & (refit_delayed ? fit_w_cover : fit_d_cover));
+
+    // quad of the fit: W while an overflow holds it, else F when it moves into
+    // D, else D, from registers of the cycle before. A stop of D by an
+    // overflow or a failed last batch, an expanded merge or a culled quad
+    // that stays makes a fit that no refit reads
+    wire       next_f_valid = e_move || (f_valid && !f_move);
+    reg        fit_move_open;
+    reg        fit_move_ready;
+    always @(posedge clk) begin
+        if (rst) begin
+            fit_move_open <= 1'b0;
+            fit_move_ready <= 1'b0;
+        end else begin
+            fit_move_open <= next_f_valid && (!next_d_valid || next_d_culled);
+            fit_move_ready <= next_f_valid;
+        end
+    end
+
+    // copies for the fit's slices, one always block each so that synthesis
+    // keeps them apart; the merge enable of the quad in D has its own register
+    // beside enable_plane. After a merge into a CLEAR slot other than W's
+    // first write, the slot corners and plane of the next cycle are W's when
+    // that merge writes, and unread when it does not
+    wire [5:0] fit_hold;
+    wire [5:0] refit_first_copy;
+    reg        fit_enable;
+    (* keep *) always @(posedge clk) begin
+        fit_enable <= !rst && next_enable_plane;
+    end
+    genvar fit_copy;
+    generate
+        for (fit_copy = 0; fit_copy < 6; fit_copy = fit_copy + 1) begin : g_fit_copy
+            reg hold;
+            reg first;
+            (* keep *) always @(posedge clk) begin
+                hold <= !rst && (overflow || refit_wait);
+            end
+            (* keep *) always @(posedge clk) begin
+                first <= !rst && plane_fire && (open_fmt == FMT_CLEAR) && !w_first;
+            end
+            assign fit_hold[fit_copy] = hold;
+            assign refit_first_copy[fit_copy] = first;
+        end
+    endgenerate
+
     hz_refit #(
         .LANES(REFIT_LANES)
     ) u_refit (
         .clk                (clk),
         .rst                (rst),
-        .spec_corner        (w_first ? w_corner[71:0] : open_corner[71:0]),
-        .spec_corner_residual({open_residual[284:280], open_residual[39:35], open_residual[4:0]}),
-        .spec_corner_written({open_mask[56], open_mask[7], open_mask[0]}),
-        .recent_corner_write(recent_corner_write),
-        .recent_corner_depth(w_depth[71:0]),
-        .spec_quad_corner   (refit_hold_quad ? w_corner[71:0] : (f_move ? f_corner[71:0] : d_corner[71:0])),
-        .spec_quad_pos      (refit_hold_quad ? w_pos : (f_move ? f_pos : d_pos)),
-        .spec_quad_depth    (refit_hold_quad ? w_depth[71:0] : (f_move ? f_depth[71:0] : d_depth[71:0])),
-        .start              (refit_start_copy),
+        .open_corner        (open_corner[71:0]),
+        .open_plane         (open_plane),
+        .corner_residual    ({open_residual[284:280], open_residual[39:35], open_residual[4:0]}),
+        .corner_written     ({open_mask[56], open_mask[7], open_mask[0]}),
+        .first_write        (refit_first_copy),
+        .fit_hold           (fit_hold),
+        .fit_enable         (fit_enable),
+        .fit_move_open      (fit_move_open),
+        .fit_move_ready     (fit_move_ready),
+        .f_corner           (f_corner[71:0]),
+        .f_depth            (f_depth[71:0]),
+        .f_cover            (fit_f_cover),
+        .d_corner           (d_corner[71:0]),
+        .d_depth            (d_depth[71:0]),
+        .d_cover            (fit_d_cover),
+        .w_cover            (fit_w_cover),
+        .start_next         (refit_start_next),
+        .start_corner_write (refit_corner_write),
+        .quad_merge         (w_plane_merge),
         .quad_pos           (w_pos),
+        .quad_place         (refit_place),
         .quad_write         (w_write),
         .quad_depth         (w_depth),
-        .slot_plane         (w_first ? w_plane : open_plane),
+        .quad_corner        (w_corner[71:0]),
+        .quad_plane         (w_plane),
         .slot_residual      (open_residual),
         .slot_mask          (open_mask),
         .clear_depth        (cfg_clear_depth),
@@ -1108,17 +1397,18 @@ module hz_merge #(
         end
         if (rst) begin
             f_point_ok <= 1'b0;
-        end else if (point_e || (point_f && !f_move)) begin
+        end else if (point_into_f) begin
             f_point_ok <= 1'b1;
         end else if (e_move) begin
             f_point_ok <= 1'b0;
         end
-        if (point_e || (point_f && !f_move)) begin
+        if (point_into_f) begin
             f_point_version <= point_version;
-            f_point <= point_value;
+            f_point <= point_value[36:0];
+            f_point_carry <= point_value[37];
+            f_point_below <= point_value[74:38];
+            f_point_below_carry <= point_value[75];
             f_dzdx <= point_plane[63:32];
-            f_dzdy <= point_plane[95:64];
-            f_dxy <= point_dxy;
         end
     end
 
@@ -1148,25 +1438,29 @@ module hz_merge #(
             d_clear_equal <= f_clear_equal;
             d_clear_write <= f_clear_write;
         end
+        // the point's data follows the choice made a cycle ahead, and a choice that
+        // proves wrong leaves the point stale
         if (rst) begin
             d_point_ok <= 1'b0;
-        end else if (point_into_d) begin
-            d_point_ok <= 1'b1;
+        end else if (point_to_d) begin
+            d_point_ok <= point_into_d;
         end else if (f_move) begin
             d_point_ok <= f_point_ok;
         end
-        if (point_into_d) begin
+        if (point_to_d) begin
             d_point_version <= point_version;
-            d_point <= point_value;
+            d_point <= point_value[36:0];
+            d_point_carry <= point_value[37];
+            d_point_below <= point_value[74:38];
+            d_point_below_carry <= point_value[75];
             d_dzdx <= point_plane[63:32];
-            d_dzdy <= point_plane[95:64];
-            d_dxy <= point_dxy;
         end else if (f_move) begin
             d_point_version <= f_point_version;
             d_point <= f_point;
+            d_point_carry <= f_point_carry;
+            d_point_below <= f_point_below;
+            d_point_below_carry <= f_point_below_carry;
             d_dzdx <= f_dzdx;
-            d_dzdy <= f_dzdy;
-            d_dxy <= f_dxy;
         end
         if (rst) begin
             d_diff_ok <= 1'b0;
@@ -1190,7 +1484,7 @@ module hz_merge #(
             change_older <= 1'b0;
             refit_delayed <= 1'b0;
             refit_resumed <= 1'b0;
-            refit_start_copy <= 4'd0;
+            refit_start <= 1'b0;
         end else begin
             enable_plane <= {8{next_enable_plane}};
             enable_expanded <= next_enable_expanded;
@@ -1202,9 +1496,7 @@ module hz_merge #(
             touch_oldest <= change_older;
             refit_delayed <= refit_wait;
             refit_resumed <= refit_delayed;
-            // the lane start a cycle ahead, in copies, from the overflow and
-            // the corner history that refit_stale reads in the next cycle
-            refit_start_copy <= {4{(overflow && !touch_late && !change_older) || refit_delayed}};
+            refit_start <= refit_start_next;
         end
     end
 
@@ -1341,48 +1633,82 @@ module hz_merge #(
 
     // bank port
 
+    // The bank reads ahead speculatively. In every cycle in which a read ahead may
+    // be due and no state holds the port, it reads the row of the oldest quad of
+    // the stream (D, F, E, queue head, look-ahead) whose row is neither the open
+    // nor the next slot's. That is the row swap_read and plain_read want whenever
+    // they are set, so the sequencer takes the data as before, and a read it does
+    // not take is harmless.
+    function row_free;
+        input       candidate;
+        input [7:0] row;
+        input       open_taken;
+        input [7:0] open_index;
+        input       next_taken;
+        input [7:0] next_index;
+        begin
+            row_free = candidate && !(open_taken && (row == open_index)) && !(next_taken && (row == next_index));
+        end
+    endfunction
+
+    // rows of the open and next slots, loaded where open_tile and next_tile are,
+    // so that the compares below do not wait on the wide fanout of those tiles.
+    // A tile change to the same row (same_index) keeps the open row.
+    reg [7:0] open_row;
+    reg [7:0] next_row;
+    always @(posedge clk) begin
+        if (!rst && swap) begin
+            open_row <= next_tile[7:0];
+        end
+        if (!rst && (swap ? ((next_ahead == AHEAD_READ) || (next_ahead == AHEAD_FORWARD)) : (next_state == NS_READ))) begin
+            next_row <= next_read_tile[7:0];
+        end
+    end
+
+    wire d_row_free = row_free(d_candidate, d_tile[7:0], open_live, open_row, next_full, next_row);
+    wire f_row_free = row_free(f_candidate, f_tile[7:0], open_live, open_row, next_full, next_row);
+    wire e_row_free = row_free(e_candidate, e_tile[7:0], open_live, open_row, next_full, next_row);
+    wire h_row_free = row_free(h_candidate, head_tile[7:0], open_live, open_row, next_full, next_row);
+    wire la_row_free = row_free(la_valid, la_tile[7:0], open_live, open_row, next_full, next_row);
+    wire read_found = d_row_free || f_row_free || e_row_free || h_row_free || la_row_free;
+
+    wire [4:0] read_take = {la_row_free && !h_row_free && !e_row_free && !f_row_free && !d_row_free,
+                            h_row_free && !e_row_free && !f_row_free && !d_row_free,
+                            e_row_free && !f_row_free && !d_row_free,
+                            f_row_free && !d_row_free,
+                            d_row_free};
+    wire [7:0] read_row = ({8{read_take[0]}} & d_tile[7:0]) | ({8{read_take[1]}} & f_tile[7:0])
+                          | ({8{read_take[2]}} & e_tile[7:0]) | ({8{read_take[3]}} & head_tile[7:0])
+                          | ({8{read_take[4]}} & la_tile[7:0]);
+
+    // every cycle of swap_read and plain_read and a few more, without their tile compares
+    wire swap_read_due = next_full && (state == S_RUN) && !refit_pending && !swap_ready && !close_pending
+                         && ((d_candidate && (d_tile[7:0] == next_row)) || (f_candidate && (f_tile[7:0] == next_row)));
+    wire plain_read_due = run_mode && (next_state == NS_EMPTY) && !swap_ready && !close_pending && !flush_pending;
+    wire read_ahead = read_found && (swap_read_due || plain_read_due);
+
     wire inv_match = open_valid && (open_tag == inv_target[23:8]);
 
+    // the states that use the port are exclusive, and the read ahead takes it when
+    // none of them does
+    wire sweep_write = state == S_SWEEP;
+    wire open_write = (swap || (state == S_CLOSE)) && open_live;
+    wire flush_write = state == S_FLUSH_WRITE;
+    wire flush_access = flush_write || (state == S_FLUSH_READ);
+    wire inv_write = (state == S_INV_CHECK) && inv_match;
+    wire inv_access = inv_write || (state == S_INV_READ);
+    wire port_taken = sweep_write || open_write || flush_access || inv_access;
+
     always @(*) begin
-        bank_enable = 1'b0;
-        bank_write = 1'b0;
-        bank_row = 8'd0;
+        bank_enable = port_taken || read_ahead;
+        bank_write = sweep_write || open_write || flush_write || inv_write;
+        bank_row = ({8{sweep_write}} & sweep_row) | ({8{open_write}} & open_row) | ({8{flush_access}} & flush_row)
+                   | ({8{inv_access}} & inv_target[7:0]) | ({8{!port_taken}} & read_row);
         bank_wdata = open_image;
-        if (state == S_SWEEP) begin
-            bank_enable = 1'b1;
-            bank_write = 1'b1;
-            bank_row = sweep_row;
+        if (sweep_write || inv_write) begin
             bank_wdata = 512'd0;
-        end else if (swap && open_live) begin
-            bank_enable = 1'b1;
-            bank_write = 1'b1;
-            bank_row = open_tile[7:0];
-        end else if ((state == S_CLOSE) && open_live) begin
-            bank_enable = 1'b1;
-            bank_write = 1'b1;
-            bank_row = open_tile[7:0];
-        end else if (state == S_FLUSH_WRITE) begin
-            bank_enable = 1'b1;
-            bank_write = 1'b1;
-            bank_row = flush_row;
+        end else if (flush_write) begin
             bank_wdata = {open_slot[511:2], 1'b0, open_slot[0]};
-        end else if (state == S_FLUSH_READ) begin
-            bank_enable = 1'b1;
-            bank_row = flush_row;
-        end else if (state == S_INV_READ) begin
-            bank_enable = 1'b1;
-            bank_row = inv_target[7:0];
-        end else if ((state == S_INV_CHECK) && inv_match) begin
-            bank_enable = 1'b1;
-            bank_write = 1'b1;
-            bank_row = inv_target[7:0];
-            bank_wdata = 512'd0;
-        end else if (swap_read) begin
-            bank_enable = 1'b1;
-            bank_row = swap_ahead_tile[7:0];
-        end else if (plain_read) begin
-            bank_enable = 1'b1;
-            bank_row = ahead_tile[7:0];
         end
     end
 
@@ -1429,16 +1755,13 @@ module hz_merge #(
     // starts in the cycle after its tile changes
     reg  [31:0] open_comp_addr;
     reg  [31:0] open_exp_addr;
-    reg  [31:0] xbuf_comp_addr;
-    reg  [31:0] xbuf_exp_addr;
     reg  [31:0] evict_comp_addr;
     always @(posedge clk) begin
-        open_comp_addr <= comp_address(cfg_comp_base, open_tile, 1'b0);
-        open_exp_addr <= exp_address(cfg_exp_base, open_tile, 3'd0);
-        xbuf_comp_addr <= comp_address(cfg_comp_base, xbuf_tile, 1'b0);
-        xbuf_exp_addr <= exp_address(cfg_exp_base, xbuf_tile, 3'd0);
+        open_comp_addr <= comp_address(cfg_comp_base, open_tile);
+        open_exp_addr <= exp_address(cfg_exp_base, open_tile);
     end
 
+    // each beat after the first is one address above the beat before it
     always @(posedge clk) begin
         if (rst) begin
             rd_request <= 1'b0;
@@ -1456,20 +1779,21 @@ module hz_merge #(
             end
         end
         if (fill_issue) begin
-            rd_request_addr <= open_comp_addr + {31'd0, beat[0]};
+            rd_request_addr <= beat[0] ? rd_request_addr + 32'd1 : open_comp_addr;
             rd_request_tag <= {5'd0, beat[0]};
             rd_request_tile <= open_tile;
         end else if (xfill_issue) begin
-            rd_request_addr <= open_exp_addr + {29'd0, beat};
+            rd_request_addr <= (beat == 3'd0) ? open_exp_addr : rd_request_addr + 32'd1;
             rd_request_tag <= {3'd0, beat} + 6'd2;
             rd_request_tile <= open_tile;
         end
         if (evict_issue) begin
-            wr_request_addr <= evict_comp_addr + {31'd0, beat[0]};
+            wr_request_addr <= beat[0] ? wr_request_addr + 32'd1 : evict_comp_addr;
             wr_request_tile <= evict_tile;
             wr_request_data <= write_beat;
         end else if (xout_issue) begin
-            wr_request_addr <= (beat == 3'd6) ? xbuf_comp_addr : xbuf_exp_addr + {29'd0, beat};
+            wr_request_addr <= (beat == 3'd6) ? xbuf_comp_addr
+                               : ((beat == 3'd0) ? xbuf_exp_addr : wr_request_addr + 32'd1);
             wr_request_tile <= xbuf_tile;
             wr_request_data <= write_beat;
         end
@@ -1492,44 +1816,48 @@ module hz_merge #(
 
     // expanded buffer control
 
+    // The expanded fill ends with every beat back, or with the return of the one
+    // beat it still waits for. Both are registered in the cycle before, which is a
+    // fill cycle too, where every return of tags 2 to 7 is the fill's own.
+    reg        xfill_all;
+    reg        xfill_one_left;
+    reg  [2:0] xfill_last_tag;
+    wire [5:0] xfill_returned = returned
+                                | ((ret_valid && (ret_tag >= 6'd2) && (ret_tag <= 6'd7)) ? (6'b000001 << xfill_index) : 6'd0);
+
+    // an invalidation drops the buffer in S_INV_CAPTURE, by the compare of S_INV_READ
+    reg        xbuf_on_target;
+
+    // every head write comes from its own state, so the writes are exclusive
+    wire xbuf_fill_start = (state == S_XFILL) && (beat == 3'd0);
+    wire xbuf_fill_end = (state == S_XFILL_WAIT)
+                         && (xfill_all || (xfill_one_left && xfill_return && (ret_tag[2:0] == xfill_last_tag)));
+    wire xbuf_take = xbuf_fill_start || xbuf_fill_end || spill_start || spill_last;
+    wire xbuf_drop = (state == S_INV_CAPTURE) && xbuf_on_target;
+
     always @(*) begin
-        xbuf_head_we = 1'b0;
-        xbuf_head_tile = xbuf_tile;
-        xbuf_head_valid = xbuf_valid;
-        xbuf_head_dirty = xbuf_dirty;
-        if (xout_done) begin
-            xbuf_head_we = 1'b1;
-            xbuf_head_dirty = 1'b0;
-        end
-        if ((state == S_XFILL) && (beat == 3'd0)) begin
-            xbuf_head_we = 1'b1;
-            xbuf_head_tile = open_tile;
-            xbuf_head_valid = 1'b0;
-            xbuf_head_dirty = 1'b0;
-        end
-        if ((state == S_XFILL_WAIT) && (returned_next == 6'b111111)) begin
-            xbuf_head_we = 1'b1;
-            xbuf_head_tile = open_tile;
-            xbuf_head_valid = 1'b1;
-            xbuf_head_dirty = 1'b0;
-        end
-        if (spill_start) begin
-            xbuf_head_we = 1'b1;
-            xbuf_head_tile = open_tile;
-            xbuf_head_valid = 1'b0;
-            xbuf_head_dirty = 1'b0;
-        end
-        if (spill_last) begin
-            xbuf_head_we = 1'b1;
-            xbuf_head_tile = open_tile;
-            xbuf_head_valid = 1'b1;
-            xbuf_head_dirty = 1'b1;
-        end
-        if (inv_take && (xbuf_tile == inv_tile)) begin
-            xbuf_head_we = 1'b1;
-            xbuf_head_valid = 1'b0;
-            xbuf_head_dirty = 1'b0;
-        end
+        xbuf_head_we = xbuf_take || xout_done || xbuf_drop;
+        xbuf_head_tile = xbuf_take ? open_tile : xbuf_tile;
+        xbuf_head_valid = !xbuf_drop && (xbuf_take ? (xbuf_fill_end || spill_last) : xbuf_valid);
+        xbuf_head_dirty = !xbuf_drop && !xout_done && (xbuf_take ? spill_last : xbuf_dirty);
+    end
+
+    // registered compares of the buffer control
+    always @(posedge clk) begin
+        w_same_place <= f_pos == d_pos;
+        xbuf_on_open <= xbuf_tile == open_tile;
+        xbuf_on_target <= xbuf_tile == inv_target;
+        xfill_all <= &xfill_returned;
+        xfill_one_left <= 1'b1;
+        case (xfill_returned)
+            6'b111110: xfill_last_tag <= 3'd2;
+            6'b111101: xfill_last_tag <= 3'd3;
+            6'b111011: xfill_last_tag <= 3'd4;
+            6'b110111: xfill_last_tag <= 3'd5;
+            6'b101111: xfill_last_tag <= 3'd6;
+            6'b011111: xfill_last_tag <= 3'd7;
+            default: xfill_one_left <= 1'b0;
+        endcase
     end
 
     // open slot, next slot and sequencer
@@ -1669,7 +1997,7 @@ module hz_merge #(
                         open_tile <= d_tile;
                     end else if (open_miss) begin
                         evict_tile <= {open_tag, open_tile[7:0]};
-                        evict_comp_addr <= comp_address(cfg_comp_base, {open_tag, open_tile[7:0]}, 1'b0);
+                        evict_comp_addr <= comp_address(cfg_comp_base, {open_tag, open_tile[7:0]});
                         evict_return <= S_FILL;
                         beat <= 3'd0;
                         returned <= 6'd0;
@@ -1822,7 +2150,7 @@ module hz_merge #(
 
                 S_FLUSH_CHECK: begin
                     evict_tile <= {open_tag, flush_row};
-                    evict_comp_addr <= comp_address(cfg_comp_base, {open_tag, flush_row}, 1'b0);
+                    evict_comp_addr <= comp_address(cfg_comp_base, {open_tag, flush_row});
                     evict_return <= S_FLUSH_WRITE;
                     beat <= 3'd0;
                     if (open_valid && open_dirty) begin
@@ -1900,5 +2228,165 @@ module hz_merge #(
     assign merge_idle = idle_quads && (state == S_RUN) && !refit_busy && !open_miss && next_settled && !close_pending
                         && !flush_pending && !swap_ready && !settle && !refit_start && !t1_valid && !t2_valid
                         && !tight_valid && !rd_request && !wr_request;
+
+
+    // plane unit choices for the next cycle (continued): the open and next slots
+    // as the sequencer leaves them, and the choices made from them
+
+    // a refit is taken to run on through the cycle after its last batch: a load
+    // leaves the open plane equal to the refit's and the version unchanged, and a
+    // failed load leaves the open slot unusable
+    wire coming_in_refit = refit_start || refit_busy;
+    wire refit_begins = (state == S_RUN) && !(settle && refit_fail_last) && !refit_hold_quad && refit_start;
+    wire spill_ends = (state == S_XSPILL) && spill_last;
+    wire [3:0] coming_refit_version = refit_begins ? new_open_version : refit_version;
+    wire [3:0] coming_open_version = open_swap ? next_version
+                                     : ((fill_done || spill_ends) ? new_open_version : open_version);
+    wire [3:0] coming_target_version = coming_in_refit ? coming_refit_version : coming_open_version;
+    wire [3:0] coming_next_version = next_loads ? {next_count, 1'b0} : next_version;
+
+    // the sequencer's other ways out of RUN leave the open slot unusable, and a
+    // choice made against it is then held
+    reg coming_run;
+    always @(*) begin
+        case (state)
+            S_SWEEP: coming_run = sweep_row == 8'd255;
+            S_RUN: coming_run = !(settle && refit_fail_last);
+            S_FILL_WAIT: coming_run = fill_done;
+            S_XFILL_WAIT: coming_run = returned_next == 6'b111111;
+            S_XSPILL: coming_run = spill_last;
+            S_FLUSH_CHECK: coming_run = !(open_valid && open_dirty) && (flush_row == 8'd255);
+            S_FLUSH_WRITE: coming_run = flush_row == 8'd255;
+            S_CLOSE_END, S_INV_CHECK: coming_run = 1'b1;
+            S_EVICT, S_FILL, S_XOUT, S_XFILL, S_XLOAD, S_CLOSE, S_FLUSH_READ, S_FLUSH_CAPTURE, S_INV_READ,
+            S_INV_CAPTURE, S_REFIT: coming_run = 1'b0;
+            default: coming_run = 1'b1;
+        endcase
+    end
+
+    reg coming_open_hit;
+    always @(*) begin
+        coming_open_hit = open_hit;
+        if (open_swap) begin
+            coming_open_hit = next_hit;
+        end else if (open_to_d) begin
+            coming_open_hit = open_valid && (open_tag == d_tile[23:8]);
+        end else if (fill_done) begin
+            coming_open_hit = open_live;
+        end else if (state == S_CLOSE) begin
+            coming_open_hit = 1'b0;
+        end else if (spill_ends) begin
+            coming_open_hit = open_live && (open_tag == open_tile[23:8]);
+        end
+    end
+    wire coming_open_usable = coming_open_hit && ((coming_run && !refit_wait && !refit_delayed) || coming_in_refit);
+
+    wire coming_next_full = swap ? (next_ahead != AHEAD_NONE) : (next_full || (next_state == NS_READ));
+    wire coming_next_hit = next_read_done ? (bank_rdata[0] && (bank_rdata[19:4] == next_read_tile[23:8]))
+                           : (next_forward_done ? (open_slot[0] && (open_tag == next_read_tile[23:8])) : next_hit);
+    wire coming_next_full_hit = coming_next_full && coming_next_hit;
+
+    reg  [1:0] coming_open_fmt;
+    always @(*) begin
+        coming_open_fmt = (w_active && !swap) ? merged_header[3:2] : open_fmt;
+        if (open_swap) begin
+            coming_open_fmt = next_fmt;
+        end
+        if (spill_ends) begin
+            coming_open_fmt = FMT_EXPANDED;
+        end
+        if ((state == S_FLUSH_CAPTURE) || (state == S_INV_CAPTURE)) begin
+            coming_open_fmt = bank_rdata[3:2];
+        end
+        if (fill_return && !ret_tag[0]) begin
+            coming_open_fmt = ret_data[3:2];
+        end
+    end
+    wire [1:0] coming_next_fmt = next_read_done ? bank_rdata[3:2] : (next_forward_done ? merged_header[3:2] : next_fmt);
+    // a first write into a CLEAR slot follows from the clear-depth compares of
+    // the quad in D, since the slot holds no written sample before it
+    wire coming_first_write = plane_fire && d_clear_write && (open_fmt == FMT_CLEAR) && (coming_open_fmt == FMT_CLEAR);
+    wire coming_d_writes_clear = next_d_valid && !next_d_culled && (f_move ? f_clear_write : d_clear_write);
+    wire coming_f_writes_clear = coming_f_valid && !coming_f_culled && (e_move ? e_clear_write : f_clear_write);
+
+    // points next cycle, with the write that this cycle's choice makes; the
+    // version compares are made ahead of the moves
+    wire       pick_into_f = (pick_f && !f_move) || (pick_e && e_move);
+    wire [3:0] pick_version = pick_open ? open_target_version : next_version;
+    wire       coming_d_point_ok = point_to_d || (f_move ? f_point_ok : d_point_ok);
+    wire       coming_f_point_ok = pick_into_f || (!e_move && f_point_ok);
+    wire pick_target_same = pick_version == coming_target_version;
+    wire pick_next_same = pick_version == coming_next_version;
+    wire f_target_same = f_point_version == coming_target_version;
+    wire f_next_same = f_point_version == coming_next_version;
+    wire d_target_same = d_point_version == coming_target_version;
+    wire d_next_same = d_point_version == coming_next_version;
+    wire diff_target_same = d_diff_version == coming_target_version;
+    wire diff_next_same = d_diff_version == coming_next_version;
+    wire coming_d_target_same = point_to_d ? pick_target_same : (f_move ? f_target_same : d_target_same);
+    wire coming_d_next_same = point_to_d ? pick_next_same : (f_move ? f_next_same : d_next_same);
+    wire coming_f_target_same = pick_into_f ? pick_target_same : f_target_same;
+    wire coming_f_next_same = pick_into_f ? pick_next_same : f_next_same;
+    wire coming_diff_target_same = f_move ? f_target_same : (diff_in_place ? d_target_same : diff_target_same);
+    wire coming_diff_next_same = f_move ? f_next_same : (diff_in_place ? d_next_same : diff_next_same);
+
+    // the choices
+    wire coming_d_on_open = coming_open_usable && coming_d_same_open;
+    wire coming_d_on_next = coming_next_full_hit && coming_d_same_next;
+    wire coming_f_on_open = coming_open_usable && coming_f_same_open;
+    wire coming_f_on_next = coming_next_full_hit && coming_f_same_next;
+    wire coming_e_on_open = coming_open_usable && coming_e_same_open;
+    wire coming_e_on_next = coming_next_full_hit && coming_e_same_next;
+    wire coming_d_current = coming_d_point_ok && (coming_d_on_open ? coming_d_target_same : coming_d_next_same);
+    wire coming_f_current = coming_f_point_ok && (coming_f_on_open ? coming_f_target_same : coming_f_next_same);
+    wire coming_d_wants = next_d_valid && !next_d_culled && (coming_d_on_open || coming_d_on_next) && !coming_d_current;
+    wire coming_f_wants = coming_f_valid && !coming_f_culled && (coming_f_on_open || coming_f_on_next)
+                          && !coming_f_current;
+    wire coming_e_wants = coming_e_valid && !coming_e_culled && (coming_e_on_open || coming_e_on_next);
+    wire coming_point_d = coming_d_wants;
+    wire coming_point_f = !coming_d_wants && coming_f_wants;
+    wire coming_point_e = !coming_d_wants && !coming_f_wants && coming_e_wants;
+    wire [6:0] d_source_coming = plane_source(coming_d_on_open, coming_in_refit, coming_first_write, coming_open_fmt,
+                                              coming_next_fmt, 1'b1, 1'b0, coming_d_writes_clear, coming_f_writes_clear,
+                                              coming_d_same_f, coming_d_same_e, coming_f_same_e);
+    wire [6:0] f_source_coming = plane_source(coming_f_on_open, coming_in_refit, coming_first_write, coming_open_fmt,
+                                              coming_next_fmt, 1'b0, 1'b1, coming_d_writes_clear, coming_f_writes_clear,
+                                              coming_d_same_f, coming_d_same_e, coming_f_same_e);
+    wire [6:0] e_source_coming = plane_source(coming_e_on_open, coming_in_refit, coming_first_write, coming_open_fmt,
+                                              coming_next_fmt, 1'b0, 1'b0, coming_d_writes_clear, coming_f_writes_clear,
+                                              coming_d_same_f, coming_d_same_e, coming_f_same_e);
+    wire [6:0] coming_source = coming_d_wants ? d_source_coming : (coming_f_wants ? f_source_coming : e_source_coming);
+    wire coming_on_open = coming_d_wants ? coming_d_on_open : (coming_f_wants ? coming_f_on_open : coming_e_on_open);
+    wire [3:0] coming_pos = coming_d_wants ? coming_d_pos : (coming_f_wants ? coming_f_pos : coming_e_pos);
+    wire coming_diff_current = next_diff_ok && (coming_d_on_open || coming_d_on_next)
+                               && (coming_d_on_open ? coming_diff_target_same : coming_diff_next_same);
+    wire coming_own = next_d_valid && !next_d_culled && coming_d_current && !coming_diff_current;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pick_d <= 1'b0;
+            pick_f <= 1'b0;
+            pick_e <= 1'b0;
+        end else begin
+            pick_d <= coming_point_d;
+            pick_f <= coming_point_f;
+            pick_e <= coming_point_e;
+        end
+        pick_open <= coming_on_open;
+    end
+
+    // copies of the wide selects, kept apart so that none drives more than 20 loads
+    genvar copy;
+    generate
+        for (copy = 0; copy < 6; copy = copy + 1) begin : g_pick_source
+            (* keep *) always @(posedge clk) pick_source[copy] <= coming_source;
+        end
+        for (copy = 0; copy < 2; copy = copy + 1) begin : g_pick_pos
+            (* keep *) always @(posedge clk) pick_pos[copy] <= coming_pos;
+        end
+        for (copy = 0; copy < 12; copy = copy + 1) begin : g_own_copy
+            (* keep *) always @(posedge clk) own_copy[copy] <= coming_own;
+        end
+    endgenerate
 
 endmodule
