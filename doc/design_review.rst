@@ -263,6 +263,18 @@ The merge pipeline revision (the plan's Revision 2) had its own review of the pl
      - Bench case ``refit_first_step_scenarios``: twelve refits whose lane-1 first-step sum carries through bits 18:15 (the mutated term is bit 18 at level 4), with sample 5 written.
      - bench run ``refit``
      - caught on a hand-applied copy of the mutant (tiles EXPANDED in L2, PLANE in the model) and by sign-off's mutant check on commit 0a1bbfc
+   * - MU-6
+     - Mutant survivor: ``w_cover[2]`` stuck at 0 in the record of a corner that the quad in W wrote (``g_corner[2].recent`` of ``hz_refit``). A refit whose overflow merges two cycles after a write of sample 56 then takes that corner from the slot registers, which do not hold the write yet, and fits a plane other than the specified one (through the slot's old depth, or the overflowing quad's plane at the corner). The depths stay right, but the L2 image departs from the specification.
+     - low
+     - Bench case ``refit_corner_scenarios``: sample 56 is written at D + 10 two merges ahead of a quad that overflows at sample 2, with an uncovered quad or a write of sample 1 between them, once over an earlier write of sample 56 at D. A fourth tile puts the overflow right behind the write, where the fit is made again and the lanes start two cycles later.
+     - bench run ``refit``
+     - caught on a hand-applied copy of the mutant (three tiles whose L2 image differs from the model's in the residual range and plane) and by sign-off's mutant check on the RTL of commit 13965dd
+   * - MU-7
+     - Mutant survivor: ``&known_depth[23:5]`` stuck at 0 in the high fit check of refit lane 2 (``g_lane[2].fits_high``) rejects every written sample of that lane whose new plane clamps at 0xFFFFFF, so such a refit expands a tile that the specification keeps as a plane. Before this case no refit of the bench that otherwise fits had such a sample.
+     - low
+     - Bench case ``refit_top_scenarios``: two refits to a plane that rises above the top depth at samples 50, 51, 58 and 59 (sample 50 is in lane 2 at every lane count), with depths from 0xFFFFFF down to 0xFFFFEF, the last at residual -16. The samples are written by the overflowing quad in one tile and by an earlier quad in the other.
+     - bench run ``refit``
+     - caught on a hand-applied copy of the mutant (tiles EXPANDED in L2, PLANE in the model) and by sign-off's mutant check on the RTL of commit 13965dd
 
 Stage table review
 ------------------

@@ -1973,6 +1973,8 @@ module seabed_hz_tb;
     refit_follower_scenarios(tiles[0] + 96);
     refit_last_batch_scenarios(tiles[0] + 112);
     refit_first_step_scenarios(tiles[0] + 128);
+    refit_corner_scenarios(tiles[0] + 144);
+    refit_top_scenarios(tiles[0] + 148);
     flush_and_check("refit");
   endtask
 
@@ -2315,6 +2317,80 @@ module seabed_hz_tb;
                        format_name(model.tile_format(first_tile + n))));
     end
     flush_and_check("refit first step");
+  endtask
+
+  // Refits whose fit reads corner 56 from W. Tile n takes sample 0 flat at D, and n = 2 also
+  // sample 56 at D. Then at full rate come sample 56 at D + 10, a quad that touches no corner
+  // (uncovered for n = 0, sample 1 at D + 10 for n = 1 and 2) and a quad that overflows at
+  // sample 2 on a plane of 20 a sample in x. The overflow merges two cycles after the write of
+  // sample 56, before the slot corners registered for the fit hold it, so the fit takes that
+  // depth from W and slopes by 10/7 a sample in y. The slot's old depth (n = 2) or the
+  // overflowing quad's plane would give a fit that is flat in y. In n = 3 no quad comes
+  // between, so the merge just before the overflow writes the corner, and the lanes start two
+  // cycles later with the fit made again from the slot.
+  task automatic refit_corner_scenarios(bit [23:0] first_tile);
+    bit [23:0] t;
+    int depth_d;
+    int serial;
+    int overflow;
+    note($sformatf("refit: corner 56 written just ahead of the overflow, tiles %06h to %06h", first_tile,
+                   first_tile + 3));
+    clear_tiles(first_tile, 4);
+    set_ctrl(FUNC_ALWAYS, 1);
+    for (int n = 0; n < 4; n++) begin
+      t = first_tile + n;
+      depth_d = 24'h500000 + n * 24'h10000;
+      void'(send(flat_quad(t, 4'h0, 4'h1, depth_d)));
+      if (n == 2)
+        void'(send(flat_quad(t, 4'hC, 4'h4, depth_d)));
+      serial = send(flat_quad(t, 4'hC, 4'h4, depth_d + 10), 0, 1);
+      if (n == 0)
+        void'(send(flat_quad(t, 4'h5, 4'h0, depth_d)));
+      else if (n < 3)
+        void'(send(flat_quad(t, 4'h0, 4'h2, depth_d + 10)));
+      overflow = send(make_quad(t, 4'h1, 4'h1, make_plane(depth_d, 20 * 256, 0)));
+      wait_results();
+      check_back_to_back(serial, $sformatf("corner refit %0d", n));
+      if (n < 3)
+        check_back_to_back(serial + 1, $sformatf("corner refit %0d", n));
+      if (!refit_of.exists(overflow))
+        fail($sformatf("bench error: corner refit %0d: the model did not refit", n));
+      else if (model.tile_format(t) != FORMAT_PLANE)
+        fail($sformatf("bench error: corner refit %0d: tile %06h is %s in the model", n, t,
+                       format_name(model.tile_format(t))));
+    end
+  endtask
+
+  // Refits to a plane that rises above the top depth at samples 50, 51, 58 and 59, where it
+  // clamps to 0xFFFFFF. Sample 50 is lane 2 at every lane count, and sample 58 at 4 and 8
+  // lanes. Their depths 0xFFFFFF, 0xFFFFF0, 0xFFFFEF (residual -16) and 0xFFFFFE fit. In the
+  // first tile sample 0 is written at 0xFFFF00 on a flat plane, and then the quad at
+  // position 13 overflows. In the second that quad writes first, on a plane of 37 a sample
+  // in x and y that clamps there, and then sample 0 at 0xFFFF14 overflows.
+  task automatic refit_top_scenarios(bit [23:0] first_tile);
+    plane_t steep;
+    quad_t q;
+    int overflow[2];
+    note($sformatf("refit: fitted plane clamped at the top depth, tiles %06h and %06h", first_tile,
+                   first_tile + 1));
+    clear_tiles(first_tile, 2);
+    set_ctrl(FUNC_ALWAYS, 1);
+    steep = make_plane(24'hFFFF00, 37 * 256, 37 * 256);
+    q = make_quad(first_tile, 4'hD, 4'hF, steep);
+    q.depth = {24'hFFFFFE, 24'hFFFFEF, 24'hFFFFF0, 24'hFFFFFF};
+    void'(send(flat_quad(first_tile, 4'h0, 4'h1, 24'hFFFF00)));
+    overflow[0] = send(q);
+    q.tile = first_tile + 1;
+    void'(send(q));
+    overflow[1] = send(make_quad(first_tile + 1, 4'h0, 4'h1, make_plane(24'hFFFF14, 37 * 256, 37 * 256)));
+    wait_results();
+    for (int n = 0; n < 2; n++) begin
+      if (!refit_of.exists(overflow[n]))
+        fail($sformatf("bench error: top-depth refit %0d: the model did not refit", n));
+      else if (model.tile_format(first_tile + n) != FORMAT_PLANE)
+        fail($sformatf("bench error: top-depth refit %0d: tile %06h is %s in the model", n, first_tile + n,
+                       format_name(model.tile_format(first_tile + n))));
+    end
   endtask
 
   task automatic preload_expanded(bit [23:0] tile, int low, int high);
