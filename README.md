@@ -85,10 +85,12 @@ that 15 chains of 900 on clk allow.
 - Bench on the RTL of timing attempt 3: sign-off's design, bench and
   coverage checks pass on the tree of commit dc6ad2a, and design, bench
   and mutants on that of commit fa3ea12 (both draws pass their bars).
-  Survivors: 20 (the refit's record of a corner 2 write in W) and 110 (a
-  lane's fit check for a plane clamped high), which have no test yet. The
-  12 runs take 44 s in all, above the 40 s that sign-off asks of a bench
-  (a note, not a failure).
+  Its survivors 20 (the refit's record of a corner 56 write in W) and 110
+  (a lane's fit check for a plane clamped high) are caught by the refit
+  corner and clamp-high cases (commit 19b1cdb, review rows MU-6 and MU-7),
+  and sign-off's mutant check on that tree leaves no survivor (30 of 30
+  and 20 of 20). The 12 runs take 44 s in all, above the 40 s that
+  sign-off asks of a bench (a note, not a failure).
 - New bench cases: RV-1, RV-2, RV-3 and RV-5, the pass-mask latency, the
   same-tile stress run (`FIGURE stress_cycles_per_kquad`) and the refill
   evaluation that catches the difference-version mutant (MU-1), and the
@@ -142,8 +144,7 @@ that 15 chains of 900 on clk allow.
   -174.5 ps, 574 slew violations, clock-pin slew 262.5 ps, port skew 52.6
   ps, VDD IR 3.24%, 11 router markers, 3 DRC markers, 3 LVS shorts) stay
   open for it.
-- Mutant survivors 20 and 110 of attempt 3 have no test yet; the bench's
-  12 runs take 44 s against sign-off's 40 s.
+- The bench's 12 runs take 44 s against sign-off's 40 s.
 - The gate-level stress run and release 1.0 are not done; the
   hand-off views and the summary-loop report are of the frozen RTL.
 - Known weaknesses: the X-check drives no traffic; the scan flush has no
