@@ -218,3 +218,31 @@ Global routing ended without overflow (M2 54.3%, M3 50.4%, M4 44.6%, M7
 stage's repair, which reached -596.3 ps in 100 iterations and then held
 that figure for 1,170 more. The run was stopped there, so it wrote no
 database. Detailed routing was not started, since setup is far from met.
+
+Tree on the placement of timing attempt 3 (run rev6)
+----------------------------------------------------
+
+The tree was built on run ``rev6``'s repaired placement (RTL of commit
+dc6ad2a) with ``make -f flow/Makefile cts FLOW_VARIANT=rev6``. Excerpts
+are in ``runs/rev6_cts/``. The restitch left 15 clk chains of 860 or 861
+flops, with 911 links between clock nets. The tree step added 2,539 hold
+buffers for 875 hold misses.
+
+=====================================  ==============  ==============
+figure (SS unless named)               rev6 placement  rev6 tree
+=====================================  ==============  ==============
+clk insertion delay, min / mean / max  ideal           313.7 / 352.0 / 372.8 ps
+register arrival spread (own check)    n/a             59.1 ps (bar 88.9)
+port flops against the mean            n/a             -23.9 to +16.6 ps
+worst setup slack, register inputs     -65.6 ps        -123.7 ps
+worst setup slack, gate enables        n/a             -170.2 ps
+worst setup slack, all endpoints       -65.6 ps        -404.2 ps
+worst hold slack, SS / FF              11.1 / -0.2 ps  0.3 / -19.9 ps
+=====================================  ==============  ==============
+
+The worst figure of the flow's report (-404.2 ps) is on scan enable pins
+of ``u_apb``, timed only in the flow's mode with scan_en free. Register
+inputs lost 58 ps and gate enables fail by up to 170.2 ps, since the
+copied gates' clock pins arrive ahead of their registers. The loss is
+over the 5% of the period (44.45 ps) that the plan allows before routing,
+as on rev5's placement (53.6 ps). This run was not routed.

@@ -21,6 +21,7 @@ rev5_cts              4 cts       -605.5 ps    -1,752 ns   -14.2 ps FF  n/a     
 rev5_cts              5_1 grt     -596.3 ps    n/a         n/a          0         n/a    n/a
 rev6                  3_5 place   -188.7 ps    -115 ns     -0.3 ps FF   n/a       n/a    13,214 um2
 rev6                  3_6 place   -65.6 ps     -11.1 ns    -0.2 ps FF   n/a       n/a    13,260 um2
+rev6                  4 cts       -123.7 ps    n/a         -19.9 ps FF  n/a       n/a    n/a
 ====================  ==========  ===========  ==========  ===========  ========  =====  ============
 
 Runs after placement_first_rtl:
@@ -72,3 +73,6 @@ Runs after placement_first_rtl:
   floorplan, 94,906 cells and 13,097 flops after placement repair; rows
   before (3_5) and after (3_6) the timing repair. See
   ``runs/merge_timing3.rst``.
+- rev6 (4 cts): the tree on rev6's placement; the WNS is that of register
+  inputs (scan enable pins, timed only with scan_en free, reach -404.2 ps
+  and gate enables -170.2 ps). See ``runs/clock_tree.rst``.

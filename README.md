@@ -133,8 +133,10 @@ that 15 chains of 900 on clk allow.
   path is a ripple carry chain that it chose for a refit lane's slot-plane
   point; modules of their own for the refit's fits, lanes and points are
   the next step. 35 ports fail by up to 38.5 ps.
-- The tree on rev5's placement lost 53.6 ps of setup, over the 5% allowed
-  before routing; the tree has not been built on rev6.
+- The tree loses more setup than the 5% allowed before routing: 53.6 ps
+  on rev5's placement, and 58 ps on register inputs of rev6's (to -123.7
+  ps), where the copied gates' enables fail by up to 170.2 ps
+  (`runs/clock_tree.rst`, spread 59.1 ps, port flops -23.9 to +16.6 ps).
 - The `hz_icg` wrapper is not written; clock gates are inferred by
   synthesis.
 - Layout of the revised RTL: placement and a clock-tree trial with global
