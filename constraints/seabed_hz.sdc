@@ -39,6 +39,12 @@ if {!$flow_run} {
         # shift mode: scan flops take SI and clock gates are open
         set_case_analysis 1 [get_ports scan_en]
     }
+} else {
+    # the flow times scan_en for hold only. Sign-off holds it constant in
+    # both modes, so no sign-off setup check starts at it; in the flow its
+    # net of about 13,000 pins read -404.2 ps at 889 ps on run rev6's tree,
+    # the worst figure of the report, and drew the setup repair to it.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # on-chip variation; the SRAMs have a typical view only, so they take 10%

@@ -246,3 +246,34 @@ inputs lost 58 ps and gate enables fail by up to 170.2 ps, since the
 copied gates' clock pins arrive ahead of their registers. The loss is
 over the 5% of the period (44.45 ps) that the plan allows before routing,
 as on rev5's placement (53.6 ps). This run was not routed.
+
+Setup repair after the tree (run rev7)
+--------------------------------------
+
+Run ``rev7`` rebuilt the tree of run ``rev6`` on the same repaired
+placement, with two changes. The flow's constraints no longer time setup
+from ``scan_en``. Sign-off holds that port constant in both modes, so no
+sign-off setup check starts at it, and on rev6's tree its paths read
+-404.2 ps, the worst figure of the flow's report. The tree step also ran
+its setup repair (``CTS_SETUP_REPAIR=1``), since the placement now misses
+by tens of picoseconds, not hundreds. The command was ``make -f
+flow/Makefile cts FLOW_VARIANT=rev7 CTS_SETUP_REPAIR=1 NUM_CORES=4 -o
+.../3_6_place_repair_timing.odb`` on a copy of rev6's results.
+
+The tree itself came out as on rev6 (170 gates and 587 copies, 15 clk
+chains of 860 or 861 flops). The repair started from 1,752 failing
+endpoints, register inputs and gate enables together::
+
+    Iter | ... | WNS      | StTNS     | ... | Worst St/EnPt
+       0*|     | -166.690 | -44810.8  |     | u_merge/_61544__leaf4/ENA
+      10*|     | -117.670 | -43128.7  |     | u_merge/_61538__leaf16/ENA
+      47*|     | -108.196 | -42547.8  |     | u_merge/u_refit/g_lane\[1\].value_new\[36\]
+    4610*|     |  -99.829 | -20100.3  |     | u_merge/u_refit/g_lane\[1\].value_new\[36\]
+
+Sizing took the gate enables below the register inputs within ten
+iterations. After that the worst slack stayed within 8 ps of -100 ps for
+4,560 iterations (70 minutes) while the TNS halved, with 1,954 cells
+resized, 832 buffers inserted and 20 gates cloned. The run was stopped
+there and wrote no database. The worst endpoint is a refit lane's
+``value_new``, the group that unit synthesis maps at 781 ps, so the
+remaining loss lies in the RTL's mapping, which timing attempt 4 takes on.
