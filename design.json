@@ -8,6 +8,13 @@
     "rtl/hz_sum.v",
     "rtl/hz_mq.v",
     "rtl/hz_xbuf.v",
+    "rtl/hz_refit_prefix_adder.v",
+    "rtl/hz_refit_point.v",
+    "rtl/hz_refit_fit.v",
+    "rtl/hz_refit_ahead.v",
+    "rtl/hz_refit_lanes.v",
+    "rtl/hz_refit_check.v",
+    "rtl/hz_refit_range.v",
     "rtl/hz_refit.v",
     "rtl/hz_merge.v",
     "rtl/hz_rebuild.v",
