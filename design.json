@@ -2,6 +2,7 @@
   "top": "seabed_hz",
   "files": [
     "rtl/hz_sync2.v",
+    "rtl/hz_icg.v",
     "rtl/hz_sram_sum.v",
     "rtl/hz_sram_data.v",
     "rtl/hz_in.v",

@@ -553,10 +553,21 @@ registers.
 Clock tree
 ~~~~~~~~~~
 
-Synthesis infers the clock gates (``ICGx1_ASAP7_75t_L`` for every enabled
-group of at least 4 flops, test enable on ``scan_en``). Run ``rev2`` has 169
-of them. The ``hz_icg`` wrapper for the wide register groups is not
-instantiated yet.
+Every clock gate leaves synthesis as an ``ICGx1_ASAP7_75t_L``. The wide
+register groups take their gates through the ``hz_icg`` wrapper (ports
+``clk``, ``enable`` and ``gated_clk``). The merge queue has one for each
+ring entry, enabled by ``enq_valid`` and the entry's write slot bit, which
+are both registers. Synthesis infers a gate for every other enabled group
+of at least 4 flops (169 gates on run ``rev2``, before the wrapper was
+used). Flops behind an ``hz_icg`` gate get no second gate, and an enable of
+their own is kept as a multiplexer. Synthesis ties every gate's test enable
+low, because ``scan_en`` is not a port of the units, and the scan swap at
+the floorplan moves it to ``scan_en``. The testbench, lint and the X-check
+simulate the cell with a model generated from the kit's Liberty view.
+
+A gate's clock pin arrives one leaf stage ahead of its registers, and its
+setup time is 52 ps at SS, so a gate enable should come from a register or
+from registers through at most two gates.
 
 The tree is balanced by structure. Every clk clock pin, registers and
 SRAMs alike, sits the same number of cells below its port, and no chain of

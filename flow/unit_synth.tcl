@@ -114,8 +114,12 @@ if {$flow(ADDER_MAP_FILE) ne ""} {
 }
 techmap -map $flow(LATCH_MAP_FILE)
 
-# clock gates ahead of flop mapping, as the flow's synthesis script does
+# clock gates ahead of flop mapping, as the flow's synthesis script does,
+# with no second gate behind an hz_icg gate
+select -set explicit_gated t:hz_icg {%x:+[gated_clk]} t:ICG* {%x:+[GCLK]} %u {%x:+[C]} {t:$_*DFF*} %i
+dffunmap -ce-only @explicit_gated
 clockgate -pos $flow(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $flow(CLOCK_GATE_MIN_FLOPS)
+select -assert-none t:hz_icg {%x:+[gated_clk]} t:ICG* {%x:+[GCLK]} %u w:* %i {%x:+[CLK]} t:ICG* %i
 dfflibmap {*}$lib_args {*}$dont_use_args
 opt
 setundef -zero

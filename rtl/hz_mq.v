@@ -60,21 +60,29 @@ module hz_mq (
   wire [W-1:0] enq_word = {enq_seq, enq_verdict, enq_wen, enq_func, enq_dzdy, enq_dzdx,
                            enq_base, enq_depth, enq_cov, enq_pos, enq_tile, enq_id};
 
-  // ring entries
+  // ring entries, one clock gate each
   // Every incoming entry is written at the write slot, also one that goes
   // straight to the head. That slot is free, and only the pointer and the live
-  // bit depend on the head, so pop never reaches the entry enables.
+  // bit depend on the head, so pop never reaches the entry enables. Each
+  // gate's enable is then two registers through one AND, because enq_valid
+  // is the summary unit's stage register.
   wire [W-1:0] entry [0:RING-1];
 
   genvar slot;
   generate
     for (slot = 0; slot < RING; slot = slot + 1) begin : g_entry
+      wire load = enq_valid & write_slot[slot];
+      wire gated_clk;
       reg [W-1:0] word;
 
-      always @(posedge clk) begin
-        if (enq_valid && write_slot[slot]) begin
-          word <= enq_word;
-        end
+      hz_icg u_gate (
+        .clk       (clk),
+        .enable    (load),
+        .gated_clk (gated_clk)
+      );
+
+      always @(posedge gated_clk) begin
+        word <= enq_word;
       end
 
       assign entry[slot] = word;

@@ -28,7 +28,7 @@ shift 2
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 bench="$here/seabed_hz_xcheck_tb.sv"
-models="$root/tb/models/fakeram_256x64.v $root/tb/models/fakeram_256x128.v"
+models="$root/tb/models/fakeram_256x64.v $root/tb/models/fakeram_256x128.v $root/tb/models/ICGx1_ASAP7_75t_L.v"
 
 # simulation time-out in seconds of wall time; a run takes 20 s to 55 s here
 sim_timeout=${XCHECK_TIMEOUT:-300}
