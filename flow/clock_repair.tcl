@@ -171,22 +171,24 @@ if {[info exists ::env(POST_CTS_REPAIR)] && !$::env(POST_CTS_REPAIR)} {
     check_placement -verbose
     return
 }
-# setup repair after the tree runs only with CTS_SETUP_REPAIR = 1: on the
-# first full pass (run first_full_pass) it took 150 iterations in 20 min
-# for -615 to -592 ps over 9,779 failing endpoints, since the miss lies in
-# the RTL's merge path. hold is repaired at both corners either way.
-if {[info exists ::env(CTS_SETUP_REPAIR)] && $::env(CTS_SETUP_REPAIR)} {
-    repair_timing_helper
-} else {
-    # HOLD_MAX_ITERATIONS bounds the hold repair's run time: about 7,600
-    # endpoints fail hold before it, most of them scan links
-    set limit {}
-    if {[info exists ::env(HOLD_MAX_ITERATIONS)]} {
-        set limit [list -max_iterations $::env(HOLD_MAX_ITERATIONS)]
-    }
-    puts "clock: hold repair only (CTS_SETUP_REPAIR = 0) $limit"
-    repair_timing_helper -hold {*}$limit
+# setup repair after the tree, bounded by CTS_SETUP_ITERATIONS
+# on the tree of run rev7 it sized the gate enables from -166.7 ps to below
+# the register inputs within ten iterations, then held -100 ps for 4,560
+# more while the TNS halved, so a bound keeps the stage to minutes.
+# CTS_SETUP_REPAIR = 0 leaves setup to the later stages.
+if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
+    puts "clock: setup repair, at most $::env(CTS_SETUP_ITERATIONS) iterations"
+    repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
 }
+
+# hold at both corners; HOLD_MAX_ITERATIONS bounds its run time, since
+# most hold misses are scan links
+set limit {}
+if {[info exists ::env(HOLD_MAX_ITERATIONS)]} {
+    set limit [list -max_iterations $::env(HOLD_MAX_ITERATIONS)]
+}
+puts "clock: hold repair $limit"
+repair_timing_helper -hold {*}$limit
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -93,9 +93,11 @@ export CTS_ARGS ?= -repair_clock_nets -no_insertion_delay -buf_list "$(CTS_BUF_L
 export PORT_FLOP_BALANCE ?= 0
 # the chains follow the tree's leaf nets (SCAN_RESTITCH), which leaves about
 # a third of the hold misses, so hold repair after the tree runs
-# (POST_CTS_REPAIR; setup repair stays off)
+# (POST_CTS_REPAIR), after a bounded setup repair (clock_repair.tcl)
 export SCAN_RESTITCH ?= 1
 export POST_CTS_REPAIR ?= 1
+export CTS_SETUP_REPAIR ?= 1
+export CTS_SETUP_ITERATIONS ?= 1000
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
