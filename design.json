@@ -9,6 +9,15 @@
     "rtl/hz_mq.v",
     "rtl/hz_xbuf.v",
     "rtl/hz_refit.v",
+    "rtl/hz_merge_point.v",
+    "rtl/hz_merge_difference.v",
+    "rtl/hz_merge_corner.v",
+    "rtl/hz_merge_tightening.v",
+    "rtl/hz_merge_adder.v",
+    "rtl/hz_merge_address.v",
+    "rtl/hz_merge_xbuf_head.v",
+    "rtl/hz_merge_header.v",
+    "rtl/hz_merge_bank_port.v",
     "rtl/hz_merge.v",
     "rtl/hz_rebuild.v",
     "rtl/hz_l2.v",

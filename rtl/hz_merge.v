@@ -32,12 +32,12 @@ module hz_merge #(
     output reg  [3:0]   pm_mask,
 
     // tightening
-    output reg          tight_valid,
-    output reg  [23:0]  tight_tile,
-    output reg  [14:0]  tight_seq,
-    output reg  [1:0]   tight_fmt,
-    output reg  [15:0]  tight_min,
-    output reg  [15:0]  tight_max,
+    output wire         tight_valid,
+    output wire [23:0]  tight_tile,
+    output wire [14:0]  tight_seq,
+    output wire [1:0]   tight_fmt,
+    output wire [15:0]  tight_min,
+    output wire [15:0]  tight_max,
 
     // L2 requests
     output wire         rd_valid,
@@ -104,213 +104,6 @@ module hz_merge #(
     localparam [6:0] SOURCE_D = 7'b0010000;
     localparam [6:0] SOURCE_F = 7'b0100000;
     localparam [6:0] SOURCE_E = 7'b1000000;
-
-    // parallel-prefix (Kogge-Stone) sum of two 37-bit words and a carry in
-    function [36:0] prefix_add37;
-        input [36:0] a;
-        input [36:0] b;
-        input        carry;
-        reg   [36:0] g;
-        reg   [36:0] p;
-        reg   [36:0] h;
-        reg   [36:0] t;
-        integer level;
-        integer bit_index;
-        begin
-            g = a & b;
-            p = a ^ b;
-            g[0] = g[0] | (p[0] & carry);
-            h = g;
-            t = p;
-            for (level = 1; level < 37; level = level * 2) begin
-                for (bit_index = 36; bit_index >= level; bit_index = bit_index - 1) begin
-                    h[bit_index] = h[bit_index] | (t[bit_index] & h[bit_index - level]);
-                    t[bit_index] = t[bit_index] & t[bit_index - level];
-                end
-            end
-            prefix_add37 = p ^ {h[35:0], carry};
-        end
-    endfunction
-
-    // carry-save row: sum and carry of three words
-    function [73:0] csa37;
-        input [36:0] a;
-        input [36:0] b;
-        input [36:0] c;
-        reg   [36:0] s;
-        reg   [35:0] m;
-        begin
-            s = a ^ b ^ c;
-            m = (a[35:0] & b[35:0]) | (a[35:0] & c[35:0]) | (b[35:0] & c[35:0]);
-            csa37 = {m, 1'b0, s};
-        end
-    endfunction
-
-    // rounded to even and clamped; w is the plane value plus 128
-    function [23:0] round_clamp;
-        input [36:0] w;
-        reg   [28:0] whole;
-        begin
-            whole = w[36:8];
-            if (whole[28]) begin
-                round_clamp = 24'd0;
-            end else if (|whole[27:24]) begin
-                round_clamp = 24'hffffff;
-            end else begin
-                round_clamp = {whole[23:1], whole[0] && (w[7:0] != 8'd0)};
-            end
-        end
-    endfunction
-
-    // round_clamp of a + b + carry. Bits 36 to 32 of the sum are zero exactly when
-    // each sees the carry that the bit below makes, so the clamp waits on bit 32 only
-    function [23:0] round_clamp_sum;
-        input [36:0] a;
-        input [36:0] b;
-        input        carry;
-        reg   [36:0] w;
-        reg          in_range;
-        begin
-            w = prefix_add37(a, b, carry);
-            in_range = (((a[36:33] ^ b[36:33]) ^ (a[35:32] | b[35:32])) == 4'd0) && !w[32];
-            if (in_range) begin
-                round_clamp_sum = {w[31:9], w[8] && (w[7:0] != 8'd0)};
-            end else if (w[36]) begin
-                round_clamp_sum = 24'd0;
-            end else begin
-                round_clamp_sum = 24'hffffff;
-            end
-        end
-    endfunction
-
-    // corners 0, 7, 56 and 63, each from one carry-save tree and one adder;
-    // seven slopes are eight less one
-    function [95:0] plane_corners;
-        input [95:0] plane;
-        reg   [36:0] base;
-        reg   [36:0] dx_eight;
-        reg   [36:0] dx_less;
-        reg   [36:0] dy_eight;
-        reg   [36:0] dy_less;
-        reg   [73:0] row_x;
-        reg   [73:0] row_x_round;
-        reg   [73:0] row_y;
-        reg   [73:0] row_y_round;
-        reg   [73:0] row_y_alone;
-        reg   [73:0] row_xy;
-        reg   [73:0] row_xy_round;
-        begin
-            base = {5'd0, ~plane[31], plane[30:0]};
-            dx_eight = {{2{plane[63]}}, plane[63:32], 3'd0};
-            dx_less = ~{{5{plane[63]}}, plane[63:32]};
-            dy_eight = {{2{plane[95]}}, plane[95:64], 3'd0};
-            dy_less = ~{{5{plane[95]}}, plane[95:64]};
-            row_x = csa37(base, dx_eight, dx_less);
-            row_x_round = csa37(row_x[36:0], row_x[73:37], 37'd128);
-            row_y = csa37(base, dy_eight, dy_less);
-            row_y_round = csa37(row_y[36:0], row_y[73:37], 37'd128);
-            row_y_alone = csa37(dy_eight, dy_less, 37'd130);
-            row_xy = csa37(row_x[36:0], row_x[73:37], row_y_alone[36:0]);
-            row_xy_round = csa37(row_xy[36:0], row_xy[73:37], row_y_alone[73:37]);
-            plane_corners = {round_clamp_sum(row_xy_round[36:0], row_xy_round[73:37], 1'b0),
-                             round_clamp_sum(row_y_round[36:0], row_y_round[73:37], 1'b1),
-                             round_clamp_sum(row_x_round[36:0], row_x_round[73:37], 1'b1),
-                             round_clamp(base + 37'd128)};
-        end
-    endfunction
-
-    // plane plus 2^31 at samples 0 and 2 of the quad, from the slope terms that the
-    // position selects; each point is a 32-bit sum, its carry out and the top five
-    // bits, and the difference adds the carry, so no carry chain crosses bit 31 here
-    function [75:0] base_points;
-        input [95:0] plane;
-        input [36:0] x_two;
-        input [36:0] x_four;
-        input [36:0] y_two;
-        input [36:0] y_four;
-        reg   [36:0] base;
-        reg   [36:0] y_one;
-        reg   [73:0] row_x;
-        reg   [73:0] row_y;
-        reg   [73:0] row_top;
-        reg   [73:0] row_top_last;
-        reg   [73:0] row_below;
-        reg   [73:0] row_below_last;
-        reg   [36:0] top_low;
-        reg   [36:0] below_low;
-        begin
-            base = {5'd0, ~plane[31], plane[30:0]};
-            y_one = {{5{plane[95]}}, plane[95:64]};
-            row_x = csa37(base, x_two, x_four);
-            row_top = csa37(row_x[36:0], row_x[73:37], y_two);
-            row_top_last = csa37(row_top[36:0], row_top[73:37], y_four);
-            row_y = csa37(y_two, y_four, y_one);
-            row_below = csa37(row_x[36:0], row_x[73:37], row_y[36:0]);
-            row_below_last = csa37(row_below[36:0], row_below[73:37], row_y[73:37]);
-            top_low = prefix_add37({5'd0, row_top_last[31:0]}, {5'd0, row_top_last[68:37]}, 1'b0);
-            below_low = prefix_add37({5'd0, row_below_last[31:0]}, {5'd0, row_below_last[68:37]}, 1'b0);
-            base_points = {below_low[32], row_below_last[36:32] + row_below_last[73:69], below_low[31:0],
-                           top_low[32], row_top_last[36:32] + row_top_last[73:69], top_low[31:0]};
-        end
-    endfunction
-
-    // depth minus the rounded and clamped plane, held to -17 (below -16) up to 16 (above 15).
-    // The point lacks the 127 below the rounding offset, which the low byte of the depth
-    // term adds, and step moves the sample one column right. The sum fits 37 bits, and its
-    // bits 36 to 13 are all equal exactly when each sees the carry that the bit below makes
-    // toward that sum, so the range test waits on bit 13 only
-    function [5:0] sample_difference;
-        input [36:0] point;
-        input        point_carry;
-        input [31:0] dzdx;
-        input        step;
-        input [23:0] depth;
-        reg   [36:0] term_a;
-        reg   [36:0] row_a;
-        reg   [36:0] row_b;
-        reg   [36:0] s;
-        reg          zero_high;
-        reg          ones_high;
-        reg          in_range;
-        reg          negative;
-        reg   [5:0]  f;
-        reg          adjust;
-        reg          depth_low;
-        reg          depth_high;
-        reg   [5:0]  low_value;
-        reg   [5:0]  high_value;
-        reg   [5:0]  plain;
-        reg   [5:0]  plain_up;
-        reg          take_low;
-        reg          take_high;
-        begin
-            term_a = {{5{point_carry}}, depth, step ? 8'h80 : 8'h7f};
-            if (step) begin
-                row_a = term_a ^ ~point ^ ~{{5{dzdx[31]}}, dzdx};
-                row_b = {(term_a[35:0] & ~point[35:0]) | (term_a[35:0] & ~{{4{dzdx[31]}}, dzdx}) | (~point[35:0] & ~{{4{dzdx[31]}}, dzdx}), 1'b1};
-                s = prefix_add37(row_a, row_b, 1'b0);
-            end else begin
-                row_a = term_a;
-                row_b = ~point;
-                s = prefix_add37(row_a, row_b, 1'b1);
-            end
-            zero_high = ((row_a[36:14] ^ row_b[36:14]) ^ (row_a[35:13] | row_b[35:13])) == 23'd0;
-            ones_high = ((row_a[36:14] ^ row_b[36:14]) ^ (row_a[35:13] & row_b[35:13])) == 23'h7fffff;
-            in_range = s[13] ? ones_high : zero_high;
-            negative = s[36];
-            f = s[13:8];
-            adjust = (s[7:0] == 8'hff) && (depth[0] ^ f[0]);
-            depth_low = depth[23:5] == 19'd0;
-            depth_high = depth[23:5] == 19'h7ffff;
-            low_value = (depth_low && (depth[4:0] <= 5'd16)) ? {1'b0, depth[4:0]} : 6'b010000;
-            high_value = (depth_high && (depth[4:0] >= 5'd14)) ? {1'b1, depth[4:0]} + 6'd1 : 6'b101111;
-            plain = ($signed(f) > 6'sd16) ? 6'b010000 : (($signed(f) < -6'sd17) ? 6'b101111 : f);
-            plain_up = ($signed(f) > 6'sd15) ? 6'b010000 : (($signed(f) < -6'sd18) ? 6'b101111 : f + 6'd1);
-            take_low = in_range ? (depth_low && ($signed(f) > $signed({1'b0, depth[4:0]}))) : !negative;
-            take_high = in_range ? (depth_high && ($signed(f) <= $signed({1'b1, depth[4:0]}))) : negative;
-            sample_difference = take_low ? low_value : (take_high ? high_value : (adjust ? plain_up : plain));
-        end
-    endfunction
 
     // plane of a quad's base point: the open slot's, the refit's, that of the first
     // write into a CLEAR open slot (in W), the next slot's, or for a CLEAR slot the
@@ -385,53 +178,11 @@ module hz_merge #(
         end
     endfunction
 
-    // compressed area, two beats a tile
-    function [31:0] comp_address;
-        input [31:0] comp_base;
-        input [23:0] tile;
-        begin
-            comp_address = comp_base + {7'd0, tile, 1'b0};
-        end
-    endfunction
-
-    // expanded area, six beats a tile, as one carry-save row and one adder
-    function [31:0] exp_address;
-        input [31:0] exp_base;
-        input [23:0] tile;
-        reg   [31:0] four;
-        reg   [31:0] two;
-        reg   [31:0] row_sum;
-        reg   [31:0] row_carry;
-        begin
-            four = {6'd0, tile, 2'd0};
-            two = {7'd0, tile, 1'b0};
-            row_sum = exp_base ^ four ^ two;
-            row_carry = {(exp_base[30:0] & four[30:0]) | (exp_base[30:0] & two[30:0]) | (four[30:0] & two[30:0]), 1'b0};
-            exp_address = row_sum + row_carry;
-        end
-    endfunction
-
     function [255:0] header_beat;
         input [15:0] tag;
         input [1:0]  fmt;
         begin
             header_beat = {236'd0, tag, fmt, 1'b0, 1'b1};
-        end
-    endfunction
-
-    function [23:0] clamp_add;
-        input [23:0] depth;
-        input [4:0]  residual;
-        reg   [25:0] sum;
-        begin
-            sum = {2'b00, depth} + {{21{residual[4]}}, residual};
-            if (sum[25]) begin
-                clamp_add = 24'd0;
-            end else if (sum[24]) begin
-                clamp_add = 24'hffffff;
-            end else begin
-                clamp_add = sum[23:0];
-            end
         end
     endfunction
 
@@ -455,7 +206,7 @@ module hz_merge #(
     reg  [511:0] open_slot;
     reg  [3:0]   open_version;
     reg  [2:0]   open_count;
-    reg  [95:0]  open_corner;
+    wire [95:0]  open_corner;
     reg          open_corner_ok;
 
     // next slot
@@ -466,7 +217,7 @@ module hz_merge #(
     reg  [511:0] next_slot;
     reg  [3:0]   next_version;
     reg  [2:0]   next_count;
-    reg  [95:0]  next_corner;
+    wire [95:0]  next_corner;
     reg          next_corner_ok;
 
     // refit
@@ -499,16 +250,16 @@ module hz_merge #(
     reg          f_wen;
     reg  [1:0]   f_verdict;
     reg  [14:0]  f_seq;
-    reg  [95:0]  f_corner;
+    wire [95:0]  f_corner;
     reg  [3:0]   f_clear_less;
     reg  [3:0]   f_clear_equal;
     reg          f_point_ok;
     reg  [3:0]   f_point_version;
-    reg  [36:0]  f_point;
-    reg          f_point_carry;
-    reg  [36:0]  f_point_below;
-    reg          f_point_below_carry;
-    reg  [31:0]  f_dzdx;
+    wire [36:0]  f_point;
+    wire         f_point_carry;
+    wire [36:0]  f_point_below;
+    wire         f_point_below_carry;
+    wire [31:0]  f_dzdx;
 
     // quad in D: payload, base points and sample differences
     reg          d_valid;
@@ -529,14 +280,14 @@ module hz_merge #(
     reg          d_clear_write;
     reg          d_point_ok;
     reg  [3:0]   d_point_version;
-    reg  [36:0]  d_point;
-    reg          d_point_carry;
-    reg  [36:0]  d_point_below;
-    reg          d_point_below_carry;
-    reg  [31:0]  d_dzdx;
+    wire [36:0]  d_point;
+    wire         d_point_carry;
+    wire [36:0]  d_point_below;
+    wire         d_point_below_carry;
+    wire [31:0]  d_dzdx;
     reg          d_diff_ok;
     reg  [3:0]   d_diff_version;
-    reg  [23:0]  d_diff;
+    wire [23:0]  d_diff;
 
     // merge enables, registered in copies, one for each 64-bit slice of the slot
     (* keep *) reg [7:0] enable_plane;
@@ -578,24 +329,15 @@ module hz_merge #(
     reg          t1_full;
     reg          t1_empty;
     reg  [95:0]  t1_corner;
-    reg          t2_valid;
-    reg  [23:0]  t2_tile;
-    reg  [14:0]  t2_seq;
-    reg  [1:0]   t2_fmt;
-    reg  [4:0]   t2_rmin;
-    reg  [4:0]   t2_rmax;
-    reg          t2_full;
-    reg          t2_empty;
-    reg  [23:0]  t2_low;
-    reg  [23:0]  t2_high;
+    wire         t2_valid;
 
     // L2 request registers, held until taken
     reg          rd_request;
-    reg  [31:0]  rd_request_addr;
+    wire [31:0]  rd_request_addr;
     reg  [23:0]  rd_request_tile;
     reg  [5:0]   rd_request_tag;
     reg          wr_request;
-    reg  [31:0]  wr_request_addr;
+    wire [31:0]  wr_request_addr;
     reg  [23:0]  wr_request_tile;
     reg  [255:0] wr_request_data;
     wire         rd_take = rd_request && rd_ready;
@@ -621,10 +363,10 @@ module hz_merge #(
 
     // data banks
 
-    reg          bank_enable;
-    reg          bank_write;
-    reg  [7:0]   bank_row;
-    reg  [511:0] bank_wdata;
+    wire         bank_enable;
+    wire         bank_write;
+    wire [7:0]   bank_row;
+    wire [511:0] bank_wdata;
     wire [511:0] bank_rdata;
 
     genvar b;
@@ -649,10 +391,10 @@ module hz_merge #(
     wire [31:0]   xbuf_comp_addr;
     wire [31:0]   xbuf_exp_addr;
     wire [1535:0] xbuf_data;
-    reg           xbuf_head_we;
-    reg  [23:0]   xbuf_head_tile;
-    reg           xbuf_head_valid;
-    reg           xbuf_head_dirty;
+    wire          xbuf_head_we;
+    wire [23:0]   xbuf_head_tile;
+    wire          xbuf_head_valid;
+    wire          xbuf_head_dirty;
     wire [3:0]    xbuf_sample_we;
     wire          xbuf_beat_we;
     wire [2:0]    xbuf_beat_index;
@@ -671,7 +413,7 @@ module hz_merge #(
     wire xbuf_holds_victim = xbuf_valid && xbuf_dirty && (xbuf_tile == evict_tile);
     // registered, as it is only read in S_XLOAD and the cycle before that changes
     // neither tile
-    reg  xbuf_on_open;
+    wire xbuf_on_open;
     wire xbuf_other_dirty = xbuf_valid && xbuf_dirty && !xbuf_on_open;
 
     hz_xbuf #(
@@ -825,60 +567,17 @@ module hz_merge #(
 
     // W: residual range, dirty, format and plane from the registered merge
 
-    // Lowest (high clear) or highest (high set) of the slot's bound and W's fitting
-    // residuals. Every value is compared with all others at once instead of in a
-    // tree, and equal values may be taken together.
-    function [4:0] range_bound;
-        input [19:0] residual;
-        input [3:0]  fitting;
-        input [4:0]  bound;
-        input        high;
-        reg   [24:0] value;
-        reg   [4:0]  present;
-        reg   [4:0]  take;
-        reg   [4:0]  key_entry;
-        reg   [4:0]  key_other;
-        integer entry;
-        integer other;
-        begin
-            value = {bound, residual};
-            present = {1'b1, fitting};
-            for (entry = 0; entry < 5; entry = entry + 1) begin
-                take[entry] = present[entry];
-                key_entry = {~value[5*entry+4], value[5*entry +: 4]};
-                for (other = 0; other < 5; other = other + 1) begin
-                    key_other = {~value[5*other+4], value[5*other +: 4]};
-                    if ((other != entry) && present[other]) begin
-                        take[entry] = take[entry] && (high ? (key_entry >= key_other) : (key_entry <= key_other));
-                    end
-                end
-            end
-            range_bound = 5'd0;
-            for (entry = 0; entry < 5; entry = entry + 1) begin
-                range_bound = range_bound | ({5{take[entry]}} & value[5*entry +: 5]);
-            end
-        end
-    endfunction
-
-    wire [19:0]  w_residual = {w_diff[22:18], w_diff[16:12], w_diff[10:6], w_diff[4:0]};
-    wire [4:0]   merged_rmin = range_bound(w_residual, w_fit, (open_fmt == FMT_CLEAR) ? 5'd15 : open_rmin, 1'b0);
-    wire [4:0]   merged_rmax = range_bound(w_residual, w_fit, (open_fmt == FMT_CLEAR) ? 5'd16 : open_rmax, 1'b1);
-    reg  [127:0] merged_header;
-    always @(*) begin
-        merged_header = open_slot[127:0];
-        if (w_plane_merge && (|w_write)) begin
-            merged_header[1] = 1'b1;
-            merged_header[24:20] = merged_rmin;
-            merged_header[29:25] = merged_rmax;
-            if (open_fmt == FMT_CLEAR) begin
-                merged_header[3:2] = FMT_PLANE;
-                merged_header[127:32] = w_plane;
-            end
-        end
-        if (w_expanded_merge && (|w_write)) begin
-            merged_header[1] = 1'b1;
-        end
-    end
+    wire [127:0] merged_header;
+    hz_merge_header u_header (
+        .open_header     (open_slot[127:0]),
+        .w_plane_merge   (w_plane_merge),
+        .w_expanded_merge(w_expanded_merge),
+        .w_write         (w_write),
+        .w_fit           (w_fit),
+        .w_residual      ({w_diff[22:18], w_diff[16:12], w_diff[10:6], w_diff[4:0]}),
+        .w_plane         (w_plane),
+        .merged_header   (merged_header)
+    );
 
     // the slot as it leaves: header of W's merge in its own cycle
     wire         w_active = w_plane_merge || w_expanded_merge;
@@ -892,29 +591,27 @@ module hz_merge #(
     wire e_candidate = e_valid && !e_culled;
     wire h_candidate = head_valid && (head_verdict != 2'd0);
 
-    // first tile after the open one
-    reg        ahead_valid;
-    reg [23:0] ahead_tile;
-    always @(*) begin
-        ahead_valid = 1'b0;
-        ahead_tile = la_tile;
-        if (d_candidate && (!open_live || (d_tile != open_tile))) begin
-            ahead_valid = 1'b1;
-            ahead_tile = d_tile;
-        end else if (f_candidate && (!open_live || (f_tile != open_tile))) begin
-            ahead_valid = 1'b1;
-            ahead_tile = f_tile;
-        end else if (e_candidate && (!open_live || (e_tile != open_tile))) begin
-            ahead_valid = 1'b1;
-            ahead_tile = e_tile;
-        end else if (h_candidate && (!open_live || (head_tile != open_tile))) begin
-            ahead_valid = 1'b1;
-            ahead_tile = head_tile;
-        end else if (la_valid && (!open_live || (la_tile != open_tile))) begin
-            ahead_valid = 1'b1;
-            ahead_tile = la_tile;
-        end
-    end
+    // first tile after the open one. Each candidate is compared on its own and
+    // the priority picks among the results, so no compare waits on the select.
+    wire d_ahead = d_candidate && (!open_live || (d_tile != open_tile));
+    wire f_ahead = f_candidate && (!open_live || (f_tile != open_tile));
+    wire e_ahead = e_candidate && (!open_live || (e_tile != open_tile));
+    wire h_ahead = h_candidate && (!open_live || (head_tile != open_tile));
+    wire la_ahead = la_valid && (!open_live || (la_tile != open_tile));
+    wire [4:0] ahead_take = {la_ahead && !h_ahead && !e_ahead && !f_ahead && !d_ahead,
+                             h_ahead && !e_ahead && !f_ahead && !d_ahead,
+                             e_ahead && !f_ahead && !d_ahead,
+                             f_ahead && !d_ahead,
+                             d_ahead};
+    wire        ahead_valid = |ahead_take;
+    wire [23:0] ahead_tile = ({24{ahead_take[0]}} & d_tile) | ({24{ahead_take[1]}} & f_tile)
+                             | ({24{ahead_take[2]}} & e_tile) | ({24{ahead_take[3]}} & head_tile)
+                             | ({24{ahead_take[4] || !ahead_valid}} & la_tile);
+    wire ahead_row_open = |(ahead_take & {la_tile[7:0] != open_tile[7:0], head_tile[7:0] != open_tile[7:0],
+                                          e_tile[7:0] != open_tile[7:0], f_tile[7:0] != open_tile[7:0],
+                                          d_tile[7:0] != open_tile[7:0]});
+    wire ahead_off_next = |(ahead_take & {la_tile != next_tile, head_tile != next_tile, e_tile != next_tile,
+                                          f_tile != next_tile, d_tile != next_tile});
 
     // stage advance, from registers
     wire f_move = f_valid && (!d_valid || d_fire);
@@ -925,31 +622,28 @@ module hz_merge #(
     wire        next_from_f = f_move;
     wire        next_from_d = d_valid && !d_fire;
     wire        next_d_valid = next_from_f || next_from_d;
-    wire [23:0] next_d_tile = next_from_f ? f_tile : d_tile;
     wire        next_d_culled = next_from_f ? f_culled : d_culled;
     wire        next_d_wen = next_from_f ? f_wen : d_wen;
     wire [3:0]  next_d_cov = next_from_f ? f_cov : d_cov;
 
-    // first tile after that quad, for the read ahead of a tile change
-    reg        swap_ahead_valid;
-    reg [23:0] swap_ahead_tile;
-    always @(*) begin
-        swap_ahead_valid = 1'b0;
-        swap_ahead_tile = la_tile;
-        if (next_from_d && f_candidate && (f_tile != next_d_tile)) begin
-            swap_ahead_valid = 1'b1;
-            swap_ahead_tile = f_tile;
-        end else if (e_candidate && (e_tile != next_d_tile)) begin
-            swap_ahead_valid = 1'b1;
-            swap_ahead_tile = e_tile;
-        end else if (h_candidate && (head_tile != next_d_tile)) begin
-            swap_ahead_valid = 1'b1;
-            swap_ahead_tile = head_tile;
-        end else if (la_valid && (la_tile != next_d_tile)) begin
-            swap_ahead_valid = 1'b1;
-            swap_ahead_tile = la_tile;
-        end
-    end
+    // the quad in D next cycle against the tiles, from the compares of D and F
+    wire next_d_off_open = next_from_f ? (f_tile != open_tile) : (d_tile != open_tile);
+    wire next_d_on_next = next_from_f ? (f_tile == next_tile) : (d_tile == next_tile);
+    wire next_d_row_open = next_from_f ? (f_tile[7:0] == open_tile[7:0]) : (d_tile[7:0] == open_tile[7:0]);
+
+    // first tile after that quad, for the read ahead of a tile change; F is
+    // behind a quad that stays in D, so its tile is compared with D's
+    wire f_swap_ahead = next_from_d && f_candidate && (f_tile != d_tile);
+    wire e_swap_ahead = e_candidate && (next_from_f ? (e_tile != f_tile) : (e_tile != d_tile));
+    wire h_swap_ahead = h_candidate && (next_from_f ? (head_tile != f_tile) : (head_tile != d_tile));
+    wire la_swap_ahead = la_valid && (next_from_f ? (la_tile != f_tile) : (la_tile != d_tile));
+    wire [3:0] swap_take = {la_swap_ahead && !h_swap_ahead && !e_swap_ahead && !f_swap_ahead,
+                            h_swap_ahead && !e_swap_ahead && !f_swap_ahead,
+                            e_swap_ahead && !f_swap_ahead,
+                            f_swap_ahead};
+    wire        swap_ahead_valid = |swap_take;
+    wire [23:0] swap_ahead_tile = ({24{swap_take[0]}} & f_tile) | ({24{swap_take[1]}} & e_tile)
+                                  | ({24{swap_take[2]}} & head_tile) | ({24{swap_take[3] || !swap_ahead_valid}} & la_tile);
 
     // sequencer decisions of this cycle
 
@@ -973,17 +667,19 @@ module hz_merge #(
 
     // tile change next cycle: the quad in D then is on the next slot
     wire swap_next = merge_run && !swap && next_d_valid && !next_d_culled
-                     && (!open_live || (next_d_tile != open_tile)) && !close_pending
-                     && next_full && (next_tile == next_d_tile)
-                     && !(open_live && (next_d_tile[7:0] == open_tile[7:0]));
+                     && (!open_live || next_d_off_open) && !close_pending
+                     && next_full && next_d_on_next
+                     && !(open_live && next_d_row_open);
 
     // read ahead for the tile change, a cycle before it; a read of the row that
     // is written back then takes the open slot instead
     localparam [1:0] AHEAD_NONE = 2'd0;
     localparam [1:0] AHEAD_READ = 2'd1;
     localparam [1:0] AHEAD_FORWARD = 2'd2;
-    wire ahead_forward = open_live && (swap_ahead_tile[7:0] == open_tile[7:0]);
-    wire ahead_blocked = swap_ahead_tile[7:0] == next_tile[7:0];
+    wire ahead_forward = open_live && (|(swap_take & {la_tile[7:0] == open_tile[7:0], head_tile[7:0] == open_tile[7:0],
+                                                      e_tile[7:0] == open_tile[7:0], f_tile[7:0] == open_tile[7:0]}));
+    wire ahead_blocked = |(swap_take & {la_tile[7:0] == next_tile[7:0], head_tile[7:0] == next_tile[7:0],
+                                        e_tile[7:0] == next_tile[7:0], f_tile[7:0] == next_tile[7:0]});
     wire [1:0] swap_ahead_kind = !(swap_next && swap_ahead_valid) || ahead_blocked ? AHEAD_NONE
                                  : (ahead_forward ? AHEAD_FORWARD : AHEAD_READ);
     wire swap_read = swap_ahead_kind == AHEAD_READ;
@@ -992,17 +688,35 @@ module hz_merge #(
                     || (state == S_XFILL) || (state == S_XFILL_WAIT) || (state == S_REFIT) || (state == S_XLOAD)
                     || (state == S_XSPILL)
                     || ((state == S_XOUT) && !close_pending);
-    wire ahead_allowed = ahead_valid && (!open_live || (ahead_tile[7:0] != open_tile[7:0]));
+    wire ahead_allowed = ahead_valid && (!open_live || ahead_row_open);
     wire plain_read = run_mode && !swap && !swap_ready && !close_pending && !flush_pending
                       && (next_state == NS_EMPTY) && ahead_allowed;
-    wire next_drop = next_full && !swap && !swap_ready && ahead_valid && (ahead_tile != next_tile);
+    wire next_drop = next_full && !swap && !swap_ready && ahead_off_next;
 
     // plane units
 
     // corners of the quad's plane, of the open plane after a fill, and of the next plane
-    wire [95:0] quad_corner_value = plane_corners(e_plane);
-    wire [95:0] open_corner_value = plane_corners(open_plane);
-    wire [95:0] next_corner_value = plane_corners(next_slot[127:32]);
+    hz_merge_corner #(
+        .OTHER_INPUT(0)
+    ) u_quad_corner (
+        .clk         (clk),
+        .source_plane(e_plane),
+        .own_load    (e_move),
+        .other_load  (1'b0),
+        .other       (96'd0),
+        .corner      (f_corner)
+    );
+
+    hz_merge_corner #(
+        .OTHER_INPUT(0)
+    ) u_next_corner (
+        .clk         (clk),
+        .source_plane(next_slot[127:32]),
+        .own_load    (!rst),
+        .other_load  (1'b0),
+        .other       (96'd0),
+        .corner      (next_corner)
+    );
 
     // clear depth compare
     reg  [3:0]  clear_less;
@@ -1050,89 +764,74 @@ module hz_merge #(
     reg         pick_f;
     reg         pick_e;
     reg         pick_open;
-    reg  [6:0]  pick_source [0:5];
-    reg  [3:0]  pick_pos [0:1];
+    wire [6:0]  pick_source_first;
+    wire [6:0]  coming_source;
+    wire [3:0]  coming_pos;
+    wire        coming_own;
     wire point_match = (pick_d == point_d) && (pick_f == point_f) && (pick_e == e_wants_point)
                        && (pick_open == point_on_open)
-                       && ((pick_source[0] == point_source)
-                           || (settle && (pick_source[0] == SOURCE_FIT) && (point_source == SOURCE_OPEN)));
+                       && ((pick_source_first == point_source)
+                           || (settle && (pick_source_first == SOURCE_FIT) && (point_source == SOURCE_OPEN)));
     wire point_into_d = point_match && (point_d || (point_f && f_move));
     wire point_to_d = pick_d || (pick_f && f_move);
     wire point_into_f = point_match && (point_e || (point_f && !f_move));
 
-    // plane of the chosen source, each 16-bit slice on its own copy of the choice
-    wire [671:0] plane_sources = {e_plane, f_plane, d_plane, next_slot[127:32], w_plane,
-                                  fit_dzdy, fit_dzdx, fit_base, open_plane};
-    reg  [95:0] point_plane;
-    integer plane_bit;
-    integer source;
-    always @(*) begin
-        for (plane_bit = 0; plane_bit < 96; plane_bit = plane_bit + 1) begin
-            point_plane[plane_bit] = 1'b0;
-            for (source = 0; source < 7; source = source + 1) begin
-                point_plane[plane_bit] = point_plane[plane_bit]
-                                         | (pick_source[plane_bit / 16][source] && plane_sources[96*source + plane_bit]);
-            end
-        end
-    end
-
-    // slope terms of the position, each half on its own copy of the position
-    wire [35:0] x_slope = {{4{point_plane[63]}}, point_plane[63:32]};
-    wire [35:0] y_slope = {{4{point_plane[95]}}, point_plane[95:64]};
-    reg  [36:0] x_two;
-    reg  [36:0] x_four;
-    reg  [36:0] y_two;
-    reg  [36:0] y_four;
-    integer term_bit;
-    always @(*) begin
-        x_two = {x_slope[35:0], 1'b0};
-        x_four = {x_slope[34:0], 2'b0};
-        y_two = {y_slope[35:0], 1'b0};
-        y_four = {y_slope[34:0], 2'b0};
-        for (term_bit = 0; term_bit < 37; term_bit = term_bit + 1) begin
-            x_two[term_bit] = x_two[term_bit] && pick_pos[term_bit / 19][0];
-            x_four[term_bit] = x_four[term_bit] && pick_pos[term_bit / 19][1];
-            y_two[term_bit] = y_two[term_bit] && pick_pos[term_bit / 19][2];
-            y_four[term_bit] = y_four[term_bit] && pick_pos[term_bit / 19][3];
-        end
-    end
-    wire [75:0] point_value = base_points(point_plane, x_two, x_four, y_two, y_four);
+    hz_merge_point u_point (
+        .clk                (clk),
+        .open_plane         (open_plane),
+        .fit_plane          ({fit_dzdy, fit_dzdx, fit_base}),
+        .writer_plane       (w_plane),
+        .next_plane         (next_slot[127:32]),
+        .d_plane            (d_plane),
+        .f_plane            (f_plane),
+        .e_plane            (e_plane),
+        .coming_source      (coming_source),
+        .coming_pos         (coming_pos),
+        .source_first       (pick_source_first),
+        .f_load             (point_into_f),
+        .d_load             (point_to_d),
+        .d_move             (f_move),
+        .f_point            (f_point),
+        .f_point_carry      (f_point_carry),
+        .f_point_below      (f_point_below),
+        .f_point_below_carry(f_point_below_carry),
+        .f_dzdx             (f_dzdx),
+        .d_point            (d_point),
+        .d_point_carry      (d_point_carry),
+        .d_point_below      (d_point_below),
+        .d_point_below_carry(d_point_below_carry),
+        .d_dzdx             (d_dzdx)
+    );
 
     // difference unit: the quad moving into D, else the quad in D, on copies of
     // the choice made a cycle ahead. A difference always belongs to the point and
     // version it is made from, so a choice that proves wrong only costs a cycle
-    reg  [11:0] own_copy;
-    wire        diff_own = own_copy[0];
-    reg  [36:0] diff_point;
-    reg  [36:0] diff_point_below;
-    reg  [31:0] diff_dzdx;
-    reg  [95:0] diff_depth;
-    integer operand_bit;
-    always @(*) begin
-        for (operand_bit = 0; operand_bit < 37; operand_bit = operand_bit + 1) begin
-            diff_point[operand_bit] = own_copy[operand_bit / 19] ? d_point[operand_bit] : f_point[operand_bit];
-            diff_point_below[operand_bit] = own_copy[2 + operand_bit / 19] ? d_point_below[operand_bit]
-                                                                           : f_point_below[operand_bit];
-        end
-        for (operand_bit = 0; operand_bit < 32; operand_bit = operand_bit + 1) begin
-            diff_dzdx[operand_bit] = own_copy[4 + operand_bit / 16] ? d_dzdx[operand_bit] : f_dzdx[operand_bit];
-        end
-        for (operand_bit = 0; operand_bit < 96; operand_bit = operand_bit + 1) begin
-            diff_depth[operand_bit] = own_copy[6 + operand_bit / 16] ? d_depth[operand_bit] : f_depth[operand_bit];
-        end
-    end
-    wire diff_point_carry = own_copy[1] ? d_point_carry : f_point_carry;
-    wire diff_point_below_carry = own_copy[3] ? d_point_below_carry : f_point_below_carry;
-    wire [23:0] diff_value = {sample_difference(diff_point_below, diff_point_below_carry, diff_dzdx, 1'b1, diff_depth[95:72]),
-                              sample_difference(diff_point_below, diff_point_below_carry, diff_dzdx, 1'b0, diff_depth[71:48]),
-                              sample_difference(diff_point, diff_point_carry, diff_dzdx, 1'b1, diff_depth[47:24]),
-                              sample_difference(diff_point, diff_point_carry, diff_dzdx, 1'b0, diff_depth[23:0])};
+    wire        diff_own;
 
     // next values of the difference registers of D
     wire        diff_in_place = !f_move && diff_own && d_point_ok;
     wire        next_diff_ok = f_move ? (f_point_ok && !diff_own) : (diff_in_place || d_diff_ok);
     wire [3:0]  next_diff_version = f_move ? f_point_version : (diff_in_place ? d_point_version : d_diff_version);
-    wire [23:0] next_diff = (f_move || diff_in_place) ? diff_value : d_diff;
+
+    hz_merge_difference u_difference (
+        .clk                (clk),
+        .coming_own         (coming_own),
+        .own_first          (diff_own),
+        .d_point            (d_point),
+        .d_point_carry      (d_point_carry),
+        .d_point_below      (d_point_below),
+        .d_point_below_carry(d_point_below_carry),
+        .d_dzdx             (d_dzdx),
+        .d_depth            (d_depth),
+        .f_point            (f_point),
+        .f_point_carry      (f_point_carry),
+        .f_point_below      (f_point_below),
+        .f_point_below_carry(f_point_below_carry),
+        .f_dzdx             (f_dzdx),
+        .f_depth            (f_depth),
+        .load               (f_move || diff_in_place),
+        .d_diff             (d_diff)
+    );
 
     // choices for the next cycle, from the registers as this cycle leaves them.
     // An overflow's refit and a dropped next slot are not foreseen; the point
@@ -1154,6 +853,20 @@ module hz_merge #(
     wire next_read_done = swap ? (next_ahead == AHEAD_READ) : (next_state == NS_READ);
     wire next_forward_done = swap && (next_ahead == AHEAD_FORWARD);
     wire next_loads = next_read_done || next_forward_done;
+
+    // the later writes of the sequencer take the place of the corners of a new plane
+    wire open_corner_other = (w_first && !swap) || settle || open_swap;
+    wire [95:0] open_corner_word = open_swap ? next_corner : (settle ? fit_corner : w_corner);
+    hz_merge_corner #(
+        .OTHER_INPUT(1)
+    ) u_open_corner (
+        .clk         (clk),
+        .source_plane(open_plane),
+        .own_load    (!rst && !open_corner_ok),
+        .other_load  (!rst && open_corner_other),
+        .other       (open_corner_word),
+        .corner      (open_corner)
+    );
 
     // tile relations next cycle
     wire head_open = head_tile == open_tile;
@@ -1213,7 +926,8 @@ module hz_merge #(
     wire [1:0]  next_open_fmt = swap ? next_fmt : (refit_load ? FMT_PLANE : open_fmt);
     wire        next_open_xbuf = xbuf_valid && (xbuf_tile == next_open_tile);
     wire        next_run = merge_run || swap || refit_load;
-    wire        next_on_open = next_d_valid && !next_d_culled && next_open_hit && (next_d_tile == next_open_tile)
+    wire        next_d_on_open_tile = swap ? next_d_on_next : !next_d_off_open;
+    wire        next_on_open = next_d_valid && !next_d_culled && next_open_hit && next_d_on_open_tile
                                && (open_live || swap);
     wire next_enable_plane = next_run && next_on_open && (next_open_fmt != FMT_EXPANDED) && next_diff_ok
                              && (next_diff_version == next_open_version);
@@ -1391,7 +1105,6 @@ module hz_merge #(
             f_wen <= e_wen;
             f_verdict <= e_verdict;
             f_seq <= e_seq;
-            f_corner <= quad_corner_value;
             f_clear_less <= clear_less;
             f_clear_equal <= clear_equal;
         end
@@ -1404,11 +1117,6 @@ module hz_merge #(
         end
         if (point_into_f) begin
             f_point_version <= point_version;
-            f_point <= point_value[36:0];
-            f_point_carry <= point_value[37];
-            f_point_below <= point_value[74:38];
-            f_point_below_carry <= point_value[75];
-            f_dzdx <= point_plane[63:32];
         end
     end
 
@@ -1449,18 +1157,8 @@ module hz_merge #(
         end
         if (point_to_d) begin
             d_point_version <= point_version;
-            d_point <= point_value[36:0];
-            d_point_carry <= point_value[37];
-            d_point_below <= point_value[74:38];
-            d_point_below_carry <= point_value[75];
-            d_dzdx <= point_plane[63:32];
         end else if (f_move) begin
             d_point_version <= f_point_version;
-            d_point <= f_point;
-            d_point_carry <= f_point_carry;
-            d_point_below <= f_point_below;
-            d_point_below_carry <= f_point_below_carry;
-            d_dzdx <= f_dzdx;
         end
         if (rst) begin
             d_diff_ok <= 1'b0;
@@ -1468,7 +1166,6 @@ module hz_merge #(
             d_diff_ok <= next_diff_ok;
         end
         d_diff_version <= next_diff_version;
-        d_diff <= next_diff;
     end
 
     // merge enables and holds
@@ -1546,55 +1243,11 @@ module hz_merge #(
     wire tight_from_merge = w_plane_merge && !w_overflow;
     wire tight_from_refit = settle && !refit_fail_last;
 
-    // lowest and highest corner from the six compares in parallel
-    wire [23:0] corner_0 = t1_corner[23:0];
-    wire [23:0] corner_1 = t1_corner[47:24];
-    wire [23:0] corner_2 = t1_corner[71:48];
-    wire [23:0] corner_3 = t1_corner[95:72];
-    wire below_10 = corner_1 < corner_0;
-    wire below_20 = corner_2 < corner_0;
-    wire below_30 = corner_3 < corner_0;
-    wire below_21 = corner_2 < corner_1;
-    wire below_31 = corner_3 < corner_1;
-    wire below_32 = corner_3 < corner_2;
-    wire low_is_0 = !below_10 && !below_20 && !below_30;
-    wire low_is_1 = below_10 && !below_21 && !below_31;
-    wire low_is_2 = below_20 && below_21 && !below_32;
-    wire high_is_0 = (below_10 || corner_1 == corner_0) && (below_20 || corner_2 == corner_0)
-                     && (below_30 || corner_3 == corner_0);
-    wire high_is_1 = !below_10 && (below_21 || corner_2 == corner_1)
-                     && (below_31 || corner_3 == corner_1);
-    wire high_is_2 = !below_20 && !below_21 && (below_32 || corner_3 == corner_2);
-    wire [23:0] corner_low = low_is_0 ? corner_0 : (low_is_1 ? corner_1 : (low_is_2 ? corner_2 : corner_3));
-    wire [23:0] corner_high = high_is_0 ? corner_0 : (high_is_1 ? corner_1 : (high_is_2 ? corner_2 : corner_3));
-
-    reg [23:0] bound_low;
-    reg [23:0] bound_high;
-    always @(*) begin
-        bound_low = clamp_add(t2_low, t2_rmin);
-        bound_high = clamp_add(t2_high, t2_rmax);
-        if (t2_empty) begin
-            bound_low = cfg_clear_depth;
-            bound_high = cfg_clear_depth;
-        end else if (!t2_full) begin
-            if (cfg_clear_depth < bound_low) begin
-                bound_low = cfg_clear_depth;
-            end
-            if (cfg_clear_depth > bound_high) begin
-                bound_high = cfg_clear_depth;
-            end
-        end
-    end
-
     always @(posedge clk) begin
         if (rst) begin
             t1_valid <= 1'b0;
-            t2_valid <= 1'b0;
-            tight_valid <= 1'b0;
         end else begin
             t1_valid <= tight_from_merge || tight_from_refit;
-            t2_valid <= t1_valid;
-            tight_valid <= t2_valid;
         end
         if (tight_from_refit) begin
             t1_tile <= open_tile;
@@ -1615,102 +1268,72 @@ module hz_merge #(
             t1_empty <= ~|open_mask;
             t1_corner <= w_first ? w_corner : open_corner;
         end
-        t2_tile <= t1_tile;
-        t2_seq <= t1_seq;
-        t2_fmt <= t1_fmt;
-        t2_rmin <= t1_rmin;
-        t2_rmax <= t1_rmax;
-        t2_full <= t1_full;
-        t2_empty <= t1_empty;
-        t2_low <= corner_low;
-        t2_high <= corner_high;
-        tight_tile <= t2_tile;
-        tight_seq <= t2_seq;
-        tight_fmt <= t2_fmt;
-        tight_min <= bound_low[23:8];
-        tight_max <= bound_high[23:8];
     end
+
+    hz_merge_tightening u_tightening (
+        .clk        (clk),
+        .rst        (rst),
+        .clear_depth(cfg_clear_depth),
+        .t1_valid   (t1_valid),
+        .t1_tile    (t1_tile),
+        .t1_seq     (t1_seq),
+        .t1_fmt     (t1_fmt),
+        .t1_rmin    (t1_rmin),
+        .t1_rmax    (t1_rmax),
+        .t1_full    (t1_full),
+        .t1_empty   (t1_empty),
+        .t1_corner  (t1_corner),
+        .t2_valid   (t2_valid),
+        .tight_valid(tight_valid),
+        .tight_tile (tight_tile),
+        .tight_seq  (tight_seq),
+        .tight_fmt  (tight_fmt),
+        .tight_min  (tight_min),
+        .tight_max  (tight_max)
+    );
 
     // bank port
 
-    // The bank reads ahead speculatively. In every cycle in which a read ahead may
-    // be due and no state holds the port, it reads the row of the oldest quad of
-    // the stream (D, F, E, queue head, look-ahead) whose row is neither the open
-    // nor the next slot's. That is the row swap_read and plain_read want whenever
-    // they are set, so the sequencer takes the data as before, and a read it does
-    // not take is harmless.
-    function row_free;
-        input       candidate;
-        input [7:0] row;
-        input       open_taken;
-        input [7:0] open_index;
-        input       next_taken;
-        input [7:0] next_index;
-        begin
-            row_free = candidate && !(open_taken && (row == open_index)) && !(next_taken && (row == next_index));
-        end
-    endfunction
-
-    // rows of the open and next slots, loaded where open_tile and next_tile are,
-    // so that the compares below do not wait on the wide fanout of those tiles.
-    // A tile change to the same row (same_index) keeps the open row.
-    reg [7:0] open_row;
-    reg [7:0] next_row;
-    always @(posedge clk) begin
-        if (!rst && swap) begin
-            open_row <= next_tile[7:0];
-        end
-        if (!rst && (swap ? ((next_ahead == AHEAD_READ) || (next_ahead == AHEAD_FORWARD)) : (next_state == NS_READ))) begin
-            next_row <= next_read_tile[7:0];
-        end
-    end
-
-    wire d_row_free = row_free(d_candidate, d_tile[7:0], open_live, open_row, next_full, next_row);
-    wire f_row_free = row_free(f_candidate, f_tile[7:0], open_live, open_row, next_full, next_row);
-    wire e_row_free = row_free(e_candidate, e_tile[7:0], open_live, open_row, next_full, next_row);
-    wire h_row_free = row_free(h_candidate, head_tile[7:0], open_live, open_row, next_full, next_row);
-    wire la_row_free = row_free(la_valid, la_tile[7:0], open_live, open_row, next_full, next_row);
-    wire read_found = d_row_free || f_row_free || e_row_free || h_row_free || la_row_free;
-
-    wire [4:0] read_take = {la_row_free && !h_row_free && !e_row_free && !f_row_free && !d_row_free,
-                            h_row_free && !e_row_free && !f_row_free && !d_row_free,
-                            e_row_free && !f_row_free && !d_row_free,
-                            f_row_free && !d_row_free,
-                            d_row_free};
-    wire [7:0] read_row = ({8{read_take[0]}} & d_tile[7:0]) | ({8{read_take[1]}} & f_tile[7:0])
-                          | ({8{read_take[2]}} & e_tile[7:0]) | ({8{read_take[3]}} & head_tile[7:0])
-                          | ({8{read_take[4]}} & la_tile[7:0]);
-
-    // every cycle of swap_read and plain_read and a few more, without their tile compares
-    wire swap_read_due = next_full && (state == S_RUN) && !refit_pending && !swap_ready && !close_pending
-                         && ((d_candidate && (d_tile[7:0] == next_row)) || (f_candidate && (f_tile[7:0] == next_row)));
-    wire plain_read_due = run_mode && (next_state == NS_EMPTY) && !swap_ready && !close_pending && !flush_pending;
-    wire read_ahead = read_found && (swap_read_due || plain_read_due);
-
-    wire inv_match = open_valid && (open_tag == inv_target[23:8]);
-
-    // the states that use the port are exclusive, and the read ahead takes it when
-    // none of them does
-    wire sweep_write = state == S_SWEEP;
-    wire open_write = (swap || (state == S_CLOSE)) && open_live;
-    wire flush_write = state == S_FLUSH_WRITE;
-    wire flush_access = flush_write || (state == S_FLUSH_READ);
-    wire inv_write = (state == S_INV_CHECK) && inv_match;
-    wire inv_access = inv_write || (state == S_INV_READ);
-    wire port_taken = sweep_write || open_write || flush_access || inv_access;
-
-    always @(*) begin
-        bank_enable = port_taken || read_ahead;
-        bank_write = sweep_write || open_write || flush_write || inv_write;
-        bank_row = ({8{sweep_write}} & sweep_row) | ({8{open_write}} & open_row) | ({8{flush_access}} & flush_row)
-                   | ({8{inv_access}} & inv_target[7:0]) | ({8{!port_taken}} & read_row);
-        bank_wdata = open_image;
-        if (sweep_write || inv_write) begin
-            bank_wdata = 512'd0;
-        end else if (flush_write) begin
-            bank_wdata = {open_slot[511:2], 1'b0, open_slot[0]};
-        end
-    end
+    hz_merge_bank_port u_bank_port (
+        .clk             (clk),
+        .rst             (rst),
+        .state           (state),
+        .swap_ready      (swap_ready),
+        .overflow_hold   (overflow_hold[0]),
+        .settle          (settle),
+        .refit_fail_last (refit_fail_last),
+        .overflow_pending(overflow_hold[3]),
+        .refit_delayed   (refit_delayed),
+        .refit_resumed   (refit_resumed),
+        .open_live       (open_live),
+        .close_pending   (close_pending),
+        .flush_pending   (flush_pending),
+        .next_empty      (next_state == NS_EMPTY),
+        .next_reading    (next_state == NS_READ),
+        .next_full       (next_full),
+        .next_ahead      (next_ahead),
+        .next_index      (next_tile[7:0]),
+        .next_read_index (next_read_tile[7:0]),
+        .sweep_row       (sweep_row),
+        .flush_row       (flush_row),
+        .inv_target      (inv_target),
+        .d_candidate     (d_candidate),
+        .d_index         (d_tile[7:0]),
+        .f_candidate     (f_candidate),
+        .f_index         (f_tile[7:0]),
+        .e_candidate     (e_candidate),
+        .e_index         (e_tile[7:0]),
+        .h_candidate     (h_candidate),
+        .h_index         (head_tile[7:0]),
+        .la_valid        (la_valid),
+        .la_index        (la_tile[7:0]),
+        .open_slot       (open_slot),
+        .merged_header   (merged_header),
+        .bank_enable     (bank_enable),
+        .bank_write      (bank_write),
+        .bank_row        (bank_row),
+        .bank_wdata      (bank_wdata)
+    );
 
     // L2 requests
     assign rd_valid = rd_request;
@@ -1751,15 +1374,6 @@ module hz_merge #(
         end
     end
 
-    // tile addresses a cycle ahead of the requests: a fill or write-out never
-    // starts in the cycle after its tile changes
-    reg  [31:0] open_comp_addr;
-    reg  [31:0] open_exp_addr;
-    reg  [31:0] evict_comp_addr;
-    always @(posedge clk) begin
-        open_comp_addr <= comp_address(cfg_comp_base, open_tile);
-        open_exp_addr <= exp_address(cfg_exp_base, open_tile);
-    end
 
     // each beat after the first is one address above the beat before it
     always @(posedge clk) begin
@@ -1779,25 +1393,47 @@ module hz_merge #(
             end
         end
         if (fill_issue) begin
-            rd_request_addr <= beat[0] ? rd_request_addr + 32'd1 : open_comp_addr;
             rd_request_tag <= {5'd0, beat[0]};
             rd_request_tile <= open_tile;
         end else if (xfill_issue) begin
-            rd_request_addr <= (beat == 3'd0) ? open_exp_addr : rd_request_addr + 32'd1;
             rd_request_tag <= {3'd0, beat} + 6'd2;
             rd_request_tile <= open_tile;
         end
         if (evict_issue) begin
-            wr_request_addr <= beat[0] ? wr_request_addr + 32'd1 : evict_comp_addr;
             wr_request_tile <= evict_tile;
             wr_request_data <= write_beat;
         end else if (xout_issue) begin
-            wr_request_addr <= (beat == 3'd6) ? xbuf_comp_addr
-                               : ((beat == 3'd0) ? xbuf_exp_addr : wr_request_addr + 32'd1);
             wr_request_tile <= xbuf_tile;
             wr_request_data <= write_beat;
         end
     end
+
+    // tile addresses a cycle ahead of the requests: a fill or write-out never
+    // starts in the cycle after its tile changes. The victim's address is loaded
+    // with evict_tile.
+    wire        evict_from_run = run_branch && !swap && !same_index && open_miss;
+    wire        evict_load = !rst && (evict_from_run || (state == S_FLUSH_CHECK));
+    hz_merge_address u_address (
+        .clk                 (clk),
+        .comp_base           (cfg_comp_base),
+        .exp_base            (cfg_exp_base),
+        .open_tile           (open_tile),
+        .state               (state),
+        .open_tag            (open_tag),
+        .flush_row           (flush_row),
+        .evict_load          (evict_load),
+        .rd_load             (fill_issue || xfill_issue),
+        .rd_first            (fill_issue ? !beat[0] : (beat == 3'd0)),
+        .rd_expanded         (xfill_issue),
+        .wr_load             (evict_issue || xout_issue),
+        .wr_victim           (evict_issue && !beat[0]),
+        .wr_buffer_expanded  (xout_issue && (beat == 3'd0)),
+        .wr_buffer_compressed(xout_issue && (beat == 3'd6)),
+        .buffer_comp_addr    (xbuf_comp_addr),
+        .buffer_exp_addr     (xbuf_exp_addr),
+        .rd_request_addr     (rd_request_addr),
+        .wr_request_addr     (wr_request_addr)
+    );
 
     wire fill_return = ret_valid && ((state == S_FILL) || (state == S_FILL_WAIT)) && (ret_tag[5:1] == 5'd0);
     wire xfill_return = ret_valid && ((state == S_XFILL) || (state == S_XFILL_WAIT))
@@ -1816,48 +1452,30 @@ module hz_merge #(
 
     // expanded buffer control
 
-    // The expanded fill ends with every beat back, or with the return of the one
-    // beat it still waits for. Both are registered in the cycle before, which is a
-    // fill cycle too, where every return of tags 2 to 7 is the fill's own.
-    reg        xfill_all;
-    reg        xfill_one_left;
-    reg  [2:0] xfill_last_tag;
-    wire [5:0] xfill_returned = returned
-                                | ((ret_valid && (ret_tag >= 6'd2) && (ret_tag <= 6'd7)) ? (6'b000001 << xfill_index) : 6'd0);
+    hz_merge_xbuf_head u_xbuf_head (
+        .clk         (clk),
+        .state       (state),
+        .beat        (beat),
+        .open_tile   (open_tile),
+        .ret_valid   (ret_valid),
+        .ret_tag     (ret_tag),
+        .returned    (returned),
+        .wr_request  (wr_request),
+        .wr_ready    (wr_ready),
+        .spill_last  (spill_last),
+        .xbuf_tile   (xbuf_tile),
+        .xbuf_valid  (xbuf_valid),
+        .xbuf_dirty  (xbuf_dirty),
+        .inv_target  (inv_target),
+        .xbuf_on_open(xbuf_on_open),
+        .head_we     (xbuf_head_we),
+        .head_tile   (xbuf_head_tile),
+        .head_valid  (xbuf_head_valid),
+        .head_dirty  (xbuf_head_dirty)
+    );
 
-    // an invalidation drops the buffer in S_INV_CAPTURE, by the compare of S_INV_READ
-    reg        xbuf_on_target;
-
-    // every head write comes from its own state, so the writes are exclusive
-    wire xbuf_fill_start = (state == S_XFILL) && (beat == 3'd0);
-    wire xbuf_fill_end = (state == S_XFILL_WAIT)
-                         && (xfill_all || (xfill_one_left && xfill_return && (ret_tag[2:0] == xfill_last_tag)));
-    wire xbuf_take = xbuf_fill_start || xbuf_fill_end || spill_start || spill_last;
-    wire xbuf_drop = (state == S_INV_CAPTURE) && xbuf_on_target;
-
-    always @(*) begin
-        xbuf_head_we = xbuf_take || xout_done || xbuf_drop;
-        xbuf_head_tile = xbuf_take ? open_tile : xbuf_tile;
-        xbuf_head_valid = !xbuf_drop && (xbuf_take ? (xbuf_fill_end || spill_last) : xbuf_valid);
-        xbuf_head_dirty = !xbuf_drop && !xout_done && (xbuf_take ? spill_last : xbuf_dirty);
-    end
-
-    // registered compares of the buffer control
     always @(posedge clk) begin
         w_same_place <= f_pos == d_pos;
-        xbuf_on_open <= xbuf_tile == open_tile;
-        xbuf_on_target <= xbuf_tile == inv_target;
-        xfill_all <= &xfill_returned;
-        xfill_one_left <= 1'b1;
-        case (xfill_returned)
-            6'b111110: xfill_last_tag <= 3'd2;
-            6'b111101: xfill_last_tag <= 3'd3;
-            6'b111011: xfill_last_tag <= 3'd4;
-            6'b110111: xfill_last_tag <= 3'd5;
-            6'b101111: xfill_last_tag <= 3'd6;
-            6'b011111: xfill_last_tag <= 3'd7;
-            default: xfill_one_left <= 1'b0;
-        endcase
     end
 
     // open slot, next slot and sequencer
@@ -1908,10 +1526,8 @@ module hz_merge #(
 
             // corners of the open plane after a fill or a refit, and of the next plane
             if (!open_corner_ok) begin
-                open_corner <= open_corner_value;
                 open_corner_ok <= 1'b1;
             end
-            next_corner <= next_corner_value;
             next_corner_ok <= next_full;
 
             // next slot
@@ -1954,15 +1570,11 @@ module hz_merge #(
             if (w_active && !swap) begin
                 open_slot[127:0] <= merged_header;
             end
-            if (w_first && !swap) begin
-                open_corner <= w_corner;
-            end
 
             // refit range, a cycle after the load
             if (settle) begin
                 open_slot[24:20] <= refit_rmin;
                 open_slot[29:25] <= refit_rmax;
-                open_corner <= fit_corner;
             end
 
             case (state)
@@ -1991,13 +1603,11 @@ module hz_merge #(
                         open_tile <= next_tile;
                         open_slot <= next_slot;
                         open_version <= next_version;
-                        open_corner <= next_corner;
                         open_corner_ok <= next_corner_ok;
                     end else if (same_index) begin
                         open_tile <= d_tile;
                     end else if (open_miss) begin
                         evict_tile <= {open_tag, open_tile[7:0]};
-                        evict_comp_addr <= comp_address(cfg_comp_base, {open_tag, open_tile[7:0]});
                         evict_return <= S_FILL;
                         beat <= 3'd0;
                         returned <= 6'd0;
@@ -2150,7 +1760,6 @@ module hz_merge #(
 
                 S_FLUSH_CHECK: begin
                     evict_tile <= {open_tag, flush_row};
-                    evict_comp_addr <= comp_address(cfg_comp_base, {open_tag, flush_row});
                     evict_return <= S_FLUSH_WRITE;
                     beat <= 3'd0;
                     if (open_valid && open_dirty) begin
@@ -2355,12 +1964,12 @@ module hz_merge #(
     wire [6:0] e_source_coming = plane_source(coming_e_on_open, coming_in_refit, coming_first_write, coming_open_fmt,
                                               coming_next_fmt, 1'b0, 1'b0, coming_d_writes_clear, coming_f_writes_clear,
                                               coming_d_same_f, coming_d_same_e, coming_f_same_e);
-    wire [6:0] coming_source = coming_d_wants ? d_source_coming : (coming_f_wants ? f_source_coming : e_source_coming);
+    assign coming_source = coming_d_wants ? d_source_coming : (coming_f_wants ? f_source_coming : e_source_coming);
     wire coming_on_open = coming_d_wants ? coming_d_on_open : (coming_f_wants ? coming_f_on_open : coming_e_on_open);
-    wire [3:0] coming_pos = coming_d_wants ? coming_d_pos : (coming_f_wants ? coming_f_pos : coming_e_pos);
+    assign coming_pos = coming_d_wants ? coming_d_pos : (coming_f_wants ? coming_f_pos : coming_e_pos);
     wire coming_diff_current = next_diff_ok && (coming_d_on_open || coming_d_on_next)
                                && (coming_d_on_open ? coming_diff_target_same : coming_diff_next_same);
-    wire coming_own = next_d_valid && !next_d_culled && coming_d_current && !coming_diff_current;
+    assign coming_own = next_d_valid && !next_d_culled && coming_d_current && !coming_diff_current;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -2374,19 +1983,5 @@ module hz_merge #(
         end
         pick_open <= coming_on_open;
     end
-
-    // copies of the wide selects, kept apart so that none drives more than 20 loads
-    genvar copy;
-    generate
-        for (copy = 0; copy < 6; copy = copy + 1) begin : g_pick_source
-            (* keep *) always @(posedge clk) pick_source[copy] <= coming_source;
-        end
-        for (copy = 0; copy < 2; copy = copy + 1) begin : g_pick_pos
-            (* keep *) always @(posedge clk) pick_pos[copy] <= coming_pos;
-        end
-        for (copy = 0; copy < 12; copy = copy + 1) begin : g_own_copy
-            (* keep *) always @(posedge clk) own_copy[copy] <= coming_own;
-        end
-    endgenerate
 
 endmodule
