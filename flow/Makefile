@@ -350,7 +350,9 @@ summary_loop_selftest:
 UNIT_RTL_DIR ?= rtl
 UNIT_OUT = $(PROJECT_DIR)/build/unit_stages
 UNITS = hz_in hz_sum hz_mq hz_merge hz_rebuild hz_l2 hz_apb hz_out
-UNIT_BLOCKS = hz_refit hz_xbuf
+UNIT_BLOCKS = hz_refit hz_refit_point hz_refit_fit hz_refit_ahead hz_refit_lanes hz_refit_check \
+	hz_refit_range hz_xbuf hz_merge_point hz_merge_difference hz_merge_corner hz_merge_tightening \
+	hz_merge_address hz_merge_xbuf_head hz_merge_bank_port
 UNIT_CLOCK_PERIOD = 889
 UNIT_STAGE_LIMIT = 520
 UNIT_TIME_LIMIT = 2400
