@@ -108,7 +108,38 @@ hz_merge
 --------
 
 ``hz_merge`` instantiates the four ``hz_sram_data`` banks, ``hz_refit``
-and ``hz_xbuf``.
+and ``hz_xbuf``. Its deep cones sit in modules of their own, and so do the
+refit's, because synthesis maps each module for its own worst path and
+relaxes every other path of the module to that delay. The modules hold
+the registers that their cones write and change no cycle of the stage
+table below.
+
+=============================  ======================  ==============================================
+module                         instance                contents
+=============================  ======================  ==============================================
+``hz_merge_point``             ``u_point``             plane source select, slope terms, base points;
+                                                       ``f_point``, ``d_point`` and their carries
+``hz_merge_difference``        ``u_difference``        operand select and the four sample differences;
+                                                       ``d_diff``
+``hz_merge_corner``            ``u_quad_corner``,      plane corners into ``f_corner``,
+                               ``u_next_corner``,      ``next_corner`` and ``open_corner``
+                               ``u_open_corner``
+``hz_merge_tightening``        ``u_tightening``        the ``t2`` and ``tight_*`` stages
+``hz_merge_address``           ``u_address``           compressed, expanded and evict addresses, L2
+                                                       request addresses
+``hz_merge_adder``             three in ``u_address``  32-bit parallel-prefix adder
+``hz_merge_xbuf_head``         ``u_xbuf_head``         the xbuf head write
+``hz_merge_header``            ``u_header``            W's merge into the slot header
+``hz_merge_bank_port``         ``u_bank_port``         bank enables, rows and write data
+``hz_refit_point``             ``u_point``             slot-plane points of every lane, old slopes
+``hz_refit_fit``               ``u_fit``               keep and write fits (carry-save pairs)
+``hz_refit_ahead``             ``u_keep_ahead``,       a fit's slopes and base ahead of the lanes, and
+                               ``u_write_ahead``       every lane's first value
+``hz_refit_lanes``             ``u_lanes``             plane steps and per-lane values
+``hz_refit_check``             ``u_check``             fit check of every lane, fold, residual image
+``hz_refit_range``             ``u_range``             residual range (``rmin``, ``rmax``)
+``hz_refit_prefix_adder``      in the ahead modules    parallel-prefix adder
+=============================  ======================  ==============================================
 
 ============================  ======  ==============================================
 signal                        dir     meaning
