@@ -112,6 +112,7 @@ export GRT_REPAIR ?= 1
 export GRT_SLEW_MARGIN ?= 10
 export GRT_CAP_MARGIN ?= 10
 export GRT_TNS_END_PERCENT ?= 10
+export GRT_SETUP_ITERATIONS ?= 1000
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_TCL_DIR)/final_report.tcl

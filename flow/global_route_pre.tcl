@@ -36,3 +36,14 @@ if {![info exists ::env(GRT_REPAIR)] || !$::env(GRT_REPAIR)} {
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 puts "global route: layer adjustment M2 0.5, M3 0.4"
+
+# bounded repair (GRT_SETUP_ITERATIONS)
+# on run rev5's tree the stage's repair reached -596.3 ps in 100 iterations
+# and held that figure for 1,170 more before it was stopped
+if {[info exists ::env(GRT_SETUP_ITERATIONS)] && [info commands stock_repair_timing_helper] eq ""} {
+    rename repair_timing_helper stock_repair_timing_helper
+    proc repair_timing_helper {args} {
+        stock_repair_timing_helper -max_iterations $::env(GRT_SETUP_ITERATIONS) {*}$args
+    }
+    puts "global route: repair of at most $::env(GRT_SETUP_ITERATIONS) iterations"
+}
