@@ -277,3 +277,44 @@ resized, 832 buffers inserted and 20 gates cloned. The run was stopped
 there and wrote no database. The worst endpoint is a refit lane's
 ``value_new``, the group that unit synthesis maps at 781 ps, so the
 remaining loss lies in the RTL's mapping, which timing attempt 4 takes on.
+
+Tree on the placement of timing attempt 4 (run rev9)
+----------------------------------------------------
+
+The tree was built on run ``rev9``'s repaired placement (RTL of commit
+fb1d7bd, ``runs/merge_timing4.rst``) with ``make -f flow/Makefile cts
+FLOW_VARIANT=rev9 NUM_CORES=8``, with the bounded setup repair ahead of
+the hold repair (commit e118a88). Excerpts are in ``runs/rev9_cts/``. The
+builder placed 179 gates and 640 copies, and the restitch left 15 clk
+chains of 860 or 861 flops with 972 links between clock nets. The stage
+took 16 minutes.
+
+The setup repair started from 617 failing endpoints, the worst a gate
+enable in ``hz_xbuf``, and ended its 1,000 iterations with none::
+
+    Iter | ... | WNS     | StTNS    | ... | Viol | Worst St/EnPt
+       0*|     | -68.877 | -3274.4  |     |  617 | u_merge/u_xbuf/_8460_/ENA
+    final|     |   0.201 |     0.0  |     |    0 | u_rebuild/stage1_min\[3\]\[3\]$_DFFE_PP_/D
+
+The hold repair then added 2,469 buffers, and the stage ended at -0.49 ps
+setup and +10.0 ps hold.
+
+=====================================  ==============  ==============
+figure (SS unless named)               rev9 placement  rev9 tree
+=====================================  ==============  ==============
+clk insertion delay, min / mean / max  ideal           312.4 / 351.2 / 368.0 ps
+register arrival spread (own check)    n/a             55.6 ps (bar 88.9)
+port flops against the mean            n/a             -33.1 to +12.9 ps
+worst setup slack (flow report)        -2.8 ps         -10.4 ps
+setup TNS (flow report)                -7.2 ps         -159.6 ps
+worst hold slack, SS / FF (report)     9.7 / -0.2 ps   9.7 / -21.0 ps
+cells                                  93,753          97,686
+SLVT share                             21.0%           20.4%
+=====================================  ==============  ==============
+
+Setup lost 7.6 ps to the tree, within the 5% of the period (44.45 ps) that
+the plan allows before routing. The flow report's worst path runs from
+``w_write`` into ``open_slot``, the merge write that unit synthesis maps
+at 637.9 ps. The report estimates clock wires with the platform's RC and
+reads -21.0 ps of hold at FF, where the tree step, with the clock wires on
+M5, reads +10.0 ps. Global routing parasitics decide between them.
