@@ -275,6 +275,36 @@ The merge pipeline revision (the plan's Revision 2) had its own review of the pl
      - Bench case ``refit_top_scenarios``: two refits to a plane that rises above the top depth at samples 50, 51, 58 and 59 (sample 50 is in lane 2 at every lane count), with depths from 0xFFFFFF down to 0xFFFFEF, the last at residual -16. The samples are written by the overflowing quad in one tile and by an earlier quad in the other.
      - bench run ``refit``
      - caught on a hand-applied copy of the mutant (tiles EXPANDED in L2, PLANE in the model) and by sign-off's mutant check on the RTL of commit 13965dd
+   * - MU-8
+     - Mutant survivor: bit 28 of the first two carry terms of the fifth carry-save row of the x fit with the quad's corner samples (``u_fit.write_pair_x`` of ``hz_refit``) stuck at 0. The fit can lose 2^29 only when corner 7 is at 2^23 or above and bit 14 of corner 0 is clear, and no refit of the bench had such corners with the overflowing quad on corner 7.
+     - medium
+     - Bench case ``directed_refit_exact`` from depth 0x803001: the first quad writes samples 16, 17, 24 and 25 under a plane 10 above the fit, then a quad of the fitted plane (slopes 3 and 2) covers corner 7 and overflows, so the fit gives its plane back exactly.
+     - bench run ``directed``
+     - caught on a hand-applied copy of the mutant (tile EXPANDED in L2, PLANE in the model) and by sign-off's mutant check on the RTL of commit a8981c5
+   * - MU-9
+     - Mutant survivor: the prefix term ``t[16] & t[14]`` (level 2) of the corner-56 adder of the next slot's plane corners (``u_next_corner``) stuck at 0 drops a carry across bits 13 to 16 of the corner sum. These corners reach the refit only when a tile comes back through the next slot, keeps them and then refits with corner 56 written, and about one plane in 110 meets the carry.
+     - medium
+     - Bench case ``directed_next_slot_refit``: a tile is drawn 10 below its stored plane (0x1741C7 at sample 0, slopes 2 and 9), whose corner-56 sum carries across those bits. Another tile is opened, and a quad of the first tile 10 further below at sample 18 overflows behind it, with one, three and five quads of the other tile between in three rounds. The refit fits the drawn plane.
+     - bench run ``directed``
+     - caught on a hand-applied copy of the mutant (all three tiles EXPANDED in L2, PLANE in the model) and by sign-off's mutant check on the RTL of commit a8981c5
+   * - MU-10
+     - Mutant survivor: ``low_value[1]`` inverted in the compare of lane 0 against lane 1 of the refit's residual range (``u_range.rmin_next``). When lane 0 holds the lowest residual of its batch with bit 1 clear, no value is taken as the minimum and rmin reads 0. With both lanes at 0, as in most exact refits, that is right by chance.
+     - medium
+     - Bench case ``directed_refit_exact`` from depths 0x400000 and 0x803001: the refit leaves residual -3 at samples 16 and 17 (lanes 0 and 1 of batch 4) and 0 at every other written sample.
+     - bench run ``directed``
+     - caught on a hand-applied copy of the mutant (rmin 0 in L2 against -3 in the model, in both tiles) and by sign-off's mutant check on the RTL of commit a8981c5
+   * - MU-11
+     - Mutant survivor: bit 30 of the victim's compressed address (``u_evict_comp.sum[30]``) stuck at 0. Every run placed COMP_BASE below 2^28.
+     - medium
+     - The ``directed`` run sets bits 30 and 29 of its COMP_BASE, which keeps the compressed areas above every expanded area, so its evictions and flushes write above 2^30.
+     - bench run ``directed``
+     - caught on a hand-applied copy of the mutant (write addresses outside every tile area from the first flush) and by sign-off's mutant check on the RTL of commit a8981c5
+   * - MU-12
+     - Mutant survivor: ``!xbuf_other_dirty`` stuck at 1 in the spill start of the expanded buffer head. When a refit fails while the buffer holds another tile dirty, the head takes the new tile before the write-out, so the write-out's header beat goes to the new tile's area and its beats are held in the L2 read hazard as the new tile's. The next flush writes the right header, so only a read of the first tile during the write-out's acknowledge shows it.
+     - medium
+     - Bench case ``directed_expanded_handover``: two tiles expand one after the other, and the first is drawn again at once, with write acknowledges 80 to 100 cycles late.
+     - bench run ``directed``
+     - caught on a hand-applied copy of the mutant (reads of the first tile while its writes are not acknowledged) and by sign-off's mutant check on the RTL of commit a8981c5
 
 Stage table review
 ------------------

@@ -3033,6 +3033,10 @@ module seabed_hz_tb;
     directed_clean_victim();
     directed_first_write_change();
     directed_refill_evaluation();
+    directed_refit_exact(24'h400000);
+    directed_refit_exact(24'h803001);
+    directed_next_slot_refit();
+    directed_expanded_handover();
     flush_and_check("directed");
   endtask
 
@@ -3357,6 +3361,98 @@ module seabed_hz_tb;
                      verdict_name(verdict_of[serial])));
   endtask
 
+  // A refit whose fit lands exactly on the overflowing quad's plane. The first quad writes
+  // samples 16, 17, 24 and 25 under a plane 10 above and 3 a sample steeper, 3 below the fit on
+  // samples 16 and 17. The second covers corner 7 and overflows. The residuals end at -3 on
+  // lanes 0 and 1 of batch 4 and at 0 elsewhere, and depths from 2^23 up reach the top bits of
+  // the corner fit. The flush at the end of the phase checks the L2 image of these tiles.
+  task automatic directed_refit_exact(int depth00);
+    bit [23:0] t;
+    plane_t fitted;
+    plane_t first;
+    quad_t q;
+    t = random_tile();
+    note($sformatf("directed: exact refit of tile %06h from depth %06h", t, depth00));
+    clear_tiles(t, 1);
+    set_ctrl(FUNC_ALWAYS, 1);
+    fitted = make_plane(depth00, 3 * 256, 2 * 256);
+    first = make_plane(depth00 + 10, 6 * 256, 2 * 256);
+    q = make_quad(t, 4'h4, 4'hF, first);
+    for (int k = 0; k < 4; k++)
+      q.depth[24*k +: 24] = plane_eval(fitted.base, fitted.dzdx, fitted.dzdy, quad_sample_x(4'h4, k),
+                                       quad_sample_y(4'h4, k)) - (k < 2 ? 3 : 0);
+    void'(send(q));
+    void'(send(make_quad(t, 4'h3, 4'hF, fitted)));
+    wait_results();
+    if (model.tile_format(t) != FORMAT_PLANE || model.tiles[int'(t)].rmin != -3)
+      fail("bench error: the exact refit did not leave a plane with rmin -3 in the model");
+  endtask
+
+  // A drawn tile comes back through the next slot and is refitted there, so the fit takes
+  // its corner depths from the next slot's plane corners. The stored plane's corner 56 sum
+  // carries across bits 13 to 16. The tile is drawn 10 below that plane, and one sample 10
+  // further below overflows, so the refit fits the drawn plane.
+  task automatic directed_next_slot_refit();
+    bit [23:0] t;
+    plane_t stored;
+    plane_t drawn;
+    quad_t q;
+    stored = make_plane(24'h1741C7, 2 * 256, 9 * 256);
+    drawn = make_plane(24'h1741BD, 2 * 256, 9 * 256);
+    for (int round = 0; round < 3; round++) begin
+      t = random_tile() & 24'hFFFFFE;
+      note($sformatf("directed: refit after a tile change, tiles %06h and %06h", t, t + 1));
+      clear_tiles(t, 2);
+      set_ctrl(FUNC_ALWAYS, 1);
+      for (int p = 0; p < 16; p++) begin
+        q = make_quad(t, p, 4'hF, stored);
+        for (int k = 0; k < 4; k++)
+          q.depth[24*k +: 24] = plane_eval(drawn.base, drawn.dzdx, drawn.dzdy, quad_sample_x(p, k),
+                                           quad_sample_y(p, k));
+        void'(send(q));
+      end
+      void'(send(flat_quad(t + 1, 4'h0, 4'hF, 24'h800000)));
+      wait_results();
+
+      // other tile open, then the overflow behind it
+      for (int n = 0; n <= 2 * round; n++)
+        void'(send(flat_quad(t + 1, n, 4'hF, 24'h800000)));
+      q = make_quad(t, 4'h5, 4'hF, stored);
+      for (int k = 0; k < 4; k++)
+        q.depth[24*k +: 24] = plane_eval(drawn.base, drawn.dzdx, drawn.dzdy, quad_sample_x(4'h5, k),
+                                         quad_sample_y(4'h5, k)) - (k == 0 ? 10 : 0);
+      void'(send(q));
+      wait_results();
+      if (model.tile_format(t) != FORMAT_PLANE)
+        fail("bench error: the refit after a tile change did not leave a plane in the model");
+    end
+  endtask
+
+  // Two tiles expanded back to back: the second spill finds the buffer dirty with the first,
+  // and the first is drawn again at once. Write acknowledges are held back 80 to 100 cycles
+  // so that the first tile's write-out is still pending when its depths are read again.
+  task automatic directed_expanded_handover();
+    bit [23:0] t;
+    plane_t plane;
+    t = random_tile() & 24'hFFFFFE;
+    note($sformatf("directed: expanded buffer handed from tile %06h to %06h and back", t, t + 1));
+    clear_tiles(t, 2);
+    set_ctrl(FUNC_ALWAYS, 1);
+    wait_results();
+    set_l2(2, 30, 0, 1, 6, 80, 100);
+    plane = make_plane(24'h400000, 256, 256);
+    void'(send(make_quad(t, 4'h0, 4'hF, plane)));
+    void'(send(flat_quad(t, 4'hF, 4'hF, 24'h500000)));
+    wait_results();
+    void'(send(make_quad(t + 1, 4'h0, 4'hF, plane)));
+    void'(send(flat_quad(t + 1, 4'hF, 4'hF, 24'h500000)));
+    void'(send(make_quad(t, 4'h5, 4'hF, plane, -3, 3)));
+    wait_results();
+    if (model.tile_format(t) != FORMAT_EXPANDED || model.tile_format(t + 1) != FORMAT_EXPANDED)
+      fail("bench error: the handover tiles did not expand in the model");
+    set_l2(2, 30, 0, 1, 6, 1, 25);
+  endtask
+
   // resets
   task automatic background_traffic(bit [23:0] first_tile, int count, plane_t plane);
     for (int n = 0; n < count; n++)
@@ -3551,6 +3647,9 @@ module seabed_hz_tb;
     run_exp_base = random_exp_base();
     if (test_name == "reset")
       run_comp_base = 0;
+    // compressed areas above 2^30 in the directed run, clear of every expanded area
+    if (test_name == "directed")
+      run_comp_base = run_comp_base | 32'h6000_0000;
     note($sformatf("test %s seed %0d: COMP_BASE %08h EXP_BASE %08h, L2 depths %0d read, %0d write", test_name, seed,
                    run_comp_base, run_exp_base, l2_read_depth, l2_write_depth));
     start_run(run_comp_base, run_exp_base, test_name == "refit" ? 24'hFFFF00 : 24'hFFFFFF);
