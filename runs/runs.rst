@@ -22,6 +22,11 @@ rev5_cts              5_1 grt     -596.3 ps    n/a         n/a          0       
 rev6                  3_5 place   -188.7 ps    -115 ns     -0.3 ps FF   n/a       n/a    13,214 um2
 rev6                  3_6 place   -65.6 ps     -11.1 ns    -0.2 ps FF   n/a       n/a    13,260 um2
 rev6                  4 cts       -123.7 ps    n/a         -19.9 ps FF  n/a       n/a    n/a
+rev7                  4 cts       -99.8 ps     -20.1 ns    n/a          n/a       n/a    n/a
+rev8                  3_6 place   -35.8 ps     -3.3 ns     -0.2 ps FF   n/a       n/a    13,351 um2
+rev9                  3_6 place   -2.8 ps      -7.2 ps     -0.2 ps FF   n/a       n/a    13,273 um2
+rev9                  4 cts       -10.4 ps     -0.16 ns    -21.0 ps FF  n/a       n/a    n/a
+rev9                  5_1 grt     -6.8 ps      -35.4 ps    +10.0 ps     0         n/a    n/a
 ====================  ==========  ===========  ==========  ===========  ========  =====  ============
 
 Runs after placement_first_rtl:
@@ -76,3 +81,16 @@ Runs after placement_first_rtl:
 - rev6 (4 cts): the tree on rev6's placement; the WNS is that of register
   inputs (scan enable pins, timed only with scan_en free, reach -404.2 ps
   and gate enables -170.2 ps). See ``runs/clock_tree.rst``.
+- rev7: the tree of rev6's placement again, with no setup timing from
+  scan_en and the tree step's setup repair on; stopped after 4,610
+  iterations at -99.8 ps (the repair's own figure), no database. See
+  ``runs/clock_tree.rst``.
+- rev8: the refit split and the clock gate wrapper of timing attempt 4
+  (commit e118a88) alone, placed and repaired. See
+  ``runs/merge_timing4.rst``.
+- rev9: the RTL of timing attempt 4 (commit fb1d7bd), 57.55% at the
+  floorplan, 93,753 cells after placement repair; the tree with its
+  bounded setup repair (flow report figures) and the global route stage
+  with its repair (global-route parasitics, the stage's own figures;
+  ``runs/rev9_route/grt.txt``). See ``runs/merge_timing4.rst`` and
+  ``runs/clock_tree.rst``.

@@ -15,42 +15,46 @@ The picture is the routed design of run `second_full_pass`
 (`runs/second_full_pass.rst`, 6_final.odb), which predates the merge
 pipeline revision: it holds the RTL of commit ced57f4.
 `doc/images/congestion_routed.png` shows the estimated routing demand
-(RUDY) on the same database. `doc/images/placement_rev6.png` and
-`doc/images/congestion_rev6.png` show the repaired placement of timing
-attempt 3 (run `rev6`, RTL of commit dc6ad2a) and its RUDY estimate.
+(RUDY) on the same database. `doc/images/placement_rev9.png` and
+`doc/images/congestion_rev9.png` show the repaired placement of timing
+attempt 4 (run `rev9`, RTL of commit fb1d7bd) and its RUDY estimate.
 
 ## Status
 
 The design is not signed off. The merge pipeline was rebuilt to the
 plan's Revision 2 (commits 1e5272a, 731683f and 7fac090), and its timing
-was worked twice more: with a speculative refit (commit 7af1043, run record
-`runs/merge_timing2.rst`) and, in attempt 3, with every decision that
-steers a wide datapath made a cycle earlier and held in one-hot register
-copies, wide arithmetic cut at carry-save boundaries and the unit
-boundaries registered (commits af25a50, 8fbbe92, cf0e6be, dc6ad2a and
-fa3ea12, run record `runs/merge_timing3.rst`). The bench passes every run
-with every figure. The worst stage fell from 1,600 ps to 1,260 ps and then
-817.5 ps in unit synthesis, still over the 520 ps budget, so the core clock
-stays missed after three attempts of the revised structure. No layout of
-the revised RTL has been routed; every routed figure below names run
+was worked three more times: a speculative refit (commit 7af1043,
+`runs/merge_timing2.rst`), decisions made a cycle earlier in one-hot
+register copies with carry-save cuts (attempt 3, `runs/merge_timing3.rst`),
+and, in attempt 4, the deep cones of `hz_merge` and `hz_refit` moved into
+modules of their own with parallel-prefix sums, so that synthesis maps
+each for its own worst path (commits 09d4b7b and 069f2a7, merged at
+fb1d7bd, `runs/merge_timing4.rst`). The `hz_icg` clock gate wrapper holds
+the merge queue's ring gates (commit d67a188). The bench passes every run
+with every figure. Unit synthesis still reads 668.8 ps against the 520 ps
+stage budget, but the placed design meets its target: -2.8 ps after
+placement repair (run `rev9`), -10.4 ps after the clock tree and -6.8 ps
+after the global route stage, with no overflow. Detailed routing of run
+`rev9` started at 18:28 UTC on 25 December; no routed database of the
+revised RTL exists yet, so every routed figure below names run
 `second_full_pass`, of the frozen RTL of commit ced57f4.
 
 | target (requirements) | measured | run and commit |
 |---|---|---|
-| core clock 889 ps at SS 0.63 V 100 C | stage budget 520 ps: worst stage 817.5 ps in unit synthesis (`hz_merge`, refit lanes and fits and the open slot's merge write); 1,260.3 ps on attempt 2, 1,600.0 ps on attempt 1 | `make -f flow/Makefile unit_stages`, commits fa3ea12, 7af1043 and 1e5272a (`runs/merge_timing3/`, `runs/merge_timing2/`, `runs/merge_pipeline/`) |
-| core clock, layout (-45 ps after placement) | setup slack -65.6 ps at SS after placement repair (ideal clocks), TNS -11.1 ns over 624 endpoints; attempt 2 -551.9 ps, attempt 1 -579.5 ps (runs `rev5`, `rev2`) | run `rev6` placement, RTL of commit dc6ad2a (`runs/merge_timing3.rst`) |
+| core clock 889 ps at SS 0.63 V 100 C | stage budget 520 ps: worst stage 668.8 ps in unit synthesis (the point unit `hz_merge_point`, eleven module rows over 520 ps); 817.5 ps on attempt 3, 1,260.3 ps on attempt 2, 1,600.0 ps on attempt 1 | `make -f flow/Makefile unit_stages`, commits fb1d7bd, fa3ea12, 7af1043 and 1e5272a (`runs/merge_timing4/`, `runs/merge_timing3/`, `runs/merge_timing2/`, `runs/merge_pipeline/`) |
+| core clock, layout (-45 ps after placement) | met: setup slack -2.8 ps at SS after placement repair (ideal clocks), TNS -7.2 ps over 8 endpoints; -10.4 ps after the tree (propagated clocks), -6.8 ps after the global route stage's repair; attempt 3 -65.6 ps (run `rev6`) | run `rev9`, RTL and flow of commit fb1d7bd (`runs/merge_timing4.rst`, `runs/clock_tree.rst`, `runs/rev9_route/`) |
 | core clock, layout of the frozen RTL | sign-off setup slack -843.3 ps at SS | `second_full_pass`, RTL ced57f4 |
-| clock skew within 10% of the period at SS | 54.6 ps spread of register arrivals (own clock check, placement estimate), port flops -22.0 to +18.8 ps from the mean; setup 53.6 ps below placement, over the 5% allowance; 311 ps setup skew on the frozen RTL's tree | run `rev5_cts` on rev5's placement (`runs/clock_tree.rst`), flow of commit 1d251ee |
-| one quad per cycle within a tile | 1,000 cycles per 1,000 quads | sign-off bench, tree of commit fa3ea12 |
-| same-tile stress, refit cycles apart | 1,000 cycles per 1,000 quads, 148 refit cycles counted apart | sign-off bench, tree of commit fa3ea12 |
-| two cycles per quad at a tile change | 2,000 cycles per 1,000 quads | sign-off bench, tree of commit fa3ea12 |
-| verdict at most 5 cycles after acceptance | 3 cycles | sign-off bench, tree of commit fa3ea12 |
-| pass-mask latency (specification) | 9 cycles within a tile, 12 at tile changes | sign-off bench, tree of commit fa3ea12 |
-| refit 64/N cycles | 16 cycles at N = 4 (product 64) | sign-off bench, tree of commit fa3ea12 |
-| rebuild 6 cycles per tile | 6 cycles | sign-off bench, tree of commit fa3ea12 |
-| utilization 53% at floorplan, aspect 1.6:1 | 53.09% at RTL freeze (commit c47b82a), which fixed the outline (core 245.376 x 153.360 um, die 249.696 x 157.680 um); the RTL of attempt 3 fills it to 55.1% | runs `first_full_pass` and `rev6`, own checks |
-| size (corrected plan: the revised RTL at N = 4) | 94,906 cells after placement repair, 13,097 scan flops in 16 chains of at most 861 | run `rev6` |
-| SLVT at most 32% of cells | 14.9% after placement repair | run `rev6` |
+| clock skew within 10% of the period at SS | 55.6 ps spread of register arrivals (own clock check, placement estimate), port flops -33.1 to +12.9 ps from the mean; setup 7.6 ps below placement, within the 5% allowance; 311 ps setup skew on the frozen RTL's tree | run `rev9` tree (`runs/clock_tree.rst`), flow of commit fb1d7bd |
+| one quad per cycle within a tile | 1,000 cycles per 1,000 quads | sign-off bench, tree of commit fb1d7bd |
+| same-tile stress, refit cycles apart | 1,000 cycles per 1,000 quads, 148 refit cycles counted apart | sign-off bench, tree of commit fb1d7bd |
+| two cycles per quad at a tile change | 2,000 cycles per 1,000 quads | sign-off bench, tree of commit fb1d7bd |
+| verdict at most 5 cycles after acceptance | 3 cycles | sign-off bench, tree of commit fb1d7bd |
+| pass-mask latency (specification) | 9 cycles within a tile, 12 at tile changes | sign-off bench, tree of commit fb1d7bd |
+| refit 64/N cycles | 16 cycles at N = 4 (product 64) | sign-off bench, tree of commit fb1d7bd |
+| rebuild 6 cycles per tile | 6 cycles | sign-off bench, tree of commit fb1d7bd |
+| utilization 53% at floorplan, aspect 1.6:1 | 53.09% at RTL freeze (commit c47b82a), which fixed the outline (core 245.376 x 153.360 um, die 249.696 x 157.680 um); the RTL of attempt 4 fills it to 57.55% (own utilization check on rev9's floorplan) | runs `first_full_pass` and `rev6`, own checks |
+| size (corrected plan: the revised RTL at N = 4) | 93,753 cells after placement repair and 97,686 after the tree, 13,097 scan flops in 16 chains of at most 861 | run `rev9` |
+| SLVT at most 32% of cells | 21.0% after placement repair, 20.4% after the tree | run `rev9` |
 | static IR drop within 3% | VDD 3.24% on the frozen RTL; with the M5 pitch halved (2.7 um), sign-off reads 1.87% over the same routed database | `second_full_pass`, RTL ced57f4; `runs/eco_and_grid.rst` |
 
 The SRAM timing in every figure rests on the SRAMs' typical-only view with a
@@ -64,7 +68,10 @@ revision (commit 1e5272a) and timing attempts 2 and 3 (commit 7af1043;
 commits af25a50, 8fbbe92, cf0e6be and dc6ad2a) are RTL changes called for
 by the setup reports of runs `second_full_pass`, `rev2` and `rev5` and by
 unit synthesis; commit fa3ea12 is called for by sign-off's mutant bench,
-which did not build; commit 731683f is called for by sign-off's
+which did not build; timing attempt 4 (commits 09d4b7b and 069f2a7) by
+the unit synthesis record of attempt 3 and run `rev6`'s setup report, and
+the `hz_icg` wrapper (commit d67a188) by the plan's clock gate rule and the
+gate enables of run `rev6`'s tree; commit 731683f is called for by sign-off's
 mutant check, and commit 7fac090 by the four-state X-check. The freeze
 holds with these changes and the outline is unchanged. The revised RTL
 fills it to 56.5% at the floorplan, against the 53% that sized it, so the
@@ -73,7 +80,7 @@ utilization to 65% (the routed ceiling of 75% less 10 points), and the
 cell count to the specification's synthesis ceiling of 150,000 (commit
 cd9b7da, reasons in `runs/merge_timing2.rst`). The scan chains hold
 13,097 flops (12,907 on clk, chains of at most 861), within the 13,500
-that 15 chains of 900 on clk allow.
+that 15 chains of 900 on clk allow. Attempt 4 changes no register.
 
 ### Closed
 
@@ -102,6 +109,23 @@ that 15 chains of 900 on clk allow.
   the floorplan and scan check (16 chains, longest 861 flops), the
   utilization check, the SLVT and cell checks and the scan flush test pass
   on run `rev6`'s floorplan and global placement.
+- Placement target of the revised RTL: -2.8 ps after placement repair,
+  -10.4 ps after the tree (7.6 ps lost, within the 5% allowance), -6.8 ps
+  after the global route stage, global routing without overflow (M2
+  53.8%, M3 51.6%, M7 10.4%), hold +10.0 ps (run `rev9`, RTL of commit
+  fb1d7bd, `runs/merge_timing4.rst`, `runs/clock_tree.rst`,
+  `runs/rev9_route/grt.txt`). Own checks on rev9: utilization 57.55% at
+  the floorplan, SLVT 21.0%, 93,753 cells, clock spread 55.6 ps and port
+  flops within -33.1 and +12.9 ps of the mean.
+- Bench on the RTL of attempt 4: every run passes with every figure on
+  the merged tree (commit fb1d7bd). Sign-off's mutant check on that tree
+  caught 25 of 30; the five survivors are caught by new directed cases
+  (commit dcdefd0, review rows MU-8 to MU-12), after which it catches 30
+  of 30 and 20 of 20. The 12 runs took 29 s in sign-off's bench on that
+  run.
+- `hz_icg` clock gate wrapper, with a generated cell model for the bench,
+  lint and X-check; the merge queue's seven ring entries take it, and
+  synthesis stops on a gate clocked by another gate (commit d67a188).
 - Unit synthesis at SS with a per-stage report and its self-test
   (`flow/unit_*`, `runs/merge_pipeline/`, `runs/merge_timing2/`,
   `runs/merge_timing3/`).
@@ -125,28 +149,29 @@ that 15 chains of 900 on clk allow.
 
 ### Open
 
-- Timing, after three attempts of the revised structure: worst stage
-  817.5 ps in unit synthesis against 520 ps, and -65.6 ps after placement
-  repair against -45 ps (run `rev6`, TNS -11.1 ns over 624 endpoints).
-  The ABC speed script maps every path of `hz_merge` and `hz_refit` near
-  the module's worst (cones alone: 440 to 560 ps), and the worst placed
-  path is a ripple carry chain that it chose for a refit lane's slot-plane
-  point; modules of their own for the refit's fits, lanes and points are
-  the next step. 35 ports fail by up to 38.5 ps.
-- The tree loses more setup than the 5% allowed before routing: 53.6 ps
-  on rev5's placement, and 58 ps on register inputs of rev6's (to -123.7
-  ps), where the copied gates' enables fail by up to 170.2 ps
-  (`runs/clock_tree.rst`, spread 59.1 ps, port flops -23.9 to +16.6 ps).
-- The `hz_icg` wrapper is not written; clock gates are inferred by
-  synthesis.
-- Layout of the revised RTL: placement and a clock-tree trial with global
-  routing (run `rev5_cts`, no overflow). Detailed routing, the ECO and the
-  whole sign-off have not run on it, and sign-off's clocks check needs a
-  routed database. The open layout items of run `second_full_pass` (hold
-  -174.5 ps, 574 slew violations, clock-pin slew 262.5 ps, port skew 52.6
-  ps, VDD IR 3.24%, 11 router markers, 3 DRC markers, 3 LVS shorts) stay
-  open for it.
-- The bench's 12 runs take 44 s against sign-off's 40 s.
+- Stage budget, after four attempts of the revised structure: worst stage
+  668.8 ps in unit synthesis against 520 ps (commit fb1d7bd; 817.5 ps on
+  attempt 3). The point unit reads `open_slot` through an inverter that
+  ABC sizes for a small load, the open slot's merge write runs through the
+  refit's residual image, and the fits hold five carry-save levels behind
+  a corner select. The placed design meets -45 ps all the same.
+- Detailed routing of run `rev9` was started on the global route
+  database; its result, the ECO round, extraction and the whole sign-off
+  on the revised RTL are not in this checkout. Sign-off's clocks check
+  needs the routed database. The layout items of run `second_full_pass`
+  (hold -174.5 ps, 574 slew violations, clock-pin slew 262.5 ps, port
+  skew 52.6 ps, VDD IR 3.24%, 11 router markers, 3 DRC markers, 3 LVS
+  shorts) stay open until it is judged.
+- `hz_icg` holds only the merge queue's ring gates. The open and next
+  slot, the quad stage payloads, `hz_xbuf` and the refit image still take
+  inferred gates.
+- The equivalence of the split `hz_merge` as a whole was not decided
+  (Yosys's induction did not end in 36 minutes); its point, difference and
+  corner logic were proved alone and `hz_refit` was proved by a miter at 4
+  lanes. Neither covers 8 or 16 lanes.
+- `make lint` exits non-zero on warnings (32 TIMESCALEMOD, unused signals
+  and function bits, two unused parameters of the SRAM models); it is not
+  part of CI.
 - The gate-level stress run and release 1.0 are not done; the
   hand-off views and the summary-loop report are of the frozen RTL.
 - Known weaknesses: the X-check drives no traffic; the scan flush has no
@@ -154,7 +179,10 @@ that 15 chains of 900 on clk allow.
   refill-evaluation case checks a latency equality from the unit
   interfaces, not a bound of the specification; the speculative bank
   reads add bank accesses away from a tile's own stream (none in the hit,
-  workload and directed runs, 70 to 85% more in the random runs).
+  workload and directed runs, 70 to 85% more in the random runs); the new
+  directed refit cases rest on exact depths and slopes, which a change of
+  the fit arithmetic must check again; the chained-gate check of synthesis
+  works one module at a time.
 
 Open items stand in `signoff/pending` with their figures.
 
