@@ -116,7 +116,13 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
   fb1d7bd, `runs/merge_timing4.rst`, `runs/clock_tree.rst`,
   `runs/rev9_route/grt.txt`). Own checks on rev9: utilization 57.55% at
   the floorplan, SLVT 21.0%, 93,753 cells, clock spread 55.6 ps and port
-  flops within -33.1 and +12.9 ps of the mean.
+  flops within -33.1 and +12.9 ps of the mean. Sign-off's structure,
+  equivalence, rtl and gate-level simulation checks pass on rev9's
+  synthesized netlist and global route database
+  (`runs/rev9_route/signoff_netlist.txt`; the rtl check rests one of
+  40,874 compare points on random cycles). The floorplan and scan check,
+  the scan flush test and its self-test pass on rev9's global placement,
+  and the X-check and its self-test on commit cfb4f4d.
 - Bench on the RTL of attempt 4: every run passes with every figure on
   the merged tree (commit fb1d7bd). Sign-off's mutant check on that tree
   caught 25 of 30; the five survivors are caught by new directed cases
