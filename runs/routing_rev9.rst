@@ -1,7 +1,8 @@
 Routing of the revised RTL (run rev9)
 =====================================
 
-Run ``rev9`` (RTL and flow of commit fb1d7bd, ``runs/merge_timing4.rst``)
+Run ``rev9`` (RTL and flow of commit fb1d7bd, ``runs/merge_timing4.rst``,
+with the global route stage's repair bound of commit 86f896b)
 is the first layout of the revised RTL to reach detailed routing. The plan
 asks for two conditions before it starts: no global-route overflow, and
 setup within 5% of the period. Both held.
