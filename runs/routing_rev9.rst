@@ -32,3 +32,7 @@ run ``first_full_pass``. M2 holds 22,408 of them (58%), most of them
 end-of-line keep-out (11,310) and rechecks (6,212); M3 and M4 hold 8,344
 and 5,568 (``runs/rev9_route/drt_iteration0.txt``). Pin access on M2 is
 still the main load, as on the first pass.
+
+The second iteration (iteration 1) took 36.5 minutes, peaked at 37.4 GB
+and left 7,151 violations, 3,691 of them on M2, where end-of-line
+keep-out (2,403) still leads (``runs/rev9_route/drt_iteration1.txt``).
