@@ -36,3 +36,26 @@ still the main load, as on the first pass.
 The second iteration (iteration 1) took 36.5 minutes, peaked at 37.4 GB
 and left 7,151 violations, 3,691 of them on M2, where end-of-line
 keep-out (2,403) still leads (``runs/rev9_route/drt_iteration1.txt``).
+
+The third iteration took the count to 209 and the fourth to 8, and the
+route ended by itself with no violations after 1 h 47 min, at a peak of
+37.4 GB (``runs/rev9_route/drt_final.txt``). That meets the plan's aim of
+a clean detailed route within three hours, against 4 h 38 min at 14
+threads and five capped iterations on run ``second_full_pass``. The
+routed wire is 929,658 um with 1,218,125 vias, 15.4% of it on M2 and
+4.2% on M7.
+
+=================================  ===================  ==============
+figure                             second_full_pass     rev9
+=================================  ===================  ==============
+violations after iteration 0       46,858 (first pass)  38,563
+share on M2 after iteration 0      62%                  58%
+violations at the end              11 router markers    0
+run time of detailed routing       4 h 38 min           1 h 47 min
+threads, peak memory               14, 41.6 GB          10, 37.4 GB
+=================================  ===================  ==============
+
+What has not run on this database: the finish stage, extraction, the ECO
+round and the whole sign-off (setup, hold, electrical, clocks, IR, DRC
+and LVS on extracted parasitics). Setup after routing is only known from
+the global-route estimate (-6.8 ps).

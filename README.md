@@ -35,9 +35,10 @@ with every figure. Unit synthesis still reads 668.8 ps against the 520 ps
 stage budget, but the placed design meets its target: -2.8 ps after
 placement repair (run `rev9`), -10.4 ps after the clock tree and -6.8 ps
 after the global route stage, with no overflow. Detailed routing of run
-`rev9` started at 18:28 UTC on 25 December; no routed database of the
-revised RTL exists yet, so every routed figure below names run
-`second_full_pass`, of the frozen RTL of commit ced57f4.
+`rev9` ended by itself with no violations in 1 h 47 min at 10 threads
+(`runs/routing_rev9.rst`). The finish stage, extraction, the ECO round and
+sign-off have not judged that database yet, so every sign-off figure
+below names run `second_full_pass`, of the frozen RTL of commit ced57f4.
 
 | target (requirements) | measured | run and commit |
 |---|---|---|
@@ -109,6 +110,9 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
   the floorplan and scan check (16 chains, longest 861 flops), the
   utilization check, the SLVT and cell checks and the scan flush test pass
   on run `rev6`'s floorplan and global placement.
+- Detailed routing of the revised RTL: run `rev9` routed with no
+  global-route overflow and no detailed-route violations, in 1 h 47 min at
+  10 threads and 37.4 GB (`runs/routing_rev9.rst`).
 - Placement target of the revised RTL: -2.8 ps after placement repair,
   -10.4 ps after the tree (7.6 ps lost, within the 5% allowance), -6.8 ps
   after the global route stage, global routing without overflow (M2
@@ -161,9 +165,8 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
   ABC sizes for a small load, the open slot's merge write runs through the
   refit's residual image, and the fits hold five carry-save levels behind
   a corner select. The placed design meets -45 ps all the same.
-- Detailed routing of run `rev9` was started on the global route
-  database; its result, the ECO round, extraction and the whole sign-off
-  on the revised RTL are not in this checkout. Sign-off's clocks check
+- Run `rev9` is routed with no violations, but the finish stage, the ECO
+  round, extraction and the whole sign-off have not run on it. Sign-off's clocks check
   needs the routed database. The layout items of run `second_full_pass`
   (hold -174.5 ps, 574 slew violations, clock-pin slew 262.5 ps, port
   skew 52.6 ps, VDD IR 3.24%, 11 router markers, 3 DRC markers, 3 LVS
