@@ -36,14 +36,17 @@ stage budget, but the placed design meets its target: -2.8 ps after
 placement repair (run `rev9`), -10.4 ps after the clock tree and -6.8 ps
 after the global route stage, with no overflow. Detailed routing of run
 `rev9` ended by itself with no violations in 1 h 47 min at 10 threads
-(`runs/routing_rev9.rst`). The finish stage, extraction, the ECO round and
-sign-off have not judged that database yet, so every sign-off figure
-below names run `second_full_pass`, of the frozen RTL of commit ced57f4.
+(`runs/routing_rev9.rst`). Sign-off on its final database, before the
+ECO round, passes routing, LVS, IR drop (1.54%), grid, placement, macros
+and port skew, and misses setup by 191 ps at SS (235.7 ps on output
+ports), hold by 2.0 ps at FF, slew on 246 pins and clock-pin slew on 52
+pins (`runs/signoff_rev9.rst`).
 
 | target (requirements) | measured | run and commit |
 |---|---|---|
 | core clock 889 ps at SS 0.63 V 100 C | stage budget 520 ps: worst stage 668.8 ps in unit synthesis (the point unit `hz_merge_point`, eleven module rows over 520 ps); 817.5 ps on attempt 3, 1,260.3 ps on attempt 2, 1,600.0 ps on attempt 1 | `make -f flow/Makefile unit_stages`, commits fb1d7bd, fa3ea12, 7af1043 and 1e5272a (`runs/merge_timing4/`, `runs/merge_timing3/`, `runs/merge_timing2/`, `runs/merge_pipeline/`) |
 | core clock, layout (-45 ps after placement) | met: setup slack -2.8 ps at SS after placement repair (ideal clocks), TNS -7.2 ps over 8 endpoints; -10.4 ps after the tree (propagated clocks), -6.8 ps after the global route stage's repair; attempt 3 -65.6 ps (run `rev6`) | run `rev9`, RTL and flow of commit fb1d7bd (`runs/merge_timing4.rst`, `runs/clock_tree.rst`, `runs/rev9_route/`) |
+| core clock, sign-off of the revised RTL | setup -191 ps at SS on 563 register endpoints and -235.7 ps on 13 output ports, hold -2.0 ps at FF, before the ECO round | run `rev9` 6_final, RTL of commit fb1d7bd (`runs/signoff_rev9.rst`) |
 | core clock, layout of the frozen RTL | sign-off setup slack -843.3 ps at SS | `second_full_pass`, RTL ced57f4 |
 | clock skew within 10% of the period at SS | 55.6 ps spread of register arrivals (own clock check, placement estimate), port flops -33.1 to +12.9 ps from the mean; setup 7.6 ps below placement, within the 5% allowance; 311 ps setup skew on the frozen RTL's tree | run `rev9` tree (`runs/clock_tree.rst`), flow of commit fb1d7bd |
 | one quad per cycle within a tile | 1,000 cycles per 1,000 quads | sign-off bench, tree of commit fb1d7bd |
@@ -56,7 +59,7 @@ below names run `second_full_pass`, of the frozen RTL of commit ced57f4.
 | utilization 53% at floorplan, aspect 1.6:1 | 53.09% at RTL freeze (commit c47b82a), which fixed the outline (core 245.376 x 153.360 um, die 249.696 x 157.680 um); the RTL of attempt 4 fills it to 57.55% (own utilization check on rev9's floorplan) | runs `first_full_pass` and `rev6`, own checks |
 | size (corrected plan: the revised RTL at N = 4) | 93,753 cells after placement repair and 97,686 after the tree, 13,097 scan flops in 16 chains of at most 861 | run `rev9` |
 | SLVT at most 32% of cells | 21.0% after placement repair, 20.4% after the tree | run `rev9` |
-| static IR drop within 3% | VDD 3.24% on the frozen RTL; with the M5 pitch halved (2.7 um), sign-off reads 1.87% over the same routed database | `second_full_pass`, RTL ced57f4; `runs/eco_and_grid.rst` |
+| static IR drop within 3% | VDD 1.54%, VSS 1.56% (sign-off passes) | run `rev9` 6_final, RTL of commit fb1d7bd (`runs/signoff_rev9.rst`) |
 
 The SRAM timing in every figure rests on the SRAMs' typical-only view with a
 10% derate, so SRAM paths are estimates.
@@ -165,8 +168,11 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
   ABC sizes for a small load, the open slot's merge write runs through the
   refit's residual image, and the fits hold five carry-save levels behind
   a corner select. The placed design meets -45 ps all the same.
-- Run `rev9` is routed with no violations, but the finish stage, the ECO
-  round, extraction and the whole sign-off have not run on it. Sign-off's clocks check
+- Sign-off of run `rev9`'s final database: setup -191 ps at SS (563
+  endpoints) and -235.7 ps on output ports, hold -2.0 ps at FF, 246 slew
+  pins, clock-pin slew 74.3 ps at TT on 52 pins; DRC was still running.
+  The ECO round (`flow/eco.tcl`) on it and the whole sign-off run after
+  it are the next steps (`runs/signoff_rev9.rst`). Sign-off's clocks check
   needs the routed database. The layout items of run `second_full_pass`
   (hold -174.5 ps, 574 slew violations, clock-pin slew 262.5 ps, port
   skew 52.6 ps, VDD IR 3.24%, 11 router markers, 3 DRC markers, 3 LVS
