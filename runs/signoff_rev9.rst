@@ -27,6 +27,8 @@ port skew at SS (44.45 ps)               52.6 ps               passes
 static IR drop (3%)                      VDD 3.24%             VDD 1.54%,
                                                                VSS 1.56%
 routing (router markers)                 11                    passes
+DRC (markers)                            3                     passes (80 of 400
+                                                               windows)
 LVS (shorts)                             3                     passes
 grid, placement, macros, parasitics,     n/a                   pass
 corners
@@ -40,5 +42,7 @@ the register rule. The global route stage read -6.8 ps with its own
 parasitics, so the routed and extracted wire costs about 185 ps on these
 paths. The paths themselves have not been read yet. The worst slew pins
 are in ``u_merge`` and ``u_xbuf``, and the clock-pin slew misses are 52
-register clock pins, the worst in ``u_xbuf``'s samples. The DRC check was
-still running when these figures were taken.
+register clock pins, the worst in ``u_xbuf``'s samples. The DRC deck ran on
+80 of the die's 400 windows, as sign-off draws them, and left out 69,332
+markers of 19 rules that sign-off does not judge because stock blocks
+break them too. Antenna is not applicable on ASAP7.

@@ -37,8 +37,8 @@ placement repair (run `rev9`), -10.4 ps after the clock tree and -6.8 ps
 after the global route stage, with no overflow. Detailed routing of run
 `rev9` ended by itself with no violations in 1 h 47 min at 10 threads
 (`runs/routing_rev9.rst`). Sign-off on its final database, before the
-ECO round, passes routing, LVS, IR drop (1.54%), grid, placement, macros
-and port skew, and misses setup by 191 ps at SS (235.7 ps on output
+ECO round, passes routing, DRC, LVS, IR drop (1.54%), grid, placement,
+macros and port skew, and misses setup by 191 ps at SS (235.7 ps on output
 ports), hold by 2.0 ps at FF, slew on 246 pins and clock-pin slew on 52
 pins (`runs/signoff_rev9.rst`).
 
@@ -170,7 +170,7 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
   a corner select. The placed design meets -45 ps all the same.
 - Sign-off of run `rev9`'s final database: setup -191 ps at SS (563
   endpoints) and -235.7 ps on output ports, hold -2.0 ps at FF, 246 slew
-  pins, clock-pin slew 74.3 ps at TT on 52 pins; DRC was still running.
+  pins, clock-pin slew 74.3 ps at TT on 52 pins.
   The ECO round (`flow/eco.tcl`) on it and the whole sign-off run after
   it are the next steps (`runs/signoff_rev9.rst`). Sign-off's clocks check
   needs the routed database. The layout items of run `second_full_pass`
