@@ -132,7 +132,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_TCL_DIR)/final_report.tcl
 # slew and capacitance margins in percent, hold margin in ps
 export ECO_SLEW_MARGIN ?= 20
 export ECO_CAP_MARGIN ?= 20
-export ECO_HOLD_MARGIN ?= 15
+# the level above needs 4 to 6 ps of hold inside the block; 15 ps placed
+# 830 buffers on rev10, where hold at FF already passed by 2.1 ps
+export ECO_HOLD_MARGIN ?= 5
 export ECO_TNS_END_PERCENT ?= 100
 export ECO_SETUP_PASSES ?= 100
 export ECO_SETUP_ITERATIONS ?= 1000
@@ -141,3 +143,10 @@ export ECO_SETUP_ITERATIONS ?= 1000
 # 56 ps at TT, against sign-off's 60
 export ECO_CLOCK_SLEW ?= 75
 export ECO_HOLD_ROUNDS ?= 16
+# leaf drivers of this many registers or more are split instead of sized
+export ECO_CLOCK_SPLIT ?= 4
+# threshold-voltage swaps: setup margins in ps for registers and output
+# ports, and a bound on the passes
+export ECO_VT_MARGIN ?= 10
+export ECO_VT_PORT_MARGIN ?= 25
+export ECO_VT_PASSES ?= 10

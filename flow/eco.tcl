@@ -92,10 +92,17 @@ proc eco_figures {when} {
 eco_figures before
 
 # pins and cells of every net, to find the nets the edits touch
+# a cell's footprint is its name without the threshold-voltage flavour: the
+# kit draws R, L and SL cells alike but for the implant layers, so a swap of
+# flavour leaves every wire as it is
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} footprint
+    return $footprint
+}
 proc net_signature {net} {
     lsort [lmap iterm [$net getITerms] {
         set inst [$iterm getInst]
-        list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        list [$inst getName] [[$iterm getMTerm] getName] [footprint [[$inst getMaster] getName]] \
             [$inst getOrigin] [$inst getOrient]
     }]
 }
@@ -107,7 +114,7 @@ foreach net [$block getNets] {
 }
 set masters {}
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [footprint [[$inst getMaster] getName]]
 }
 
 remove_fillers
@@ -140,6 +147,93 @@ proc drive_number {master} {
     regexp {x(\d+)} $master -> drive
     return $drive
 }
+# a leaf driver of ECO_CLOCK_SPLIT registers or more is split rather than
+# sized: a copy of it, on the same inputs, takes the half of its registers
+# that lies farther from it. A larger driver on the old wire did not hold
+# through the reroute (run rev10: 92.5 ps at SS before, 105.4 ps at TT in
+# sign-off after); half the load on half the span does not depend on it.
+proc leaf_drivers_over {limit} {
+    set drivers {}
+    foreach entry [clock_pin_slews] {
+        lassign $entry db_pin slew
+        if {$slew <= $limit} continue
+        foreach iterm [[$db_pin getNet] getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                dict set drivers [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    return [dict keys $drivers]
+}
+proc signal_pin {iterm} {
+    expr {[[$iterm getMTerm] getSigType] ni {POWER GROUND}}
+}
+proc split_leaf {block inst} {
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[signal_pin $iterm] && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            set output $iterm
+        }
+    }
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            set box [[$iterm getInst] getBBox]
+            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    if {[llength $sinks] < $::env(ECO_CLOCK_SPLIT) || [llength [$net getBTerms]]} {
+        return 0
+    }
+    # halves along the longer side of the registers' box
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set halves [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
+    set origin [$inst getOrigin]
+    set distances {}
+    set centres {}
+    foreach group $halves {
+        set cx [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+        set cy [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+        lappend centres [list $cx $cy]
+        lappend distances [expr {abs($cx - [lindex $origin 0]) + abs($cy - [lindex $origin 1])}]
+    }
+    set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+    # the copy, on the same inputs
+    set name [$inst getName]_split
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach iterm [$inst getITerms] {
+        if {[signal_pin $iterm] && [[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach sink [lindex $halves $far] {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    # at the centre of its registers; detailed placement legalizes it
+    lassign [lindex $centres $far] cx cy
+    $copy setOrient [$inst getOrient]
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    return 1
+}
+set split 0
+foreach name [leaf_drivers_over $::env(ECO_CLOCK_SLEW)] {
+    incr split [split_leaf $block [$block findInst $name]]
+}
+puts "eco: $split leaf drivers split"
+
 set leaf_sized 0
 for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
@@ -181,6 +275,104 @@ foreach entry [clock_pin_slews] {
     set worst [expr {max($worst, [lindex $entry 1])}]
 }
 puts [format "eco: %d leaf drivers sized up, worst register clock-pin slew %.1f ps at SS" $leaf_sized $worst]
+
+# setup: threshold-voltage swaps first
+# a cell on a path under the margin goes one flavour faster (R to L, L to
+# SL). The footprint stays, so no wire changes, and the extracted parasitics
+# stay exact. On rev10's 7_eco, with sign-off's parasitics, 413 swaps in
+# five passes took -68.6 ps over 235 endpoints to +2.3 ps, hold at FF
+# from +4.5 to +7.3 ps and SLVT from 20.5% to 20.9% of the cells. Output
+# ports keep a larger margin: sign-off read their slack 14.2 ps below the
+# flow's on that database.
+proc faster_flavour {master} {
+    if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L next]
+        && ![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL next]} {
+        return ""
+    }
+    if {[get_lib_cells -quiet */$next] eq ""} {
+        return ""
+    }
+    return $next
+}
+# the clock network stays as built: every cell reached from a clock port
+# through clock pins and the cells' outputs, up to the registers and macros
+proc clock_network_cells {block} {
+    set cells {}
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend nets [$bterm getNet]
+            }
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *DFF* $master] || [string match SDF* $master]
+                || [[$inst getMaster] isBlock] || [dict exists $cells [$inst getName]]} continue
+            dict set cells [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[signal_pin $output] && [[$output getMTerm] getIoType] eq "OUTPUT"
+                    && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+set clock_cells [clock_network_cells $block]
+puts "eco: [dict size $clock_cells] cells in the clock network keep their flavour"
+set vt_swaps 0
+set margin [expr {max($::env(ECO_VT_MARGIN), $::env(ECO_VT_PORT_MARGIN))}]
+for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
+    set cells {}
+    set ends 0
+    foreach end [find_timing_paths -path_delay max -group_path_count 100000 \
+                     -endpoint_path_count 1 -slack_max $margin] {
+        set pins [[$end path] pins]
+        set port [expr {[string first / [get_full_name [lindex $pins end]]] < 0}]
+        if {[$end slack] >= ($port ? $::env(ECO_VT_PORT_MARGIN) : $::env(ECO_VT_MARGIN))} continue
+        incr ends
+        foreach pin $pins {
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin eq "NULL" || [[$db_pin getMTerm] getIoType] ne "OUTPUT"} continue
+            set inst [$db_pin getInst]
+            if {[dict exists $clock_cells [$inst getName]]} continue
+            dict set cells [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    set swapped 0
+    dict for {name master} $cells {
+        set next [faster_flavour $master]
+        if {$next ne ""} {
+            replace_cell $name $next
+            incr swapped
+        }
+    }
+    incr vt_swaps $swapped
+    puts [format "eco: flavour pass %d, %d endpoints under the margin, %d cells swapped, worst setup %.1f ps" \
+        $pass $ends $swapped [sta::worst_slack -max]]
+    if {!$swapped} break
+}
+set slvt 0
+set logic 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller] || [[$inst getMaster] getType] ne "CORE"} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        incr slvt
+    }
+}
+puts [format "eco: %d flavour swaps, SLVT %d of %d core cells (%.1f%%)" $vt_swaps $slvt $logic \
+    [expr {100.0 * $slvt / $logic}]]
+eco_figures "after flavour swaps"
 
 # setup: sizing, Vt and pin swaps only, so no path gets new cells
 # the pass limit and the skipped last gasp bound the run time. On a database
@@ -227,7 +419,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        && [dict get $masters $name] eq [footprint [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
