@@ -279,11 +279,11 @@ puts [format "eco: %d leaf drivers sized up, worst register clock-pin slew %.1f 
 # setup: threshold-voltage swaps first
 # a cell on a path under the margin goes one flavour faster (R to L, L to
 # SL). The footprint stays, so no wire changes, and the extracted parasitics
-# stay exact. On rev10's 7_eco, with sign-off's parasitics, 413 swaps in
-# five passes took -68.6 ps over 235 endpoints to +2.3 ps, hold at FF
-# from +4.5 to +7.3 ps and SLVT from 20.5% to 20.9% of the cells. Output
-# ports keep a larger margin: sign-off read their slack 14.2 ps below the
-# flow's on that database.
+# stay exact. On rev10's 6_final, with sign-off's parasitics, ten passes
+# swapped 2,215 cells and took -70.7 ps over 276 endpoints to -6.9 ps on
+# one, with SLVT at 21.7% of the core cells. Output ports keep a larger
+# margin: sign-off read their slack 14.2 ps below the flow's on rev10's
+# 7_eco.
 proc faster_flavour {master} {
     if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L next]
         && ![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL next]} {
