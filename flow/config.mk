@@ -132,6 +132,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_TCL_DIR)/final_report.tcl
 # slew and capacitance margins in percent, hold margin in ps
 export ECO_SLEW_MARGIN ?= 20
 export ECO_CAP_MARGIN ?= 20
+# rounds of driver sizing on pins that repair_design leaves over the limit
+export ECO_SLEW_ROUNDS ?= 2
 # the level above needs 4 to 6 ps of hold inside the block; 15 ps placed
 # 830 buffers on rev10, where hold at FF already passed by 2.1 ps
 export ECO_HOLD_MARGIN ?= 5
@@ -149,4 +151,6 @@ export ECO_CLOCK_SPLIT ?= 4
 # ports, and a bound on the passes
 export ECO_VT_MARGIN ?= 10
 export ECO_VT_PORT_MARGIN ?= 25
-export ECO_VT_PASSES ?= 10
+export ECO_VT_PASSES ?= 20
+# setup sizing leaves alone the cells on nets of more sinks than this
+export ECO_KEEP_FANOUT ?= 8

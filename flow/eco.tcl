@@ -127,6 +127,67 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 eco_figures "after repair_design"
 
+# pins that repair_design leaves over the slew limit
+# repair_design judges a net by its own estimate of the wire, which misses
+# a detour that the extraction holds: on rev10's 7_eco, a BUFx2 that
+# repair_design had put on a wire (u_merge/wire21708) drove 395.2 ps into a
+# sink at SS. The driver of such a pin goes to the smallest cell of its
+# kind with at least twice its drive, up to ECO_SLEW_ROUNDS times.
+proc stronger_cell {master} {
+    if {![regexp {^(.*?x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> stem drive - flavour]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach cell [get_lib_cells -quiet */${stem}*$flavour] {
+        set name [get_name $cell]
+        if {![catch {get_property $cell dont_use} dont_use] && $dont_use} continue
+        if {![regexp "^[string map {. \\.} $stem](\\d+)f?$flavour\$" $name -> other]} continue
+        if {$other >= 2 * $drive && ($best eq "" || $other < $best_drive)} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
+proc slew_violators {} {
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set pins {}
+    foreach {- name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        lappend pins $name
+    }
+    return [lsort -unique $pins]
+}
+set slew_sized 0
+for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
+    set drivers {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                dict set drivers [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]
+            }
+        }
+    }
+    set changed 0
+    dict for {name master} $drivers {
+        set next [stronger_cell $master]
+        if {$next eq ""} {
+            puts "eco: no stronger cell for $name ($master)"
+            continue
+        }
+        replace_cell $name $next
+        incr changed
+    }
+    puts "eco: slew round $round, [dict size $drivers] drivers of pins over the limit, $changed sized up"
+    incr slew_sized $changed
+    if {!$changed} break
+}
+eco_figures "after driver sizing"
+
 # clock-pin slew
 # sign-off holds register clock pins to 60 ps at TT, and the round sees SS
 # only. A leaf driver, clock gate or buffer, goes up one size while one of
@@ -336,13 +397,17 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
     set ends 0
     foreach end [find_timing_paths -path_delay max -group_path_count 100000 \
                      -endpoint_path_count 1 -slack_max $margin] {
+        # the path's pins from its endpoint back to the clock source
         set pins [[$end path] pins]
-        set port [expr {[string first / [get_full_name [lindex $pins end]]] < 0}]
+        set port [expr {[string first / [get_full_name [lindex $pins 0]]] < 0}]
         if {[$end slack] >= ($port ? $::env(ECO_VT_PORT_MARGIN) : $::env(ECO_VT_MARGIN))} continue
         incr ends
+        # the cells that drive the path, and the register that captures it
+        # (its setup time)
         foreach pin $pins {
             set db_pin [sta::sta_to_db_pin $pin]
-            if {$db_pin eq "NULL" || [[$db_pin getMTerm] getIoType] ne "OUTPUT"} continue
+            if {$db_pin eq "NULL"} continue
+            if {[[$db_pin getMTerm] getIoType] ne "OUTPUT" && $pin ne [lindex $pins 0]} continue
             set inst [$db_pin getInst]
             if {[dict exists $clock_cells [$inst getName]]} continue
             dict set cells [$inst getName] [[$inst getMaster] getName]
@@ -378,11 +443,34 @@ eco_figures "after flavour swaps"
 # the pass limit and the skipped last gasp bound the run time. On a database
 # that missed setup by 843 ps, the repair still gained about a picosecond a
 # pass after 300 passes, and the last gasp ran on past the pass limit.
+# A resized cell or a pin swap changes every net on the cell, and the
+# reroute lays each such net anew. On run rev11 one AO22 sized up on a net
+# of 41 sinks cost that net about 110 ps of detour through the congested
+# band above the L2 pins (-53.1 ps after the reroute, +0.3 ps before), so
+# the cells on nets of more than ECO_KEEP_FANOUT sinks keep their size here.
+set kept {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getITerms]] - 1 <= $::env(ECO_KEEP_FANOUT)} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$inst isDoNotTouch]} {
+            dict set kept [$inst getName] $inst
+        }
+    }
+}
+puts "eco: [dict size $kept] cells on nets of more than $::env(ECO_KEEP_FANOUT) sinks keep their size"
 if {[sta::worst_slack -max] < 0} {
+    dict for {name inst} $kept {
+        $inst setDoNotTouch 1
+    }
     repair_timing -setup -setup_margin 0 -repair_tns $::env(ECO_TNS_END_PERCENT) \
         -max_passes $::env(ECO_SETUP_PASSES) -max_iterations $::env(ECO_SETUP_ITERATIONS) \
         -skip_last_gasp -skip_buffering \
         -skip_gate_cloning -skip_buffer_removal -verbose
+    dict for {name inst} $kept {
+        $inst setDoNotTouch 0
+    }
 }
 
 # hold at both corners, last, so that no later move takes the margin away
