@@ -38,6 +38,14 @@ rev10                 ECO         -12.8 ps     -72.5 ps    +15.0 ps FF  n/a     
                       repairs
 rev10                 sign-off    -68.6 ps     -4.4 ns     +4.5 ps FF   0         0      13,725 um2
                       7_eco
+rev11                 ECO         +0.3 ps      0           +5.1 ps FF   n/a       n/a    n/a
+                      repairs
+rev11                 7_eco       -53.1 ps     n/a         +5.7 ps FF   0         0      n/a
+rev12                 ECO         +1.7 ps      0           +5.0 ps FF   n/a       n/a    n/a
+                      repairs
+rev12                 7_eco       -3.5 ps      n/a         +3.4 ps FF   0         0      13,685 um2
+rev12                 sign-off    -3.5 ps      -3.5 ps     +3.4 ps FF   0         0      13,685 um2
+                      7_eco
 ====================  ==========  ===========  ==========  ===========  ========  =====  ============
 
 Runs after placement_first_rtl:
@@ -123,3 +131,12 @@ Runs after placement_first_rtl:
 - rev10, sign-off 7_eco: the ECO round's database in partial sign-off
   runs; register setup at SS (output ports -22.9 ps), cell area from the
   power check (``runs/rev10_signoff/eco_7.txt``).
+- rev11 and rev12: ECO rounds of commits cc3b4f6 and 8a3b7b1 on rev10's
+  6_final with sign-off's parasitics of it; ECO repairs: the round's
+  timing before its reroute; 7_eco: the round's own extraction after it,
+  the DRC column the router's count, cell area from the own utilization
+  check. Rev11's whole sign-off run was stopped to free memory for rev12
+  (``runs/eco_rev11.rst``, ``runs/rev11/``, ``runs/rev12/``).
+- rev12, sign-off 7_eco: sign-off's whole run with ``--record``; one
+  register endpoint misses setup, every other check passes
+  (``runs/rev12/signoff.txt``, ``runs/eco_rev11.rst``).

@@ -11,8 +11,8 @@ has no hardened partition.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed design of run `rev10` (6_final.odb before the
-ECO round, RTL of commit fb1d7bd, `runs/signoff_rev10.rst`).
+The picture is the routed design of run `rev12` (7_eco.odb, the ECO
+round's database, RTL of commit fb1d7bd, `runs/eco_rev11.rst`).
 `doc/images/congestion_routed.png` shows the estimated routing demand
 (RUDY) on the same database. `doc/images/placement_rev9.png` and
 `doc/images/congestion_rev9.png` show the repaired placement of timing
@@ -20,53 +20,65 @@ attempt 4 (run `rev9`, RTL of commit fb1d7bd) and its RUDY estimate.
 
 ## Status
 
-The design is not signed off. The merge pipeline was rebuilt to the
-plan's Revision 2 (commits 1e5272a, 731683f and 7fac090), and its timing
-was worked three more times: a speculative refit (commit 7af1043,
-`runs/merge_timing2.rst`), decisions made a cycle earlier in one-hot
-register copies with carry-save cuts (attempt 3, `runs/merge_timing3.rst`),
-and, in attempt 4, the deep cones of `hz_merge` and `hz_refit` moved into
-modules of their own with parallel-prefix sums, so that synthesis maps
-each for its own worst path (commits 09d4b7b and 069f2a7, merged at
-fb1d7bd, `runs/merge_timing4.rst`). The `hz_icg` clock gate wrapper holds
-the merge queue's ring gates (commit d67a188). The bench passes every run
-with every figure. Unit synthesis still reads 668.8 ps against the 520 ps
-stage budget, but the placed design meets its target: -2.8 ps after
-placement repair (run `rev9`), -10.4 ps after the clock tree and -6.8 ps
-after the global route stage, with no overflow. Detailed routing of run
-`rev9` ended by itself with no violations in 1 h 47 min at 10 threads
-(`runs/routing_rev9.rst`). Sign-off on its final database, before the
-ECO round, passes routing, DRC, LVS, IR drop (1.54%), grid, placement,
-macros and port skew, and misses setup by 191 ps at SS (235.7 ps on output
-ports), hold by 2.0 ps at FF, slew on 246 pins and clock-pin slew on 52
-pins (`runs/signoff_rev9.rst`).
+The design is not signed off: sign-off's whole run on the final database
+misses setup by 3.5 ps at SS on one of 27,884 register endpoints, and
+passes every other check (run `rev12`, ECO database `7_eco`,
+`runs/eco_rev11.rst`). Release 1.0 is therefore not signed off
+(section "Release 1.0" below).
 
-Those misses were read in the paths. Rev9's global route stage had timed
-an earlier state than the database it wrote, in which the overflow
-iterations had detoured 54 nets by 30 to 120 um, 19 of them on failing
-paths; the written database read -248.7 ps in a new session
-(`runs/route_timing_rev9.rst`). Commit afcb933 keeps the worst tenth of
-the nets by slack out of those detours and times the routes as written.
-Run `rev10` is that stage on rev9's tree: its written global route reads
-+0.1 ps, and detailed routing ended with no violations in 1 h 35 min. With
-sign-off's extraction of its final database, the flow's timing reads
--70.7 ps at SS over 276 endpoints and hold passes at FF (+2.1 ps). The
-ECO round (commit 8158dde) sized that to -12.8 ps on one endpoint, but the
-reroute of its 830 hold buffers and resized cells gave most of it back.
-Sign-off of its database (`7_eco`) passes hold (+4.5 ps at FF), routing,
-DRC, LVS, IR drop (1.56%), port skew, equivalence and gate-level
-simulation (24 runs), and misses setup by 68.6 ps at SS on 226 register
-endpoints and 22.9 ps on 14 output ports, slew on 3 pins and clock-pin
-slew at TT (105.4 ps on 26 pins) (`runs/signoff_rev10.rst`).
+The merge pipeline was rebuilt to the plan's Revision 2 (commits 1e5272a,
+731683f and 7fac090), and its timing was worked three more times: a
+speculative refit (commit 7af1043, `runs/merge_timing2.rst`), decisions
+made a cycle earlier in one-hot register copies with carry-save cuts
+(attempt 3, `runs/merge_timing3.rst`), and, in attempt 4, the deep cones of
+`hz_merge` and `hz_refit` moved into modules of their own with
+parallel-prefix sums, so that synthesis maps each for its own worst path
+(commits 09d4b7b and 069f2a7, merged at fb1d7bd, `runs/merge_timing4.rst`).
+The `hz_icg` clock gate wrapper holds the merge queue's ring gates (commit
+d67a188). The bench passes every run with every figure. Unit synthesis
+still reads 668.8 ps against the 520 ps stage budget, but the placed
+design meets its target: -2.8 ps after placement repair (run `rev9`),
+-10.4 ps after the clock tree and -6.8 ps after the global route stage,
+with no overflow. Detailed routing ends by itself with no violations (run
+`rev9` in 1 h 47 min, run `rev10` in 1 h 35 min, at 10 threads).
+
+Closure after routing went in three steps, each read in the paths:
+
+- Rev9's global route stage had timed an earlier state than the database
+  it wrote, in which the overflow iterations had detoured 54 nets; commit
+  afcb933 keeps the worst tenth of the nets by slack out of those detours
+  and times the routes as written (`runs/route_timing_rev9.rst`). Run
+  `rev10` is that stage on rev9's tree: its final database reads -70.7 ps
+  with sign-off's extraction, against rev9's -191 ps.
+- Rev10's ECO round sized cells, and its reroute laid every net of a
+  resized cell anew across the congested band above the L2 pins: sign-off
+  read -68.6 ps after it (`runs/signoff_rev10.rst`).
+- The ECO round of commit 8a3b7b1 mends setup by threshold-voltage swaps,
+  which keep every wire (ASAP7 draws R, L and SL cells alike but for the
+  implant layers), sizes no cell on a net of more than eight sinks, splits
+  clock leaves instead of sizing them, sizes the drivers of pins that
+  repair_design leaves over the slew limit, and keeps 5 ps of hold margin.
+  On rev10's `6_final` it swapped 2,846 cells (SLVT 22.2% of cells), split
+  31 leaves and placed 191 hold buffers; 691 nets were routed again, with
+  no violations. Run `rev11`, the round before the last change, had lost
+  110 ps on one 42-pin net whose sink it had sized.
+
+The last endpoint, `u_merge/w_pass[0]` from `u_merge/d_place[6]`, runs
+through a BUFx10 of 29 sinks whose wire to one sink costs about 100 ps, and
+its capturing clock arrives 51 ps before the launching one. A flavour pass
+alone on that database reached -0.7 ps in a trial session (every cell of
+the path is SLVT after it); rebuffering that net or delaying that leaf is
+the next step.
 
 | target (requirements) | measured | run and commit |
 |---|---|---|
 | core clock 889 ps at SS 0.63 V 100 C | stage budget 520 ps: worst stage 668.8 ps in unit synthesis (the point unit `hz_merge_point`, eleven module rows over 520 ps); 817.5 ps on attempt 3, 1,260.3 ps on attempt 2, 1,600.0 ps on attempt 1 | `make -f flow/Makefile unit_stages`, commits fb1d7bd, fa3ea12, 7af1043 and 1e5272a (`runs/merge_timing4/`, `runs/merge_timing3/`, `runs/merge_timing2/`, `runs/merge_pipeline/`) |
 | core clock, layout (-45 ps after placement) | met: setup slack -2.8 ps at SS after placement repair (ideal clocks), TNS -7.2 ps over 8 endpoints; -10.4 ps after the tree (propagated clocks), -6.8 ps after the global route stage's repair; attempt 3 -65.6 ps (run `rev6`) | run `rev9`, RTL and flow of commit fb1d7bd (`runs/merge_timing4.rst`, `runs/clock_tree.rst`, `runs/rev9_route/`) |
 | core clock, sign-off of the revised RTL | setup -191 ps at SS on 563 register endpoints and -235.7 ps on 13 output ports, hold -2.0 ps at FF, before the ECO round | run `rev9` 6_final, RTL of commit fb1d7bd (`runs/signoff_rev9.rst`) |
-| core clock, sign-off after the ECO round | setup -68.6 ps at SS on 226 of 27,853 register endpoints (TNS -4.4 ns, the open slot's logic depth) and -22.9 ps on 14 `l2_wr_data` ports; hold passes (+4.5 ps at FF) | run `rev10` 7_eco, RTL of commit fb1d7bd, global route of commit afcb933, ECO round of commit 8158dde (`runs/signoff_rev10.rst`) |
+| core clock, sign-off after the ECO round | setup -3.5 ps at SS on 1 of 27,884 register endpoints (`u_merge/w_pass[0]`), output ports +42.8 ps; hold +3.4 ps at FF; every other sign-off check passes | run `rev12` 7_eco, RTL of commit fb1d7bd, global route of commit afcb933, ECO round of commit 8a3b7b1 (`runs/eco_rev11.rst`, `runs/rev12/signoff.txt`); run `rev10` 7_eco, round of commit 8158dde: -68.6 ps on 226 endpoints (`runs/signoff_rev10.rst`) |
+| clock-pin slew at most 60 ps at TT, port skew at most 44.45 ps at SS (sign-off `clocks`) | 54.4 ps; 32.8 ps over 944 port registers (passes) | run `rev12` 7_eco (`runs/rev12/signoff.txt`) |
 | core clock, layout of the frozen RTL | sign-off setup slack -843.3 ps at SS | `second_full_pass`, RTL ced57f4 |
-| clock skew within 10% of the period at SS | 55.6 ps spread of register arrivals (own clock check, placement estimate), port flops -33.1 to +12.9 ps from the mean; setup 7.6 ps below placement, within the 5% allowance; 311 ps setup skew on the frozen RTL's tree | run `rev9` tree (`runs/clock_tree.rst`), flow of commit fb1d7bd |
+| clock skew within 10% of the period at SS | 66.0 ps spread of register arrivals at SS on the routed database (own clock check with the round's extraction), port flops -32.8 to +14.4 ps from the mean; 55.6 ps on rev9's tree at placement, setup 7.6 ps below placement, within the 5% allowance; 311 ps setup skew on the frozen RTL's tree | run `rev12` 7_eco (`runs/rev12/own_checks.txt`), run `rev9` tree (`runs/clock_tree.rst`) |
 | one quad per cycle within a tile | 1,000 cycles per 1,000 quads | sign-off bench, tree of commit fb1d7bd |
 | same-tile stress, refit cycles apart | 1,000 cycles per 1,000 quads, 148 refit cycles counted apart | sign-off bench, tree of commit fb1d7bd |
 | two cycles per quad at a tile change | 2,000 cycles per 1,000 quads | sign-off bench, tree of commit fb1d7bd |
@@ -75,9 +87,9 @@ slew at TT (105.4 ps on 26 pins) (`runs/signoff_rev10.rst`).
 | refit 64/N cycles | 16 cycles at N = 4 (product 64) | sign-off bench, tree of commit fb1d7bd |
 | rebuild 6 cycles per tile | 6 cycles | sign-off bench, tree of commit fb1d7bd |
 | utilization 53% at floorplan, aspect 1.6:1 | 53.09% at RTL freeze (commit c47b82a), which fixed the outline (core 245.376 x 153.360 um, die 249.696 x 157.680 um); the RTL of attempt 4 fills it to 57.55% (own utilization check on rev9's floorplan) | runs `first_full_pass` and `rev6`, own checks |
-| size (corrected plan: the revised RTL at N = 4) | 93,753 cells after placement repair and 97,686 after the tree, 13,097 scan flops in 16 chains of at most 861 | run `rev9` |
-| SLVT at most 32% of cells | 21.0% after placement repair, 20.4% after the tree | run `rev9` |
-| static IR drop within 3% | VDD 1.54%, VSS 1.56% (sign-off passes) | run `rev9` 6_final, RTL of commit fb1d7bd (`runs/signoff_rev9.rst`) |
+| size (corrected plan: the revised RTL at N = 4) | 93,662 cells after synthesis (sign-off), 93,753 after placement repair, 97,686 after the tree and 98,064 after the ECO round, 13,097 scan flops in 16 chains of at most 861 | runs `rev9` and `rev12` |
+| SLVT at most 32% of cells | 22.2% after the ECO round's flavour swaps; 21.0% after placement repair, 20.4% after the tree (run `rev9`) | run `rev12` 7_eco (`runs/rev12/own_checks.txt`) |
+| static IR drop within 3% | VDD 1.54%, VSS 1.56% (sign-off passes) | run `rev12` 7_eco (`runs/rev12/signoff.txt`) |
 
 The SRAM timing in every figure rests on the SRAMs' typical-only view with a
 10% derate, so SRAM paths are estimates.
@@ -178,10 +190,24 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
   worst clock-pin slew 51.1 ps at TT, the port flops lie within -20.6 and
   +10.7 ps of the mean, and setup falls 29.8 ps from placement, within 5%
   of the period (placement estimates; `runs/clock_tree.rst`).
-- Hand-off views (`make handoff`), the written pin order held by the
-  floorplan check, and the summary-loop endpoint report, each with a
-  self-test on a damaged input, tested on the database of run
-  `second_full_pass`.
+- Hand-off views (`make handoff`) built from run `rev12`'s final
+  database with sign-off's parasitics of it: GDS, abstract LEF, netlists
+  with and without supplies, SPEF, Liberty at SS and FF and the SDC of
+  both modes (`build/handoff/MANIFEST.txt`, not committed). The written
+  pin order is held by the floorplan check, and the summary-loop endpoint
+  report on that database (`runs/summary_loop.txt`: 199 endpoints, none
+  negative, worst +47.4 ps at `u_sum/open_rec[41]`) and its self-test on a
+  damaged input pass.
+- Sign-off's whole run on run `rev12`'s final database with `--record`
+  (`runs/signoff.csv`, `runs/rev12/signoff.txt`): 27 checks pass, among
+  them hold (+3.4 ps at FF), clocks (clock-pin slew 54.4 ps at TT, port
+  skew 32.8 ps), electrical (no pin over the slew or capacitance limit),
+  IR drop (VDD 1.54%, VSS 1.56%), routing, DRC, LVS, power (59.73 mW),
+  gate-level simulation (24 runs, the same-tile stress run among them),
+  rtl, equivalence, bench, coverage, mutants and goals; slack fails on one
+  endpoint. The ECO round of commit 8a3b7b1 (flavour swaps, split clock
+  leaves, large nets kept, 5 ps hold margin) made it from rev10's
+  `6_final` (`runs/eco_rev11.rst`).
 - Earlier closed items of the frozen RTL stand as recorded in
   `runs/second_full_pass.rst`.
 
@@ -193,26 +219,23 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
   ABC sizes for a small load, the open slot's merge write runs through the
   refit's residual image, and the fits hold five carry-save levels behind
   a corner select. The placed design meets -45 ps all the same.
-- Sign-off of run `rev9`'s final database: setup -191 ps at SS (563
-  endpoints) and -235.7 ps on output ports, hold -2.0 ps at FF, 246 slew
-  pins, clock-pin slew 74.3 ps at TT on 52 pins (`runs/signoff_rev9.rst`).
-  Its ECO round was stopped in the reroute to free memory for rev10
-  (`runs/rev9_eco/repairs.txt`).
-- Sign-off of run `rev10`'s ECO database (`7_eco`): setup -68.6 ps at
-  SS on 226 endpoints, worst `u_merge/d_place[9]` to `open_slot[458]`
-  through about twenty logic levels, and -22.9 ps on 14 `l2_wr_data`
-  ports; slew on 3 pins at SS (worst 395.2 ps); clock-pin slew 105.4 ps
-  at TT on 26 pins in `u_xbuf`, worse than before the round, since the
-  leaf nets it sized were routed again across the congested band above
-  the L2 pins. The round's hold margin of 15 ps placed 830 buffers where
-  hold already passed (+2.1 ps), and its reroute stopped twice on scan
-  pins beside them without an access point (DRT-1231). Lock, design,
-  bench, coverage, mutants, goals and the record were not run on 7_eco
-  (`runs/signoff_rev10.rst`). Sign-off's clocks check
-  needs the routed database. The layout items of run `second_full_pass`
-  (hold -174.5 ps, 574 slew violations, clock-pin slew 262.5 ps, port
-  skew 52.6 ps, VDD IR 3.24%, 11 router markers, 3 DRC markers, 3 LVS
-  shorts) stay open until it is judged.
+- Setup at SS in mode `func` on the final database (run `rev12`,
+  `7_eco`): -3.5 ps on one of 27,884 register endpoints,
+  `u_merge/d_place[6]` to `u_merge/w_pass[0]`, through a BUFx10 of 29
+  sinks whose wire to one sink costs about 100 ps, with the capturing
+  clock 50.5 ps ahead of the launching one. Every cell of the path is SLVT
+  after one more flavour pass (-0.7 ps in a trial session), so the next
+  round must split that net or delay the capturing leaf, and route again
+  (`runs/eco_rev11.rst`). The three well-founded attempts after routing
+  (global route timed as written, commit afcb933; sizing ECO, 8158dde;
+  flavour ECO with large nets kept, 8a3b7b1) took it from -191 ps to
+  -3.5 ps.
+- The ECO round's detailed route stops once each time on DRT-1231 at the
+  scan enable pin of `u_merge/u_xbuf/g_sample[0].value[10]` and passes on
+  its second try, which costs about 15 minutes; the round takes 1 h 45
+  min at 10 threads with a 40.4 GB peak, near the machine's 47 GB.
+- Hold at FF passes by 3.4 ps, below the 4 to 6 ps that timing at the
+  level above takes from a block (the round's margin was 5 ps).
 - `hz_icg` holds only the merge queue's ring gates. The open and next
   slot, the quad stage payloads, `hz_xbuf` and the refit image still take
   inferred gates.
@@ -223,8 +246,7 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
 - `make lint` exits non-zero on warnings (32 TIMESCALEMOD, unused signals
   and function bits, two unused parameters of the SRAM models); it is not
   part of CI.
-- The gate-level stress run and release 1.0 are not done; the
-  hand-off views and the summary-loop report are of the frozen RTL.
+- Release 1.0 is not signed off (section "Release 1.0").
 - Known weaknesses: the X-check drives no traffic; the scan flush has no
   delays; the stress run checks 70 of about 3,600 verdicts exactly; the
   refill-evaluation case checks a latency equality from the unit
