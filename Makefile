@@ -49,11 +49,14 @@ ci:
 
 # the whole sign-off from a clean checkout: the flow to the final database,
 # the ECO round on it (7_eco) with sign-off's own extraction of that
-# database, sign-off on the round's database, own checks
+# database, the skew stage on the round's database (8_eco) with sign-off's
+# extraction of 7_eco, sign-off on 8_eco, own checks
 signoff: finish
 	signoff run $(CONFIG) --only parasitics -D final=6_final --out $(OUT)/final_6
 	$(FLOW) eco ECO_SPEF_DIR=$(CURDIR)/$(OUT)/final_6/parasitics
-	signoff run $(CONFIG) -D final=7_eco --out $(OUT)/full
+	signoff run $(CONFIG) --only parasitics -D final=7_eco --out $(OUT)/eco_7
+	$(FLOW) eco_skew ECO_SPEF_DIR=$(CURDIR)/$(OUT)/eco_7/parasitics
+	signoff run $(CONFIG) -D final=8_eco --out $(OUT)/full
 	$(MAKE) --no-print-directory checks
 
 # handoff

@@ -188,7 +188,7 @@ ECO_STREAM = $(ORFS) do-klayout_tech do-klayout do-klayout_wrap && \
 		-r $$(UTILS_DIR)/def2stream.py 2>&1 | tee $$(LOG_DIR)/eco_$(ECO_OUT)_stream.log' eco_stream
 
 $(STAMPS)/eco.sha: FORCE
-	@$(STAMP) $@ $(TCL)/eco.tcl
+	@$(STAMP) $@ $(TCL)/eco.tcl $(TCL)/eco_load.tcl
 
 $(RESULTS)/$(ECO_OUT).odb: $(RESULTS)/$(ECO_IN).odb $(STAMPS)/eco.sha
 	$(ECO_ROUND)
@@ -199,6 +199,23 @@ eco: $(RESULTS)/$(ECO_OUT).odb
 eco_only:
 	test -f $(RESULTS)/$(ECO_IN).odb
 	$(ECO_ROUND)
+	$(ECO_STREAM)
+
+# useful skew by flavour after the round (eco_skew.tcl): make eco_skew reads
+# the round's database (SKEW_IN) and writes SKEW_OUT and its GDS; it routes
+# nothing. ECO_SPEF_DIR names sign-off's parasitics of SKEW_IN.
+SKEW_IN ?= 7_eco
+SKEW_OUT ?= 8_eco
+.PHONY: eco_skew
+eco_skew:
+	test -f $(RESULTS)/$(SKEW_IN).odb
+	$(ORFS) run RUN_SCRIPT=$(TCL)/eco_skew.tcl ECO_IN=$(SKEW_IN) ECO_OUT=$(SKEW_OUT) \
+		ECO_SPEF_DIR=$(ECO_SPEF_DIR) RUN_LOG_NAME_STEM=eco_skew_$(SKEW_OUT)
+	$(MAKE) --no-print-directory -f $(TCL)/Makefile eco_gds ECO_OUT=$(SKEW_OUT)
+
+# the GDS of a stage's DEF alone
+.PHONY: eco_gds
+eco_gds:
 	$(ECO_STREAM)
 
 # the round must stop on parasitics that leave loaded nets bare: the
@@ -220,11 +237,12 @@ eco_selftest:
 	@echo "selftest: pass: the round stops on parasitics that leave loaded nets bare"
 
 # handoff
-# views of the final database for the level above, into build/handoff:
+# views of the final database (8_eco, else 7_eco, else 6_final) for the
+# level above, into build/handoff:
 # GDS, abstract LEF, netlists, SPEF, Liberty at SS and FF in mode func and
 # the SDC of each mode. make handoff HANDOFF_DB=... for another database;
 # its GDS must sit beside it, no older than it.
-HANDOFF_DB ?= $(firstword $(wildcard $(RESULTS)/7_eco.odb) $(RESULTS)/6_final.odb)
+HANDOFF_DB ?= $(firstword $(wildcard $(RESULTS)/8_eco.odb $(RESULTS)/7_eco.odb) $(RESULTS)/6_final.odb)
 HANDOFF_GDS ?= $(basename $(HANDOFF_DB)).gds
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_SIGNOFF ?= $(PROJECT_DIR)/build/signoff/full

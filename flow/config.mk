@@ -154,3 +154,7 @@ export ECO_VT_PORT_MARGIN ?= 25
 export ECO_VT_PASSES ?= 20
 # setup sizing leaves alone the cells on nets of more sinks than this
 export ECO_KEEP_FANOUT ?= 8
+# useful skew by flavour (eco_skew.tcl): the hold a leaf's registers keep,
+# in ps, and a bound on the passes
+export ECO_SKEW_HOLD ?= 5
+export ECO_SKEW_PASSES ?= 4
