@@ -172,3 +172,55 @@ The own checks on the same database (``runs/rev12/own_checks.txt``) pass:
 routed utilization 59.13%, clk arrival spread 66.0 ps at SS (bar 88.9 ps),
 port flops within -32.8 and +14.4 ps of the mean, SLVT 22.2% of cells
 (bar 32%) and 98,064 cells. Their self-tests were not run on it.
+
+Skew stage (8_eco)
+------------------
+
+The capturing leaf of ``u_merge/w_pass[0]``, the clock gate
+``u_merge/_34021_`` (ICGx3, LVT) of 12 registers, had 16.3 ps of hold at
+its registers' data and scan pins and 629.6 ps of setup on the paths they
+launch (an OpenROAD session on rev12's 7_eco with sign-off's parasitics).
+Clocking that leaf later therefore costs nothing that is short of slack,
+and a slower flavour of the gate does it without a wire changed: ICGx3 in
+RVT read +0.6 ps of worst setup and the same +3.4 ps of hold at FF in a
+trial session, and 71.6 ps of clock-pin slew at SS on the leaf's registers
+(58.5 ps before).
+
+``flow/eco_skew.tcl`` (``make -f flow/Makefile eco_skew``, commit 1668bf8)
+makes that a stage: for each register endpoint still under 0 ps, the leaf
+driver of its clock pin goes one flavour slower, and the swap stays only if
+the endpoint gains, the leaf's registers keep 5 ps of hold (or what they
+had) and the paths they launch keep their setup. It reads sign-off's
+parasitics of 7_eco, routes nothing, and writes ``8_eco`` and its GDS. On
+rev12 it made the one swap above: ``w_pass[0]`` from -3.5 to +8.1 ps, the
+leaf's hold from 16.3 to 12.2 ps, its setup out from 629.6 to 613.4 ps. A
+new session on ``8_eco`` read +0.6 ps at SS (``u_merge/open_slot[396]``)
+with no failing endpoint and +3.4 ps of hold at FF.
+
+The run that wrote ``8_eco`` compared the endpoint's slack in seconds with
+the leaf's in ps, which gave the same decision for its one swap, and
+printed a stale worst slack of -797.6 ps after it. The stage now reads
+both in ps and times everything again before its last figures; a second
+run of it on the same database made the same swap and printed +0.6 ps.
+
+Sign-off of rev12's 8_eco
+-------------------------
+
+Sign-off's whole run on ``8_eco`` (``signoff run ... -D variant=rev12 -D
+final=8_eco --record -j 14``, 43 minutes, ``runs/rev12_8/signoff.txt``)
+gives SIGNOFF PASS: 28 checks pass and none fails. Setup is +0.6 ps at SS
+(``u_l2/rd_tag_in[4]`` to ``u_merge/open_slot[396]``), output ports +43.1
+ps, hold +3.4 ps at FF (a scan link in ``u_xbuf``), clock-pin slew 54.4 ps
+at TT, port skew 32.8 ps, no pin over the slew or capacitance limit
+(worst slew 300.9 ps), IR drop VDD 1.54% and VSS 1.56%, power 59.73 mW;
+routing, DRC, LVS, gate-level simulation, rtl, equivalence, bench,
+coverage, mutants and goals pass. Its figures are the record in
+``runs/signoff.csv``; the ten worst paths of each mode and corner are in
+``runs/rev12_8/worst_paths.txt``, and the own checks on ``8_eco``
+(``runs/rev12_8/own_checks.txt``) read as on ``7_eco``.
+
+The margins are thin: 0.6 ps of setup and 3.4 ps of hold, below the 4 to
+6 ps of hold that flat timing at the chip level takes from a block. The
+databases come from runs ``rev9`` (tree), ``rev10`` (routes) and
+``rev12`` (round and skew stage), each made by the flow of its commit; one
+``make signoff`` from a clean checkout has not been run.

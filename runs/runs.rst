@@ -46,6 +46,8 @@ rev12                 ECO         +1.7 ps      0           +5.0 ps FF   n/a     
 rev12                 7_eco       -3.5 ps      n/a         +3.4 ps FF   0         0      13,685 um2
 rev12                 sign-off    -3.5 ps      -3.5 ps     +3.4 ps FF   0         0      13,685 um2
                       7_eco
+rev12                 sign-off    +0.6 ps      0           +3.4 ps FF   0         0      13,685 um2
+                      8_eco
 ====================  ==========  ===========  ==========  ===========  ========  =====  ============
 
 Runs after placement_first_rtl:
@@ -140,3 +142,6 @@ Runs after placement_first_rtl:
 - rev12, sign-off 7_eco: sign-off's whole run with ``--record``; one
   register endpoint misses setup, every other check passes
   (``runs/rev12/signoff.txt``, ``runs/eco_rev11.rst``).
+- rev12, sign-off 8_eco: the skew stage of commit 1668bf8 on 7_eco, then
+  sign-off's whole run with ``--record``: SIGNOFF PASS
+  (``runs/rev12_8/signoff.txt``, ``runs/eco_rev11.rst``).

@@ -18,9 +18,9 @@ seabed_hz,exceptions,6
 seabed_hz,hold_slack_ns,0.003426
 seabed_hz,max_delays_ns,10.889
 seabed_hz,period_ns,0.889
-seabed_hz,power_mw,59.731
+seabed_hz,power_mw,59.7309
 seabed_hz,refit_work,64
-seabed_hz,setup_slack_ns,-0.003478
+seabed_hz,setup_slack_ns,0.000595
 seabed_hz,synth_cells,93662
 seabed_hz,timed_endpoints,56574
 seabed_hz,wire_length_um,917580

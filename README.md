@@ -11,20 +11,23 @@ has no hardened partition.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed design of run `rev12` (7_eco.odb, the ECO
-round's database, RTL of commit fb1d7bd, `runs/eco_rev11.rst`).
-`doc/images/congestion_routed.png` shows the estimated routing demand
-(RUDY) on the same database. `doc/images/placement_rev9.png` and
+The picture is the signed-off design of run `rev12` (8_eco.odb, RTL of
+commit fb1d7bd, `runs/eco_rev11.rst`). `doc/images/congestion_routed.png`
+shows the estimated routing demand (RUDY) on the ECO round's database of
+the same run, whose wires 8_eco keeps. `doc/images/placement_rev9.png` and
 `doc/images/congestion_rev9.png` show the repaired placement of timing
 attempt 4 (run `rev9`, RTL of commit fb1d7bd) and its RUDY estimate.
 
 ## Status
 
-The design is not signed off: sign-off's whole run on the final database
-misses setup by 3.5 ps at SS on one of 27,884 register endpoints, and
-passes every other check (run `rev12`, ECO database `7_eco`,
-`runs/eco_rev11.rst`). Release 1.0 is therefore not signed off
-(section "Release 1.0" below).
+Sign-off's whole run on the final database gives SIGNOFF PASS: run
+`rev12`, database `8_eco` (the skew stage after the ECO round), RTL of
+commit fb1d7bd, flow of commit 1668bf8 (`runs/eco_rev11.rst`,
+`runs/rev12_8/signoff.txt`, `runs/signoff.csv`). The run was made from
+the databases of runs `rev9` (tree), `rev10` (routes) and `rev12` (ECO
+round and skew stage), each built by the flow of its commit, and not by
+one `make signoff` from a clean checkout. Release 1.0 is not yet released:
+its release run has not been made (section "Release 1.0" below).
 
 The merge pipeline was rebuilt to the plan's Revision 2 (commits 1e5272a,
 731683f and 7fac090), and its timing was worked three more times: a
@@ -42,7 +45,7 @@ design meets its target: -2.8 ps after placement repair (run `rev9`),
 with no overflow. Detailed routing ends by itself with no violations (run
 `rev9` in 1 h 47 min, run `rev10` in 1 h 35 min, at 10 threads).
 
-Closure after routing went in three steps, each read in the paths:
+Closure after routing went in four steps, each read in the paths:
 
 - Rev9's global route stage had timed an earlier state than the database
   it wrote, in which the overflow iterations had detoured 54 nets; commit
@@ -63,22 +66,24 @@ Closure after routing went in three steps, each read in the paths:
   no violations. Run `rev11`, the round before the last change, had lost
   110 ps on one 42-pin net whose sink it had sized.
 
-The last endpoint, `u_merge/w_pass[0]` from `u_merge/d_place[6]`, runs
-through a BUFx10 of 29 sinks whose wire to one sink costs about 100 ps, and
-its capturing clock arrives 51 ps before the launching one. A flavour pass
-alone on that database reached -0.7 ps in a trial session (every cell of
-the path is SLVT after it); rebuffering that net or delaying that leaf is
-the next step.
+- On the round's database one endpoint was left at -3.5 ps,
+  `u_merge/w_pass[0]`, whose capturing clock arrived 50.5 ps before the
+  launching one, while the registers of that leaf had 16.3 ps of hold and
+  629.6 ps of setup on what they launch. The skew stage (commit 1668bf8)
+  clocks such a leaf later by a slower flavour of its driver, again with
+  no wire changed: the clock gate `u_merge/_34021_` went from LVT to RVT,
+  `w_pass[0]` to +8.1 ps, and the worst setup of the database to +0.6 ps
+  at SS, with hold +3.4 ps at FF.
 
 | target (requirements) | measured | run and commit |
 |---|---|---|
 | core clock 889 ps at SS 0.63 V 100 C | stage budget 520 ps: worst stage 668.8 ps in unit synthesis (the point unit `hz_merge_point`, eleven module rows over 520 ps); 817.5 ps on attempt 3, 1,260.3 ps on attempt 2, 1,600.0 ps on attempt 1 | `make -f flow/Makefile unit_stages`, commits fb1d7bd, fa3ea12, 7af1043 and 1e5272a (`runs/merge_timing4/`, `runs/merge_timing3/`, `runs/merge_timing2/`, `runs/merge_pipeline/`) |
 | core clock, layout (-45 ps after placement) | met: setup slack -2.8 ps at SS after placement repair (ideal clocks), TNS -7.2 ps over 8 endpoints; -10.4 ps after the tree (propagated clocks), -6.8 ps after the global route stage's repair; attempt 3 -65.6 ps (run `rev6`) | run `rev9`, RTL and flow of commit fb1d7bd (`runs/merge_timing4.rst`, `runs/clock_tree.rst`, `runs/rev9_route/`) |
 | core clock, sign-off of the revised RTL | setup -191 ps at SS on 563 register endpoints and -235.7 ps on 13 output ports, hold -2.0 ps at FF, before the ECO round | run `rev9` 6_final, RTL of commit fb1d7bd (`runs/signoff_rev9.rst`) |
-| core clock, sign-off after the ECO round | setup -3.5 ps at SS on 1 of 27,884 register endpoints (`u_merge/w_pass[0]`), output ports +42.8 ps; hold +3.4 ps at FF; every other sign-off check passes | run `rev12` 7_eco, RTL of commit fb1d7bd, global route of commit afcb933, ECO round of commit 8a3b7b1 (`runs/eco_rev11.rst`, `runs/rev12/signoff.txt`); run `rev10` 7_eco, round of commit 8158dde: -68.6 ps on 226 endpoints (`runs/signoff_rev10.rst`) |
-| clock-pin slew at most 60 ps at TT, port skew at most 44.45 ps at SS (sign-off `clocks`) | 54.4 ps; 32.8 ps over 944 port registers (passes) | run `rev12` 7_eco (`runs/rev12/signoff.txt`) |
+| core clock, sign-off after the ECO round and the skew stage | met: setup +0.6 ps at SS (worst `u_l2/rd_tag_in[4]` to `u_merge/open_slot[396]`), output ports +43.1 ps, hold +3.4 ps at FF; SIGNOFF PASS. The round's database alone: -3.5 ps on 1 of 27,884 endpoints | run `rev12` 8_eco, RTL of commit fb1d7bd, global route of commit afcb933, ECO round of commit 8a3b7b1, skew stage of commit 1668bf8 (`runs/eco_rev11.rst`, `runs/rev12_8/signoff.txt`); 7_eco: `runs/rev12/signoff.txt`; run `rev10` 7_eco, round of commit 8158dde: -68.6 ps on 226 endpoints (`runs/signoff_rev10.rst`) |
+| clock-pin slew at most 60 ps at TT, port skew at most 44.45 ps at SS (sign-off `clocks`) | 54.4 ps; 32.8 ps over 944 port registers (passes) | run `rev12` 8_eco (`runs/rev12_8/signoff.txt`) |
 | core clock, layout of the frozen RTL | sign-off setup slack -843.3 ps at SS | `second_full_pass`, RTL ced57f4 |
-| clock skew within 10% of the period at SS | 66.0 ps spread of register arrivals at SS on the routed database (own clock check with the round's extraction), port flops -32.8 to +14.4 ps from the mean; 55.6 ps on rev9's tree at placement, setup 7.6 ps below placement, within the 5% allowance; 311 ps setup skew on the frozen RTL's tree | run `rev12` 7_eco (`runs/rev12/own_checks.txt`), run `rev9` tree (`runs/clock_tree.rst`) |
+| clock skew within 10% of the period at SS | 66.0 ps spread of register arrivals at SS on the routed database (own clock check with the round's extraction), port flops -32.8 to +14.4 ps from the mean; 55.6 ps on rev9's tree at placement, setup 7.6 ps below placement, within the 5% allowance; 311 ps setup skew on the frozen RTL's tree | run `rev12` 8_eco (`runs/rev12_8/own_checks.txt`), run `rev9` tree (`runs/clock_tree.rst`) |
 | one quad per cycle within a tile | 1,000 cycles per 1,000 quads | sign-off bench, tree of commit fb1d7bd |
 | same-tile stress, refit cycles apart | 1,000 cycles per 1,000 quads, 148 refit cycles counted apart | sign-off bench, tree of commit fb1d7bd |
 | two cycles per quad at a tile change | 2,000 cycles per 1,000 quads | sign-off bench, tree of commit fb1d7bd |
@@ -88,11 +93,23 @@ the next step.
 | rebuild 6 cycles per tile | 6 cycles | sign-off bench, tree of commit fb1d7bd |
 | utilization 53% at floorplan, aspect 1.6:1 | 53.09% at RTL freeze (commit c47b82a), which fixed the outline (core 245.376 x 153.360 um, die 249.696 x 157.680 um); the RTL of attempt 4 fills it to 57.55% (own utilization check on rev9's floorplan) | runs `first_full_pass` and `rev6`, own checks |
 | size (corrected plan: the revised RTL at N = 4) | 93,662 cells after synthesis (sign-off), 93,753 after placement repair, 97,686 after the tree and 98,064 after the ECO round, 13,097 scan flops in 16 chains of at most 861 | runs `rev9` and `rev12` |
-| SLVT at most 32% of cells | 22.2% after the ECO round's flavour swaps; 21.0% after placement repair, 20.4% after the tree (run `rev9`) | run `rev12` 7_eco (`runs/rev12/own_checks.txt`) |
-| static IR drop within 3% | VDD 1.54%, VSS 1.56% (sign-off passes) | run `rev12` 7_eco (`runs/rev12/signoff.txt`) |
+| SLVT at most 32% of cells | 22.2% after the ECO round's flavour swaps; 21.0% after placement repair, 20.4% after the tree (run `rev9`) | run `rev12` 8_eco (`runs/rev12_8/own_checks.txt`) |
+| static IR drop within 3% | VDD 1.54%, VSS 1.56% (sign-off passes) | run `rev12` 8_eco (`runs/rev12_8/signoff.txt`) |
 
 The SRAM timing in every figure rests on the SRAMs' typical-only view with a
 10% derate, so SRAM paths are estimates.
+
+### Release 1.0
+
+Release 1.0 is not yet released. Its database is run `rev12`'s `8_eco`
+(flow of commit 1668bf8), on which sign-off's whole run with `--record`
+gives SIGNOFF PASS. The release run (`signoff run signoff/seabed_hz.toml
+-D variant=rev12 -D final=8_eco --release`), which applies the release
+bars and compares its figures with `runs/signoff.csv`, has not been made,
+and `make signoff` has not been run from a clean checkout; both come next.
+A release run on the round's database (`7_eco`) was started and stopped
+once `8_eco` passed slack. The hand-off views of `8_eco` are built by
+`make handoff` into `build/handoff` and are not committed.
 
 ### RTL freeze
 
@@ -198,16 +215,18 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
   report on that database (`runs/summary_loop.txt`: 199 endpoints, none
   negative, worst +47.4 ps at `u_sum/open_rec[41]`) and its self-test on a
   damaged input pass.
-- Sign-off's whole run on run `rev12`'s final database with `--record`
-  (`runs/signoff.csv`, `runs/rev12/signoff.txt`): 27 checks pass, among
-  them hold (+3.4 ps at FF), clocks (clock-pin slew 54.4 ps at TT, port
-  skew 32.8 ps), electrical (no pin over the slew or capacitance limit),
-  IR drop (VDD 1.54%, VSS 1.56%), routing, DRC, LVS, power (59.73 mW),
-  gate-level simulation (24 runs, the same-tile stress run among them),
-  rtl, equivalence, bench, coverage, mutants and goals; slack fails on one
-  endpoint. The ECO round of commit 8a3b7b1 (flavour swaps, split clock
-  leaves, large nets kept, 5 ps hold margin) made it from rev10's
-  `6_final` (`runs/eco_rev11.rst`).
+- Sign-off's whole run with `--record` on run `rev12`'s final database
+  (`8_eco`) gives SIGNOFF PASS (`runs/signoff.csv`,
+  `runs/rev12_8/signoff.txt`): setup +0.6 ps at SS, hold +3.4 ps at FF, clocks
+  (clock-pin slew 54.4 ps at TT, port skew 32.8 ps over 944 port registers), electrical (no pin
+  over the slew or capacitance limit), IR drop (VDD 1.54%, VSS 1.56%), routing, DRC,
+  LVS, power (59.73 mW), gate-level simulation (24 runs, the same-tile
+  stress run among them), rtl, equivalence, bench, coverage, mutants and
+  goals. The same run on the round's database (`7_eco`) failed only slack,
+  -3.5 ps on one endpoint (`runs/rev12/signoff.txt`). The ECO round of
+  commit 8a3b7b1 (flavour swaps, split clock leaves, large nets kept, 5 ps
+  hold margin) made `7_eco` from rev10's `6_final`, and the skew stage of
+  commit 1668bf8 made `8_eco` (`runs/eco_rev11.rst`).
 - Earlier closed items of the frozen RTL stand as recorded in
   `runs/second_full_pass.rst`.
 
@@ -219,23 +238,17 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
   ABC sizes for a small load, the open slot's merge write runs through the
   refit's residual image, and the fits hold five carry-save levels behind
   a corner select. The placed design meets -45 ps all the same.
-- Setup at SS in mode `func` on the final database (run `rev12`,
-  `7_eco`): -3.5 ps on one of 27,884 register endpoints,
-  `u_merge/d_place[6]` to `u_merge/w_pass[0]`, through a BUFx10 of 29
-  sinks whose wire to one sink costs about 100 ps, with the capturing
-  clock 50.5 ps ahead of the launching one. Every cell of the path is SLVT
-  after one more flavour pass (-0.7 ps in a trial session), so the next
-  round must split that net or delay the capturing leaf, and route again
-  (`runs/eco_rev11.rst`). The three well-founded attempts after routing
-  (global route timed as written, commit afcb933; sizing ECO, 8158dde;
-  flavour ECO with large nets kept, 8a3b7b1) took it from -191 ps to
-  -3.5 ps.
+- Release 1.0: the release run (`signoff run ... --release`) on the
+  signed-off database has not been made, and `make signoff` has not been
+  run from a clean checkout (section "Release 1.0").
+- Setup at SS passes by 0.6 ps and hold at FF by 3.4 ps. Both margins are
+  thin, and hold is below the 4 to 6 ps that timing at the level above
+  takes from a block (the round's margin was 5 ps). SRAM paths rest on the
+  typical-only SRAM view.
 - The ECO round's detailed route stops once each time on DRT-1231 at the
   scan enable pin of `u_merge/u_xbuf/g_sample[0].value[10]` and passes on
   its second try, which costs about 15 minutes; the round takes 1 h 45
   min at 10 threads with a 40.4 GB peak, near the machine's 47 GB.
-- Hold at FF passes by 3.4 ps, below the 4 to 6 ps that timing at the
-  level above takes from a block (the round's margin was 5 ps).
 - `hz_icg` holds only the merge queue's ring gates. The open and next
   slot, the quad stage payloads, `hz_xbuf` and the refit image still take
   inferred gates.
@@ -246,7 +259,6 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
 - `make lint` exits non-zero on warnings (32 TIMESCALEMOD, unused signals
   and function bits, two unused parameters of the SRAM models); it is not
   part of CI.
-- Release 1.0 is not signed off (section "Release 1.0").
 - Known weaknesses: the X-check drives no traffic; the scan flush has no
   delays; the stress run checks 70 of about 3,600 verdicts exactly; the
   refill-evaluation case checks a latency equality from the unit
@@ -287,7 +299,10 @@ Other targets:
 | `make early` | sign-off early check on the placed database |
 | `make xcheck`, `make xcheck_selftest` | four-state simulation of the RTL after reset (Icarus), and its self-test |
 | `make scan_flush`, `make scan_flush_selftest` | scan chain-flush test on the final netlist (`NETLIST=` for another), and its self-test |
-| `make signoff` | the flow to the final database, the ECO round on it (`flow/eco.tcl`, into 7_eco), then the whole sign-off on the round's database and the own checks |
+| `make signoff` | the flow to the final database, the ECO round on it (`flow/eco.tcl`, into 7_eco), the skew stage (`flow/eco_skew.tcl`, into 8_eco), then the whole sign-off on 8_eco and the own checks |
+| `make handoff` | the hand-off views of the final database into `build/handoff` (`HANDOFF_SIGNOFF=` names the sign-off run whose parasitics it copies) |
+| `make summary_loop`, `make summary_loop_selftest` | the summary-loop endpoint report of the final database, and its self-test |
+| `make pin_order`, `make pin_order_check` | the pin order page from the floorplan script's lists, and the check that the committed page is current |
 
 `build/` is a link to a folder outside the checkout and is not committed.
 
