@@ -256,16 +256,6 @@ puts [format "eco: %d leaf drivers sized up, worst register clock-pin slew %.1f 
 # one, with SLVT at 21.7% of the core cells. Output ports keep a larger
 # margin: sign-off read their slack 14.2 ps below the flow's on rev10's
 # 7_eco.
-proc faster_flavour {master} {
-    if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L next]
-        && ![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL next]} {
-        return ""
-    }
-    if {[get_lib_cells -quiet */$next] eq ""} {
-        return ""
-    }
-    return $next
-}
 # the clock network stays as built: every cell reached from a clock port
 # through clock pins and the cells' outputs, up to the registers and macros
 proc clock_network_cells {block} {
@@ -326,7 +316,7 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
     }
     set swapped 0
     dict for {name master} $cells {
-        set next [faster_flavour $master]
+        set next [flavour_step $master faster]
         if {$next ne ""} {
             replace_cell $name $next
             incr swapped
@@ -491,12 +481,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/$stem.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$stem.sdc
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $::env(RESULTS_DIR)/$stem.def
-write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/$stem.v
+eco_write $stem
 
 # timing of the result on its own extraction
 # after the database and the DEF are written, since extraction drops the

@@ -92,3 +92,32 @@ proc eco_figures {when} {
     puts [format "eco: %s pins over max slew %d, max capacitance %d" $when \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+
+# the next threshold-voltage flavour of a cell, faster (R to L to SL) or
+# slower (SL to L to R); the kit draws the three alike but for the implant
+# layers. Empty when there is none.
+proc flavour_step {master direction} {
+    set order {R L SL}
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set next $stem[lindex $order $index]
+    if {[get_lib_cells -quiet */$next] eq ""} {
+        return ""
+    }
+    return $next
+}
+
+# the stage's database, constraints, DEF and netlist
+proc eco_write {stem} {
+    write_db $::env(RESULTS_DIR)/$stem.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/$stem.sdc
+    source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+    deleteRoutingObstructions
+    write_def $::env(RESULTS_DIR)/$stem.def
+    write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/$stem.v
+}

@@ -12,17 +12,6 @@
 source $::env(FLOW_TCL_DIR)/eco_load.tcl
 eco_figures before
 
-proc slower_flavour {master} {
-    if {![regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L next]
-        && ![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R next]} {
-        return ""
-    }
-    if {[get_lib_cells -quiet */$next] eq ""} {
-        return ""
-    }
-    return $next
-}
-
 # the leaf driver of a register, and the registers of its leaf
 proc leaf_driver {register} {
     set clock [$register findITerm CLK]
@@ -87,7 +76,7 @@ for {set pass 1} {$pass <= $::env(ECO_SKEW_PASSES)} {incr pass} {
             }
         }
         set master [[$driver getMaster] getName]
-        set next [slower_flavour $master]
+        set next [flavour_step $master slower]
         if {$launching || $next eq ""} continue
         # get_property gives ps; a path end's own slack is in seconds
         set before [get_property $endpoint slack_max]
@@ -117,9 +106,4 @@ puts "eco_skew: $swapped leaf drivers one flavour slower in all"
 sta::find_timing -full_update
 eco_figures after
 
-write_db $::env(RESULTS_DIR)/$stem.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$stem.sdc
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $::env(RESULTS_DIR)/$stem.def
-write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/$stem.v
+eco_write $stem
