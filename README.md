@@ -249,6 +249,9 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
   scan enable pin of `u_merge/u_xbuf/g_sample[0].value[10]` and passes on
   its second try, which costs about 15 minutes; the round takes 1 h 45
   min at 10 threads with a 40.4 GB peak, near the machine's 47 GB.
+- `flow/eco.tcl` has not run since its shared parts moved into
+  `flow/eco_load.tcl` (commit c111d91); the skew stage ran on the moved
+  parts and wrote the same netlist and DEF as before.
 - `hz_icg` holds only the merge queue's ring gates. The open and next
   slot, the quad stage payloads, `hz_xbuf` and the refit image still take
   inferred gates.
