@@ -224,3 +224,9 @@ The margins are thin: 0.6 ps of setup and 3.4 ps of hold, below the 4 to
 databases come from runs ``rev9`` (tree), ``rev10`` (routes) and
 ``rev12`` (round and skew stage), each made by the flow of its commit; one
 ``make signoff`` from a clean checkout has not been run.
+
+The release run on ``8_eco`` (``--release``, from the tree of commit
+da324ba, 46 minutes, ``runs/rev12_8/release.txt``) gives SIGNOFF PASS: 29
+checks pass, the record check among them, whose figures lie within those
+of ``runs/signoff.csv``. A release run started on ``7_eco`` was stopped
+when ``8_eco`` passed slack.

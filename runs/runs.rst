@@ -144,4 +144,6 @@ Runs after placement_first_rtl:
   (``runs/rev12/signoff.txt``, ``runs/eco_rev11.rst``).
 - rev12, sign-off 8_eco: the skew stage of commit 1668bf8 on 7_eco, then
   sign-off's whole run with ``--record``: SIGNOFF PASS
-  (``runs/rev12_8/signoff.txt``, ``runs/eco_rev11.rst``).
+  (``runs/rev12_8/signoff.txt``, ``runs/eco_rev11.rst``); the release run
+  on the same database also gives SIGNOFF PASS
+  (``runs/rev12_8/release.txt``).

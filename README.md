@@ -20,14 +20,15 @@ attempt 4 (run `rev9`, RTL of commit fb1d7bd) and its RUDY estimate.
 
 ## Status
 
-Sign-off's whole run on the final database gives SIGNOFF PASS: run
-`rev12`, database `8_eco` (the skew stage after the ECO round), RTL of
-commit fb1d7bd, flow of commit 1668bf8 (`runs/eco_rev11.rst`,
-`runs/rev12_8/signoff.txt`, `runs/signoff.csv`). The run was made from
-the databases of runs `rev9` (tree), `rev10` (routes) and `rev12` (ECO
-round and skew stage), each built by the flow of its commit, and not by
-one `make signoff` from a clean checkout. Release 1.0 is not yet released:
-its release run has not been made (section "Release 1.0" below).
+Sign-off's whole run on the final database gives SIGNOFF PASS, and so
+does the release run: run `rev12`, database `8_eco` (the skew stage after
+the ECO round), RTL of commit fb1d7bd, flow of commit 1668bf8
+(`runs/eco_rev11.rst`, `runs/rev12_8/signoff.txt`,
+`runs/rev12_8/release.txt`, `runs/signoff.csv`). Release 1.0 is that
+database (section "Release 1.0" below). The runs were made from the
+databases of runs `rev9` (tree), `rev10` (routes) and `rev12` (ECO round
+and skew stage), each built by the flow of its commit, and not by one
+`make signoff` from a clean checkout.
 
 The merge pipeline was rebuilt to the plan's Revision 2 (commits 1e5272a,
 731683f and 7fac090), and its timing was worked three more times: a
@@ -101,15 +102,15 @@ The SRAM timing in every figure rests on the SRAMs' typical-only view with a
 
 ### Release 1.0
 
-Release 1.0 is not yet released. Its database is run `rev12`'s `8_eco`
-(flow of commit 1668bf8), on which sign-off's whole run with `--record`
-gives SIGNOFF PASS. The release run (`signoff run signoff/seabed_hz.toml
--D variant=rev12 -D final=8_eco --release`), which applies the release
-bars and compares its figures with `runs/signoff.csv`, has not been made,
-and `make signoff` has not been run from a clean checkout; both come next.
-A release run on the round's database (`7_eco`) was started and stopped
-once `8_eco` passed slack. The hand-off views of `8_eco` are built by
-`make handoff` into `build/handoff` and are not committed.
+Release 1.0 is signed off: the release run (`signoff run
+signoff/seabed_hz.toml -D variant=rev12 -D final=8_eco --release`) on run
+`rev12`'s `8_eco`, from the tree of commit da324ba, gives SIGNOFF PASS
+with 29 checks passed, its figures within the record of `runs/signoff.csv`
+(`runs/rev12_8/release.txt`). The database was made stage by stage from
+the databases of runs `rev9` (tree), `rev10` (routes) and `rev12` (ECO
+round and skew stage), each by the flow of its commit; one `make signoff`
+from a clean checkout has not been run. The hand-off views of `8_eco` are
+built by `make handoff` into `build/handoff` and are not committed.
 
 ### RTL freeze
 
@@ -238,9 +239,8 @@ that 15 chains of 900 on clk allow. Attempt 4 changes no register.
   ABC sizes for a small load, the open slot's merge write runs through the
   refit's residual image, and the fits hold five carry-save levels behind
   a corner select. The placed design meets -45 ps all the same.
-- Release 1.0: the release run (`signoff run ... --release`) on the
-  signed-off database has not been made, and `make signoff` has not been
-  run from a clean checkout (section "Release 1.0").
+- `make signoff` has not been run from a clean checkout: the signed-off
+  database was made stage by stage (section "Release 1.0").
 - Setup at SS passes by 0.6 ps and hold at FF by 3.4 ps. Both margins are
   thin, and hold is below the 4 to 6 ps that timing at the level above
   takes from a block (the round's margin was 5 ps). SRAM paths rest on the
