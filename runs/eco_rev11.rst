@@ -226,7 +226,8 @@ databases come from runs ``rev9`` (tree), ``rev10`` (routes) and
 ``make signoff`` from a clean checkout has not been run.
 
 The release run on ``8_eco`` (``--release``, from the tree of commit
-da324ba, 46 minutes, ``runs/rev12_8/release.txt``) gives SIGNOFF PASS: 29
+d777584, whose sign-off inputs no later commit of this session changes,
+46 minutes, ``runs/rev12_8/release.txt``) gives SIGNOFF PASS: 29
 checks pass, the record check among them, whose figures lie within those
 of ``runs/signoff.csv``. A release run started on ``7_eco`` was stopped
 when ``8_eco`` passed slack.

@@ -104,8 +104,8 @@ The SRAM timing in every figure rests on the SRAMs' typical-only view with a
 
 Release 1.0 is signed off: the release run (`signoff run
 signoff/seabed_hz.toml -D variant=rev12 -D final=8_eco --release`) on run
-`rev12`'s `8_eco`, from the tree of commit da324ba, gives SIGNOFF PASS
-with 29 checks passed, its figures within the record of `runs/signoff.csv`
+`rev12`'s `8_eco`, from the tree of commit d777584 (no later commit
+changes its sign-off inputs), gives SIGNOFF PASS with 29 checks passed, its figures within the record of `runs/signoff.csv`
 (`runs/rev12_8/release.txt`). The database was made stage by stage from
 the databases of runs `rev9` (tree), `rev10` (routes) and `rev12` (ECO
 round and skew stage), each by the flow of its commit; one `make signoff`
