@@ -8,7 +8,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 .PHONY: checks checks_selftest scan_flush scan_flush_selftest xcheck xcheck_selftest lint bench function synth floorplan place place_repair cts route finish early ci signoff lock
 
 lint:
-	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module seabed_hz rtl/*.v tb/models/*.v
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module seabed_hz flow/lint.vlt rtl/*.v tb/models/*.v
 
 lock:
 	signoff lock

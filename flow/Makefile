@@ -281,11 +281,11 @@ handoff:
 	for corner in SS FF; do \
 		grep -q 'cell *( *"*seabed_hz"* *)' $(HANDOFF_DIR)/lib/seabed_hz_$$corner.lib || exit 1; \
 	done
-	{ echo "hand-off views of $(HANDOFF_DB), written by make handoff (flow/Makefile)"; \
-	  echo "gds/seabed_hz.gds: copy of $(HANDOFF_GDS)"; \
-	  sed 's|^|spef/|' $(HANDOFF_DIR)/spef/origin.txt; \
+	{ echo "hand-off views of $(HANDOFF_DB:$(PROJECT_DIR)/%=%), written by make handoff (flow/Makefile)"; \
+	  echo "gds/seabed_hz.gds: copy of $(HANDOFF_GDS:$(PROJECT_DIR)/%=%)"; \
+	  sed 's|^|spef/|; s|$(PROJECT_DIR)/||g' $(HANDOFF_DIR)/spef/origin.txt; \
 	  echo "lib: write_timing_model in mode func, one corner a session, constraints without set_driving_cell"; \
-	  echo "sdc: $(SDC) in each mode after the tree, written by write_sdc with SS and FF loaded"; \
+	  echo "sdc: $(SDC:$(PROJECT_DIR)/%=%) in each mode after the tree, written by write_sdc with SS and FF loaded"; \
 	  cd $(HANDOFF_DIR) && ls -l $(HANDOFF_FILES); } > $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 

@@ -10,16 +10,19 @@ routing outgrew the memory budget (see Detailed routing). Figures are at SS
 a session with both corners loaded and scan_en left free, on sign-off's
 extracted parasitics (``build/signoff/full/parasitics``).
 
+The trials ran in a work folder outside the checkout, written ``$TRIALS``
+below.
+
 Commands::
 
     # copies of base/6_final.odb, 6_final.sdc, 1_2_yosys.v and 5_route_drc.rpt in
-    # WORK_HOME=/var/cache/seabed_hz/eco_trials, FLOW_VARIANT=eco_trial and eco_trial2
-    make -f flow/Makefile eco_only WORK_HOME=/var/cache/seabed_hz/eco_trials \
+    # WORK_HOME=$TRIALS, FLOW_VARIANT=eco_trial and eco_trial2
+    make -f flow/Makefile eco_only WORK_HOME=$TRIALS \
         FLOW_VARIANT=eco_trial NUM_CORES=4 ECO_SPEF_DIR=build/signoff/full/parasitics
-    make -f flow/Makefile eco_selftest WORK_HOME=/var/cache/seabed_hz/eco_trials \
+    make -f flow/Makefile eco_selftest WORK_HOME=$TRIALS \
         FLOW_VARIANT=eco_trial NUM_CORES=2 ECO_SPEF_DIR=build/signoff/full/parasitics
     signoff run signoff/seabed_hz.toml --only grid,macros,power,ir -D variant=grid_trial \
-        -j 4 --out /var/cache/seabed_hz/eco_trials/signoff/grid_trial
+        -j 4 --out $TRIALS/signoff/grid_trial
 
 Slew and capacitance
 --------------------

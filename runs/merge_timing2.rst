@@ -166,8 +166,8 @@ redesigned RTL. The checks now hold the floorplan to the freeze outline
 and its utilization to 65%, the routed ceiling of 75% less the 10 points
 that taps, repair and the tree add. The cell check's ceiling is the
 specification's synthesis ceiling of 150,000 (1.5 times the limits' cells
-setting). Both changes are in commit cd9b7da and stand in the
-README.
+setting). Both changes are in commit cd9b7da and stand in
+`Run history <history.rst>`_, section "RTL freeze".
 
 Result
 ------

@@ -1,6 +1,15 @@
 Runs
 ====
 
+The runs of the flow and of sign-off are listed below with their main
+figures. Each has a record in this folder, and the path from the first RTL to
+release 1.0 is told in `Run history <history.rst>`_.
+
+Paths in the report excerpts and records are given relative to the
+repository root. A run made in another checkout has its build folder
+written as ``build/``, and the flow's install folder is written as
+``$FLOW_HOME``.
+
 ====================  ==========  ===========  ==========  ===========  ========  =====  ============
 run                   stage       WNS (SS)     TNS (SS)    hold         overflow  DRC    cell area
 ====================  ==========  ===========  ==========  ===========  ========  =====  ============

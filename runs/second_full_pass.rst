@@ -12,7 +12,7 @@ Commands::
     make -f flow/Makefile synth NUM_CORES=8
     make -f flow/Makefile cts NUM_CORES=8
     make -f flow/Makefile route NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=10   # global route only, see below
-    make -C /opt/orfs/flow ... NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=5 \
+    make -C $FLOW_HOME ... NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=5 \
         do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 Synthesis and floorplan

@@ -6,6 +6,7 @@
 set ::check_name check
 set ::check_rules 0
 set ::check_failures 0
+set ::check_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 
 proc check_begin {name} {
     set ::check_name $name
@@ -73,6 +74,21 @@ proc bar {name default} {
     return $value
 }
 
+# a path as the logs give it, from the repository root; build/ is a link out
+# of the checkout, so its target counts as build/
+proc from_root {path} {
+    set build [file dirname [file normalize [file join $::check_root build x]]]
+    foreach full [list [file join [pwd] $path] [file normalize $path]] {
+        if {[string first $::check_root/ $full] == 0} {
+            return [string range $full [string length $::check_root/] end]
+        }
+        if {[string first $build/ $full] == 0} {
+            return build/[string range $full [string length $build/] end]
+        }
+    }
+    return $path
+}
+
 # read a database; a missing file is an error
 proc read_check_db {path} {
     if {![file isfile $path]} {
@@ -83,7 +99,7 @@ proc read_check_db {path} {
     if {$block eq "NULL" || $block eq ""} {
         error "database $path holds no block"
     }
-    puts "$::check_name: database: [file normalize $path]"
+    puts "$::check_name: database: [from_root $path]"
     puts "$::check_name: database written: [clock format [file mtime $path] -format {%Y-%m-%d %H:%M:%S} -gmt 1] UTC"
     return $block
 }

@@ -41,8 +41,10 @@ done
 mkdir -p "$run"
 rm -f "$run/trace.txt" "$run/chains.vh" "$run/trace.json" "$run/sim.log" "$run/build.log"
 
-echo "scan flush: netlist $netlist"
-echo "scan flush: simulator $SIM; run folder $run"
+# paths in the log from the repository root
+root=$(cd "$here/../.." && pwd)
+echo "scan flush: netlist ${netlist#"$root/"}"
+echo "scan flush: simulator $SIM; run folder ${run#"$root/"}"
 
 # 1. trace: exit 2 means the netlist could not be read
 start=$(now)
