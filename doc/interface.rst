@@ -246,7 +246,8 @@ waits, and completes after the core reset ends.
      - ``CTRL``
      - RW
      - 0x0000_000F
-     - bits 2:0 compare function, bit 3 depth write enable
+     - bits 2:0 compare function, bit 3 depth write enable, bit 4
+       hierarchical-Z disable
    * - 0x004
      - ``CLEAR_DEPTH``
      - RW
@@ -285,8 +286,8 @@ waits, and completes after the core reset ends.
    * - 0x020
      - ``ID``
      - R
-     - 0x5EB0_0001
-     - constant
+     - 0x5EB0_0002
+     - constant (release 1.0 reads 0x5EB0_0001)
    * - 0x024
      - ``CONFIG``
      - R
@@ -296,6 +297,12 @@ waits, and completes after the core reset ends.
 Compare functions follow the usual order: 0 NEVER, 1 LESS, 2 EQUAL, 3 LEQUAL,
 4 GREATER, 5 NOTEQUAL, 6 GEQUAL, 7 ALWAYS. A sample passes when the function
 of (incoming depth, stored depth) is true.
+
+While ``CTRL`` bit 4 is set for a quad, the quad's verdict is full test,
+whatever its coverage, function or record. The quad is then merged like any
+other quad with that verdict, its pass mask is exact, and it changes records
+and sequence numbers as a quad that is not culled. Release 1.0 has no bit 4
+and reads it as 0.
 
 A write to ``CMD`` while a command is busy completes with ``apb_pslverr``
 high and starts nothing. ``CLEAR_DEPTH`` is the depth of every sample of a

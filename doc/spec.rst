@@ -113,6 +113,16 @@ covered sample is culled. On a record miss (invalid, or another tag) the
 verdict is full test, except NEVER and no coverage (cull) and ALWAYS
 (accept). A culled quad is not merged and its pass mask is 0.
 
+When ``CTRL`` bit 4 (hierarchical-Z disable) is set in the quad's snapshot,
+the verdict is full test for every quad, with or without coverage and for
+every function, on a hit or a miss. Such a quad may write when its depth
+write enable is set, and the rules below apply to it as to any quad that is
+not culled. The H1 stage gives the test its own copy of the function and
+the coverage, NOTEQUAL and all samples covered, which never culls, so the
+quad may write with no extra logic in the H2 summary loop. The verdict is
+then set to full test after the test, and the merge queue takes the quad's
+own function and coverage.
+
 Records
 -------
 

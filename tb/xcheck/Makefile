@@ -10,7 +10,11 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 HERE := $(ROOT)/tb/xcheck
-BUILD := $(ROOT)/build/xcheck
+# RTL folder under test, and the runs' folder (XCHECK_RTL, XCHECK_OUT)
+XCHECK_RTL ?= rtl
+XCHECK_OUT ?= build/xcheck
+RTL := $(abspath $(XCHECK_RTL))
+BUILD := $(abspath $(XCHECK_OUT))
 RUN := bash $(HERE)/run_xcheck.sh
 
 # Variants of the bench, each a vvp plusarg set:
@@ -34,8 +38,8 @@ xcheck: $(addprefix xcheck_,$(VARIANTS))
 	@echo "XCHECK TARGET PASS: $(VARIANTS)"
 
 $(addprefix xcheck_,$(VARIANTS)): xcheck_%:
-	@echo "xcheck $*: rtl/, plusargs '$(VARIANT_$*_ARGS)'"
-	@$(RUN) $(BUILD)/$* $(ROOT)/rtl $(VARIANT_$*_ARGS)
+	@echo "xcheck $*: $(XCHECK_RTL), plusargs '$(VARIANT_$*_ARGS)'"
+	@$(RUN) $(BUILD)/$* $(RTL) $(VARIANT_$*_ARGS)
 
 # Self-test cases. Each case removes one reset assignment of a control
 # register that drives an output, in a copy of one RTL file:
@@ -71,10 +75,10 @@ $(addprefix xcheck_selftest_,$(SELFTEST_CASES)): xcheck_selftest_%:
 	@echo "xcheck_selftest $*: damaged register $* in $(DAMAGE_$*_FILE), reset assignment removed"
 	@rm -rf $(BUILD)/bad/$*
 	@mkdir -p $(BUILD)/bad/$*/rtl
-	@cp $(ROOT)/rtl/*.v $(BUILD)/bad/$*/rtl/
+	@cp $(RTL)/*.v $(BUILD)/bad/$*/rtl/
 	@sed -i "$(DAMAGE_$*_SED)" $(BUILD)/bad/$*/rtl/$(DAMAGE_$*_FILE)
 	@# exactly one line removed, and it is the reset assignment
-	@diff $(ROOT)/rtl/$(DAMAGE_$*_FILE) $(BUILD)/bad/$*/rtl/$(DAMAGE_$*_FILE) > $(BUILD)/bad/$*/damage.diff; \
+	@diff $(RTL)/$(DAMAGE_$*_FILE) $(BUILD)/bad/$*/rtl/$(DAMAGE_$*_FILE) > $(BUILD)/bad/$*/damage.diff; \
 	removed=$$(grep -c '^< ' $(BUILD)/bad/$*/damage.diff); \
 	added=$$(grep -c '^> ' $(BUILD)/bad/$*/damage.diff); \
 	if [ "$$removed" -ne 1 ] || [ "$$added" -ne 0 ] || ! grep -qF "$(DAMAGE_$*_LINE)" $(BUILD)/bad/$*/damage.diff; then \

@@ -1,0 +1,266 @@
+source $::env(FLOW_TCL_DIR)/eco_load.tcl
+
+eco_figures before
+
+# odb keeps the brackets of a name escaped
+proc db_name {name} {
+    string map [list {[} {\[} {]} {\]}] $name
+}
+proc find_instance {name} {
+    set inst [[ord::get_db_block] findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name"
+    }
+    return $inst
+}
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet [db_name $name]]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    return $net
+}
+
+# pins and cells of every net, to find the nets the patch touches
+proc net_signature {net} {
+    lsort [lmap iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getOrigin] [$inst getOrient]
+    }]
+}
+set signatures {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set signatures [$net getName] [net_signature $net]
+    }
+}
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] 1
+}
+
+# fill, taken out until the new cells are placed
+set fills {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        lappend fills [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+            [$inst getOrient] [$inst getPlacementStatus]]
+    }
+}
+remove_fillers
+
+global_route -start_incremental
+
+# the patch (eco/patch.py)
+source $::env(ECO_PATCH)
+set db [ord::get_db]
+foreach row $eco_nets {
+    odb::dbNet_create $block [db_name [lindex $row 0]]
+}
+set added {}
+foreach row $eco_cells {
+    lassign $row name master
+    set cell [$db findMaster $master]
+    if {$cell eq "NULL"} {
+        error "eco: no master $master"
+    }
+    lappend added [odb::dbInst_create $block $cell [db_name $name]]
+}
+foreach row $eco_disconnect {
+    lassign $row name pin
+    [[find_instance $name] findITerm $pin] disconnect
+}
+foreach row $eco_connect {
+    lassign $row name pin net
+    set iterm [[find_instance $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $pin on $name"
+    }
+    $iterm connect [find_net $net]
+}
+
+# dead gates of the old cones, and the nets that they leave empty
+set emptied {}
+foreach row $eco_dead {
+    set inst [find_instance [lindex $row 0]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend emptied [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+set removed_nets 0
+foreach net [lsort -unique $emptied] {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        incr removed_nets
+    }
+}
+puts "eco: [llength $added] cells added, [llength $eco_dead] dead cells and $removed_nets nets removed"
+global_connect
+
+# placement of the new cells
+# with the fill out, legalization sees every free site. Fill goes back
+# afterwards, with its name and place, wherever no new cell landed, and the
+# gaps left get new fill. A new register goes beside its
+# anchor, on the anchor's clock leaf. Each other cell goes to the mean place
+# of the placed cells on its nets, in passes that place a cell once a
+# neighbour is placed. Legalization moves new cells only.
+foreach row $eco_anchors {
+    lassign $row name anchor
+    set inst [find_instance $name]
+    lassign [[find_instance $anchor] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+set unplaced {}
+foreach inst $added {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+        lappend unplaced $inst
+    }
+}
+for {set pass 0} {$pass < 10 && [llength $unplaced]} {incr pass} {
+    set waiting {}
+    foreach inst $unplaced {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+                lassign [$neighbour getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {![llength $xs]} {
+            lappend waiting $inst
+            continue
+        }
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    set unplaced $waiting
+}
+if {[llength $unplaced]} {
+    error "eco: [llength $unplaced] new cells without a placed neighbour"
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# fill back
+set taken {}
+foreach inst $added {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set fill_removed {}
+foreach fill $fills {
+    lassign $fill name master x y orient status
+    set cell [$db findMaster $master]
+    set overlap 0
+    if {[dict exists $taken $y]} {
+        set right [expr {$x + [$cell getWidth]}]
+        foreach span [dict get $taken $y] {
+            if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+                set overlap 1
+                break
+            }
+        }
+    }
+    if {$overlap} {
+        lappend fill_removed $name
+        continue
+    }
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+}
+puts "eco: [llength $fill_removed] of [llength $fills] fill cells removed under the new cells"
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+check_placement
+global_connect
+
+set report [open $::env(REPORTS_DIR)/${stem}_cells.txt w]
+foreach inst $added {
+    lassign [$inst getLocation] x y
+    puts $report [format "added %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [$block dbuToMicrons $x] [$block dbuToMicrons $y]]
+}
+foreach row $eco_dead {
+    puts $report "removed [lindex $row 0]"
+}
+foreach name $fill_removed {
+    puts $report "fill_removed $name"
+}
+close $report
+
+# timing before routing; the new and changed nets have no parasitics yet
+eco_figures "after placement"
+
+# reroute every net whose pins, cells or cell places changed
+set reroute {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+        lappend reroute $net
+    }
+}
+set reroute_file [open $::env(REPORTS_DIR)/${stem}_nets.txt w]
+foreach net $reroute {
+    puts $reroute_file [$net getName]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+close $reroute_file
+puts "eco: [llength $reroute] nets to reroute"
+global_route -end_incremental
+
+# detailed routing, again where a pin lost its access points (DRT-1231)
+# the loop of flow/eco.tcl, which stays as release 1.0 was built with it
+set route_log $::env(LOG_DIR)/${stem}_detailed_route.log
+for {set round 1} {1} {incr round} {
+    set failed [catch {
+        tee -file $route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
+    } message]
+    if {!$failed} break
+    set log [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$round == 3 || ![llength $pins]} {
+        error "eco: detailed_route: $message"
+    }
+    foreach {- pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+            odb::dbWire_destroy [[$iterm getNet] getWire]
+        }
+    }
+}
+
+eco_write $stem
+
+# timing of the result on its own extraction
+eco_extract $::env(RESULTS_DIR)/$stem.spef
+eco_read_spef slow $::env(RESULTS_DIR)/$stem.spef
+eco_read_spef fast $::env(RESULTS_DIR)/$stem.spef
+eco_figures after
