@@ -341,7 +341,8 @@ Reset of one clock domain
   after a core reset and before any quad traffic; until then the ``clk``
   copies hold their reset values (``COMP_BASE`` and ``EXP_BASE`` 0).
 - ``apb_presetn`` alone: the APB registers return to their reset values and
-  an access in flight is abandoned. The ``clk`` side finishes any handshake
+  an access in flight is abandoned. The ``clk`` copies keep their values
+  until the next access reloads them. The ``clk`` side finishes any handshake
   that it has started. A command already running completes.
 - Minimum length: ``rst_n`` 4 ``clk`` cycles; ``apb_presetn`` 4 ``pclk``
   cycles. A reset of both domains must overlap by at least 4 ``pclk``
