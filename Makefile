@@ -104,8 +104,18 @@ eco_signoff: eco
 	signoff run $(ECO_CONFIG) --out $(OUT)/eco
 
 # handoff
-# views of the final database into build/handoff, the pin order page and its
-# checks, and the summary loop report (flow/Makefile)
-.PHONY: handoff pin_order pin_order_check pin_order_selftest summary_loop summary_loop_selftest
-handoff pin_order pin_order_check pin_order_selftest summary_loop summary_loop_selftest:
+# views of the latest release into build/handoff: release 1.1's database
+# with the parasitics of its sign-off run once it exists, else release
+# 1.0's (make handoff_1.0 keeps release 1.0's views in build/handoff_1.0).
+# The pin order page and its checks, and the summary loop report
+# (flow/Makefile).
+HANDOFF_RELEASE = $(if $(wildcard $(RESULTS)/9_hz_disable.odb),1.1,1.0)
+HANDOFF_1.1 = HANDOFF_DB=$(CURDIR)/$(RESULTS)/9_hz_disable.odb HANDOFF_SIGNOFF=$(CURDIR)/$(OUT)/eco
+HANDOFF_1.0 = HANDOFF_DB=$(CURDIR)/$(RESULTS)/8_eco.odb HANDOFF_SIGNOFF=$(CURDIR)/$(OUT)/full
+.PHONY: handoff handoff_1.0 pin_order pin_order_check pin_order_selftest summary_loop summary_loop_selftest
+handoff:
+	$(FLOW) handoff $(HANDOFF_$(HANDOFF_RELEASE))
+handoff_1.0:
+	$(FLOW) handoff $(HANDOFF_1.0) HANDOFF_DIR=$(CURDIR)/build/handoff_1.0
+pin_order pin_order_check pin_order_selftest summary_loop summary_loop_selftest:
 	$(FLOW) $@

@@ -2,7 +2,7 @@ source $::env(FLOW_TCL_DIR)/eco_load.tcl
 
 eco_figures before
 
-# odb keeps the brackets of a name escaped
+# odb keeps the brackets of a name escaped, but those of a port's net plain
 proc db_name {name} {
     string map [list {[} {\[} {]} {\]}] $name
 }
@@ -14,7 +14,11 @@ proc find_instance {name} {
     return $inst
 }
 proc find_net {name} {
-    set net [[ord::get_db_block] findNet [db_name $name]]
+    set block [ord::get_db_block]
+    set net [$block findNet [db_name $name]]
+    if {$net eq "NULL"} {
+        set net [$block findNet $name]
+    }
     if {$net eq "NULL"} {
         error "eco: no net $name"
     }
@@ -82,8 +86,11 @@ foreach row $eco_connect {
 
 # dead gates of the old cones, and the nets that they leave empty
 set emptied {}
+set freed {}
 foreach row $eco_dead {
     set inst [find_instance [lindex $row 0]]
+    set box [$inst getBBox]
+    dict lappend freed [$box yMin] [list [$box xMin] [$box xMax]]
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
             lappend emptied [$iterm getNet]
@@ -186,6 +193,7 @@ foreach fill $fills {
     }
     if {$overlap} {
         lappend fill_removed $name
+        dict lappend freed $y [list $x [expr {$x + [$cell getWidth]}]]
         continue
     }
     set inst [odb::dbInst_create $block $cell $name]
@@ -194,7 +202,75 @@ foreach fill $fills {
     $inst setPlacementStatus $status
 }
 puts "eco: [llength $fill_removed] of [llength $fills] fill cells removed under the new cells"
-filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+
+# new fill in what the removed cells leave free
+# filler_placement would fill the whole die again, since it takes no fill
+# cell for an obstacle. The gaps lie within the spans of the removed fill
+# and dead gates, less the new cells, and are filled widest cell first.
+set fill_masters {}
+foreach name $::env(FILL_CELLS) {
+    set cell [$db findMaster $name]
+    if {$cell ne "NULL"} {
+        lappend fill_masters [list [$cell getWidth] $cell]
+    }
+}
+set fill_masters [lsort -integer -decreasing -index 0 $fill_masters]
+set row_orient {}
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set fill_added 0
+dict for {y spans} $freed {
+    set spans [lsort -integer -index 0 $spans]
+    set merged {}
+    foreach span $spans {
+        lassign $span x0 x1
+        if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+        } else {
+            lappend merged $span
+        }
+    }
+    set occupied [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
+    foreach span $merged {
+        lassign $span x0 x1
+        set gaps {}
+        set cursor $x0
+        foreach cell_span $occupied {
+            lassign $cell_span c0 c1
+            if {$c1 <= $cursor || $c0 >= $x1} continue
+            if {$c0 > $cursor} {
+                lappend gaps [list $cursor $c0]
+            }
+            set cursor [expr {max($cursor, $c1)}]
+        }
+        if {$cursor < $x1} {
+            lappend gaps [list $cursor $x1]
+        }
+        foreach gap $gaps {
+            lassign $gap left right
+            while {$left < $right} {
+                set placed 0
+                foreach master $fill_masters {
+                    lassign $master width cell
+                    if {$left + $width > $right} continue
+                    set inst [odb::dbInst_create $block $cell ECO_FILL_$fill_added]
+                    $inst setOrient [dict get $row_orient $y]
+                    $inst setLocation $left $y
+                    $inst setPlacementStatus PLACED
+                    incr fill_added
+                    incr left $width
+                    set placed 1
+                    break
+                }
+                if {!$placed} {
+                    error "eco: a gap of [expr {$right - $left}] dbu at $left $y takes no fill cell"
+                }
+            }
+        }
+    }
+}
+puts "eco: $fill_added fill cells added"
 check_placement
 global_connect
 
