@@ -111,10 +111,11 @@ global_connect
 # placement of the new cells
 # with the fill out, legalization sees every free site. Fill goes back
 # afterwards, with its name and place, wherever no new cell landed, and the
-# gaps left get new fill. A new register goes beside its
-# anchor, on the anchor's clock leaf. Each other cell goes to the mean place
-# of the placed cells on its nets, in passes that place a cell once a
-# neighbour is placed. Legalization moves new cells only.
+# gaps left get new fill. A new register goes beside its anchor, on the
+# anchor's clock leaf, and a verdict gate beside the old driver of its net.
+# Each other cell goes to the mean place of the placed cells on its nets, in
+# passes that place a cell once a neighbour is placed. Legalization moves
+# new cells only.
 foreach row $eco_anchors {
     lassign $row name anchor
     set inst [find_instance $name]
@@ -158,6 +159,44 @@ for {set pass 0} {$pass < 10 && [llength $unplaced]} {incr pass} {
 if {[llength $unplaced]} {
     error "eco: [llength $unplaced] new cells without a placed neighbour"
 }
+
+# electrical repair of the new nets
+# the synthesis sized the copied cones without wires: on the first run an
+# INVx1 drove in_hz_disable from hz_in to hz_sum, about 100 um, and 9 pins
+# saw 443 to 453 ps of slew against 320. Every start cell and net is held
+# as it is, so only new cells are sized and only new nets buffered, with
+# the new nets estimated from placement.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && [dict exists $signatures [$net getName]]
+        && [dict get $signatures [$net getName]] eq [net_signature $net]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+        lappend added $inst
+    }
+}
+puts "eco: [llength $added] cells new after the repair of the new nets"
 
 set locked {}
 foreach inst [$block getInsts] {

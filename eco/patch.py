@@ -318,6 +318,7 @@ class Patch:
         self.masters = collections.Counter()
         self.register_map = {}   # resynthesized register -> released one
         self.unmatched = set()
+        self.near = []           # (new cell, cell whose place it takes first)
 
     def fresh(self, module):
         self.count += 1
@@ -342,8 +343,16 @@ class Patch:
         driver = self.new.driver.get(net)
         if driver is None:
             if net in self.new.ports and net in self.released.ports:
-                self.boundaries[net] = (net, "port")
-                return net
+                # past the port's input and hold buffers, as the start's own
+                # logic reads it
+                released_net = net
+                while True:
+                    loads = self.released.loads.get(released_net, [])
+                    if len(loads) != 1 or not self.released.cells.get(loads[0][0], ("",))[0].startswith("BUF"):
+                        break
+                    released_net = self.released.cells[loads[0][0]][1]["Y"]
+                self.boundaries[net] = (released_net, "port")
+                return released_net
             raise PatchError("resynthesized net %s has no driver" % net)
         instance, pin = driver
         cell = self.new.cells[instance][0]
@@ -362,8 +371,16 @@ class Patch:
             return released_net
         # a named net of an unchanged unit, or a unit's port
         if not re.search(r"(^|/)_\d+_$", net) and net in self.released.driver:
-            self.boundaries[net] = (net, "named")
-            return net
+            # an output port's net: ahead of its output buffers
+            released_net = net
+            while released_net in self.released.ports:
+                instance, pin = self.released.driver[released_net]
+                cell, pins = self.released.cells[instance]
+                if not cell.startswith("BUF"):
+                    break
+                released_net = pins["A"]
+            self.boundaries[net] = (released_net, "named")
+            return released_net
         return None
 
     def copy(self, net):
@@ -522,6 +539,7 @@ def main():
         patch.connect.append((driver, pin, raw))
         gate = patch.fresh(module)
         patch.add_cell(gate, master)
+        patch.near.append((gate, driver))
         patch.connect.append((gate, "A", raw))
         patch.connect.append((gate, "Y", net))
         if action == "clear":
@@ -606,7 +624,7 @@ def main():
         out.write("set eco_disconnect {\n%s\n}\n" % tcl_list(patch.disconnect))
         out.write("set eco_connect {\n%s\n}\n" % tcl_list(patch.connect))
         out.write("set eco_dead {\n%s\n}\n" % tcl_list([[n] for n in dead]))
-        out.write("set eco_anchors {\n%s\n}\n" % tcl_list(anchor_rows))
+        out.write("set eco_anchors {\n%s\n}\n" % tcl_list(anchor_rows + patch.near))
     with open(report_path, "w") as out:
         out.write("\n".join(report) + "\n")
     print("\n".join(report[:40]))

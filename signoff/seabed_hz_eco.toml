@@ -62,8 +62,20 @@ reason = "status and error captured by the clk side before it raises the acknowl
 [frozen]
 start = "build/flow/results/asap7/seabed_hz/$variant/$start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fill and decap cells under the new cells are removed; the patch's eleven new registers join existing clock leaves beside the registers they follow in the scan chains"
+# the dead gates of the old read-data cones (placement), and the new
+# registers on existing clock leaves (clock_tree), as eco/patch.py lists them
+except = ["u_apb._3023_", "u_apb._3024_", "u_apb._3025_", "u_apb._3026_", "u_apb._3051_",
+    "u_apb._3052_", "u_apb._3053_", "u_apb._3054_", "u_apb._3055_", "u_apb._3056_", "u_apb._3057_",
+    "u_apb._3058_", "u_apb._3059_", "u_apb._3060_", "u_apb._3061_", "u_apb._3062_", "u_apb._3063_",
+    "u_apb._3064_", "u_apb._3065_", "u_apb._3066_", "u_apb._3067_", "u_apb._3068_", "u_apb._3069_",
+    "u_apb._3070_", "u_apb._3071_", "u_apb._3072_", "u_apb._3073_", "u_apb._3074_",
+    "u_apb.cfg_hz_disable$_SDFFE_PP0P_", "u_apb.reg_hz_disable$_SDFFE_PN0P_",
+    "u_in.in_hz_disable$_DFFE_PP_", "u_sum.h2_hz_disable$_DFFE_PP_",
+    "u_sum.h2_test_cov[0]$_SDFFCE_PP1P_", "u_sum.h2_test_cov[1]$_SDFFCE_PP1P_",
+    "u_sum.h2_test_cov[2]$_SDFFCE_PP1P_", "u_sum.h2_test_cov[3]$_SDFFCE_PP1P_",
+    "u_sum.h2_test_func[0]$_SDFFCE_PP1P_", "u_sum.h2_test_func[1]$_SDFFCE_PP0P_",
+    "u_sum.h2_test_func[2]$_SDFFCE_PP1P_"]
+reason = "the patch sweeps the 28 gates that only the old read-data cones of apb_prdata[0], [1] and [4] used; its 11 new registers join the clock leaves of the registers they follow in the scan chains"
 
 # the ECO's own targets, from the estimate made on release 1.0's netlist
 # before the edit (runs/eco_hz_disable.rst): 128 cells and 128 nets from the
