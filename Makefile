@@ -92,6 +92,7 @@ release_scripts:
 		HANDOFF_SIGNOFF=$(CURDIR)/$(RELEASE_SIGNOFF) SUMMARY_DIR=$(RELEASE_OUT)/summary_loop \
 		RTL_DIR=$(CURDIR)/$(RELEASE_RTL) SUMMARY_NOTE="release $(RELEASE)"
 	$(MAKE) --no-print-directory -f flow/checks/Makefile all selftest summary \
+		FLOORPLAN_DB=$(CURDIR)/$(dir $(RELEASE_DB))2_floorplan.odb \
 		ROUTED_DB=$(CURDIR)/$(RELEASE_DB) CLOCK_DB=$(CURDIR)/$(RELEASE_DB) LAYOUT_DB=$(CURDIR)/$(RELEASE_DB) \
 		CLOCK_SPEF=$(CURDIR)/$(RELEASE_SPEF) CHECKS_OUT=$(RELEASE_OUT)/own_checks
 

@@ -78,3 +78,182 @@ had 251 to 279 ps of setup slack through ``h2_func`` and ``h2_cov``, and the
 APB paths several nanoseconds. The goals of ``signoff/seabed_hz_eco.toml``
 bound these figures with room for the fill: cells added at most 450, cells
 removed at most 550, none moved or resized, nets rerouted at most 300.
+
+The ECO stage
+-------------
+
+``make -f eco/Makefile eco`` copies and patches the sources, synthesizes
+the patched RTL, writes the edits (``eco/patch.py``) and runs
+``eco/hz_disable.tcl`` on the start database with sign-off's parasitics of
+it. The stage adds the new cells and nets, sweeps the dead gates, places
+each new register beside the register it follows in its scan chain (on
+that register's clock leaf) and every other new cell at the mean place of
+its nets' cells, repairs slew and capacitance on the new nets with every
+start cell and net held, and legalizes with every start cell locked. Fill
+is taken out first and put back, with its own names and places, wherever
+no new cell landed; the gaps get new fill. Every net whose pins changed is
+routed again, and detailed routing runs once more on DRT-1231 as in the
+release 1.0 round.
+
+Runs on ``8_eco`` of run ``rev12``
+----------------------------------
+
+``filler_placement`` after the legalization took no fill cell for an
+obstacle and filled the whole die again (DPL-0033, 129,898 overlaps). The
+stage now fills the gaps itself.
+
+The second try ran beside a clean rebuild of release 1.0 at 4 threads.
+The router's pin access took 20 minutes and its first iteration 45, at up
+to 39.4 GB, while the rebuild's router was held stopped. The second
+iteration went at 10% in 5 minutes, so both were stopped and the ECO ran
+alone at 10 threads: pin access in 10 minutes, the first iteration in 17,
+and no violations after 38 minutes of routing (peak 42.8 GB). The clean
+rebuild of release 1.0 was not run again in this session.
+
+Sign-off's whole run on that database (commit ed2e99b) passed
+equivalence against the patched RTL's synthesis, the bench, coverage,
+gate-level simulation (24 of 24), every slack item, LVS, DRC, power and IR
+drop. It was stopped before the rtl, mutant, clock and goal checks
+reported, to free memory for the next ECO run. Two checks failed:
+
+- ``electrical``: 9 pins over the 320 ps slew limit, up to 452.6 ps, all on
+  ``in_hz_disable``. The synthesis had given it an INVx1, which drove
+  about 100 um from ``hz_in`` to the test registers of ``hz_sum``.
+- ``electrical``: ``port_buffers`` found 13 APB ports that met logic with
+  no buffer between. The copied cones read the port nets themselves, where
+  release 1.0's logic reads them behind their input and hold buffers (and
+  ``apb_prdata`` ahead of its output buffers).
+- ``frozen``: the 28 swept gates and the 11 new registers, which the
+  configuration did not list yet; fill is no change to the check.
+
+The flow's own extraction also read ``enq_verdict[0]`` at +0.8 ps (57.8 ps
+before the edit): its gate had been placed at the mean of its nets' cells,
+away from the old driver. The next run (commit 1cbbefd) reads port signals
+as the start's logic does, repairs the new nets (one inverter sized, two
+buffers), starts each verdict gate beside the old driver and lists the
+swept gates and new registers under ``except``.
+
+The release 1.1 database
+------------------------
+
+The next run, of commit 1cbbefd, repaired one new net (``in_hz_disable``:
+its inverter sized to INVx2 and two BUFx6f added) and routed 241 nets with
+no violations in 39 minutes at 10 threads (peak 41.4 GB). With sign-off's
+extraction the new logic's endpoints read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup at SS
+     - hold (worst corner)
+   * - ``enq_verdict[0]`` and ``[1]`` after the verdict gates
+     - +45.8 ps, +67.7 ps (57.8 ps and 83.0 ps before the edit)
+     - +78.4 ps, +84.8 ps
+   * - D of ``h2_test_func``, ``h2_test_cov``, ``h2_hz_disable``
+     - +357.2 ps or more
+     - +27.2 ps or more
+   * - D of ``in_hz_disable``, ``cfg_hz_disable``, ``reg_hz_disable``
+     - +328.0 ps or more
+     - +27.8 ps or more
+   * - SI of the 11 new registers (scan links)
+     - +695.2 ps or more
+     - +15.8 ps or more
+
+The summary loop keeps a positive slack at SS: 199 endpoints, worst
++44.7 ps at ``u_sum/open_rec[47]`` (release 1.0: +47.4 ps), written by
+``make release_scripts`` (``runs/eco_hz_disable/summary_loop.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate (goal)
+     - result
+   * - cells added
+     - 128 and fill (at most 450)
+     - 130
+   * - cells removed
+     - 28 and fill (at most 550)
+     - 28
+   * - cells moved, resized
+     - 0 (at most 0)
+     - 0, 0
+   * - nets rerouted
+     - about 240 (at most 300)
+     - 318: missed (see below)
+   * - fill
+     - not estimated
+     - 163 of 130,061 fill cells taken out, 226 put in
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``8_eco``)
+     - release 1.1 (``9_hz_disable``)
+   * - setup, SS
+     - +0.6 ps
+     - +0.6 ps (+0.559 against +0.595)
+   * - hold, FF
+     - +3.4 ps
+     - +3.4 ps (+3.426, unchanged)
+   * - summary loop, worst at SS
+     - +47.4 ps
+     - +44.7 ps
+   * - scan chains
+     - 16, at most 861 flops
+     - 16, at most 865 flops
+   * - scan flush and its self-test
+     - pass
+     - pass
+   * - X-check and its self-test
+     - pass
+     - pass
+   * - own checks and their self-tests
+     - pass
+     - pass
+   * - power at TT on the workload
+     - 59.73 mW
+     - 59.74 mW
+
+Sign-off
+--------
+
+Sign-off's whole run with ``--record`` on ``9_hz_disable`` (tree of commit
+1cbbefd, ``runs/eco_hz_disable/signoff.txt``) passes 28 checks and fails
+one goal::
+
+    FAIL  goals        14 of 15 items passed, 0 s
+            fail nets_rerouted: 318 (at most 300)
+    SIGNOFF FAIL seabed_hz_eco (not signed off): 28 passed; failed: goals
+
+Every other check passes: equivalence with the patched RTL's synthesis,
+the rtl check against the patched RTL (one of 41,513 points on random
+cycles), the bench (16 of 16), coverage, mutants, gate-level simulation of
+the patched bench on the ECO netlist (24 of 24), ``frozen`` (no change to
+ports, pins, pin order, outline, placement or clock tree beyond the 39
+listed cells), setup and hold in both modes at SS, TT and FF, slew and
+capacitance, clocks, routing, DRC, LVS, power and IR drop (VDD 1.54%, VSS
+1.56%). The ECO's router changed the wires of 77 nets beyond the 241 it was
+given, so the goal on rerouted nets is missed. The miss now stands in
+``signoff/pending``. A run with that row would end SIGNOFF OPEN rather than
+FAIL (such a run was not made), and release 1.1 is not signed off. The release run (``--release``) was not run,
+since an open item fails it.
+
+What was not run or stays open:
+
+- The clean rebuild of release 1.0 by ``make signoff`` was stopped while
+  its detailed route was held for the ECO's, and was not run again; every
+  release 1.1 figure here rests on run ``rev12``'s stage-by-stage
+  ``8_eco``, not on a ``make signoff`` from a clean checkout.
+- ``make release_scripts`` ran for both releases
+  (``runs/eco_hz_disable/release_scripts.txt``), but its floorplan
+  utilization read the base variant's older ``2_floorplan.odb``
+  (53.28%). The target now names the release's own floorplan, which was
+  not run.
+- The hand-off views of release 1.1 were built after this record was
+  written (``make handoff``), and the integration notes name them.
+- The goal on rerouted nets would need the untouched wires held during the
+  ECO's routing (made special nets, as the flow's notes describe), which
+  was not tried.

@@ -57,6 +57,10 @@ rev12                 sign-off    -3.5 ps      -3.5 ps     +3.4 ps FF   0       
                       7_eco
 rev12                 sign-off    +0.6 ps      0           +3.4 ps FF   0         0      13,685 um2
                       8_eco
+rev12                 ECO         +0.6 ps      0           +3.4 ps FF   n/a       0      n/a
+                      1.1
+rev12                 sign-off    +0.6 ps      0           +3.4 ps FF   0         0      13,697 um2
+                      1.1
 ====================  ==========  ===========  ==========  ===========  ========  =====  ============
 
 Runs after placement_first_rtl:
@@ -156,3 +160,11 @@ Runs after placement_first_rtl:
   (``runs/rev12_8/signoff.txt``, ``runs/eco_rev11.rst``); the release run
   on the same database also gives SIGNOFF PASS
   (``runs/rev12_8/release.txt``).
+- rev12, ECO and sign-off 1.1 (9_hz_disable): release 1.1's functional ECO on 8_eco
+  (``eco/hz_disable.tcl``, commit 1cbbefd); ECO: the flow's own extraction
+  after the reroute, the DRC column the router's count; sign-off: the whole
+  run of ``signoff/seabed_hz_eco.toml`` with ``--record``, 28 checks pass
+  and the goal on rerouted nets fails, 318 against 300
+  (``runs/eco_hz_disable.rst``, ``runs/eco_hz_disable/signoff.txt``). A
+  first ECO database of commit ed2e99b failed slew and port buffers and was
+  replaced.

@@ -41,6 +41,7 @@ path to them, attempt by attempt, is told in the
 | size (corrected plan: the revised RTL at N = 4) | 93,662 cells after synthesis (sign-off), 93,753 after placement repair, 97,686 after the tree and 98,064 after the ECO round, 13,097 scan flops in 16 chains of at most 861 | runs `rev9` and `rev12` |
 | SLVT at most 32% of cells | 22.2% after the ECO round's flavour swaps; 21.0% after placement repair, 20.4% after the tree (run `rev9`) | run `rev12` 8_eco (`runs/rev12_8/own_checks.txt`) |
 | static IR drop within 3% | VDD 1.54%, VSS 1.56% (sign-off passes) | run `rev12` 8_eco (`runs/rev12_8/signoff.txt`) |
+| release 1.1 (hierarchical-Z disable as an ECO on 8_eco): sign-off of the ECO configuration | 28 checks pass, setup +0.6 ps at SS, hold +3.4 ps at FF, summary loop +44.7 ps, 130 cells added, 28 removed, none moved or resized; goal missed: 318 nets rerouted against 300 | run `rev12` 9_hz_disable, ECO of commit 1cbbefd (`runs/eco_hz_disable/signoff.txt`, `runs/eco_hz_disable.rst`) |
 
 The SRAM timing in every figure rests on the SRAMs' typical-only view with a
 10% derate, so SRAM paths are estimates.
@@ -54,8 +55,18 @@ not by one `make signoff` from a clean checkout.
 
 ### Release 1.1
 
-Release 1.1, the hierarchical-Z disable delivered as an ECO on release
-1.0's database, is in progress.
+Release 1.1 adds the hierarchical-Z disable (`CTRL` bit 4; `ID` reads
+0x5EB0_0002) as a functional ECO on release 1.0's database. The RTL, model
+and bench changes are patches in `eco/`, applied to a copy in
+`build/eco/src`; `eco/hz_disable.tcl` edits `8_eco` into `9_hz_disable`,
+and `signoff/seabed_hz_eco.toml` signs it off with the same locked limits,
+a `[frozen]` table and the ECO's own goals. Release 1.1 is not signed
+off. Sign-off's whole run with `--record` on the ECO of run `rev12`'s
+`8_eco` (tree of commit 1cbbefd) passes 28 checks, among them equivalence,
+the rtl check, gate-level simulation of the patched bench, `frozen` and
+timing at every corner, and misses one of the ECO's goals: 318 nets
+rerouted against 300 (`runs/eco_hz_disable/signoff.txt`, pending in
+`signoff/pending`). The record is in `runs/eco_hz_disable.rst`.
 
 ### Closed
 
@@ -75,12 +86,23 @@ Release 1.1, the hierarchical-Z disable delivered as an ECO on release
 - Hand-off views of `8_eco` (`make handoff`) and the summary-loop report
   (`runs/summary_loop.txt`).
 - `make lint` passes with the waivers of `flow/lint.vlt` and runs in CI.
+- Release 1.1 (the hierarchical-Z disable): specification and interface,
+  bench cases written from them (they fail on the 1.0 RTL), the patched
+  copy's bench, coverage and mutants, and the ECO on `8_eco` with
+  equivalence, rtl, gate-level simulation, `frozen`, timing, DRC and LVS
+  passing (`runs/eco_hz_disable.rst`).
+- Scan flush, X-check, summary-loop report, own checks and every self-test
+  pass on both releases (`runs/eco_hz_disable/release_scripts.txt`).
 
 ### Open
 
 - Stage budget: worst stage 668.8 ps in unit synthesis against 520 ps
   (commit fb1d7bd), though the placed design meets -45 ps.
-- `make signoff` has not been run from a clean checkout.
+- `make signoff` has not been run from a clean checkout; it now rebuilds
+  release 1.0, runs the ECO of release 1.1 and both sign-offs and the
+  scripts of each release.
+- Release 1.1 misses the ECO goal on rerouted nets (318 against 300), so
+  it is not signed off and its release run was not made.
 - Setup +0.6 ps at SS and hold +3.4 ps at FF are thin, and hold is below
   the 4 to 6 ps taken at the level above. SRAM paths rest on the
   typical-only view.
@@ -126,8 +148,10 @@ Other targets:
 | `make early` | sign-off early check on the placed database |
 | `make xcheck`, `make xcheck_selftest` | four-state simulation of the RTL after reset (Icarus), and its self-test |
 | `make scan_flush`, `make scan_flush_selftest` | scan chain-flush test on the final netlist (`NETLIST=` for another), and its self-test |
-| `make signoff` | the flow to the final database, the ECO round on it (`flow/eco.tcl`, into 7_eco), the skew stage (`flow/eco_skew.tcl`, into 8_eco), then the whole sign-off on 8_eco and the own checks |
-| `make handoff` | the hand-off views of the final database into `build/handoff` (`HANDOFF_SIGNOFF=` names the sign-off run whose parasitics it copies) |
+| `make signoff` | release 1.0: the flow to the final database, the ECO round on it (`flow/eco.tcl`, into 7_eco), the skew stage (`flow/eco_skew.tcl`, into 8_eco) and the whole sign-off on 8_eco; release 1.1: the ECO (`eco/Makefile`, into 9_hz_disable) and its sign-off (`signoff/seabed_hz_eco.toml`); each release then gets `make release_scripts` |
+| `make eco`, `make eco_signoff` | release 1.1 alone on release 1.0's database: patched copy, its synthesis, the ECO, and its sign-off |
+| `make release_scripts` | scan flush, X-check, summary-loop report and own checks of one release, each with its self-test (`RELEASE=`, `RELEASE_DB=`, `RELEASE_SIGNOFF=`, `RELEASE_RTL=`) |
+| `make handoff`, `make handoff_1.0` | the hand-off views of the latest release into `build/handoff`, or of release 1.0 into `build/handoff_1.0` |
 | `make summary_loop`, `make summary_loop_selftest` | the summary-loop endpoint report of the final database, and its self-test |
 | `make pin_order`, `make pin_order_check` | the pin order page from the floorplan script's lists, and the check that the committed page is current |
 
@@ -137,10 +161,11 @@ Other targets:
 
 | folder | holds |
 |---|---|
-| `rtl/` | the RTL, one module per file |
+| `rtl/` | the RTL of release 1.0, one module per file |
+| `eco/` | release 1.1: the RTL and bench patches, the ECO scripts and the ECO's design file |
 | `tb/` | the testbench, the reference model and the SRAM models with plain writes |
 | `constraints/` | the SDC for modes `func` and `shift` |
 | `flow/` | the flow: make, settings, the Tcl library and the lint waivers |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0 and of the release 1.1 ECO, the locked limits and the pending list |
 | `doc/` | specification, interface, review table |
 | `runs/` | the runs table, run records and the run history |
