@@ -252,8 +252,10 @@ What was not run or stays open:
   utilization read the base variant's older ``2_floorplan.odb``
   (53.28%). The target now names the release's own floorplan, which was
   not run.
-- The hand-off views of release 1.1 were built after this record was
-  written (``make handoff``), and the integration notes name them.
+- The hand-off views of release 1.1 were built by ``make handoff`` from
+  ``9_hz_disable`` with the parasitics of the record run
+  (``runs/eco_hz_disable/handoff_manifest.txt``); they were not read back
+  at a level above.
 - The goal on rerouted nets would need the untouched wires held during the
   ECO's routing (made special nets, as the flow's notes describe), which
   was not tried.

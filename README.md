@@ -93,6 +93,8 @@ rerouted against 300 (`runs/eco_hz_disable/signoff.txt`, pending in
   passing (`runs/eco_hz_disable.rst`).
 - Scan flush, X-check, summary-loop report, own checks and every self-test
   pass on both releases (`runs/eco_hz_disable/release_scripts.txt`).
+- Hand-off views of release 1.1 from `9_hz_disable` (`make handoff`,
+  `runs/eco_hz_disable/handoff_manifest.txt`).
 
 ### Open
 
