@@ -64,11 +64,12 @@ patch: synth
 		$(ECO_BUILD)/patch.tcl $(ECO_BUILD)/patch.txt
 
 $(STAMPS)/$(ECO_OUT).sha: FORCE
-	@$(STAMP) $@ $(PROJECT_DIR)/eco/hz_disable.tcl $(PROJECT_DIR)/flow/eco_load.tcl $(ECO_BUILD)/patch.tcl
+	@$(STAMP) $@ $(PROJECT_DIR)/eco/hz_disable.tcl $(PROJECT_DIR)/eco/route_held.tcl \
+		$(PROJECT_DIR)/flow/eco_load.tcl $(ECO_BUILD)/patch.tcl
 
 $(RESULTS)/$(ECO_OUT).odb: $(RESULTS)/$(ECO_IN).odb $(STAMPS)/$(ECO_OUT).sha
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/hz_disable.tcl ECO_IN=$(ECO_IN) ECO_OUT=$(ECO_OUT) \
-		ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PATCH=$(ECO_BUILD)/patch.tcl \
+		ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PATCH=$(ECO_BUILD)/patch.tcl ECO_DIR=$(PROJECT_DIR)/eco \
 		RUN_LOG_NAME_STEM=eco_$(ECO_OUT)
 	$(FLOW) eco_gds FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=$(WORK_HOME) ECO_OUT=$(ECO_OUT)
 

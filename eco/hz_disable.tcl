@@ -350,27 +350,63 @@ close $reroute_file
 puts "eco: [llength $reroute] nets to reroute"
 global_route -end_incremental
 
-# detailed routing, again where a pin lost its access points (DRT-1231)
-# the loop of flow/eco.tcl, which stays as release 1.0 was built with it
-set route_log $::env(LOG_DIR)/${stem}_detailed_route.log
+write_db $::env(RESULTS_DIR)/${stem}_groute.odb
+
+# detailed routing in sessions of their own, one a round, with every other
+# wire held (eco/route_held.tcl): the design goes to the first as DEF with
+# its guides, each round hands the next its DEF, and the wires of the nets
+# routed come back here from the last
+set route_base $::env(RESULTS_DIR)/${stem}_route
+write_def ${route_base}_0.def
+write_guides ${route_base}_0.guide
 for {set round 1} {1} {incr round} {
-    set failed [catch {
-        tee -file $route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
-    } message]
-    if {!$failed} break
-    set log [open $route_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {$round == 3 || ![llength $pins]} {
-        error "eco: detailed_route: $message"
+    set ::env(ECO_ROUTE_IN) ${route_base}_[expr {$round - 1}]
+    set ::env(ECO_ROUTE_OUT) ${route_base}_$round
+    set ::env(ECO_ROUTE_ROUND) $round
+    foreach suffix {.odb _nets.txt _markers.txt} {
+        file delete ${route_base}_$round$suffix
     }
-    foreach {- pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-            odb::dbWire_destroy [[$iterm getNet] getWire]
-        }
+    set route_log $::env(LOG_DIR)/${stem}_route_$round.log
+    if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+            $::env(ECO_DIR)/route_held.tcl >& $route_log} message]} {
+        error "eco: routing round $round failed ($message), see $route_log"
+    }
+    set channel [open ${route_base}_${round}_markers.txt]
+    lassign [read $channel] markers let_go
+    close $channel
+    puts "eco: routing round $round: $markers markers, $let_go held nets let go"
+    if {$markers == 0} break
+    if {$round == 4} {
+        error "eco: $markers routing markers after 4 rounds"
     }
 }
+set routed [odb::dbDatabase_create]
+odb::read_db $routed ${route_base}_$round.odb
+set routed_block [[$routed getChip] getBlock]
+set channel [open ${route_base}_${round}_nets.txt]
+set done [split [string trim [read $channel]] \n]
+close $channel
+foreach name $done {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: the routing session routed $name, which is no net here"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append [[$routed_block findNet $name] getWire]
+}
+set unrouted 0
+foreach net $reroute {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts "eco: [$net getName] came back without a wire"
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    error "eco: $unrouted changed nets without a wire"
+}
+puts "eco: [llength $done] routed nets copied back, [expr {[llength $done] - [llength $reroute]}] of them let go"
 
 eco_write $stem
 
