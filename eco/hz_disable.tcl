@@ -339,6 +339,105 @@ foreach net [$block getNets] {
         lappend reroute $net
     }
 }
+
+# and every net whose wire lies on a new cell
+# the routing holds every other wire as a fixed obstacle, and the router
+# reports no conflict between two fixed shapes: on attempt 2 sign-off's LVS
+# found 10 shorts between held wires and the pins and obstructions of the
+# new cells (11 nets, on M1 and M2 over the new registers). A wire whose
+# shape overlaps a new cell's pin or obstruction, grown by its layer's
+# spacing, is routed again with the changed nets.
+proc cell_shapes {cells} {
+    set bins {}
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set boxes [$master getObstructions]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                lappend boxes {*}[$mpin getGeometry]
+            }
+        }
+        lassign [$inst getOrigin] x_origin y_origin
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MX MY R180}} {
+            error "eco: orientation $orient of [$inst getName]"
+        }
+        set x_sign [expr {$orient in {MY R180} ? -1 : 1}]
+        set y_sign [expr {$orient in {MX R180} ? -1 : 1}]
+        foreach box $boxes {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} continue
+            set xa [expr {$x_origin + $x_sign * [$box xMin]}]
+            set xb [expr {$x_origin + $x_sign * [$box xMax]}]
+            set ya [expr {$y_origin + $y_sign * [$box yMin]}]
+            set yb [expr {$y_origin + $y_sign * [$box yMax]}]
+            set grow [$layer getSpacing]
+            set entry [list [$layer getName] [expr {min($xa, $xb) - $grow}] [expr {min($ya, $yb) - $grow}] \
+                [expr {max($xa, $xb) + $grow}] [expr {max($ya, $yb) + $grow}]]
+            lassign $entry - x0 y0 x1 y1
+            # bins of 1 um
+            for {set bin_x [expr {$x0 / 1000}]} {$bin_x <= $x1 / 1000} {incr bin_x} {
+                for {set bin_y [expr {$y0 / 1000}]} {$bin_y <= $y1 / 1000} {incr bin_y} {
+                    dict lappend bins $bin_x,$bin_y $entry
+                }
+            }
+        }
+    }
+    return $bins
+}
+proc on_cell {bins layer x0 y0 x1 y1} {
+    for {set bin_x [expr {$x0 / 1000}]} {$bin_x <= $x1 / 1000} {incr bin_x} {
+        for {set bin_y [expr {$y0 / 1000}]} {$bin_y <= $y1 / 1000} {incr bin_y} {
+            if {![dict exists $bins $bin_x,$bin_y]} continue
+            foreach entry [dict get $bins $bin_x,$bin_y] {
+                lassign $entry cell_layer a0 b0 a1 b1
+                if {$cell_layer eq $layer && $a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+proc wire_on_cells {net bins} {
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            set box [$shape getBox]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set via_box [$via getBBox]
+                set dx [expr {[$box xMin] - [$via_box xMin]}]
+                set dy [expr {[$box yMin] - [$via_box yMin]}]
+                foreach part [$via getBoxes] {
+                    if {[on_cell $bins [[$part getTechLayer] getName] [expr {[$part xMin] + $dx}] \
+                            [expr {[$part yMin] + $dy}] [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]} {
+                        return 1
+                    }
+                }
+            } elseif {[on_cell $bins [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] \
+                    [$box yMax]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set cell_bins [cell_shapes $added]
+set on_cells 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $reroute} continue
+    if {[wire_on_cells $net $cell_bins]} {
+        puts "eco: [$net getName] lies on a new cell"
+        lappend reroute $net
+        incr on_cells
+    }
+}
+puts "eco: $on_cells nets with wires on the new cells"
 set reroute_file [open $::env(REPORTS_DIR)/${stem}_nets.txt w]
 foreach net $reroute {
     puts $reroute_file [$net getName]
@@ -407,6 +506,35 @@ if {$unrouted} {
     error "eco: $unrouted changed nets without a wire"
 }
 puts "eco: [llength $done] routed nets copied back, [expr {[llength $done] - [llength $reroute]}] of them let go"
+
+# a last detailed route with every net ordinary
+# the router checks a special wire with fewer rules than an ordinary one:
+# on attempt 2 sign-off's routing check found 28 spacing markers (corner spacing,
+# end-of-line keep-out and spacing, metal spacing) between new and held
+# wires that the held rounds had not reported. This round starts from the
+# copied wires and rips up only what its markers name. It is the loop of
+# flow/eco.tcl, which stays as release 1.0 was built with it, again where a
+# pin lost its access points (DRT-1231).
+set route_log $::env(LOG_DIR)/${stem}_detailed_route.log
+for {set round 1} {1} {incr round} {
+    set failed [catch {
+        tee -file $route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+    } message]
+    if {!$failed} break
+    set log [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$round == 3 || ![llength $pins]} {
+        error "eco: detailed_route: $message"
+    }
+    foreach {- pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+            odb::dbWire_destroy [[$iterm getNet] getWire]
+        }
+    }
+}
 
 eco_write $stem
 

@@ -115,7 +115,10 @@ puts "eco: round $round: $unheld nets to route"
 set route_log $::env(LOG_DIR)/[file tail $out]_detailed_route.log
 set report $out.drc.rpt
 file delete $report
-set options [list -output_drc $report -verbose 1]
+# on the flow's layers: with the router's default, attempt 2 took rst up
+# to M8
+set options [list -output_drc $report -verbose 1 -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 if {$iterations} {
     lappend options -droute_end_iter $iterations
 }

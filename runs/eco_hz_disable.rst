@@ -133,8 +133,8 @@ as the start's logic does, repairs the new nets (one inverter sized, two
 buffers), starts each verdict gate beside the old driver and lists the
 swept gates and new registers under ``except``.
 
-The release 1.1 database
-------------------------
+Attempt 1: the changed nets routed with the design open
+-------------------------------------------------------
 
 The next run, of commit 1cbbefd, repaired one new net (``in_hz_disable``:
 its inverter sized to INVx2 and two BUFx6f added) and routed 241 nets with
@@ -169,29 +169,108 @@ The summary loop keeps a positive slack at SS: 199 endpoints, worst
 
    * - figure
      - estimate (goal)
-     - result
+     - attempt 1 (commit 1cbbefd)
+     - attempt 2 (commit 6bf7459)
    * - cells added
      - 128 and fill (at most 450)
+     - 130
      - 130
    * - cells removed
      - 28 and fill (at most 550)
      - 28
+     - 28
    * - cells moved, resized
      - 0 (at most 0)
      - 0, 0
+     - 0, 0
    * - nets rerouted
      - about 240 (at most 300)
-     - 318: missed (see below)
+     - 318: missed
+     - 276
    * - fill
      - not estimated
      - 163 of 130,061 fill cells taken out, 226 put in
+     - the same
+
+Sign-off's count of rerouted nets takes in the 28 nets of the swept
+gates, so attempt 1's 318 are the 130 new nets, 111 existing nets whose
+pins changed, those 28, and 49 nets whose wires the detailed router
+changed while it cleared its markers (1,161 after its first iteration).
+
+Attempt 2: every other wire held
+--------------------------------
+
+The approach differs from attempt 1 at the detailed route only: the edits,
+the placement, the fill and the global route are the same script's. The
+changed nets are routed in sessions of their own (``eco/route_held.tcl``),
+one a round, each reading the design as DEF. In round 1 every other routed
+net is made special, its shapes drawn as special wires, so the router keeps
+them as obstacles and never rips them up. A first try held the wires in
+the ECO's own session; its router crashed while writing its pin access back
+over release 1.0's (SIGSEGV in ``dbITerm::setAccessPoint``). A second try
+let held nets go within one session and stopped on DRT-0218: the nets let
+go had no access points on their pins, and their stored guides no longer
+joined their pins.
+
+Round 1 stops after 5 iterations. On run ``rev12`` (commit 6bf7459) it left
+9 shorts on M2, each between a new net and a held one. The 7 held nets that the markers named are
+let go: round 2, a fresh session, routes them globally and in detail with
+the changed nets and ends with no markers after 4 iterations. The wires of
+the 248 routed nets are copied back into the ECO's database; every other
+wire is the start's. The two rounds took about 25 minutes at 14 threads,
+the router peaking at 16.1 GB, against 39 minutes at 10 threads and 41.4 GB
+for attempt 1.
+
+Sign-off counts 276 rerouted nets: the 130 new nets, 118 existing nets (the
+111 whose pins changed and the 7 let go) and the 28 removed, within the goal
+of 300. Its whole run with ``--record`` on that database (tree of commit
+6bf7459, ``runs/eco_hz_disable/signoff_attempt2.txt``) failed two checks and
+was stopped in its rtl check, before it wrote any figure:
+
+- ``lvs``: 10 shorts on M2 between held wires and the new registers, such
+  as ``u_mq/_1826_`` through the inside of ``u_sum/h2_test_cov[1]`` and
+  ``u_sum/_0593_`` to the net of a pin of ``u_sum/h2_test_func[1]``.
+- ``routing``: 13 shorts on M2 in its own count, 28 spacing markers
+  (corner spacing on M2, M4 and M5, end-of-line keep-out and spacing on M3
+  and M4, metal spacing on M4) between new and held wires, and ``rst``
+  routed on M8, above the top signal layer M7.
+
+The router keeps a held wire as a fixed shape, and its last iterations
+reported none of these markers. It reports no conflict between two fixed
+shapes (a special wire and a cell's pin or obstruction), and the spacing
+markers suggest that it checks an ordinary wire against a special one with
+fewer rules than against an ordinary one; that was not looked into further.
+In attempt 1 every wire was ordinary and the router moved what it had to. The routing sessions ran the router with its default
+layers, which took ``rst`` to M8. Frozen, equivalence, the bench,
+gate-level simulation (24 of 24), slack, electrical, power, IR drop, DRC,
+mutants, clocks and the constraint checks passed in that run.
+
+Attempt 3: wires on new cells routed again
+------------------------------------------
+
+Attempt 3 added to the nets to route every net whose wire overlaps a pin or
+obstruction shape of a new cell, grown by the layer's spacing, before the
+incremental global route. On ``9_hz_disable``'s placement these are 11 nets,
+each over one of 8 of the new registers, and they include the 5 held nets
+that the LVS shorts name. It was stopped during its first routing round,
+since it would still have left the spacing markers.
+
+Attempt 4: a last round with every net ordinary
+-----------------------------------------------
+
+Attempt 4 keeps attempt 3's nets, runs the routing sessions on the flow's
+layers (M2 to M7), and after the wires come back runs one more detailed
+route in the ECO's own session, with every net ordinary, starting from the
+copied wires: the router then sees the spacing markers between new and held
+wires and rips up only the nets that they name. It was running when this
+record was written; no figure of it is given here.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0 (``8_eco``)
-     - release 1.1 (``9_hz_disable``)
+     - attempt 1 (``9_hz_disable`` of commit 1cbbefd)
    * - setup, SS
      - +0.6 ps
      - +0.6 ps (+0.559 against +0.595)
@@ -220,9 +299,9 @@ The summary loop keeps a positive slack at SS: 199 endpoints, worst
 Sign-off
 --------
 
-Sign-off's whole run with ``--record`` on ``9_hz_disable`` (tree of commit
-1cbbefd, ``runs/eco_hz_disable/signoff.txt``) passes 28 checks and fails
-one goal::
+Attempt 1: sign-off's whole run with ``--record`` on ``9_hz_disable`` (tree
+of commit 1cbbefd, ``runs/eco_hz_disable/signoff.txt``) passes 28 checks
+and fails one goal::
 
     FAIL  goals        14 of 15 items passed, 0 s
             fail nets_rerouted: 318 (at most 300)
@@ -235,27 +314,33 @@ the patched bench on the ECO netlist (24 of 24), ``frozen`` (no change to
 ports, pins, pin order, outline, placement or clock tree beyond the 39
 listed cells), setup and hold in both modes at SS, TT and FF, slew and
 capacitance, clocks, routing, DRC, LVS, power and IR drop (VDD 1.54%, VSS
-1.56%). The ECO's router changed the wires of 77 nets beyond the 241 it was
-given, so the goal on rerouted nets is missed. The miss now stands in
-``signoff/pending``. A run with that row would end SIGNOFF OPEN rather than
-FAIL (such a run was not made), and release 1.1 is not signed off. The release run (``--release``) was not run,
-since an open item fails it.
+1.56%). Its figures are the last of ``seabed_hz_eco`` in
+``runs/signoff.csv``.
+
+Attempt 2 met the goal on rerouted nets (276) and failed LVS and routing
+(above). Attempt 4 had not been judged when this record was written. So
+release 1.1 is not signed off, its release run (``--release``) was not
+made. The goal on rerouted nets is met by attempt 2 only, on a database
+that fails LVS and routing; those two checks stand in ``signoff/pending``
+until attempt 4 is judged.
 
 What was not run or stays open:
 
-- The clean rebuild of release 1.0 by ``make signoff`` was stopped while
-  its detailed route was held for the ECO's, and was not run again; every
-  release 1.1 figure here rests on run ``rev12``'s stage-by-stage
-  ``8_eco``, not on a ``make signoff`` from a clean checkout.
-- ``make release_scripts`` ran for both releases
-  (``runs/eco_hz_disable/release_scripts.txt``), but its floorplan
-  utilization read the base variant's older ``2_floorplan.odb``
-  (53.28%). The target now names the release's own floorplan, which was
-  not run.
-- The hand-off views of release 1.1 were built by ``make handoff`` from
-  ``9_hz_disable`` with the parasitics of the record run
-  (``runs/eco_hz_disable/handoff_manifest.txt``); they were not read back
-  at a level above.
-- The goal on rerouted nets would need the untouched wires held during the
-  ECO's routing (made special nets, as the flow's notes describe), which
-  was not tried.
+- The clean rebuild of release 1.0 by ``make signoff`` was run again in
+  this round of work and stopped by the kernel's out-of-memory kill 43
+  minutes into its detailed route, while an ECO routing session ran beside
+  it (``runs/runs.rst``). Every release 1.1 figure here rests on run
+  ``rev12``'s stage-by-stage ``8_eco``, not on a ``make signoff`` from a
+  clean checkout.
+- ``make release_scripts`` ran for both releases on attempt 1's database
+  (``runs/eco_hz_disable/release_scripts.txt``), with the floorplan
+  utilization read from the base variant's older ``2_floorplan.odb``
+  (53.28%). Neither the fix of that target nor attempts 2 to 4 were run
+  through it.
+- The hand-off views of release 1.1 in ``runs/eco_hz_disable/handoff_manifest.txt``
+  are of attempt 1's database; they were not read back at a level above.
+- The new-logic endpoints of attempt 2 with sign-off's extraction
+  (``enq_verdict[0]`` +45.5 ps, ``enq_verdict[1]`` +68.2 ps at SS; new
+  register D pins +319.9 ps or more, hold +25.7 ps or more; SI hold
+  +15.7 ps or more) are of a database that fails LVS, and are given for
+  comparison only.

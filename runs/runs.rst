@@ -61,6 +61,10 @@ rev12                 ECO         +0.6 ps      0           +3.4 ps FF   n/a     
                       1.1
 rev12                 sign-off    +0.6 ps      0           +3.4 ps FF   0         0      13,697 um2
                       1.1
+rev12                 ECO 1.1     +0.6 ps      0           +3.4 ps FF   n/a       0      n/a
+                      held
+rev12                 sign-off    pass         pass        pass         0         LVS    n/a
+                      1.1 held
 ====================  ==========  ===========  ==========  ===========  ========  =====  ============
 
 Runs after placement_first_rtl:
@@ -168,3 +172,16 @@ Runs after placement_first_rtl:
   (``runs/eco_hz_disable.rst``, ``runs/eco_hz_disable/signoff.txt``). A
   first ECO database of commit ed2e99b failed slew and port buffers and was
   replaced.
+- rev12, ECO 1.1 held (attempt 2, commit 6bf7459): the same edits, with
+  every untouched wire held while the changed nets route in sessions of
+  their own; 276 nets rerouted. Its sign-off run with ``--record`` failed
+  LVS on 10 shorts between held wires and new cells and the routing check;
+  setup and hold passed (own timing session with sign-off's parasitics:
+  +0.6 ps at SS, +3.4 ps at FF), and the run was stopped in its rtl check
+  before it wrote its figures (``runs/eco_hz_disable.rst``,
+  ``runs/eco_hz_disable/signoff_attempt2.txt``).
+- clean rebuild of release 1.0: ``make signoff`` in a clean checkout of
+  commit f0da89a with an empty build folder ran synthesis to the global
+  route in 1 h 10 min at 8 threads; 43 minutes into its detailed route the
+  kernel's out-of-memory kill stopped it at 33.4 GB, while an ECO routing
+  session of about 15 GB ran beside it. It was not run again.

@@ -41,7 +41,7 @@ path to them, attempt by attempt, is told in the
 | size (corrected plan: the revised RTL at N = 4) | 93,662 cells after synthesis (sign-off), 93,753 after placement repair, 97,686 after the tree and 98,064 after the ECO round, 13,097 scan flops in 16 chains of at most 861 | runs `rev9` and `rev12` |
 | SLVT at most 32% of cells | 22.2% after the ECO round's flavour swaps; 21.0% after placement repair, 20.4% after the tree (run `rev9`) | run `rev12` 8_eco (`runs/rev12_8/own_checks.txt`) |
 | static IR drop within 3% | VDD 1.54%, VSS 1.56% (sign-off passes) | run `rev12` 8_eco (`runs/rev12_8/signoff.txt`) |
-| release 1.1 (hierarchical-Z disable as an ECO on 8_eco): sign-off of the ECO configuration | 28 checks pass, setup +0.6 ps at SS, hold +3.4 ps at FF, summary loop +44.7 ps, 130 cells added, 28 removed, none moved or resized; goal missed: 318 nets rerouted against 300 | run `rev12` 9_hz_disable, ECO of commit 1cbbefd (`runs/eco_hz_disable/signoff.txt`, `runs/eco_hz_disable.rst`) |
+| release 1.1 (hierarchical-Z disable as an ECO on 8_eco): sign-off of the ECO configuration | ECO attempt 1: 28 checks pass, setup +0.6 ps at SS, hold +3.4 ps at FF, summary loop +44.7 ps, 130 cells added, 28 removed, none moved or resized; goal missed: 318 nets rerouted against 300. ECO attempt 2 (untouched wires held): 276 nets rerouted, LVS (10 shorts) and routing (13 shorts, 28 spacing markers, one net on M8) fail. ECO attempt 4 not yet judged | run `rev12` 9_hz_disable, ECO of commits 1cbbefd and 6bf7459 (`runs/eco_hz_disable/signoff.txt`, `runs/eco_hz_disable/signoff_attempt2.txt`, `runs/eco_hz_disable.rst`) |
 
 The SRAM timing in every figure rests on the SRAMs' typical-only view with a
 10% derate, so SRAM paths are estimates.
@@ -60,13 +60,17 @@ Release 1.1 adds the hierarchical-Z disable (`CTRL` bit 4; `ID` reads
 and bench changes are patches in `eco/`, applied to a copy in
 `build/eco/src`; `eco/hz_disable.tcl` edits `8_eco` into `9_hz_disable`,
 and `signoff/seabed_hz_eco.toml` signs it off with the same locked limits,
-a `[frozen]` table and the ECO's own goals. Release 1.1 is not signed
-off. Sign-off's whole run with `--record` on the ECO of run `rev12`'s
-`8_eco` (tree of commit 1cbbefd) passes 28 checks, among them equivalence,
-the rtl check, gate-level simulation of the patched bench, `frozen` and
-timing at every corner, and misses one of the ECO's goals: 318 nets
-rerouted against 300 (`runs/eco_hz_disable/signoff.txt`, pending in
-`signoff/pending`). The record is in `runs/eco_hz_disable.rst`.
+a `[frozen]` table and the ECO's own goals. Release 1.1 is not signed off.
+ECO attempt 1 (commit 1cbbefd) passes 28 checks of sign-off's whole run with
+`--record` and misses the goal on rerouted nets, 318 against 300
+(`runs/eco_hz_disable/signoff.txt`). ECO attempt 2 (commit 6bf7459) holds every
+untouched wire while the changed nets route in sessions of their own and
+reroutes 276 nets, but held wires short the new registers and break
+spacing to new wires (LVS and routing fail,
+`runs/eco_hz_disable/signoff_attempt2.txt`, pending in `signoff/pending`).
+ECO attempt 4 routes the nets on new cells again and ends with a detailed route
+on ordinary nets; it had not been judged when this README was written. The
+record is in `runs/eco_hz_disable.rst`.
 
 ### Closed
 
@@ -88,23 +92,25 @@ rerouted against 300 (`runs/eco_hz_disable/signoff.txt`, pending in
 - `make lint` passes with the waivers of `flow/lint.vlt` and runs in CI.
 - Release 1.1 (the hierarchical-Z disable): specification and interface,
   bench cases written from them (they fail on the 1.0 RTL), the patched
-  copy's bench, coverage and mutants, and the ECO on `8_eco` with
-  equivalence, rtl, gate-level simulation, `frozen`, timing, DRC and LVS
-  passing (`runs/eco_hz_disable.rst`).
+  copy's bench, coverage and mutants, and ECO attempt 1 on `8_eco`
+  with equivalence, rtl, gate-level simulation, `frozen`, timing, DRC and
+  LVS passing (`runs/eco_hz_disable.rst`).
 - Scan flush, X-check, summary-loop report, own checks and every self-test
-  pass on both releases (`runs/eco_hz_disable/release_scripts.txt`).
-- Hand-off views of release 1.1 from `9_hz_disable` (`make handoff`,
-  `runs/eco_hz_disable/handoff_manifest.txt`).
+  pass on release 1.0 and on ECO attempt 1 of release 1.1
+  (`runs/eco_hz_disable/release_scripts.txt`).
 
 ### Open
 
 - Stage budget: worst stage 668.8 ps in unit synthesis against 520 ps
   (commit fb1d7bd), though the placed design meets -45 ps.
-- `make signoff` has not been run from a clean checkout; it now rebuilds
-  release 1.0, runs the ECO of release 1.1 and both sign-offs and the
-  scripts of each release.
-- Release 1.1 misses the ECO goal on rerouted nets (318 against 300), so
-  it is not signed off and its release run was not made.
+- `make signoff` has not been run from a clean checkout to its end: a
+  clean rebuild of release 1.0 was stopped by an out-of-memory kill in its
+  detailed route, beside an ECO routing session (`runs/runs.rst`).
+- Release 1.1 is not signed off and its release run was not made: ECO
+  attempt 1 misses the goal on rerouted nets (318 against 300), ECO attempt
+  2 meets it (276) and fails LVS and routing, ECO attempt 4 is not yet
+  judged. The hand-off views of release 1.1 and its release scripts are of
+  ECO attempt 1.
 - Setup +0.6 ps at SS and hold +3.4 ps at FF are thin, and hold is below
   the 4 to 6 ps taken at the level above. SRAM paths rest on the
   typical-only view.
