@@ -515,11 +515,12 @@ puts "eco: [llength $done] routed nets copied back, [expr {[llength $done] - [ll
 # copied wires and rips up only what its markers name. It is the loop of
 # flow/eco.tcl, which stays as release 1.0 was built with it, again where a
 # pin lost its access points (DRT-1231).
+# The router takes its layers from set_routing_layers (FASTROUTE_TCL).
+source $::env(FASTROUTE_TCL)
 set route_log $::env(LOG_DIR)/${stem}_detailed_route.log
 for {set round 1} {1} {incr round} {
     set failed [catch {
-        tee -file $route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 \
-            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+        tee -file $route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
     } message]
     if {!$failed} break
     set log [open $route_log]

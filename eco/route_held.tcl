@@ -80,6 +80,12 @@ proc let_go {net why} {
     return 0
 }
 
+# the flow's layers and adjustments (floorplan FASTROUTE_TCL, then
+# flow/global_route_pre.tcl), which the router takes too: with its default
+# layers, attempt 2 took rst up to M8
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 if {$round == 1} {
     set held 0
     foreach net [$block getNets] {
@@ -92,12 +98,7 @@ if {$round == 1} {
     set iterations 5
 } else {
     # nets let go by the last round have no guides that join their pins:
-    # they are routed globally on the flow's layers and adjustments
-    # (floorplan FASTROUTE_TCL, then flow/global_route_pre.tcl); nets that
-    # have wires keep theirs
-    source $::env(FASTROUTE_TCL)
-    set_global_routing_layer_adjustment M2 0.5
-    set_global_routing_layer_adjustment M3 0.4
+    # they are routed globally; nets that have wires keep theirs
     global_route -allow_congestion -verbose
     set iterations 0
 }
@@ -115,10 +116,7 @@ puts "eco: round $round: $unheld nets to route"
 set route_log $::env(LOG_DIR)/[file tail $out]_detailed_route.log
 set report $out.drc.rpt
 file delete $report
-# on the flow's layers: with the router's default, attempt 2 took rst up
-# to M8
-set options [list -output_drc $report -verbose 1 -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+set options [list -output_drc $report -verbose 1]
 if {$iterations} {
     lappend options -droute_end_iter $iterations
 }

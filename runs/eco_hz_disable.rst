@@ -259,10 +259,14 @@ Attempt 4: a last round with every net ordinary
 -----------------------------------------------
 
 Attempt 4 keeps attempt 3's nets, runs the routing sessions on the flow's
-layers (M2 to M7), and after the wires come back runs one more detailed
-route in the ECO's own session, with every net ordinary, starting from the
-copied wires: the router then sees the spacing markers between new and held
-wires and rips up only the nets that they name. It was running when this
+layers (M2 to M7, set by ``set_routing_layers``), and after the wires come
+back runs one more detailed route in the ECO's own session, with every net
+ordinary, starting from the copied wires: the router then sees the spacing
+markers between new and held wires and rips up only the nets that they
+name. Its first run (commit c5d4c6b) stopped in routing round 1 on
+DRT-0509, since the router no longer takes its layers as options; the next
+run restarts from the stage's saved global-route database
+(``9_hz_disable_groute.odb``) with that fixed. It was running when this
 record was written; no figure of it is given here.
 
 .. list-table::
