@@ -264,10 +264,25 @@ back runs one more detailed route in the ECO's own session, with every net
 ordinary, starting from the copied wires: the router then sees the spacing
 markers between new and held wires and rips up only the nets that they
 name. Its first run (commit c5d4c6b) stopped in routing round 1 on
-DRT-0509, since the router no longer takes its layers as options; the next
-run restarts from the stage's saved global-route database
-(``9_hz_disable_groute.odb``) with that fixed. It was running when this
-record was written; no figure of it is given here.
+DRT-0509, since the router no longer takes its layers as options. The next
+run (commit 27017ba) restarted from the stage's saved global-route database
+(``9_hz_disable_groute.odb``), with the stage's own script from that point
+on. Round 1 left 13 markers and let 7 held nets go, round 2 ended with none,
+and the 259 routed nets came back. The last detailed route started at 48
+markers and ended with none after 4 iterations (about 40 minutes at 14
+threads, 39.7 GB). The flow's extraction reads setup +0.6 ps at SS and hold
++3.4 ps at FF.
+
+Sign-off with ``--only frozen,goals,lvs,routing`` on that database
+(``build/signoff/eco_a4_check``): ``frozen`` passes and LVS finds no short,
+so the pending row on LVS is removed. The routing check and the goals had
+not reported when this record was written. A comparison of the NETS
+sections of the start's and the final DEF that the frozen check wrote,
+made here (not sign-off's figure), counts 130 new, 28 removed and 154
+changed nets: 312 against the goal of 300. The last detailed route changed
+25 nets beyond the 129 existing nets that the rounds routed, so attempt 4
+most likely misses the goal, by another cause than attempt 1: the markers
+that only an ordinary route sees are cleared by ripping up neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -322,11 +337,11 @@ capacitance, clocks, routing, DRC, LVS, power and IR drop (VDD 1.54%, VSS
 ``runs/signoff.csv``.
 
 Attempt 2 met the goal on rerouted nets (276) and failed LVS and routing
-(above). Attempt 4 had not been judged when this record was written. So
-release 1.1 is not signed off, its release run (``--release``) was not
-made. The goal on rerouted nets is met by attempt 2 only, on a database
-that fails LVS and routing; those two checks stand in ``signoff/pending``
-until attempt 4 is judged.
+(above). Attempt 4 passes ``frozen`` and LVS, and by the DEF comparison
+above reroutes 312 nets; its routing check had not reported. So release 1.1
+is not signed off and its release run (``--release``) was not made. The
+routing check of attempt 2 and the rerouted-net count of attempt 4 stand in
+``signoff/pending``.
 
 What was not run or stays open:
 

@@ -180,6 +180,12 @@ Runs after placement_first_rtl:
   +0.6 ps at SS, +3.4 ps at FF), and the run was stopped in its rtl check
   before it wrote its figures (``runs/eco_hz_disable.rst``,
   ``runs/eco_hz_disable/signoff_attempt2.txt``).
+- rev12, ECO 1.1 attempt 4 (commit 27017ba, restarted from the stage's
+  saved global-route database): nets on new cells rerouted and a last
+  detailed route on ordinary nets, no markers; flow's extraction setup
+  +0.6 ps SS, hold +3.4 ps FF. Sign-off ``--only frozen,goals,lvs,routing``:
+  frozen and LVS pass; 312 nets rerouted by the project's DEF comparison;
+  routing and goals not reported (``runs/eco_hz_disable.rst``).
 - clean rebuild of release 1.0: ``make signoff`` in a clean checkout of
   commit f0da89a with an empty build folder ran synthesis to the global
   route in 1 h 10 min at 8 threads; 43 minutes into its detailed route the
