@@ -274,15 +274,15 @@ threads, 39.7 GB). The flow's extraction reads setup +0.6 ps at SS and hold
 +3.4 ps at FF.
 
 Sign-off with ``--only frozen,goals,lvs,routing`` on that database
-(``build/signoff/eco_a4_check``): ``frozen`` passes and LVS finds no short,
-so the pending row on LVS is removed. The routing check and the goals had
-not reported when this record was written. A comparison of the NETS
-sections of the start's and the final DEF that the frozen check wrote,
-made here (not sign-off's figure), counts 130 new, 28 removed and 154
-changed nets: 312 against the goal of 300. The last detailed route changed
-25 nets beyond the 129 existing nets that the rounds routed, so attempt 4
-most likely misses the goal, by another cause than attempt 1: the markers
-that only an ordinary route sees are cleared by ripping up neighbours.
+(``build/signoff/eco_a4_check``): ``frozen``, LVS and routing pass (each
+also noted that the pending rows on LVS and routing had nothing left to
+cover, so both rows are removed), and the goal on rerouted nets fails, 312
+against 300. A comparison of the NETS sections of the start's and the final
+DEF that the frozen check wrote gives the same count: 130 new, 28 removed
+and 154 changed nets. The last detailed route changed 25 nets beyond the
+129 existing nets that the rounds routed, so attempt 4 misses the goal by
+another cause than attempt 1: the markers that only an ordinary route sees
+are cleared by ripping up neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -337,11 +337,11 @@ capacitance, clocks, routing, DRC, LVS, power and IR drop (VDD 1.54%, VSS
 ``runs/signoff.csv``.
 
 Attempt 2 met the goal on rerouted nets (276) and failed LVS and routing
-(above). Attempt 4 passes ``frozen`` and LVS, and by the DEF comparison
-above reroutes 312 nets; its routing check had not reported. So release 1.1
-is not signed off and its release run (``--release``) was not made. The
-routing check of attempt 2 and the rerouted-net count of attempt 4 stand in
-``signoff/pending``.
+(above). Attempt 4 passes ``frozen``, LVS and routing and reroutes 312
+nets. So release 1.1 is not signed off and its release run (``--release``)
+was not made; the rerouted-net count of attempt 4 stands in
+``signoff/pending``. Attempt 4 was not run through the other checks of a
+whole sign-off run.
 
 What was not run or stays open:
 

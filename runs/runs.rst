@@ -184,8 +184,8 @@ Runs after placement_first_rtl:
   saved global-route database): nets on new cells rerouted and a last
   detailed route on ordinary nets, no markers; flow's extraction setup
   +0.6 ps SS, hold +3.4 ps FF. Sign-off ``--only frozen,goals,lvs,routing``:
-  frozen and LVS pass; 312 nets rerouted by the project's DEF comparison;
-  routing and goals not reported (``runs/eco_hz_disable.rst``).
+  frozen, LVS and routing pass; goal on rerouted nets missed, 312 against
+  300 (``runs/eco_hz_disable.rst``).
 - clean rebuild of release 1.0: ``make signoff`` in a clean checkout of
   commit f0da89a with an empty build folder ran synthesis to the global
   route in 1 h 10 min at 8 threads; 43 minutes into its detailed route the

@@ -41,7 +41,7 @@ path to them, attempt by attempt, is told in the
 | size (corrected plan: the revised RTL at N = 4) | 93,662 cells after synthesis (sign-off), 93,753 after placement repair, 97,686 after the tree and 98,064 after the ECO round, 13,097 scan flops in 16 chains of at most 861 | runs `rev9` and `rev12` |
 | SLVT at most 32% of cells | 22.2% after the ECO round's flavour swaps; 21.0% after placement repair, 20.4% after the tree (run `rev9`) | run `rev12` 8_eco (`runs/rev12_8/own_checks.txt`) |
 | static IR drop within 3% | VDD 1.54%, VSS 1.56% (sign-off passes) | run `rev12` 8_eco (`runs/rev12_8/signoff.txt`) |
-| release 1.1 (hierarchical-Z disable as an ECO on 8_eco): sign-off of the ECO configuration | ECO attempt 1: 28 checks pass, setup +0.6 ps at SS, hold +3.4 ps at FF, summary loop +44.7 ps, 130 cells added, 28 removed, none moved or resized; goal missed: 318 nets rerouted against 300. ECO attempt 2 (untouched wires held): 276 nets rerouted, LVS (10 shorts) and routing (13 shorts, 28 spacing markers, one net on M8) fail. ECO attempt 4 (last detailed route on ordinary nets): frozen and LVS pass, 312 nets rerouted by a DEF comparison (routing and goals not reported) | run `rev12` 9_hz_disable, ECO of commits 1cbbefd, 6bf7459 and 27017ba (`runs/eco_hz_disable/signoff.txt`, `runs/eco_hz_disable/signoff_attempt2.txt`, `runs/eco_hz_disable.rst`) |
+| release 1.1 (hierarchical-Z disable as an ECO on 8_eco): sign-off of the ECO configuration | ECO attempt 1: 28 checks pass, setup +0.6 ps at SS, hold +3.4 ps at FF, summary loop +44.7 ps, 130 cells added, 28 removed, none moved or resized; goal missed: 318 nets rerouted against 300. ECO attempt 2 (untouched wires held): 276 nets rerouted, LVS (10 shorts) and routing (13 shorts, 28 spacing markers, one net on M8) fail. ECO attempt 4 (last detailed route on ordinary nets): frozen, LVS and routing pass, 312 nets rerouted against 300 (sign-off with --only) | run `rev12` 9_hz_disable, ECO of commits 1cbbefd, 6bf7459 and 27017ba (`runs/eco_hz_disable/signoff.txt`, `runs/eco_hz_disable/signoff_attempt2.txt`, `runs/eco_hz_disable.rst`) |
 
 The SRAM timing in every figure rests on the SRAMs' typical-only view with a
 10% derate, so SRAM paths are estimates.
@@ -69,10 +69,8 @@ reroutes 276 nets, but held wires short the new registers and break
 spacing to new wires (LVS and routing fail,
 `runs/eco_hz_disable/signoff_attempt2.txt`, pending in `signoff/pending`).
 ECO attempt 4 (commit 27017ba) routes the nets on new cells again and ends
-with a detailed route on ordinary nets: frozen and LVS pass, but that last
-route rips up 25 more nets, 312 against 300 by a comparison of the start's
-and final DEF; its routing check and goals had not reported
-(`signoff/pending`). The record is in `runs/eco_hz_disable.rst`.
+with a detailed route on ordinary nets: frozen, LVS and routing pass, but
+that last route rips up 25 more nets, 312 against 300 (`signoff/pending`). The record is in `runs/eco_hz_disable.rst`.
 
 ### Closed
 
@@ -110,9 +108,8 @@ and final DEF; its routing check and goals had not reported
   detailed route, beside an ECO routing session (`runs/runs.rst`).
 - Release 1.1 is not signed off and its release run was not made: ECO
   attempt 1 misses the goal on rerouted nets (318 against 300), ECO attempt
-  2 meets it (276) and fails LVS and routing, ECO attempt 4 passes frozen
-  and LVS and reroutes 312 nets by a DEF comparison; its routing check did
-  not report. The hand-off views of release 1.1 and its release scripts are of
+  2 meets it (276) and fails LVS and routing, ECO attempt 4 passes frozen,
+  LVS and routing and reroutes 312 nets. The hand-off views of release 1.1 and its release scripts are of
   ECO attempt 1.
 - Setup +0.6 ps at SS and hold +3.4 ps at FF are thin, and hold is below
   the 4 to 6 ps taken at the level above. SRAM paths rest on the
