@@ -75,8 +75,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=commands",
-      "+test=reset",
+      "+test=commands,hz_disable,hz_disable_order",
+      "+test=reset,hz_disable_reset",
       "+test=bounds",
       "+test=workload",
       "+test=directed"

@@ -17,6 +17,7 @@ module hz_apb #(
 
   output reg  [2:0]  cfg_func,
   output reg         cfg_wen,
+  output reg         cfg_hz_disable,
   output reg  [23:0] cfg_clear_depth,
   output reg  [31:0] cfg_comp_base,
   output reg  [31:0] cfg_exp_base,
@@ -53,7 +54,7 @@ module hz_apb #(
   localparam [3:0] INDEX_ID = 4'd8;
   localparam [3:0] INDEX_CONFIG = 4'd9;
 
-  localparam [31:0] ID_VALUE = 32'h5EB0_0001;
+  localparam [31:0] ID_VALUE = 32'h5EB0_0002;
 
   localparam [1:0] CMD_FLUSH = 2'd2;
   localparam [1:0] CMD_REBUILD = 2'd3;
@@ -76,6 +77,7 @@ module hz_apb #(
 
   reg [2:0]  reg_func;
   reg        reg_wen;
+  reg        reg_hz_disable;
   reg [23:0] reg_clear_depth;
   reg [31:0] reg_comp_base;
   reg [31:0] reg_exp_base;
@@ -158,6 +160,7 @@ module hz_apb #(
     if (!apb_presetn) begin
       reg_func <= 3'd7;
       reg_wen <= 1'b1;
+      reg_hz_disable <= 1'b0;
       reg_clear_depth <= 24'hFF_FFFF;
       reg_comp_base <= 32'd0;
       reg_exp_base <= 32'd0;
@@ -168,6 +171,7 @@ module hz_apb #(
         INDEX_CTRL: begin
           reg_func <= apb_pwdata[2:0];
           reg_wen <= apb_pwdata[3];
+          reg_hz_disable <= apb_pwdata[4];
         end
         INDEX_CLEAR_DEPTH: begin
           reg_clear_depth <= apb_pwdata[23:0];
@@ -195,7 +199,7 @@ module hz_apb #(
     read_data = 32'd0;
     if (!hold_write && hold_mapped) begin
       case (hold_index)
-        INDEX_CTRL: read_data = {28'd0, reg_wen, reg_func};
+        INDEX_CTRL: read_data = {27'd0, reg_hz_disable, reg_wen, reg_func};
         INDEX_CLEAR_DEPTH: read_data = {8'd0, reg_clear_depth};
         INDEX_COMP_BASE: read_data = reg_comp_base;
         INDEX_EXP_BASE: read_data = reg_exp_base;
@@ -249,12 +253,14 @@ module hz_apb #(
     if (rst) begin
       cfg_func <= 3'd7;
       cfg_wen <= 1'b1;
+      cfg_hz_disable <= 1'b0;
       cfg_clear_depth <= 24'hFF_FFFF;
       cfg_comp_base <= 32'd0;
       cfg_exp_base <= 32'd0;
     end else if (request_new) begin
       cfg_func <= reg_func;
       cfg_wen <= reg_wen;
+      cfg_hz_disable <= reg_hz_disable;
       cfg_clear_depth <= reg_clear_depth;
       cfg_comp_base <= reg_comp_base;
       cfg_exp_base <= reg_exp_base;

@@ -15,6 +15,7 @@ module hz_in (
 
   input  wire [2:0]  cfg_func,
   input  wire        cfg_wen,
+  input  wire        cfg_hz_disable,
 
   input  wire        block,
   input  wire        h1_change,
@@ -31,6 +32,7 @@ module hz_in (
   output reg  [31:0] in_dzdy,
   output reg  [2:0]  in_func,
   output reg         in_wen,
+  output reg         in_hz_disable,
   output wire [23:0] in_zmin,
   output wire [23:0] in_zmax,
   output wire        in_empty
@@ -60,6 +62,7 @@ module hz_in (
       in_dzdy <= q_dzdy;
       in_func <= cfg_func;
       in_wen <= cfg_wen;
+      in_hz_disable <= cfg_hz_disable;
     end
   end
 

@@ -13,6 +13,7 @@ module hz_sum (
   input  wire [31:0] in_dzdy,
   input  wire [2:0]  in_func,
   input  wire        in_wen,
+  input  wire        in_hz_disable,
   input  wire [23:0] in_zmin,
   input  wire [23:0] in_zmax,
 
@@ -108,6 +109,9 @@ module hz_sum (
   reg [31:0] h2_dzdx;
   reg [31:0] h2_dzdy;
   reg [2:0]  h2_func;
+  reg [2:0]  h2_test_func;
+  reg [3:0]  h2_test_cov;
+  reg        h2_hz_disable;
   reg        h2_wen;
   reg [15:0] h2_zmin_hi;
   reg [15:0] h2_zmax_hi;
@@ -176,6 +180,18 @@ module hz_sum (
       h2_zmax_hi <= in_zmax[23:8];
       h2_zmin_key <= {in_zmin[23:8], zmin_key_low};
       h2_zmax_key <= {in_zmax[23:8], zmax_key_low};
+      h2_hz_disable <= in_hz_disable;
+
+      // with hierarchical Z disabled the test sees a covered quad and
+      // NOTEQUAL, which never culls, so the quad may write like any quad that
+      // is not culled; the merge still gets its own function and coverage
+      if (in_hz_disable) begin
+        h2_test_func <= F_NOTEQUAL;
+        h2_test_cov <= 4'hF;
+      end else begin
+        h2_test_func <= in_func;
+        h2_test_cov <= in_cov;
+      end
       h2_change <= ~at_open_tile;
       h2_sel_open <= at_open_index;
       h2_sel_wb <= ~at_open_index & at_wb_index;
@@ -224,7 +240,7 @@ module hz_sum (
   reg accept_hit;
 
   always @(*) begin
-    case (h2_func)
+    case (h2_test_func)
       F_NEVER: begin
         cull_hit = 1'b1;
         accept_hit = 1'b0;
@@ -261,15 +277,17 @@ module hz_sum (
   end
 
   // verdict
-  wire covered = |h2_cov;
+  wire covered = |h2_test_cov;
 
   always @(*) begin
-    if (!covered) begin
+    if (h2_hz_disable) begin
+      hz_verdict = V_FULL;
+    end else if (!covered) begin
       hz_verdict = V_CULL;
     end else if (!hit) begin
-      if (h2_func == F_NEVER) begin
+      if (h2_test_func == F_NEVER) begin
         hz_verdict = V_CULL;
-      end else if (h2_func == F_ALWAYS) begin
+      end else if (h2_test_func == F_ALWAYS) begin
         hz_verdict = V_ACCEPT;
       end else begin
         hz_verdict = V_FULL;
@@ -284,7 +302,7 @@ module hz_sum (
   end
 
   // sequence number and widening
-  wire        miss_cull = (h2_func == F_NEVER);
+  wire        miss_cull = (h2_test_func == F_NEVER);
   wire        may_write = h2_valid & h2_wen & covered & (hit ? ~cull_hit : ~miss_cull);
   wire [14:0] seq_next = seq_count + 15'd1;
   wire [14:0] quad_seq = may_write ? seq_next : seq_count;

@@ -65,6 +65,7 @@ module seabed_hz #(
   // configuration
   wire [2:0]  cfg_func;
   wire        cfg_wen;
+  wire        cfg_hz_disable;
   wire [23:0] cfg_clear_depth;
   wire [31:0] cfg_comp_base;
   wire [31:0] cfg_exp_base;
@@ -81,6 +82,7 @@ module seabed_hz #(
   wire [31:0] in_dzdy;
   wire [2:0]  in_func;
   wire        in_wen;
+  wire        in_hz_disable;
   wire [23:0] in_zmin;
   wire [23:0] in_zmax;
   wire        in_empty;
@@ -208,6 +210,7 @@ module seabed_hz #(
     .q_dzdy    (q_dzdy),
     .cfg_func  (cfg_func),
     .cfg_wen   (cfg_wen),
+    .cfg_hz_disable (cfg_hz_disable),
     .block     (block),
     .h1_change (h1_change),
     .mq_pop    (pop),
@@ -222,6 +225,7 @@ module seabed_hz #(
     .in_dzdy   (in_dzdy),
     .in_func   (in_func),
     .in_wen    (in_wen),
+    .in_hz_disable (in_hz_disable),
     .in_zmin   (in_zmin),
     .in_zmax   (in_zmax),
     .in_empty  (in_empty)
@@ -241,6 +245,7 @@ module seabed_hz #(
     .in_dzdy        (in_dzdy),
     .in_func        (in_func),
     .in_wen         (in_wen),
+    .in_hz_disable  (in_hz_disable),
     .in_zmin        (in_zmin),
     .in_zmax        (in_zmax),
     .h1_change      (h1_change),
@@ -463,6 +468,7 @@ module seabed_hz #(
     .apb_pslverr      (apb_pslverr),
     .cfg_func         (cfg_func),
     .cfg_wen          (cfg_wen),
+    .cfg_hz_disable   (cfg_hz_disable),
     .cfg_clear_depth  (cfg_clear_depth),
     .cfg_comp_base    (cfg_comp_base),
     .cfg_exp_base     (cfg_exp_base),

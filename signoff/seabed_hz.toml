@@ -47,7 +47,7 @@ reason = "handshake request (pclk to clk) and acknowledge (clk to pclk), each th
 # pclk registers that the clk side samples while the request is high
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.reg_func", "u_apb.reg_wen", "u_apb.reg_clear_depth", "u_apb.reg_comp_base", "u_apb.reg_exp_base", "u_apb.reg_cmd_first", "u_apb.reg_cmd_count", "u_apb.hold_cmd", "u_apb.hold_code"]
+from = ["u_apb.reg_func", "u_apb.reg_wen", "u_apb.reg_hz_disable", "u_apb.reg_clear_depth", "u_apb.reg_comp_base", "u_apb.reg_exp_base", "u_apb.reg_cmd_first", "u_apb.reg_cmd_count", "u_apb.hold_cmd", "u_apb.hold_code"]
 reason = "register file, command and access registers held stable by the pclk side while the request is high; the clk side copies them on the synchronized request"
 
 # clk registers that the pclk side reads after the acknowledge

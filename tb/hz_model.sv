@@ -653,7 +653,7 @@ package hz_model_pkg;
 
     // one accepted quad in order: resolve, test, record update with the unit's verdict, merge.
     // expected_verdict is -1 when the record is not known exactly.
-    function void process(quad_t q, int func, bit write_enable, int unit_verdict, bit settled,
+    function void process(quad_t q, int func, bit write_enable, bit hz_disable, int unit_verdict, bit settled,
                           output int expected_verdict, output bit [3:0] true_mask,
                           output bit [3:0] merged_mask);
       int index;
@@ -684,7 +684,11 @@ package hz_model_pkg;
             zmax = d;
         end
       end
-      if (!hit || record_exact[index])
+      // the disable makes every quad a full test; NEVER, ALWAYS and uncovered quads do not
+      // depend on the bounds, so only the hit has to be known for them
+      if (hz_disable)
+        expected_verdict = VERDICT_FULL;
+      else if (!hit || record_exact[index] || q.cov == 0 || func == FUNC_NEVER || func == FUNC_ALWAYS)
         expected_verdict = hz_verdict(func, q.cov, zmin, zmax, hit, record_min[index], record_max[index]);
       else
         expected_verdict = -1;
