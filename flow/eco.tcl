@@ -301,7 +301,9 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
         # the path's pins from its endpoint back to the clock source
         set pins [[$end path] pins]
         set port [expr {[string first / [get_full_name [lindex $pins 0]]] < 0}]
-        if {[$end slack] >= ($port ? $::env(ECO_VT_PORT_MARGIN) : $::env(ECO_VT_MARGIN))} continue
+        # a path end's slack is in seconds, the margins in ps
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$slack >= ($port ? $::env(ECO_VT_PORT_MARGIN) : $::env(ECO_VT_MARGIN))} continue
         incr ends
         # the cells that drive the path, and the register that captures it
         # (its setup time)

@@ -1,6 +1,7 @@
 module hz_in (
   input  wire        clk,
   input  wire        rst,
+  input  wire        rst_n,
 
   input  wire        q_valid,
   output reg         q_ready,
@@ -114,7 +115,9 @@ module hz_in (
       q_ready <= 1'b0;
     end else begin
       inflight <= inflight_next;
-      q_ready <= ~block & ~h1_change & (inflight_next <= 4'd7);
+      // the port closes at the edge that first samples rst_n low, a cycle
+      // before the registered reset clears what it would accept
+      q_ready <= rst_n & ~block & ~h1_change & (inflight_next <= 4'd7);
     end
   end
 

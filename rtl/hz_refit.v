@@ -183,10 +183,19 @@ module hz_refit #(
     reg           fold_first;
     wire          spill_end = spill_busy && (batch == LAST_BATCH);
 
+    // in the cycle after a load the slot holds the new plane's residuals while
+    // the slot corners still hold the old plane's, so the new plane's corners
+    // are taken from the fit
+    reg plane_settle;
+    (* keep *) always @(posedge clk) begin
+        plane_settle <= !rst && last && load_ok;
+    end
+    wire [71:0] slot_corner = plane_settle ? fit_corner[71:0] : open_corner;
+
     // slot corner depths, two cycles ahead of the merge
-    wire [23:0] corner_d0 = first_write[0] ? quad_corner[23:0] : open_corner[23:0];
-    wire [23:0] corner_d7 = first_write[1] ? quad_corner[47:24] : open_corner[47:24];
-    wire [23:0] corner_d56 = first_write[2] ? quad_corner[71:48] : open_corner[71:48];
+    wire [23:0] corner_d0 = first_write[0] ? quad_corner[23:0] : slot_corner[23:0];
+    wire [23:0] corner_d7 = first_write[1] ? quad_corner[47:24] : slot_corner[47:24];
+    wire [23:0] corner_d56 = first_write[2] ? quad_corner[71:48] : slot_corner[71:48];
     wire [23:0] old_d0 = prefix_add24(corner_d0, {{19{corner_residual[4]}}, corner_residual[4:0]}, 1'b0);
     wire [23:0] old_d7 = prefix_add24(corner_d7, {{19{corner_residual[9]}}, corner_residual[9:5]}, 1'b0);
     wire [23:0] old_d56 = prefix_add24(corner_d56, {{19{corner_residual[14]}}, corner_residual[14:10]}, 1'b0);

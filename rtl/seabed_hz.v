@@ -198,6 +198,7 @@ module seabed_hz #(
   hz_in u_in (
     .clk       (clk),
     .rst       (rst),
+    .rst_n     (rst_n),
     .q_valid   (q_valid),
     .q_ready   (q_ready),
     .q_id      (q_id),
