@@ -5,9 +5,9 @@ Seabed-HZ interface
 backend. It accepts depth quads from the depth ROP, returns a hierarchical-Z
 verdict and a pass mask for each quad, and keeps 8x8-sample depth tiles
 compressed in its own SRAM banks, with fill and evict over the L2 crossbar.
-This page specifies what is seen at the ports and registers. The plan
-(``doc/spec.rst``) specifies the formats and the internal behaviour that the
-reference model follows.
+This page specifies what is seen at the ports and registers. The formats
+and the internal behaviour that the reference model follows are in the
+Seabed-HZ specification.
 
 Clocks and resets
 -----------------
@@ -83,7 +83,8 @@ driven from a register and does not depend on ``q_valid`` in the same cycle.
 Sample k of a quad (k = 2*row + col, row and col 0 or 1) is tile sample
 x = 2*q_pos[1:0] + col, y = 2*q_pos[3:2] + row.
 
-``q_ready`` is low while ``rst_n`` is asserted, during the reset sweep (256
+``q_ready`` is low from the cycle after the first ``clk`` edge that samples
+``rst_n`` low until reset ends, during the reset sweep (256
 cycles after reset ends), while a command is pending or running, and whenever
 the quads accepted and not yet taken by the merge fill the merge queue (8
 entries). It is also low for one cycle after each quad that changes tile in
@@ -92,9 +93,9 @@ the hierarchical-Z pipeline.
 Result port
 -----------
 
-The result port has no ready signal. Every accepted quad gets exactly one
-verdict and later exactly one pass mask, both in acceptance order. Both are
-driven from registers.
+The result port has no ready signal. Between resets, every accepted quad
+gets exactly one verdict and later exactly one pass mask, both in acceptance
+order. Both are driven from registers.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +161,12 @@ Requests are one 256-bit beat each. Addresses count beats.
      - 256 (in)
      - read data
 
-Credits are 0 after reset. Each request spends one credit. Read data may
-return in any order and at any time after its request; the unit accepts
-``l2_rd_valid`` in every cycle.
+Credits are 0 after reset, and count from the second ``clk`` edge that
+samples ``rst_n`` high; the crossbar returns none before it. The unit holds at
+most 255 read credits and 255 write credits, so the crossbar must not hold out
+more of either kind. Each request spends one credit. Read data may return in
+any order and at any time after its request; the unit accepts ``l2_rd_valid``
+in every cycle.
 
 L2 write channel
 ----------------
@@ -304,10 +308,18 @@ other quad with that verdict, its pass mask is exact, and it changes records
 and sequence numbers as a quad that is not culled. Release 1.0 has no bit 4
 and reads it as 0.
 
+Bits outside the listed fields read 0 and are ignored on write. A read of
+``CMD`` returns 0, and a write to ``STATUS``, ``ID`` or ``CONFIG`` is ignored;
+neither sets ``apb_pslverr``. ``STATUS`` bit 0 is set from the start of a
+command until the quad port opens again, that is, until every L2 write of the
+command is acknowledged.
+
 A write to ``CMD`` while a command is busy completes with ``apb_pslverr``
 high and starts nothing. ``CLEAR_DEPTH`` is the depth of every sample of a
 cleared tile that has not been written since, so it must not change while
-such tiles are in use.
+such tiles are in use. ``COMP_BASE`` and ``EXP_BASE`` must not change while
+tiles are in use either, and the compressed and expanded areas of the tiles in
+use must not overlap (both bases are 0 after reset).
 
 Ordering
 --------
@@ -319,8 +331,11 @@ Ordering
   is free; after ``apb_pready`` of the write, every newly accepted quad uses
   the new value.
 - A command (``CMD``) takes effect after every quad accepted before the
-  command's acknowledge, and before every quad accepted after it. The quad
-  port is closed while the command is pending and running.
+  ``CMD`` access starts, and before every quad accepted after its
+  ``apb_pready``. For a quad accepted in between the order is free, since the
+  port closes when the ``clk`` side takes the request and a short command can
+  end before ``apb_pready``. The quad port is closed while the command is
+  pending and running.
 - Reads and writes of different tiles on L2 may be reordered by the
   crossbar. The unit never has a read of a tile outstanding together with an
   unacknowledged write to that tile.
@@ -329,7 +344,9 @@ Reset of one clock domain
 -------------------------
 
 - ``rst_n`` alone: every record and slot is discarded, dirty ones included,
-  and credits return to 0. The L2 crossbar port must be idle or reset
+  and credits return to 0. A verdict or pass mask not yet presented when the
+  reset acts (one cycle after ``rst_n`` is sampled low) is never presented,
+  so those quads get none. The L2 crossbar port must be idle or reset
   together with ``rst_n``: a read return or write acknowledge of a request
   made before the reset must not arrive after it, since the unit cannot tell
   it from one of a new request. The quad port is closed until the sweep
@@ -342,8 +359,14 @@ Reset of one clock domain
   copies hold their reset values (``COMP_BASE`` and ``EXP_BASE`` 0).
 - ``apb_presetn`` alone: the APB registers return to their reset values and
   an access in flight is abandoned. The ``clk`` copies keep their values
-  until the next access reloads them. The ``clk`` side finishes any handshake
-  that it has started. A command already running completes.
+  until the next access of any kind, which loads every copy from the
+  registers, at their reset values except the one that it writes (``CTRL``
+  0xF, ALWAYS with write, and both bases 0). Quads and a command running
+  then use that configuration. Software therefore makes its first access
+  after ``apb_presetn`` only when every accepted quad has its pass mask and
+  no command is running, and sends no quad and starts no command until it
+  has written every configuration register again. The ``clk`` side finishes
+  any handshake that it has started. A command already running completes.
 - Minimum length: ``rst_n`` 4 ``clk`` cycles; ``apb_presetn`` 4 ``pclk``
   cycles. A reset of both domains must overlap by at least 4 ``pclk``
   cycles.

@@ -8,7 +8,7 @@ plane plus 5-bit residuals. Tiles that do not compress are kept expanded, 64
 depths of 24 bits. Records and slots are cached in eight SRAM banks; tiles
 live in L2 memory. The block is one flat level, clocked by ``clk`` at 889 ps
 at SS 0.63 V 100 C, with an APB register file on ``pclk``. Ports, registers
-and ordering are in ``doc/interface.rst``.
+and ordering are in the Seabed-HZ interface page.
 
 Formats
 -------
@@ -86,7 +86,8 @@ Memory image
   expanded area holds 64 depths, sample i at bits 24i+23:24i of the 1,536
   bits, beat j at bits 256j+255:256j. A tile's format in memory is the one
   in its header beat. Every tile that is drawn must have been cleared or
-  rebuilt once, so that its header beat is defined.
+  rebuilt once, so that its header beat is defined. Beat addresses wrap
+  modulo 2^32.
 
 Hierarchical-Z test
 -------------------
@@ -121,7 +122,9 @@ not culled. The H1 stage gives the test its own copy of the function and
 the coverage, NOTEQUAL and all samples covered, which never culls, so the
 quad may write with no extra logic in the H2 summary loop. The verdict is
 then set to full test after the test, and the merge queue takes the quad's
-own function and coverage.
+own function and coverage. ``zmin`` and ``zmax``, and so the widening of the
+record, are still taken over the quad's own covered samples, so a quad with
+no covered sample widens nothing.
 
 Records
 -------
@@ -231,9 +234,9 @@ Refit
   ``dx = depth(7,0) - d0`` and ``dy = depth(0,7) - d0`` (signed):
   ``base = (d0 - 2^23) << 8``, ``dzdx = (dx*9362 + 128) >>> 8``,
   ``dzdy = (dy*9362 + 128) >>> 8`` (arithmetic shift; 9362/256 is 256/7 to
-  within 1 in 40,000). Every written sample is then re-encoded against the
-  new plane, N = ``REFIT_LANES`` samples a cycle, so the refit stops the
-  merge for 64/N cycles. rmin and rmax are recomputed over the written
+  within 1 in 32,768, as 9362 x 7 = 65,534). Every written sample is then
+  re-encoded against the new plane, N = ``REFIT_LANES`` samples a cycle,
+  so the refit stops the merge for 64/N cycles. rmin and rmax are recomputed over the written
   samples, and unwritten samples get residual 0. If any written sample does
   not fit, the tile becomes EXPANDED:
   its 64 depths (clear depth for unwritten samples) go to the expanded
@@ -255,11 +258,13 @@ Pass masks leave in acceptance order, one per quad, from a register.
 Commands
 --------
 
-A write to ``CMD`` closes the quad port. The unit waits until the pipeline,
-the merge queue, the merge and the refit are empty; writes back the open
-record, writes back the open slot and drops the next slot; writes out the
-expanded buffer if dirty; then runs the command. The quad port opens when
-the command ends and every L2 write it made is acknowledged.
+A write of 1, 2 or 3 to ``CMD`` closes the quad port. A write of 0 starts
+nothing, closes no port and writes nothing to L2. After a command write the
+unit waits until the pipeline, the merge queue, the merge and the refit are
+empty, writes back the open record and the open slot, drops the next slot,
+writes out the expanded buffer if it is dirty, and then runs the command.
+The quad port opens when the command ends and every L2 write that it made is
+acknowledged.
 
 - Clear, tiles ``CMD_FIRST`` to ``CMD_FIRST + CMD_COUNT - 1``: for each tile,
   the header beat in CLEAR format is written, the record is written (valid,
@@ -275,6 +280,10 @@ the command ends and every L2 write it made is acknowledged.
   six cycles per tile while L2 returns a beat a cycle and the read credits
   cover the read latency plus 5 cycles. Records written by clear and
   rebuild take the sequence counter's current value.
+
+A running command keeps the ``CMD_FIRST`` and ``CMD_COUNT`` that it started
+with, although later accesses reload the ``clk`` copies. Tile numbers of a
+range wrap modulo 2^24.
 
 The merge uses L2 read tags 0 to 7 (0 and 1 for a slot fill, 2 to 7 for an
 expanded fill); the rebuild uses tags 8 to 63, for up to 9 tiles in
