@@ -68,7 +68,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=hit",
+      "+test=hit,refit_settle",
       "+test=change",
       "+test=refit",
       "+test=rebuild",
@@ -76,7 +76,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=commands,hz_disable,hz_disable_order",
-      "+test=reset,hz_disable_reset",
+      "+test=reset,hz_disable_reset,reset_ready",
       "+test=bounds",
       "+test=workload",
       "+test=directed"

@@ -332,6 +332,8 @@ module seabed_hz_tb;
   int verdict_of[int];
   bit [3:0] mask_of[int];
   bit refit_of[int];
+  int verdict_count_of[int];
+  int mask_count_of[int];
 
   // reset tracking on clk
   int reset_request_cycles = 0;
@@ -390,6 +392,7 @@ module seabed_hz_tb;
   longint header_last_cycle = -1;
   int header_writes_measured = 0;
   bit l2_quiet_check = 0;
+  longint compressed_read_cycle_of[int];
 
   function automatic bit [255:0] default_beat(bit [31:0] address);
     bit [255:0] beat;
@@ -587,6 +590,8 @@ module seabed_hz_tb;
         l2_rd_valid = 1;
         l2_rd_tag = read.tag;
         l2_rd_data = memory_read(read.address);
+        if (decode_address(read.address, tile, expanded, beat) && !expanded)
+          compressed_read_cycle_of[tile] = cycle;
       end
     end
 
@@ -644,6 +649,7 @@ module seabed_hz_tb;
         entry = accepted_q.pop_front();
         verdict_cycle_of[entry.serial] = cycle;
         verdict_of[entry.serial] = verdict;
+        verdict_count_of[entry.serial]++;
         if (r_hz_id !== entry.q.id)
           fail($sformatf("verdict id %02h, expected %02h (quad %0d)", r_hz_id, entry.q.id, entry.serial));
         if (cycle - entry.accept_cycle != 3)
@@ -716,6 +722,7 @@ module seabed_hz_tb;
         expected_mask = mask_q.pop_front();
         mask_cycle_of[expected_mask.serial] = cycle;
         mask_of[expected_mask.serial] = r_pm_mask;
+        mask_count_of[expected_mask.serial]++;
         if (r_pm_id !== expected_mask.id)
           fail($sformatf("pass mask id %02h, expected %02h (quad %0d)", r_pm_id, expected_mask.id,
                          expected_mask.serial));
@@ -4178,6 +4185,280 @@ module seabed_hz_tb;
     flush_and_check("hz_disable_reset");
   endtask
 
+  // refit after a refit
+  // Five quads of one tile under GEQUAL with writes and a clear depth of 0. Quads 0 to 2 fit the
+  // plane of quad 0; quad 3 overflows and refits from corners 1FF3B7, 1FF400 and 1FF376; quad 4
+  // rewrites corner 0 at 1FF3C4 and overflows at samples 8 and 9. The fit after quad 4's writes
+  // keeps every written sample, so the tile stays PLANE.
+  localparam bit [31:0] SETTLE_BASE = 32'h9FF3C400;
+  localparam bit [31:0] SETTLE_DZDX = 32'h00000892;
+  localparam bit [31:0] SETTLE_DZDY = 32'hFFFFF4DC;
+  localparam int SETTLE_GAP_LAST = 24;
+
+  function automatic quad_t settle_quad(bit [23:0] tile, int n);
+    quad_t q;
+    q.id = 0;
+    q.tile = tile;
+    q.cov = 4'hF;
+    q.dzdx = 32'h000008B2;
+    q.dzdy = 32'hFFFFF6AE;
+    case (n)
+      0: begin
+        q.pos = 12;
+        q.depth = {24'h1FF37E, 24'h1FF376, 24'h1FF388, 24'h1FF37F};
+        q.base = 32'h9FF3B6FA;
+      end
+      1: begin
+        q.pos = 0;
+        q.depth = {24'h1FF3B6, 24'h1FF3AD, 24'h1FF3BF, 24'h1FF3B7};
+        q.base = 32'h9FF3B69C;
+      end
+      2: begin
+        q.pos = 3;
+        q.cov = 4'h3;
+        q.depth = {24'h1FF3F8, 24'h1FF3EE, 24'h1FF400, 24'h1FF3FA};
+        q.base = 32'h9FF3C355;
+      end
+      3: begin
+        q.pos = 7;
+        q.depth = {24'h1FF3E6, 24'h1FF3DB, 24'h1FF3F1, 24'h1FF3E8};
+        q.base = 32'h9FF3C355;
+      end
+      default: begin
+        q.pos = 0;
+        q.depth = {24'h1FF3C8, 24'h1FF3BF, 24'h1FF3D0, 24'h1FF3C4};
+        q.base = 32'h9FF3C5AF;
+      end
+    endcase
+    return q;
+  endfunction
+
+  // first difference between a tile's L2 image after a flush and the model, or an empty string
+  function automatic string image_difference(bit [23:0] tile);
+    tile_state state;
+    bit [511:0] actual;
+    bit [511:0] expected;
+    bit [511:0] difference;
+    bit [31:0] address;
+    int depth_actual;
+    state = model.tiles[int'(tile)];
+    address = copy_comp_base + 2 * tile;
+    actual = {memory_read(address + 1), memory_read(address)};
+    expected = state.image();
+    if (actual[3:2] != expected[3:2])
+      return $sformatf("header format in L2 %s, model %s (model plane %08h %08h %08h)", format_name(actual[3:2]),
+                       format_name(state.format), state.base, state.dzdx, state.dzdy);
+    difference = (actual ^ expected) & state.image_care();
+    for (int b = 0; b < 512; b++)
+      if (difference[b])
+        return $sformatf("%s image bit %0d is %0d, model %0d (plane in L2 %08h %08h %08h, model %08h %08h %08h)",
+                         format_name(state.format), b, actual[b], expected[b], actual[63:32], actual[95:64],
+                         actual[127:96], state.base, state.dzdx, state.dzdy);
+    for (int i = 0; i < 64; i++) begin
+      depth_actual = image_depth(actual, tile, i, state.clear_depth);
+      if (depth_actual != state.depth(i))
+        return $sformatf("sample %0d depth in L2 %06h, model %06h", i, depth_actual, state.depth(i));
+    end
+    return "";
+  endfunction
+
+  int settle_failures[$];
+
+  // One case on a cleared tile: quads 0 to 2 at full rate, then quad 3, then quad 4 gap cycles
+  // after quad 3. Variant 0: quad 3 comes settled, about 50 cycles later. Variants 1 and 2: a
+  // settled quad of the partner tile takes the slot row (variant 2 flushes first, so the tile
+  // leaves clean), and quad 3 follows at once behind an uncovered quad of the tile. The
+  // uncovered quad takes the tile change at the port, so quad 4 can still follow quad 3 in
+  // the next cycle, and quad 3 merges as soon as the tile is filled again from L2.
+  task automatic settle_case(bit [23:0] tile, int gap, int variant, string where);
+    int serial;
+    int refits_before;
+    int accept_gap;
+    longint fill_cycle;
+    string difference;
+    tile_state state;
+    refits_before = model.refits;
+    for (int n = 0; n < 3; n++)
+      void'(send(settle_quad(tile, n)));
+    if (variant == 0) begin
+      serial = send(settle_quad(tile, 3), 50, 1);
+    end else begin
+      wait_results();
+      if (variant == 2)
+        command(COMMAND_FLUSH);
+      void'(send(flat_quad(tile + 256, 5, 4'hF, 24'h1FF000 + gap), 30, 1));
+      void'(send(flat_quad(tile, 0, 4'h0, 0)));
+      serial = send(settle_quad(tile, 3));
+    end
+    void'(send(settle_quad(tile, 4), gap));
+    wait_results();
+
+    state = model.tiles[int'(tile)];
+    if (model.refits - refits_before != 2 || state.format != FORMAT_PLANE || state.base != SETTLE_BASE
+        || state.dzdx != SETTLE_DZDX || state.dzdy != SETTLE_DZDY)
+      fail($sformatf("bench error: %s gap %0d: the model made %0d refits and ends %s %08h %08h %08h", where, gap,
+                     model.refits - refits_before, format_name(state.format), state.base, state.dzdx, state.dzdy));
+    accept_gap = -1;
+    if (accept_cycle_of.exists(serial) && accept_cycle_of.exists(serial + 1))
+      accept_gap = accept_cycle_of[serial + 1] - accept_cycle_of[serial] - 1;
+    if (accept_gap != gap)
+      fail($sformatf("bench error: %s gap %0d: quad 4 was accepted %0d cycles after quad 3", where, gap,
+                     accept_gap + 1));
+    fill_cycle = compressed_read_cycle_of.exists(tile) ? compressed_read_cycle_of[tile] : -1;
+    if (variant > 0 && !(fill_cycle > accept_cycle_of[serial - 2] && fill_cycle < mask_cycle_of[serial]))
+      fail($sformatf("bench error: %s gap %0d: the tile was not filled again between the partner's quad and quad 3's pass mask",
+                     where, gap));
+
+    command(COMMAND_FLUSH);
+    wait_results();
+    difference = image_difference(tile);
+    if (variant > 0)
+      note($sformatf("%s gap %0d tile %06h: quad 3's pass mask %0d cycles after the last fill beat: %s", where, gap,
+                     tile, mask_cycle_of[serial] - fill_cycle, difference == "" ? "as the model" : difference));
+    else
+      note($sformatf("%s gap %0d tile %06h: %s", where, gap, tile, difference == "" ? "as the model" : difference));
+    if (difference != "")
+      settle_failures.push_back(gap);
+  endtask
+
+  // one case for each gap from 0 to SETTLE_GAP_LAST, each on its own tile
+  task automatic settle_sweep(bit [23:0] first_tile, int variant, string where);
+    string gaps;
+    settle_failures.delete();
+    for (int gap = 0; gap <= SETTLE_GAP_LAST; gap++)
+      settle_case(first_tile + gap, gap, variant, where);
+    gaps = "";
+    foreach (settle_failures[n])
+      gaps = {gaps, $sformatf(" %0d", settle_failures[n])};
+    if (settle_failures.size() > 0)
+      fail($sformatf("%s: the flushed L2 image differs from the model at gaps%s (of 0 to %0d)", where, gaps,
+                     SETTLE_GAP_LAST));
+    else
+      note($sformatf("%s: the flushed L2 image matches the model at every gap from 0 to %0d", where,
+                     SETTLE_GAP_LAST));
+  endtask
+
+  task automatic phase_refit_settle();
+    bit [23:0] first_tile;
+    bit [31:0] config_value;
+    first_tile = random_tile() & 24'hFFFF00;
+    apb_read(ADDRESS_CONFIG, config_value);
+    note($sformatf("phase refit_settle: %0d refit lanes, tiles from %06h, partner tiles from %06h",
+                   config_value[4:0], first_tile, first_tile + 256));
+    set_l2(2, 30, 0, 1, 6, 1, 25);
+    apb_write(ADDRESS_CLEAR_DEPTH, 0);
+    set_ctrl(FUNC_GEQUAL, 1);
+    clear_tiles(first_tile, 128);
+    clear_tiles(first_tile + 256, 128);
+    settle_sweep(first_tile, 0, "refit_settle in the open slot");
+    settle_sweep(first_tile + 32, 1, "refit_settle after a dirty eviction and a fill");
+    settle_sweep(first_tile + 64, 2, "refit_settle after a flush, a clean eviction and a fill");
+    flush_and_check("refit_settle");
+    apb_write(ADDRESS_CLEAR_DEPTH, 24'hFFFFFF);
+  endtask
+
+  // q_ready at a core reset
+  // From the edge after E, the first edge that samples rst_n low, up to and including the edge
+  // that samples it high again, the unit's registers are in reset, so q_ready must be low there.
+  bit reset_ready_check = 0;
+  bit reset_sampled_low = 0;
+  longint reset_edge_cycle = -1;
+  int reset_valid_rounds = 0;
+  int reset_ready_runs[2] = '{8, 2};
+
+  always @(posedge clk) begin
+    if (reset_ready_check && reset_sampled_low) begin
+      if (q_ready === 1'b1 && q_valid === 1'b1)
+        fail($sformatf("reset_ready: q_valid and q_ready high at edge E+%0d (cycle %0d), a handshake while the logic is in reset; edge E (cycle %0d) sampled rst_n low",
+                       cycle - reset_edge_cycle, cycle, reset_edge_cycle));
+      else if (q_ready === 1'b1)
+        fail($sformatf("reset_ready: q_ready high at edge E+%0d (cycle %0d); edge E (cycle %0d) sampled rst_n low",
+                       cycle - reset_edge_cycle, cycle, reset_edge_cycle));
+      if (cycle == reset_edge_cycle + 1 && q_valid === 1'b1)
+        reset_valid_rounds++;
+    end
+    if (!rst_n && !reset_sampled_low)
+      reset_edge_cycle = cycle;
+    reset_sampled_low = !rst_n;
+  end
+
+  // A back-to-back stream over four resident tiles, run quads to a tile, with rst_n low for 4
+  // cycles from offset cycles after its first acceptance; then traffic again.
+  task automatic reset_ready_round(bit [23:0] w, plane_t plane, int run, int offset);
+    int first;
+    int last;
+    int verdicts;
+    int masks;
+    set_ctrl(FUNC_LEQUAL, 1);
+    clear_tiles(w, 4);
+    for (int t = 0; t < 4; t++)
+      void'(send(make_quad(w + t, 0, 4'hF, plane)));
+    wait_results();
+
+    // stream, reset
+    first = next_serial;
+    for (int n = 0; n < 96; n++)
+      last = send(make_quad(w + (n / run) % 4, rng.range(0, 15), 4'hF, plane, -3, 3));
+    while (!accept_cycle_of.exists(first))
+      @(posedge clk);
+    wait_cycles(offset);
+    core_reset(4);
+    wait_results();
+    wait_cycles(300);
+    for (int s = first; s <= last; s++) begin
+      if (!accept_cycle_of.exists(s))
+        continue;
+      verdicts = verdict_count_of.exists(s) ? verdict_count_of[s] : 0;
+      masks = mask_count_of.exists(s) ? mask_count_of[s] : 0;
+      if (accept_cycle_of[s] > reset_edge_cycle)
+        fail($sformatf("bench error: reset_ready: quad %0d counted as accepted at cycle %0d, after edge E (cycle %0d)", s,
+                       accept_cycle_of[s], reset_edge_cycle));
+      if (verdicts > 1 || masks > 1)
+        fail($sformatf("reset_ready: quad %0d accepted at cycle %0d, before the reset at cycle %0d, got %0d verdicts and %0d pass masks",
+                       s, accept_cycle_of[s], reset_edge_cycle, verdicts, masks));
+    end
+
+    // traffic after the reset
+    set_ctrl(FUNC_LEQUAL, 1);
+    clear_tiles(w, 4);
+    first = next_serial;
+    for (int n = 0; n < 24; n++)
+      last = send(make_quad(w + (n / run) % 4, rng.range(0, 15), 4'hF, plane, -3, 3));
+    wait_results();
+    for (int s = first; s <= last; s++) begin
+      verdicts = verdict_count_of.exists(s) ? verdict_count_of[s] : 0;
+      masks = mask_count_of.exists(s) ? mask_count_of[s] : 0;
+      if (!accept_cycle_of.exists(s))
+        fail($sformatf("reset_ready: quad %0d after the reset at cycle %0d was not accepted", s, reset_edge_cycle));
+      else if (verdicts != 1 || masks != 1)
+        fail($sformatf("reset_ready: quad %0d accepted at cycle %0d, after the reset at cycle %0d, got %0d verdicts and %0d pass masks",
+                       s, accept_cycle_of[s], reset_edge_cycle, verdicts, masks));
+    end
+  endtask
+
+  task automatic phase_reset_ready();
+    bit [23:0] w;
+    plane_t plane;
+    int rounds;
+    w = random_tile() & 24'hFFFFF0;
+    note($sformatf("phase reset_ready: tiles %06h to %06h", w, w + 3));
+    set_l2(2, 30, 0, 1, 6, 1, 25);
+    plane = random_plane(24'h300000, 24'hC00000, 8 * 256);
+    reset_ready_check = 1;
+    reset_valid_rounds = 0;
+    rounds = 0;
+    foreach (reset_ready_runs[pass])
+      for (int offset = 0; offset < 32; offset++) begin
+        reset_ready_round(w, plane, reset_ready_runs[pass], offset);
+        rounds++;
+      end
+    reset_ready_check = 0;
+    note($sformatf("reset_ready: %0d core resets, q_valid high at edge E+1 in %0d", rounds, reset_valid_rounds));
+    if (reset_valid_rounds == 0)
+      fail("bench error: reset_ready: no reset met a quad waiting at the port");
+    flush_and_check("reset_ready");
+  endtask
+
   // run selection
   bit [31:0] run_comp_base;
   bit [31:0] run_exp_base;
@@ -4209,6 +4490,11 @@ module seabed_hz_tb;
         start = i + 1;
       end
     test_name = test_names[0];
+    foreach (test_names[n])
+      if (!(test_names[n] inside {"hit", "change", "refit", "rebuild", "random", "commands", "reset", "bounds",
+                                  "workload", "directed", "hz_disable", "hz_disable_order", "hz_disable_reset",
+                                  "refit_settle", "reset_ready"}))
+        fatal($sformatf("no test named %s", test_names[n]));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     rng = new(seed * 1000003 + test_name.len() * 7919 + test_name.getc(0));
@@ -4229,7 +4515,7 @@ module seabed_hz_tb;
     run_exp_base = random_exp_base();
     // a core reset alone leaves the clk copy of COMP_BASE at 0 until the next access
     foreach (test_names[n])
-      if (test_names[n] == "reset" || test_names[n] == "hz_disable_reset")
+      if (test_names[n] == "reset" || test_names[n] == "hz_disable_reset" || test_names[n] == "reset_ready")
         run_comp_base = 0;
     // compressed areas above 2^30 in the directed run, clear of every expanded area
     if (test_name == "directed")
@@ -4266,6 +4552,10 @@ module seabed_hz_tb;
       phase_hz_disable_order();
     if (test_listed("hz_disable_reset"))
       phase_hz_disable_reset(run_exp_base);
+    if (test_listed("refit_settle"))
+      phase_refit_settle();
+    if (test_listed("reset_ready"))
+      phase_reset_ready();
     wait_results();
     note($sformatf("%0d quads, %0d exact verdicts, %0d culls, %0d accepts, %0d L2 reads, %0d L2 writes, %0d APB accesses",
                    quads_accepted, exact_verdicts, culls_seen, accepts_seen, l2_reads_total, l2_writes_total,
