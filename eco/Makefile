@@ -1,5 +1,7 @@
 # release 1.1: the hierarchical-Z disable, as a functional ECO on release
-# 1.0's database
+# 1.0's database. It runs at commit a2be7e8, where rtl/ and tb/ are release
+# 1.0's; release 1.1 is now built whole from rtl/, and nothing here is part
+# of the build or CI
 # make -f eco/Makefile source | synth | patch | eco | all
 # the release 1.0 RTL and bench stay as they are; source copies them into
 # build/eco/src and applies eco/hz_disable_bench.patch and

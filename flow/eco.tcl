@@ -454,12 +454,13 @@ puts "eco: [llength $reroute] nets to reroute, $changed of them changed by the r
 global_route -end_incremental
 
 # detailed routing, again where a pin lost its access points
-# DRT-1231 can stop the router on nets that the edits did not touch. Their
-# wires go too, and the router runs once more. Note that the router works
+# DRT-1231 can stop the router on nets that the edits did not touch. The
+# router then runs once more on every net. Note that the router works
 # over the whole die however few nets changed: on the 108,629 cells of run
 # second_full_pass it held 26 GB at 4 threads a tenth into its first
 # iteration, and dropping the guides of untouched nets did not help.
 set route_log $::env(LOG_DIR)/${stem}_detailed_route.log
+write_db $::env(RESULTS_DIR)/${stem}_unrouted.odb
 for {set round 1} {1} {incr round} {
     set failed [catch {
         tee -file $route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
@@ -471,10 +472,12 @@ for {set round 1} {1} {incr round} {
     if {$round == 3 || ![llength $pins]} {
         error "eco: detailed_route: $message"
     }
-    foreach {- pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-            odb::dbWire_destroy [[$iterm getNet] getWire]
+    # every signal wire goes and the guides stay, so the router lays the
+    # whole design again. On run rev13 a retry that kept the other wires
+    # stalled at the 9,256 markers that the stopped try had counted.
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
 }

@@ -1,6 +1,11 @@
 Release 1.1: hierarchical-Z disable as a functional ECO
 =======================================================
 
+This ECO was not signed off, and release 1.1 is now built whole from
+``rtl/`` by a new run (record "Release 1.1: run rev13"). ``eco/`` and
+``signoff/seabed_hz_eco.toml`` run at commit a2be7e8, where ``rtl/`` and
+``tb/`` are release 1.0's, and are not part of the build or CI.
+
 Release 1.1 adds ``CTRL`` bit 4, the hierarchical-Z disable, and reads
 ``ID`` as 0x5EB0_0002 (interface, APB). The frozen RTL and bench stay as
 they are. The RTL, model and bench changes are patches in ``eco/``, which

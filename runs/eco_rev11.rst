@@ -96,8 +96,12 @@ Changes from rev11, each from the figures above:
 - Setup sizing leaves alone every cell on a net of more than eight sinks,
   so that no large net is laid anew for a few picoseconds.
 - Flavour swaps run for up to twenty passes and take the capturing
-  register too, for its setup time. The endpoint is the path's first pin,
-  so registers have the 10 ps margin and output ports 25 ps.
+  register too, for its setup time. The endpoint is the path's first pin.
+  The test of the margin compared the path end's slack, which OpenSTA
+  gives in seconds, with the margins in ps, so it never skipped a path:
+  every endpoint under 25 ps, registers included, had its path swapped in
+  this round. Registers keep the 10 ps margin from commit bd956a3 on
+  (record "Release 1.1: run rev13").
 - A driver of a pin that repair_design leaves over the slew limit goes to
   the smallest cell of its kind with at least twice its drive.
 

@@ -8,6 +8,15 @@ release run (``runs/eco_rev11.rst``, ``runs/rev12_8/signoff.txt``,
 ``runs/rev12_8/release.txt``, ``runs/signoff.csv``). The figures of every
 run are listed in `Runs <runs.rst>`_.
 
+Release 1.1
+-----------
+
+Release 1.1 was first made as a functional ECO on release 1.0's database
+(``runs/eco_hz_disable.rst``), whose goal on rerouted nets three attempts
+missed. Two faults of the RTL and one of the ECO round then called for a
+new layout, and release 1.1 is now built whole from ``rtl/`` (run
+``rev13``, ``runs/release_1_1.rst``). It is not signed off yet.
+
 Release 1.0
 -----------
 

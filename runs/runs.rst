@@ -65,6 +65,13 @@ rev12                 ECO 1.1     +0.6 ps      0           +3.4 ps FF   n/a     
                       held
 rev12                 sign-off    pass         pass        pass         0         LVS    n/a
                       1.1 held
+rev13                 3_6 place   +0.023 ps    0           +0.008 ps    n/a       n/a    n/a
+rev13                 4 cts       +0.041 ps    0           +10.0 ps     n/a       n/a    n/a
+rev13                 5_1 grt     -0.9 ps      -1.2 ps     +10.0 ps     0         n/a    n/a
+                      as written
+rev13                 6_final     -83.7 ps     n/a         -2.4 ps FF   0         0      n/a
+rev13                 ECO         +3.5 ps      0           +5.3 ps FF   n/a       9,256  n/a
+                      repairs
 ====================  ==========  ===========  ==========  ===========  ========  =====  ============
 
 Runs after placement_first_rtl:
@@ -186,6 +193,14 @@ Runs after placement_first_rtl:
   +0.6 ps SS, hold +3.4 ps FF. Sign-off ``--only frozen,goals,lvs,routing``:
   frozen, LVS and routing pass; goal on rerouted nets missed, 312 against
   300 (``runs/eco_hz_disable.rst``).
+- rev13: release 1.1 with the repairs of commit bd956a3, built by ``make
+  FLOW_VARIANT=rev13 signoff`` into an empty build folder at 8 threads;
+  placement, tree and global route are the flow's own figures, the
+  detailed route ended with no violations, and 6_final is the ECO round's
+  reading with sign-off's parasitics; ECO repairs: the round's figures
+  before its reroute, the DRC column the markers at which its third
+  detailed route stalled, no database kept (``runs/release_1_1.rst``,
+  ``runs/rev13/``).
 - clean rebuild of release 1.0: ``make signoff`` in a clean checkout of
   commit f0da89a with an empty build folder ran synthesis to the global
   route in 1 h 10 min at 8 threads; 43 minutes into its detailed route the

@@ -2,6 +2,8 @@ include = "signoff/seabed_hz.limits.toml"
 design = "eco/design.json"
 patience = 4
 
+# runs at commit a2be7e8 with eco/Makefile; release 1.1 is now signed off by
+# signoff/seabed_hz.toml on a database built whole from rtl/
 # release 1.1: the hierarchical-Z disable as a functional ECO on release 1.0's
 # database (start); synthesis of the patched RTL is its own flow variant
 [vars]

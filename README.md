@@ -11,15 +11,14 @@ has no hardened partition.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the signed-off design of run `rev12` (8_eco.odb, RTL of
-commit fb1d7bd).
+The picture is release 1.0, the signed-off database of run `rev12`
+(8_eco.odb, RTL of commit fb1d7bd).
 
 ## Status
 
 Every figure below comes from the run and commit named in its row. The
-path to them, attempt by attempt, is told in the
-[run history](runs/history.rst), and every run is listed in the
-[runs table](runs/runs.rst).
+path to them is told in the [run history](runs/history.rst), and every run
+is listed in the [runs table](runs/runs.rst).
 
 | target (requirements) | measured | run and commit |
 |---|---|---|
@@ -41,88 +40,69 @@ path to them, attempt by attempt, is told in the
 | size (corrected plan: the revised RTL at N = 4) | 93,662 cells after synthesis (sign-off), 93,753 after placement repair, 97,686 after the tree and 98,064 after the ECO round, 13,097 scan flops in 16 chains of at most 861 | runs `rev9` and `rev12` |
 | SLVT at most 32% of cells | 22.2% after the ECO round's flavour swaps; 21.0% after placement repair, 20.4% after the tree (run `rev9`) | run `rev12` 8_eco (`runs/rev12_8/own_checks.txt`) |
 | static IR drop within 3% | VDD 1.54%, VSS 1.56% (sign-off passes) | run `rev12` 8_eco (`runs/rev12_8/signoff.txt`) |
-| release 1.1 (hierarchical-Z disable as an ECO on 8_eco): sign-off of the ECO configuration | ECO attempt 1: 28 checks pass, setup +0.6 ps at SS, hold +3.4 ps at FF, summary loop +44.7 ps, 130 cells added, 28 removed, none moved or resized; goal missed: 318 nets rerouted against 300. ECO attempt 2 (untouched wires held): 276 nets rerouted, LVS (10 shorts) and routing (13 shorts, 28 spacing markers, one net on M8) fail. ECO attempt 4 (last detailed route on ordinary nets): frozen, LVS and routing pass, 312 nets rerouted against 300 (sign-off with --only) | run `rev12` 9_hz_disable, ECO of commits 1cbbefd, 6bf7459 and 27017ba (`runs/eco_hz_disable/signoff.txt`, `runs/eco_hz_disable/signoff_attempt2.txt`, `runs/eco_hz_disable.rst`) |
+| release 1.1 (disable bit and the repairs of commit bd956a3): layout | flow to `6_final` with no routing violations; ECO round +3.5 ps at SS and +5.3 ps hold at FF before its reroute (1,679 flavour swaps, 21.6% SLVT), whose detailed route stalled at 9,256 markers on its third try; not signed off | run `rev13`, commit bd956a3 (`runs/release_1_1.rst`, `runs/rev13/`) |
+| release 1.1 bench (specification, Merge, Refit; interface, Quad port) | 16 of 16; `refit_settle` and `reset_ready` fail on the RTL of commit 06d5858 and pass on bd956a3; coverage and mutants pass | sign-off bench, coverage and mutants, commit da38868 |
 
 The SRAM timing in every figure rests on the SRAMs' typical-only view with a
 10% derate, so SRAM paths are estimates.
 
-### Release 1.0
+### Releases
 
 Release 1.0 is the database `8_eco` of run `rev12`, signed off from the
 tree of commit d777584. Its release run gives SIGNOFF PASS with 29 checks
-passed (`runs/rev12_8/release.txt`). The database was made stage by stage,
-not by one `make signoff` from a clean checkout.
-
-### Release 1.1
+passed (`runs/rev12_8/release.txt`).
 
 Release 1.1 adds the hierarchical-Z disable (`CTRL` bit 4; `ID` reads
-0x5EB0_0002) as a functional ECO on release 1.0's database. The RTL, model
-and bench changes are patches in `eco/`, applied to a copy in
-`build/eco/src`; `eco/hz_disable.tcl` edits `8_eco` into `9_hz_disable`,
-and `signoff/seabed_hz_eco.toml` signs it off with the same locked limits,
-a `[frozen]` table and the ECO's own goals. Release 1.1 is not signed off.
-ECO attempt 1 (commit 1cbbefd) passes 28 checks of sign-off's whole run with
-`--record` and misses the goal on rerouted nets, 318 against 300
-(`runs/eco_hz_disable/signoff.txt`). ECO attempt 2 (commit 6bf7459) holds every
-untouched wire while the changed nets route in sessions of their own and
-reroutes 276 nets, but held wires short the new registers and break
-spacing to new wires (LVS and routing fail,
-`runs/eco_hz_disable/signoff_attempt2.txt`, pending in `signoff/pending`).
-ECO attempt 4 (commit 27017ba) routes the nets on new cells again and ends
-with a detailed route on ordinary nets: frozen, LVS and routing pass, but
-that last route rips up 25 more nets, 312 against 300 (`signoff/pending`). The record is in `runs/eco_hz_disable.rst`.
+0x5EB0_0002) and repairs two faults of release 1.0: `q_ready` is now low
+from the cycle after the first edge that samples `rst_n` low, and a quad
+that overflows in the cycle after a refit's load is refitted from the
+corners after its own writes. The ECO round's flavour step now keeps the
+10 ps margin at registers. Its RTL is `rtl/` as of commit bd956a3, laid out
+whole by `make signoff` (run `rev13`), and it is not signed off
+(`runs/release_1_1.rst`). The functional ECO of release 1.1 on release
+1.0's database (`eco/`, `signoff/seabed_hz_eco.toml`) runs at commit
+a2be7e8 and is not part of the build or CI (`runs/eco_hz_disable.rst`).
 
 ### Closed
 
-- Sign-off's whole run with `--record` and the release run pass on run
-  `rev12`'s `8_eco` (`runs/rev12_8/signoff.txt`, `runs/signoff.csv`).
+- Release 1.0: sign-off's whole run with `--record` and the release run
+  pass on run `rev12`'s `8_eco` (`runs/rev12_8/signoff.txt`,
+  `runs/signoff.csv`), with the scan flush, X-check, summary-loop report,
+  own checks and every self-test.
 - Specification, interface, unit interfaces with the merge stage table,
   integration notes and the review table (RV-1 to RV-5, SR-1 to SR-14,
   MU-1 to MU-12).
-- Bench on the RTL of attempt 4 (commit fb1d7bd): every run passes with
-  every figure, and sign-off's mutant check catches 30 of 30 and 20 of 20.
-- Placement, tree and global route of the revised RTL meet the layout
-  target (run `rev9`), and detailed routing ends with no violations (runs
-  `rev9` and `rev10`).
-- The four-state X-check (commit cfb4f4d) and the scan flush test (run
-  `rev9`) pass with their self-tests, and the own checks pass on `8_eco`
-  (`runs/rev12_8/own_checks.txt`).
-- Hand-off views of `8_eco` (`make handoff`) and the summary-loop report
-  (`runs/summary_loop.txt`).
-- `make lint` passes with the waivers of `flow/lint.vlt` and runs in CI.
-- Release 1.1 (the hierarchical-Z disable): specification and interface,
-  bench cases written from them (they fail on the 1.0 RTL), the patched
-  copy's bench, coverage and mutants, and ECO attempt 1 on `8_eco`
-  with equivalence, rtl, gate-level simulation, `frozen`, timing, DRC and
-  LVS passing (`runs/eco_hz_disable.rst`).
-- Scan flush, X-check, summary-loop report, own checks and every self-test
-  pass on release 1.0 and on ECO attempt 1 of release 1.1
-  (`runs/eco_hz_disable/release_scripts.txt`).
+- Release 1.1 RTL and bench: the disable tests and the tests of both
+  repairs, written from the specification, fail on the unrepaired RTL and
+  pass; sign-off's bench, coverage and mutants pass on commit bd956a3, and
+  CI runs them with the X-check on the RTL that ships.
+- Run `rev13` reaches a routed `6_final` with no violations, and its ECO
+  round meets setup and hold before its reroute.
+- `make lint` passes with the waivers of `flow/lint.vlt` and runs in CI. CI
+  took 22.0 min on this machine beside a routing run.
 
 ### Open
 
+- Release 1.1 layout: the ECO round of run `rev13` stalled in its third
+  detailed route at 9,256 markers. The retry now destroys every signal
+  wire, and its run was not finished when this was written.
 - Stage budget: worst stage 668.8 ps in unit synthesis against 520 ps
   (commit fb1d7bd), though the placed design meets -45 ps.
-- `make signoff` has not been run from a clean checkout to its end: a
-  clean rebuild of release 1.0 was stopped by an out-of-memory kill in its
-  detailed route, beside an ECO routing session (`runs/runs.rst`).
-- Release 1.1 is not signed off and its release run was not made: ECO
-  attempt 1 misses the goal on rerouted nets (318 against 300), ECO attempt
-  2 meets it (276) and fails LVS and routing, ECO attempt 4 passes frozen,
-  LVS and routing and reroutes 312 nets. The hand-off views of release 1.1 and its release scripts are of
-  ECO attempt 1.
-- Setup +0.6 ps at SS and hold +3.4 ps at FF are thin, and hold is below
-  the 4 to 6 ps taken at the level above. SRAM paths rest on the
-  typical-only view.
-- The ECO round's detailed route retries once on DRT-1231 (about 15 min)
-  and peaks at 40.4 GB of the machine's 47 GB.
-- `flow/eco.tcl` has not run since commit c111d91.
-- `hz_icg` holds only the merge queue's ring gates.
-- Equivalence of the whole split `hz_merge` is not decided, and the
-  proofs of its parts and of `hz_refit` cover 4 lanes only.
+- Release 1.0's setup +0.6 ps at SS and hold +3.4 ps at FF are thin, and
+  hold is below the 4 to 6 ps taken at the level above. SRAM paths rest on
+  the typical-only view.
+- The ECO round's detailed route stops on DRT-1231 and routes the whole
+  design again, at up to 40 GB of the machine's 47 GB.
+- `hz_icg` holds only the merge queue's ring gates; branch a4_icg2 is not
+  merged.
+- Equivalence of the whole split `hz_merge` is not decided, and the proofs
+  of its parts and of `hz_refit` cover 4 lanes only.
+- `refit_settle` holds the refitting quad at one point after a fill; the
+  cycle at which it overflows after the fill is not swept.
 - Known weaknesses of the X-check, the scan flush, the stress run, the
   refill-evaluation case, the speculative bank reads, the directed refit
-  cases and the chained-gate check.
+  cases and the chained-gate check; repeated code in the bench and RTL that
+  `duplicates` lists.
 
 The run history gives each item in full. Open items stand in
 `signoff/pending` with their figures.
@@ -139,11 +119,12 @@ Test command (CI runs it through `.ci/run`):
     make ci
 
 It runs the lock check, the lint with its waivers, the design, bench,
-coverage and mutant checks of sign-off, the four-state X-check and its
-self-test, the flow through global placement with its own checks, the early
-sign-off check on that database, the floorplan and scan check, and the scan
-chain-flush test with its self-test on the stitched placement. It prints one
-line per step and closes with 'N passed, N failed'.
+coverage and mutant checks of sign-off, and the four-state X-check and its
+self-test, beside the flow through global placement with its own checks.
+On the placed database it then runs the early sign-off check, the floorplan
+and scan check and the own checks, beside the scan chain-flush test and its
+self-test. It prints one block per step and closes with 'N passed, N
+failed'.
 
 Other targets:
 
@@ -156,10 +137,9 @@ Other targets:
 | `make early` | sign-off early check on the placed database |
 | `make xcheck`, `make xcheck_selftest` | four-state simulation of the RTL after reset (Icarus), and its self-test |
 | `make scan_flush`, `make scan_flush_selftest` | scan chain-flush test on the final netlist (`NETLIST=` for another), and its self-test |
-| `make signoff` | release 1.0: the flow to the final database, the ECO round on it (`flow/eco.tcl`, into 7_eco), the skew stage (`flow/eco_skew.tcl`, into 8_eco) and the whole sign-off on 8_eco; release 1.1: the ECO (`eco/Makefile`, into 9_hz_disable) and its sign-off (`signoff/seabed_hz_eco.toml`); each release then gets `make release_scripts` |
-| `make eco`, `make eco_signoff` | release 1.1 alone on release 1.0's database: patched copy, its synthesis, the ECO, and its sign-off |
-| `make release_scripts` | scan flush, X-check, summary-loop report and own checks of one release, each with its self-test (`RELEASE=`, `RELEASE_DB=`, `RELEASE_SIGNOFF=`, `RELEASE_RTL=`) |
-| `make handoff`, `make handoff_1.0` | the hand-off views of the latest release into `build/handoff`, or of release 1.0 into `build/handoff_1.0` |
+| `make signoff` | the flow to the final database, the ECO round on it (`flow/eco.tcl`, into 7_eco), the skew stage (`flow/eco_skew.tcl`, into 8_eco), the whole sign-off on 8_eco and `make release_scripts` (`FLOW_VARIANT=` names the run) |
+| `make release_scripts` | scan flush, X-check, summary-loop report and own checks of the signed-off database, each with its self-test |
+| `make handoff` | the hand-off views of the signed-off database into `build/handoff` |
 | `make summary_loop`, `make summary_loop_selftest` | the summary-loop endpoint report of the final database, and its self-test |
 | `make pin_order`, `make pin_order_check` | the pin order page from the floorplan script's lists, and the check that the committed page is current |
 
@@ -169,11 +149,11 @@ Other targets:
 
 | folder | holds |
 |---|---|
-| `rtl/` | the RTL of release 1.0, one module per file |
-| `eco/` | release 1.1: the RTL and bench patches, the ECO scripts and the ECO's design file |
+| `rtl/` | the RTL of release 1.1, one module per file |
 | `tb/` | the testbench, the reference model and the SRAM models with plain writes |
 | `constraints/` | the SDC for modes `func` and `shift` |
 | `flow/` | the flow: make, settings, the Tcl library and the lint waivers |
-| `signoff/` | the sign-off configurations of release 1.0 and of the release 1.1 ECO, the locked limits and the pending list |
-| `doc/` | specification, interface, review table |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | release 1.1 as a functional ECO on release 1.0's database, with its configuration `signoff/seabed_hz_eco.toml`; it runs at commit a2be7e8 and is not part of the build or CI |
+| `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the runs table, run records and the run history |
