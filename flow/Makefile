@@ -204,13 +204,16 @@ eco_only:
 # useful skew by flavour after the round (eco_skew.tcl): make eco_skew reads
 # the round's database (SKEW_IN) and writes SKEW_OUT and its GDS; it routes
 # nothing. ECO_SPEF_DIR names sign-off's parasitics of SKEW_IN.
+# ECO_SKEW_DATA_PASSES bounds its flavour passes on data paths.
 SKEW_IN ?= 7_eco
 SKEW_OUT ?= 8_eco
+ECO_SKEW_DATA_PASSES ?= 20
 .PHONY: eco_skew
 eco_skew:
 	test -f $(RESULTS)/$(SKEW_IN).odb
 	$(ORFS) run RUN_SCRIPT=$(TCL)/eco_skew.tcl ECO_IN=$(SKEW_IN) ECO_OUT=$(SKEW_OUT) \
-		ECO_SPEF_DIR=$(ECO_SPEF_DIR) RUN_LOG_NAME_STEM=eco_skew_$(SKEW_OUT)
+		ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_SKEW_DATA_PASSES=$(ECO_SKEW_DATA_PASSES) \
+		RUN_LOG_NAME_STEM=eco_skew_$(SKEW_OUT)
 	$(MAKE) --no-print-directory -f $(TCL)/Makefile eco_gds ECO_OUT=$(SKEW_OUT)
 
 # the GDS of a stage's DEF alone

@@ -53,6 +53,87 @@ proc leaf_slacks {driver} {
     return [list $hold $setup]
 }
 
+# data paths first: the cells of a path that misses setup, from its
+# endpoint back to the launching register's clock pin, go one flavour
+# faster, as in the ECO round but with no margin. On run rev13 the round's
+# reroute had to lay every net again, and its database missed setup by
+# 58.1 ps on 10 endpoints. A pass whose swaps cost hold at FF below
+# ECO_SKEW_HOLD is taken back, and the stage goes on to useful skew.
+set data_swaps 0
+for {set pass 1} {$pass <= $::env(ECO_SKEW_DATA_PASSES)} {incr pass} {
+    set hold_before [sta::worst_slack -min -corner fast]
+    set cells {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 \
+                     -endpoint_path_count 1 -slack_max 0] {
+        foreach pin [[$end path] pins] {
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin eq "NULL"} continue
+            if {[[$db_pin getMTerm] getName] eq "CLK" || [[[$db_pin getInst] getMaster] isBlock]} break
+            if {[[$db_pin getMTerm] getIoType] ne "OUTPUT" && $pin ne [lindex [[$end path] pins] 0]} continue
+            set inst [$db_pin getInst]
+            dict set cells [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    set swaps {}
+    dict for {name master} $cells {
+        set next [flavour_step $master faster]
+        if {$next ne ""} {
+            replace_cell $name $next
+            lappend swaps $name $master
+        }
+    }
+    set hold_after [sta::worst_slack -min -corner fast]
+    if {$hold_after < min($::env(ECO_SKEW_HOLD), $hold_before)} {
+        foreach {name master} $swaps {
+            replace_cell $name $master
+        }
+        puts [format "eco_skew: data pass %d taken back, hold at FF %.1f to %.1f ps" $pass $hold_before $hold_after]
+        break
+    }
+    incr data_swaps [expr {[llength $swaps] / 2}]
+    puts [format "eco_skew: data pass %d, %d cells one flavour faster, worst setup %.1f ps, hold at FF %.1f ps" \
+        $pass [expr {[llength $swaps] / 2}] [sta::worst_slack -max -corner slow] $hold_after]
+    if {![llength $swaps]} break
+}
+puts "eco_skew: $data_swaps data path cells one flavour faster in all"
+
+# a driver of a pin over the slew limit goes one flavour faster, which
+# keeps its footprint and wires; the ECO round sizes them, which this stage
+# cannot
+proc slew_violators {} {
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set pins {}
+    foreach {- name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        lappend pins $name
+    }
+    return [lsort -unique $pins]
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set drivers {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                dict set drivers [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]
+            }
+        }
+    }
+    set changed 0
+    dict for {name master} $drivers {
+        set next [flavour_step $master faster]
+        if {$next ne ""} {
+            replace_cell $name $next
+            incr changed
+        }
+    }
+    puts [format "eco_skew: slew pass %d, %d drivers of pins over the limit, %d one flavour faster, %d pins over" \
+        $pass [dict size $drivers] $changed [sta::max_slew_violation_count]]
+    if {!$changed} break
+}
+
 set swapped 0
 for {set pass 1} {$pass <= $::env(ECO_SKEW_PASSES)} {incr pass} {
     set changed 0
