@@ -15,7 +15,8 @@ Release 1.1 was first made as a functional ECO on release 1.0's database
 (``runs/eco_hz_disable.rst``), whose goal on rerouted nets three attempts
 missed. Two faults of the RTL and one of the ECO round then called for a
 new layout, and release 1.1 is now built whole from ``rtl/`` (run
-``rev13``, ``runs/release_1_1.rst``). It is not signed off yet.
+``rev13``, ``runs/release_1_1.rst``). Sign-off's whole run with
+``--record`` on its ``8_eco`` gives SIGNOFF PASS (``runs/rev13/signoff.txt``).
 
 Release 1.0
 -----------

@@ -141,4 +141,58 @@ and ``7_eco`` was not kept.
 
 The retry now destroys every signal wire and keeps the guides, so that the
 router lays the whole design again, and the round writes its database
-before routing as ``7_eco_unrouted.odb``.
+before routing as ``7_eco_unrouted.odb`` (commit ccc3305). In the second
+run of the round the first try stopped on the same pin, and the retry laid
+every net with no violations left (42,088, 10,014, 8,202, 594, 68, 37, 16,
+16 and 0 by iteration). The new wires cost the sized paths their gain: with
+sign-off's parasitics of ``7_eco`` setup read -58.1 ps on 10 endpoints at
+SS, hold +1.8 ps at FF, and 3 pins were over the slew limit.
+
+The skew stage changes no wire. It now first takes the cells of each
+failing data path one flavour faster, taking back a pass that costs hold
+at FF below 5 ps, and the drivers of pins over the slew limit one flavour
+faster (commit d60b658). On ``7_eco`` this swapped 30 cells in three passes
+and one driver, and gave +1.0 ps at SS, hold +1.8 ps at FF and no pin over
+the slew limit in the flow's timing with sign-off's parasitics. Useful skew
+then had nothing to do.
+
+Sign-off
+--------
+
+Sign-off's whole run with ``--record`` on ``8_eco`` (``signoff run
+signoff/seabed_hz.toml -D variant=rev13 -D final=8_eco --record``, tree of
+commit d60b658) gives SIGNOFF PASS with 28 checks in 21 minutes
+(``runs/rev13/signoff.txt``, ``runs/signoff.csv``):
+
+=====================================  ==================  ==================
+sign-off                               release 1.0         release 1.1
+                                       (rev12)             (rev13)
+=====================================  ==================  ==================
+setup at SS                            +0.595 ps           +0.955 ps
+output ports, setup at SS              +43.1 ps            +34.3 ps
+hold at FF                             +3.426 ps           +1.85 ps
+clock-pin slew at TT                   54.4 ps             55.7 ps
+port skew at SS (limit 44.45 ps)       32.8 ps             35.6 ps
+cells after synthesis                  93,662              93,784
+cell area                              13,685 um2          13,664 um2
+power at TT, workload                  59.73 mW            59.86 mW
+IR drop VDD / VSS                      1.54% / 1.56%       1.53% / 1.55%
+SLVT share (own check)                 22.2%               21.55%
+=====================================  ==================  ==================
+
+The worst setup path runs from ``u_merge/w_same_place`` to
+``u_merge/w_pass[2]``, and the worst hold path is a scan link inside
+``hz_xbuf``. The scan flush through all 16 chains of ``8_eco.v``, the
+X-check of ``rtl/``, the own checks and the self-test of each pass
+(``runs/rev13/own_checks.txt``, ``runs/rev13/release_scripts.txt``).
+
+Hold at FF is +1.85 ps, thinner than release 1.0's +3.4 ps, and below the
+4 to 6 ps that flat timing at the level above can take from a block. The
+ECO round's second run laid every net again after DRT-1231, so its own
+sizing and hold buffers were judged on wires that the reroute replaced.
+Making the first route succeed (clearing the wires of the cells next to
+moved ones before it) would keep the round's incremental reroute and its
+margins; it was not tried. ``make signoff`` ran to ``6_final`` in this
+checkout; the ECO round and the skew stage were then run again by hand
+after their scripts changed, with the same commands that ``make signoff``
+runs, and the whole run with ``--record`` took the place of its plain one.

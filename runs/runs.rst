@@ -72,6 +72,11 @@ rev13                 5_1 grt     -0.9 ps      -1.2 ps     +10.0 ps     0       
 rev13                 6_final     -83.7 ps     n/a         -2.4 ps FF   0         0      n/a
 rev13                 ECO         +3.5 ps      0           +5.3 ps FF   n/a       9,256  n/a
                       repairs
+rev13                 7_eco       -58.1 ps     n/a         +1.8 ps FF   0         0      n/a
+rev13                 8_eco       +1.0 ps      0           +1.8 ps FF   n/a       0      n/a
+                      skew
+rev13                 sign-off    +0.955 ps    0           +1.85 ps FF  0         0      13,664 um2
+                      8_eco
 ====================  ==========  ===========  ==========  ===========  ========  =====  ============
 
 Runs after placement_first_rtl:
@@ -200,7 +205,12 @@ Runs after placement_first_rtl:
   reading with sign-off's parasitics; ECO repairs: the round's figures
   before its reroute, the DRC column the markers at which its third
   detailed route stalled, no database kept (``runs/release_1_1.rst``,
-  ``runs/rev13/``).
+  ``runs/rev13/``). 7_eco: the round run again with the retry of commit
+  ccc3305, which laid every net again with no violations, read by the skew
+  stage with sign-off's parasitics; 8_eco skew: the skew stage of commit
+  d60b658 (flavour swaps on data paths and slew drivers, no wire changed),
+  the flow's timing with the same parasitics; sign-off 8_eco: the whole run
+  with ``--record``, SIGNOFF PASS (``runs/rev13/signoff.txt``).
 - clean rebuild of release 1.0: ``make signoff`` in a clean checkout of
   commit f0da89a with an empty build folder ran synthesis to the global
   route in 1 h 10 min at 8 threads; 43 minutes into its detailed route the

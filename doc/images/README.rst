@@ -15,7 +15,7 @@ ImageMagick 7, so that each stays under 250 kB:
 =========================  ==========  ====================================  ===========================
 picture                    kind        database                              run record
 =========================  ==========  ====================================  ===========================
-``routed.png``             routed      run ``rev12``, ``8_eco.odb``          ``runs/eco_rev11.rst``
+``routed.png``             routed      run ``rev13``, ``8_eco.odb``          ``runs/release_1_1.rst``
 ``congestion_routed.png``  congestion  run ``rev12``, ``7_eco.odb``          ``runs/eco_rev11.rst``
 ``placement_rev9.png``     placement   run ``rev9``,                         ``runs/merge_timing4.rst``
                                        ``3_6_place_repair_timing.odb``
@@ -33,10 +33,10 @@ kind adds the signal wires. The congestion kind is the GUI's RUDY estimate
 of routing demand over the placement, blue low to red high. The macros
 read high because their obstructions count as demand.
 
-``routed.png`` is the signed-off database of run ``rev12`` (RTL of commit
-fb1d7bd, ECO round of commit 8a3b7b1, skew stage of commit 1668bf8).
+``routed.png`` is release 1.1, the database ``8_eco`` of run ``rev13``
+(RTL of commit bd956a3, skew stage of commit d60b658).
 ``congestion_routed.png`` is drawn from the ECO round's ``7_eco.odb`` of
-the same run, whose wires ``8_eco`` keeps. The RUDY estimate is highest in
+run ``rev12``, release 1.0, whose wires its ``8_eco`` keeps. The RUDY estimate is highest in
 the band south of the data banks, in the east, where the ECO rounds'
 rerouted nets lost the most. These two replace the pictures of run
 ``rev10``'s ``6_final``.

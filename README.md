@@ -11,8 +11,8 @@ has no hardened partition.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is release 1.0, the signed-off database of run `rev12`
-(8_eco.odb, RTL of commit fb1d7bd).
+The picture is release 1.1, the signed-off database of run `rev13`
+(8_eco.odb, RTL of commit bd956a3).
 
 ## Status
 
@@ -25,10 +25,10 @@ is listed in the [runs table](runs/runs.rst).
 | core clock 889 ps at SS 0.63 V 100 C | stage budget 520 ps: worst stage 668.8 ps in unit synthesis (the point unit `hz_merge_point`, eleven module rows over 520 ps); 817.5 ps on attempt 3, 1,260.3 ps on attempt 2, 1,600.0 ps on attempt 1 | `make -f flow/Makefile unit_stages`, commits fb1d7bd, fa3ea12, 7af1043 and 1e5272a (`runs/merge_timing4/`, `runs/merge_timing3/`, `runs/merge_timing2/`, `runs/merge_pipeline/`) |
 | core clock, layout (-45 ps after placement) | met: setup slack -2.8 ps at SS after placement repair (ideal clocks), TNS -7.2 ps over 8 endpoints; -10.4 ps after the tree (propagated clocks), -6.8 ps after the global route stage's repair; attempt 3 -65.6 ps (run `rev6`) | run `rev9`, RTL and flow of commit fb1d7bd (`runs/merge_timing4.rst`, `runs/clock_tree.rst`, `runs/rev9_route/`) |
 | core clock, sign-off of the revised RTL | setup -191 ps at SS on 563 register endpoints and -235.7 ps on 13 output ports, hold -2.0 ps at FF, before the ECO round | run `rev9` 6_final, RTL of commit fb1d7bd (`runs/signoff_rev9.rst`) |
-| core clock, sign-off after the ECO round and the skew stage | met: setup +0.6 ps at SS (worst `u_l2/rd_tag_in[4]` to `u_merge/open_slot[396]`), output ports +43.1 ps, hold +3.4 ps at FF; SIGNOFF PASS. The round's database alone: -3.5 ps on 1 of 27,884 endpoints | run `rev12` 8_eco, RTL of commit fb1d7bd, global route of commit afcb933, ECO round of commit 8a3b7b1, skew stage of commit 1668bf8 (`runs/eco_rev11.rst`, `runs/rev12_8/signoff.txt`); 7_eco: `runs/rev12/signoff.txt`; run `rev10` 7_eco, round of commit 8158dde: -68.6 ps on 226 endpoints (`runs/signoff_rev10.rst`) |
-| clock-pin slew at most 60 ps at TT, port skew at most 44.45 ps at SS (sign-off `clocks`) | 54.4 ps; 32.8 ps over 944 port registers (passes) | run `rev12` 8_eco (`runs/rev12_8/signoff.txt`) |
+| core clock, sign-off after the ECO round and the skew stage | met, release 1.1: setup +0.955 ps at SS (worst `u_merge/w_same_place` to `u_merge/w_pass[2]`), output ports +34.3 ps, hold +1.85 ps at FF; SIGNOFF PASS. The round's database alone: -58.1 ps on 10 endpoints after its reroute of every net. Release 1.0: setup +0.6 ps, hold +3.4 ps (run `rev12`) | run `rev13` 8_eco, RTL of commit bd956a3, ECO round of commit ccc3305, skew stage of commit d60b658 (`runs/release_1_1.rst`, `runs/rev13/signoff.txt`); release 1.0: run `rev12` 8_eco (`runs/rev12_8/signoff.txt`) |
+| clock-pin slew at most 60 ps at TT, port skew at most 44.45 ps at SS (sign-off `clocks`) | 55.7 ps; 35.6 ps over 943 port registers (passes) | run `rev13` 8_eco (`runs/rev13/signoff.txt`) |
 | core clock, layout of the frozen RTL | sign-off setup slack -843.3 ps at SS | `second_full_pass`, RTL ced57f4 |
-| clock skew within 10% of the period at SS | 66.0 ps spread of register arrivals at SS on the routed database (own clock check with the round's extraction), port flops -32.8 to +14.4 ps from the mean; 55.6 ps on rev9's tree at placement, setup 7.6 ps below placement, within the 5% allowance; 311 ps setup skew on the frozen RTL's tree | run `rev12` 8_eco (`runs/rev12_8/own_checks.txt`), run `rev9` tree (`runs/clock_tree.rst`) |
+| clock skew within 10% of the period at SS | 74.5 ps spread of register arrivals at SS on the routed database (own clock check with the round's extraction), insertion 290.8 to 365.3 ps (mean 326.4 ps); 66.0 ps on release 1.0 | run `rev13` 8_eco (`runs/rev13/own_checks.txt`), run `rev12` 8_eco (`runs/rev12_8/own_checks.txt`) |
 | one quad per cycle within a tile | 1,000 cycles per 1,000 quads | sign-off bench, tree of commit fb1d7bd |
 | same-tile stress, refit cycles apart | 1,000 cycles per 1,000 quads, 148 refit cycles counted apart | sign-off bench, tree of commit fb1d7bd |
 | two cycles per quad at a tile change | 2,000 cycles per 1,000 quads | sign-off bench, tree of commit fb1d7bd |
@@ -37,10 +37,10 @@ is listed in the [runs table](runs/runs.rst).
 | refit 64/N cycles | 16 cycles at N = 4 (product 64) | sign-off bench, tree of commit fb1d7bd |
 | rebuild 6 cycles per tile | 6 cycles | sign-off bench, tree of commit fb1d7bd |
 | utilization 53% at floorplan, aspect 1.6:1 | 53.09% at RTL freeze (commit c47b82a), which fixed the outline (core 245.376 x 153.360 um, die 249.696 x 157.680 um); the RTL of attempt 4 fills it to 57.55% (own utilization check on rev9's floorplan) | runs `first_full_pass` and `rev6`, own checks |
-| size (corrected plan: the revised RTL at N = 4) | 93,662 cells after synthesis (sign-off), 93,753 after placement repair, 97,686 after the tree and 98,064 after the ECO round, 13,097 scan flops in 16 chains of at most 861 | runs `rev9` and `rev12` |
-| SLVT at most 32% of cells | 22.2% after the ECO round's flavour swaps; 21.0% after placement repair, 20.4% after the tree (run `rev9`) | run `rev12` 8_eco (`runs/rev12_8/own_checks.txt`) |
-| static IR drop within 3% | VDD 1.54%, VSS 1.56% (sign-off passes) | run `rev12` 8_eco (`runs/rev12_8/signoff.txt`) |
-| release 1.1 (disable bit and the repairs of commit bd956a3): layout | flow to `6_final` with no routing violations; ECO round +3.5 ps at SS and +5.3 ps hold at FF before its reroute (1,679 flavour swaps, 21.6% SLVT), whose detailed route stalled at 9,256 markers on its third try; not signed off | run `rev13`, commit bd956a3 (`runs/release_1_1.rst`, `runs/rev13/`) |
+| size (corrected plan: the revised RTL at N = 4) | 93,784 cells after synthesis (sign-off), 98,002 in the signed-off database, 13,109 scan flops in 16 chains of at most 862; release 1.0: 93,662 after synthesis | runs `rev13` and `rev12` |
+| SLVT at most 32% of cells | 21.55% (21,119 of 98,002 cells) after the ECO round with registers at their 10 ps margin and the skew stage; 22.2% on release 1.0 | run `rev13` 8_eco (`runs/rev13/own_checks.txt`) |
+| static IR drop within 3% | VDD 1.53%, VSS 1.55% (sign-off passes) | run `rev13` 8_eco (`runs/rev13/signoff.txt`) |
+| release 1.1 (disable bit and the repairs of commit bd956a3): sign-off | SIGNOFF PASS with 28 checks of the whole run with `--record`; power 59.86 mW at TT with the workload | run `rev13` 8_eco, tree of commit d60b658 (`runs/rev13/signoff.txt`, `runs/signoff.csv`) |
 | release 1.1 bench (specification, Merge, Refit; interface, Quad port) | 16 of 16; `refit_settle` and `reset_ready` fail on the RTL of commit 06d5858 and pass on bd956a3; coverage and mutants pass | sign-off bench, coverage and mutants, commit da38868 |
 
 The SRAM timing in every figure rests on the SRAMs' typical-only view with a
@@ -57,42 +57,51 @@ Release 1.1 adds the hierarchical-Z disable (`CTRL` bit 4; `ID` reads
 from the cycle after the first edge that samples `rst_n` low, and a quad
 that overflows in the cycle after a refit's load is refitted from the
 corners after its own writes. The ECO round's flavour step now keeps the
-10 ps margin at registers. Its RTL is `rtl/` as of commit bd956a3, laid out
-whole by `make signoff` (run `rev13`), and it is not signed off
-(`runs/release_1_1.rst`). The functional ECO of release 1.1 on release
-1.0's database (`eco/`, `signoff/seabed_hz_eco.toml`) runs at commit
-a2be7e8 and is not part of the build or CI (`runs/eco_hz_disable.rst`).
+10 ps margin at registers. It is the database `8_eco` of run `rev13`, laid
+out whole from the RTL of commit bd956a3 by `make signoff` (ECO round of
+commit ccc3305, skew stage of commit d60b658), and sign-off's whole run
+with `--record` on it gives SIGNOFF PASS with 28 checks
+(`runs/release_1_1.rst`, `runs/rev13/signoff.txt`). The functional ECO of
+release 1.1 on release 1.0's database (`eco/`,
+`signoff/seabed_hz_eco.toml`) runs at commit a2be7e8 and is not part of
+the build or CI (`runs/eco_hz_disable.rst`).
 
 ### Closed
 
+- Release 1.1: sign-off's whole run with `--record` passes on run
+  `rev13`'s `8_eco` (`runs/rev13/signoff.txt`, `runs/signoff.csv`), and the
+  scan flush, X-check, own checks and every self-test pass on it
+  (`runs/rev13/release_scripts.txt`).
 - Release 1.0: sign-off's whole run with `--record` and the release run
-  pass on run `rev12`'s `8_eco` (`runs/rev12_8/signoff.txt`,
-  `runs/signoff.csv`), with the scan flush, X-check, summary-loop report,
-  own checks and every self-test.
+  passed on run `rev12`'s `8_eco` (`runs/rev12_8/signoff.txt`,
+  `runs/rev12_8/release.txt`).
 - Specification, interface, unit interfaces with the merge stage table,
   integration notes and the review table (RV-1 to RV-5, SR-1 to SR-14,
   MU-1 to MU-12).
 - Release 1.1 RTL and bench: the disable tests and the tests of both
   repairs, written from the specification, fail on the unrepaired RTL and
-  pass; sign-off's bench, coverage and mutants pass on commit bd956a3, and
-  CI runs them with the X-check on the RTL that ships.
-- Run `rev13` reaches a routed `6_final` with no violations, and its ECO
-  round meets setup and hold before its reroute.
+  pass; sign-off's bench, coverage and mutants pass, and CI runs them with
+  the X-check on the RTL that ships.
 - `make lint` passes with the waivers of `flow/lint.vlt` and runs in CI. CI
   took 22.0 min on this machine beside a routing run.
 
 ### Open
 
-- Release 1.1 layout: the ECO round of run `rev13` stalled in its third
-  detailed route at 9,256 markers. The retry now destroys every signal
-  wire, and its run was not finished when this was written.
+- Release 1.1's release run (`--release`) and its hand-off views: see
+  `runs/release_1_1.rst` for what was run.
+- `make signoff` of release 1.1 ran in this checkout into an empty build
+  folder, but its whole run was replaced by the `--record` run, and the ECO
+  round and skew stage were run again by hand after their scripts changed
+  (`runs/release_1_1.rst`); no clean checkout has run it to its end.
 - Stage budget: worst stage 668.8 ps in unit synthesis against 520 ps
   (commit fb1d7bd), though the placed design meets -45 ps.
-- Release 1.0's setup +0.6 ps at SS and hold +3.4 ps at FF are thin, and
-  hold is below the 4 to 6 ps taken at the level above. SRAM paths rest on
-  the typical-only view.
-- The ECO round's detailed route stops on DRT-1231 and routes the whole
-  design again, at up to 40 GB of the machine's 47 GB.
+- Setup +0.955 ps at SS and hold +1.85 ps at FF are thin, and hold is below
+  the 4 to 6 ps taken at the level above. SRAM paths rest on the
+  typical-only view.
+- The ECO round's detailed route stops on DRT-1231 and then routes every
+  net again (about 70 min, up to 40 GB of the machine's 47 GB), and the new
+  wires cost the round's sizing its gain; the skew stage's flavour swaps
+  recover it.
 - `hz_icg` holds only the merge queue's ring gates; branch a4_icg2 is not
   merged.
 - Equivalence of the whole split `hz_merge` is not decided, and the proofs
@@ -101,8 +110,8 @@ a2be7e8 and is not part of the build or CI (`runs/eco_hz_disable.rst`).
   cycle at which it overflows after the fill is not swept.
 - Known weaknesses of the X-check, the scan flush, the stress run, the
   refill-evaluation case, the speculative bank reads, the directed refit
-  cases and the chained-gate check; repeated code in the bench and RTL that
-  `duplicates` lists.
+  cases and the chained-gate check; repeated code in the bench, the RTL and
+  the ECO scripts that `duplicates` lists.
 
 The run history gives each item in full. Open items stand in
 `signoff/pending` with their figures.
