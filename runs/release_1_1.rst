@@ -183,8 +183,12 @@ SLVT share (own check)                 22.2%               21.55%
 The worst setup path runs from ``u_merge/w_same_place`` to
 ``u_merge/w_pass[2]``, and the worst hold path is a scan link inside
 ``hz_xbuf``. The scan flush through all 16 chains of ``8_eco.v``, the
-X-check of ``rtl/``, the own checks and the self-test of each pass
-(``runs/rev13/own_checks.txt``, ``runs/rev13/release_scripts.txt``).
+X-check of ``rtl/``, the own checks, the summary-loop report and the
+self-test of each pass (``runs/rev13/own_checks.txt``,
+``runs/rev13/release_scripts.txt``). The release run (``--release``) from
+the tree of commit 4372a5c gives SIGNOFF PASS with 29 checks, the record
+check among them (``runs/rev13/release.txt``), and ``make handoff
+FLOW_VARIANT=rev13`` builds the views (``runs/rev13/handoff.txt``).
 
 Hold at FF is +1.85 ps, thinner than release 1.0's +3.4 ps, and below the
 4 to 6 ps that flat timing at the level above can take from a block. The

@@ -40,7 +40,7 @@ is listed in the [runs table](runs/runs.rst).
 | size (corrected plan: the revised RTL at N = 4) | 93,784 cells after synthesis (sign-off), 98,002 in the signed-off database, 13,109 scan flops in 16 chains of at most 862; release 1.0: 93,662 after synthesis | runs `rev13` and `rev12` |
 | SLVT at most 32% of cells | 21.55% (21,119 of 98,002 cells) after the ECO round with registers at their 10 ps margin and the skew stage; 22.2% on release 1.0 | run `rev13` 8_eco (`runs/rev13/own_checks.txt`) |
 | static IR drop within 3% | VDD 1.53%, VSS 1.55% (sign-off passes) | run `rev13` 8_eco (`runs/rev13/signoff.txt`) |
-| release 1.1 (disable bit and the repairs of commit bd956a3): sign-off | SIGNOFF PASS with 28 checks of the whole run with `--record`; power 59.86 mW at TT with the workload | run `rev13` 8_eco, tree of commit d60b658 (`runs/rev13/signoff.txt`, `runs/signoff.csv`) |
+| release 1.1 (disable bit and the repairs of commit bd956a3): sign-off | SIGNOFF PASS with 28 checks of the whole run with `--record`, and with 29 in the release run; power 59.86 mW at TT with the workload | run `rev13` 8_eco, trees of commits d60b658 and 4372a5c (`runs/rev13/signoff.txt`, `runs/rev13/release.txt`, `runs/signoff.csv`) |
 | release 1.1 bench (specification, Merge, Refit; interface, Quad port) | 16 of 16; `refit_settle` and `reset_ready` fail on the RTL of commit 06d5858 and pass on bd956a3; coverage and mutants pass | sign-off bench, coverage and mutants, commit da38868 |
 
 The SRAM timing in every figure rests on the SRAMs' typical-only view with a
@@ -61,7 +61,10 @@ corners after its own writes. The ECO round's flavour step now keeps the
 out whole from the RTL of commit bd956a3 by `make signoff` (ECO round of
 commit ccc3305, skew stage of commit d60b658), and sign-off's whole run
 with `--record` on it gives SIGNOFF PASS with 28 checks
-(`runs/release_1_1.rst`, `runs/rev13/signoff.txt`). The functional ECO of
+(`runs/release_1_1.rst`, `runs/rev13/signoff.txt`). Its release run, from
+the tree of commit 4372a5c, gives SIGNOFF PASS with 29 checks, its figures
+within the record (`runs/rev13/release.txt`), and `make handoff
+FLOW_VARIANT=rev13` builds its views (`runs/rev13/handoff.txt`). The functional ECO of
 release 1.1 on release 1.0's database (`eco/`,
 `signoff/seabed_hz_eco.toml`) runs at commit a2be7e8 and is not part of
 the build or CI (`runs/eco_hz_disable.rst`).
@@ -87,8 +90,6 @@ the build or CI (`runs/eco_hz_disable.rst`).
 
 ### Open
 
-- Release 1.1's release run (`--release`) and its hand-off views: see
-  `runs/release_1_1.rst` for what was run.
 - `make signoff` of release 1.1 ran in this checkout into an empty build
   folder, but its whole run was replaced by the `--record` run, and the ECO
   round and skew stage were run again by hand after their scripts changed
